@@ -1,0 +1,587 @@
+.. ============================================================================
+.. interface.rst
+.. Ports, packets, registers and timing of the timing unit
+.. ============================================================================
+
+=====================================
+Timing Unit Interface Specification
+=====================================
+
+1 Overview
+==========
+
+The timing unit turns a 60-2 crank wheel and two cam inputs into engine
+angle and drives 64 injector and ignition channels from queues of pulse
+descriptors. A host configures it and loads descriptors through a 32-bit
+command stream, and reads results and pulse events from a 32-bit response
+stream. Every register runs on the core clock ``clk`` at 100 MHz.
+
+This document states what is seen at the ports of ``timing_unit`` and of
+``compare_partition``, and the timing of each visible effect, fully enough to
+build a reference model from. Where two requests can meet on one address or
+resource, the outcome is given in section 10.
+
+Cycle numbers below count rising edges of ``clk``. Edge 1 is the first rising
+edge at which ``rst_n`` is sampled high after reset. "After edge n" means the
+value that a register holds from edge n until edge n+1.
+
+2 Ports of the Top Level
+========================
+
+The ports of ``timing_unit`` are listed below.
+
+==================  =====  =====  ==========================================
+Port                Dir    Width  Function
+==================  =====  =====  ==========================================
+``clk``             in     1      Core clock, 100 MHz (25 MHz in scan shift)
+``rst_n``           in     1      Reset, asserted low, asynchronous assert
+``host_cmd_valid``  in     1      Command word valid
+``host_cmd_ready``  out    1      Command word accepted when valid and ready
+``host_cmd_data``   in     32     Command word
+``host_rsp_valid``  out    1      Response word valid
+``host_rsp_ready``  in     1      Response word taken when valid and ready
+``host_rsp_data``   out    32     Response word
+``crank_in``        in     1      Crank wheel sensor, asynchronous
+``cam_in``          in     2      Cam sensors, asynchronous
+``channel_out``     out    64     Channel levels, bits 16p to 16p+15 from
+                                  partition p
+``scan_en``         in     1      Scan shift enable
+``scan_in``         in     10     Scan chain inputs
+``scan_out``        out    10     Scan chain outputs
+==================  =====  =====  ==========================================
+
+Both streams follow the usual valid/ready rule. A word is transferred at a
+rising edge where valid and ready are both 1. A source that has raised valid
+keeps valid and data unchanged until the transfer. ``host_cmd_ready`` and
+``host_rsp_valid`` may depend on internal state only, never combinationally
+on the other side's signals.
+
+3 Reset
+=======
+
+``rst_n`` clears every register of the top level and of the partitions
+asynchronously. Its release passes a two-stage reset synchronizer at the top
+and one more register in each partition, so the top's logic runs from edge 3
+and the partitions' logic from edge 4. The SRAM contents are kept through a
+reset. Everything else returns to the values given in the register tables.
+
+The reset must be held low for at least 2 rising edges of ``clk``. A shorter
+pulse still clears the registers, but its release is not specified.
+
+The table below gives what each port does around reset.
+
+===================  ======================================================
+Port                 Behaviour
+===================  ======================================================
+``host_cmd_ready``   0 while ``rst_n`` is low and until edge 4; may be 1
+                     after edge 4, so the first command word can transfer at
+                     edge 5
+``host_rsp_valid``   0 while ``rst_n`` is low and until edge 4
+``channel_out``      0 while ``rst_n`` is low, and after reset until the host
+                     enables or forces a channel
+``scan_out``         not specified in functional mode
+===================  ======================================================
+
+A reset in the middle of traffic discards every command, response, refill
+and pulse in progress. Commands must be sent again after reset. A pulse that
+was on at the reset ends at once because ``channel_out`` is cleared.
+
+While ``scan_en`` is 1 the internal resets are held inactive, so shifting
+never clears a chain. ``scan_en`` must be 0 in functional operation.
+
+4 Time and Angle Bases
+======================
+
+4.1 Base bus
+------------
+
+The angle generator drives one 100-bit register, the generator register.
+Its fields are listed below.
+
+=========  ================  ==============================================
+Bits       Field             Meaning
+=========  ================  ==============================================
+31:0       ``time_base_0``   Core clocks since reset
+63:32      ``time_base_1``   Prescaled time
+79:64      ``angle_base_0``  Engine angle, 0 to 7,679 steps of 1/64 tooth
+95:80      ``angle_base_1``  ``angle_base_0`` plus ``ANGLE_OFFSET``,
+                             modulo 7,680
+96         synchronized      Angle is valid
+97         tooth edge        1 for one cycle at each accepted tooth edge
+98         cycle start       1 in the cycle in which ``angle_base_0`` becomes
+                             0 while synchronized
+99         stalled           No tooth for 2^24 - 1 cycles
+=========  ================  ==============================================
+
+``time_base_0`` is 0 during reset and increments at every edge from edge 3,
+so it holds n - 2 after edge n. It wraps at 2^32.
+
+``time_base_1`` is 0 during reset. A prescale counter counts from 0 to
+``PRESCALE`` and restarts, and ``time_base_1`` increments at every edge at
+which the counter restarts. With ``PRESCALE`` unchanged since reset,
+``time_base_1`` after edge n is floor((n - 2) / (PRESCALE + 1)).
+
+Every compare register of every cell loads the generator register's value 6
+cycles later. The compare register therefore holds ``time_base_0`` = n - 8
+after edge n.
+
+4.2 Crank and cam inputs
+------------------------
+
+Each of ``crank_in`` and ``cam_in[1:0]`` passes a two-stage synchronizer and
+a noise filter. The filtered level follows the synchronized level once the
+two have differed for ``FILTER_LENGTH`` consecutive cycles (a length of 0
+acts as 1). A tooth edge is a rising edge of the filtered crank level. A cam
+edge is a rising edge of the filtered level of the cam input that
+``CAM_SELECT`` names.
+
+A rising edge of ``crank_in`` that is sampled at edge n, and then held, sets
+the tooth-edge flag in the generator register after edge
+n + ``FILTER_LENGTH`` + 2, within one cycle, because the input is
+asynchronous.
+
+4.3 Tooth periods and synchronization
+-------------------------------------
+
+The generator runs while ``GENERATOR_CONTROL.enable`` is 1. It counts the
+cycles between tooth edges in a 24-bit counter that saturates. At each tooth
+edge the new period is compared with the previous one. A gap is detected
+when the new period is more than 1.5 times the previous one. The previous
+period of the tooth after a gap is the gap period divided by 3, rounded down.
+No gap is detected until two periods have been measured since the generator
+was enabled or last stalled.
+
+The tooth that ends a gap is tooth 0 of a revolution. Real teeth are
+numbered 0 to 57, and positions 58 and 59 are the missing teeth. A cam edge
+sets a cam flag, and every gap clears it. The revolution that starts at a
+gap is revolution 0 if the cam flag was set at that gap, otherwise
+revolution 1.
+
+Synchronization follows these rules.
+
+1. Not synchronized, a gap with the cam flag set: the generator becomes
+   synchronized, with revolution 0 and tooth 0.
+2. Not synchronized, a gap with the cam flag clear: the generator stays
+   unsynchronized.
+3. Synchronized, a gap after tooth 57: tooth 0 of the next revolution.
+4. Synchronized, a gap after any other tooth, or a tooth edge without a gap
+   after tooth 57: synchronization is lost. The generator then follows rules
+   1 and 2 from the next gap.
+5. No tooth edge for 2^24 - 1 cycles: the stalled flag is set and
+   synchronization is lost. The stalled flag clears at the next tooth edge.
+
+Clearing ``GENERATOR_CONTROL.enable`` also clears synchronized, stalled and
+the measured periods.
+
+4.4 Angle interpolation
+-----------------------
+
+While synchronized, ``angle_base_0`` at a tooth edge of tooth k in
+revolution r becomes (60r + k) x 64. Between tooth edges the angle advances
+by one step every I cycles, where I is the period of the last tooth divided
+by 64 and rounded down (at least 1). For the tooth after a gap, the period
+is the gap period divided by 3.
+
+After tooth k the angle may take at most 63 steps before the next tooth edge
+(191 after tooth 57, so that the angle runs on through the two missing teeth
+at the last normal period). If the next tooth is late, the angle stops at the
+last step before that tooth's boundary and waits. At constant engine speed
+the angle therefore advances one step at a time, through the gap too. The
+angle wraps from 7,679 to 0 at tooth 0 of revolution 0, and the cycle-start
+flag is 1 in that cycle.
+
+While the generator is not synchronized, the angle bases hold their last
+values, and compare cells ignore them. ``angle_base_1`` is
+``angle_base_0`` + ``ANGLE_OFFSET``, less 7,680 if that sum is 7,680 or more.
+``ANGLE_OFFSET`` must be below 7,680.
+
+5 Descriptors and Queues
+========================
+
+5.1 Descriptor format
+---------------------
+
+A descriptor is 64 bits, stored as a low word and a high word at one
+address of a bank's two SRAMs. Its fields are listed below.
+
+=========  ============  ===================================================
+Bits       Field         Meaning
+=========  ============  ===================================================
+31:0       start         Start value, or a chained offset in core clocks
+55:32      duration      Pulse length
+57:56      base select   0 ``time_base_0``, 1 ``time_base_1``,
+                         2 ``angle_base_0``, 3 ``angle_base_1``
+61:58      channel       Channel of the partition, 0 to 15
+62         end kind      0: duration in core clocks; 1: duration in the
+                         selected base
+63         chain         The next descriptor of this cell starts relative to
+                         the end of this pulse
+=========  ============  ===================================================
+
+The low word holds bits 31:0 and the high word bits 63:32.
+
+5.2 Queues
+----------
+
+Every compare cell owns one queue, so there are 4 x ``COMPARE_CELLS`` queues.
+Queue q = 32p + c belongs to cell c of partition p (``COMPARE_CELLS`` is 16).
+A queue table entry holds a bank, a base address, ``last`` (the queue length
+minus 1), a read index, a run bit and a wrapped bit.
+
+A refill returns the descriptor at address (base + index) modulo 256 of the
+queue's bank, then advances the index: it becomes 0 after ``last``, else
+index + 1. Wrapping from ``last`` to 0 sets the wrapped bit. A refill of
+index 0 while the wrapped bit is set is marked as a replay. Writing a queue
+table entry sets its index to 0 and clears its wrapped bit.
+
+Each cell holds an active descriptor and a prefetched one. A cell requests
+a refill whenever its prefetched descriptor moves to active, and it has at
+most one request outstanding. Setting a queue's run bit issues the cell's
+first refill. Clearing it empties both descriptor registers of the cell,
+discards any refill in flight, and drops the cell's later requests until the
+run bit is set again. Refills continue without end while the run bit is set,
+so the queue is replayed until the host changes it.
+
+6 Compare Cell Operation
+========================
+
+6.1 Phases
+----------
+
+A cell is in one of four phases: idle (no active descriptor), waiting for
+the start, in the pulse, or halted. A descriptor that arrives while the cell
+is idle becomes active at once, and the cell then requests the next one.
+
+A descriptor is chained when the descriptor active before it in the same
+cell had its chain bit set. The first descriptor after the run bit is set is
+not chained.
+
+6.2 Start rule
+--------------
+
+An unchained descriptor with a time base (select 0 or 1) starts when the
+32-bit modular difference between the selected base and the start value is
+below 2^31. A descriptor loaded after its start time therefore starts at
+once.
+
+An unchained descriptor with an angle base (select 2 or 3) is compared only
+while the synchronized flag is 1. Let d be (angle - start) modulo 7,680 and
+W the partition's ``ANGLE_WINDOW``. The start is reached when d is below W.
+A descriptor that is not a replay is armed when it becomes active. A replay
+is armed only once a compare has seen d at W or more, so a replayed copy of
+a short pulse never fires twice in one engine cycle. At the first compare of
+a descriptor that is not a replay, a d of W up to 3,839 means that the start
+was missed. The cell then reports a missed-start event and waits for the
+start in the next engine cycle. The start value of an angle descriptor must
+be below 7,680, and W must be from 1 to 3,839.
+
+A chained descriptor starts at the time of the previous pulse's end plus its
+start field, in core clocks, whatever its base select. It starts when the
+32-bit modular difference between ``time_base_0`` and that time is below
+2^31.
+
+A comparison counts only when the compare register was loaded with the base
+that the cell's current phase selects. After a change of base the first
+compare is skipped, so a value of the old base is never compared against the
+new start.
+
+6.3 End rule
+------------
+
+With end kind 0, the pulse ends when ``time_base_0`` reaches the time of its
+start plus the duration. With end kind 1, the pulse ends when the selected
+base reaches the start value at which it began plus the duration, modulo 2^32
+for time bases and modulo 7,680 for angle bases, with the same half-range
+rule as a start. A duration of 0 acts as 1. An angle duration must be below
+3,840. A pulse with end kind 1 on an angle base also ends at once when
+synchronization is lost or the stalled flag is set.
+
+6.4 Sequences and one-shot descriptors
+--------------------------------------
+
+A sequence is a descriptor that is not chained, with the chained descriptors
+that follow it. When a pulse with the chain bit clear ends, its sequence
+ends. If the first descriptor of that sequence used a time base, the cell
+enters the halted phase: it neither activates its prefetched descriptor nor
+requests another, until the host clears the queue's run bit. A time-based
+schedule therefore fires once. If the first descriptor used an angle base,
+the cell activates the next descriptor, and the replay rule of section 6.2
+keeps it to one firing per engine cycle.
+
+6.5 Timing at the ports
+-----------------------
+
+For an unchained descriptor on ``time_base_0`` that is active before its
+start value T, and a partition channel that is enabled with polarity 0, the
+channel output rises after edge T + 10 and falls after edge
+T + 10 + max(duration, 1). Pulses of every cell of every partition with the
+same start rise at the same edge.
+
+A chained descriptor that is already prefetched when the previous pulse (of
+end kind 0) ends rises max(offset, 1) cycles after that pulse falls.
+
+6.6 Output logic
+----------------
+
+Each channel ORs the pulses of the cells whose active descriptor names it.
+The channel output register then takes, for each channel i,
+
+  level(i) = FORCE_ENABLE(i) ? FORCE_LEVEL(i) : (CHANNEL_ENABLE(i) and OR of
+  pulses(i))
+
+  channel_out(i) = level(i) xor CHANNEL_POLARITY(i)
+
+and drives ``channel_out`` one cycle after the cell's phase changes.
+
+7 Host Command Packets
+======================
+
+7.1 Commands
+------------
+
+A command is a header word, followed by 0 to 2 payload words. The header's
+bits 31:28 give the opcode. The commands are listed below. Queue numbers are
+in header bits 22:16 as partition (22:21) and cell (20:16).
+
+=======  =====================  ===================================  ========
+Opcode   Command                Header fields and payload            Response
+=======  =====================  ===================================  ========
+0x1      ``DESCRIPTOR_WRITE``   bank 9:8, address 7:0; low word,     ACK
+                                high word
+0x2      ``DESCRIPTOR_READ``    bank 9:8, address 7:0                READ, 2
+0x3      ``QUEUE_WRITE``        queue 22:16; one word: base 7:0,     ACK
+                                last 15:8, bank 17:16
+0x4      ``QUEUE_READ``         queue 22:16                          READ, 1
+0x5      ``QUEUE_RUN``          queue 22:16, run 0                   ACK
+0x6      ``PARTITION_WRITE``    partition 25:24, address 23:16,      ACK
+                                data 15:0
+0x7      ``PARTITION_READ``     partition 25:24, address 23:16       READ, 1
+0x8      ``CONTROL_WRITE``      address 7:0; one data word           ACK
+0x9      ``CONTROL_READ``       address 7:0                          READ, 1
+other    (illegal)              no payload                           ERROR
+=======  =====================  ===================================  ========
+
+Header bits that the table does not name are ignored. A queue command
+whose cell number is ``COMPARE_CELLS`` or more gets an ERROR response and
+changes nothing.
+
+The ``QUEUE_READ`` data word holds base 7:0, last 15:8, bank 17:16, run 18,
+wrapped 19 and index 31:24. The ``PARTITION_READ`` data word holds the
+16-bit register in bits 15:0.
+
+7.2 Command completion
+----------------------
+
+Commands are executed one at a time, in order. A command completes when its
+effect has taken place, as the table below gives, and its response is then
+queued. The next command is not started before that.
+
+======================  ====================================================
+Command                 Complete when
+======================  ====================================================
+``DESCRIPTOR_WRITE``    both words are written in the SRAMs
+``QUEUE_WRITE``         the table entry is written
+``QUEUE_RUN``           the run bit is written, and when clearing, the
+                        cell's flush word is on the partition's return bus
+``PARTITION_WRITE``     the word is on the partition's return bus
+``PARTITION_READ``      the read data is back from the partition
+``CONTROL_WRITE``       the register is written
+======================  ====================================================
+
+A partition register write affects ``channel_out`` no later than 6 cycles
+after its ACK is first offered on the response stream.
+
+7.3 Responses
+-------------
+
+Every command gets exactly one response packet, in command order. Pulse
+events are sent between packets, never inside one. The response words are
+listed below.
+
+======  =========  ==========================================================
+Bits    Kind       Fields
+======  =========  ==========================================================
+31:28   0x1 ACK    27:24 opcode, 23:0 command header bits 23:0
+31:28   0x2 READ   27:24 opcode, 23:0 command header bits 23:0, then the
+                   data words
+31:28   0x3 EVENT  27:26 partition, 25:24 kind (0 pulse start, 1 pulse end,
+                   2 missed start), 20:16 cell, 15:0 data
+31:28   0xF ERROR  27:24 opcode, 23:0 command header bits 23:0
+======  =========  ==========================================================
+
+Event data is the low 16 bits of ``time_base_0`` at the compare that
+started or ended the pulse, as the compare register held it. For a missed
+start it is the angle seen at that compare. Unused bits are 0.
+
+The host may hold ``host_rsp_ready`` low for any time. Command responses
+are never dropped. ``host_cmd_ready`` may stay low while a response waits.
+
+8 Registers
+===========
+
+8.1 Control registers of the top
+--------------------------------
+
+The control registers are 32 bits wide, reached by ``CONTROL_WRITE`` and
+``CONTROL_READ``. Addresses not listed read 0 and ignore writes.
+
+=======  ======================  ====  =======  =========================================
+Address  Register                Mode  Reset    Fields
+=======  ======================  ====  =======  =========================================
+0x00     ``GENERATOR_CONTROL``   rw    0x400    0 enable, 1 cam select, 15:8 filter length
+0x01     ``PRESCALE``            rw    0        15:0 prescale
+0x02     ``ANGLE_OFFSET``        rw    0        12:0 offset of ``angle_base_1``
+0x03     ``STATUS``              ro    0        0 synchronized, 1 stalled, 2 revolution,
+                                                13:8 tooth
+0x04     ``TOOTH_PERIOD``        ro    0        23:0 period used for interpolation
+0x05     ``ANGLE``               ro    0        12:0 ``angle_base_0``, 28:16 ``angle_base_1``
+0x06     ``TIME_0``              ro    0        ``time_base_0``
+0x07     ``TIME_1``              ro    0        ``time_base_1``
+0x08     ``EVENT_DROPS``         rw    0        pulse events dropped at the top; a write
+                                                clears it
+=======  ======================  ====  =======  =========================================
+
+8.2 Partition registers
+-----------------------
+
+Each partition has the 16-bit registers below, reached by
+``PARTITION_WRITE`` and ``PARTITION_READ``. Addresses not listed read 0 and
+ignore writes.
+
+===========  =====================  ====  ======  ==================================
+Address      Register               Mode  Reset   Fields
+===========  =====================  ====  ======  ==================================
+0x00         ``CHANNEL_ENABLE``     rw    0       one bit a channel
+0x01         ``CHANNEL_POLARITY``   rw    0       1 inverts the channel
+0x02         ``FORCE_ENABLE``       rw    0       1 forces the channel
+0x03         ``FORCE_LEVEL``        rw    0       level of a forced channel
+0x04         ``ANGLE_WINDOW``       rw    8       12:0 window W
+0x05         ``EVENT_ENABLE``       rw    7       0 pulse start, 1 pulse end,
+                                                  2 missed start
+0x06         ``EVENT_DROPS``        rw    0       events lost in the partition,
+                                                  saturating; a write clears it
+0x07         ``CHANNEL_LEVEL``      ro    0       ``channel_out`` of the partition
+0x20 + c     ``CELL_STATUS``        ro    0       1:0 phase (0 idle, 1 waiting,
+                                                  2 pulse, 3 halted), 2 active valid,
+                                                  3 prefetch valid, 4 request
+                                                  outstanding, 5 armed, 11:8 channel
+===========  =====================  ====  ======  ==================================
+
+9 Events
+========
+
+A cell records a pulse start, a pulse end or a missed start, where
+``EVENT_ENABLE`` allows that kind, in a one-entry event slot. A new event
+in a cell whose slot is still full is lost and counted in the partition's
+``EVENT_DROPS``. Each cycle the partition sends at most one event to the top,
+taking read data first and then the cells' slots in round-robin order.
+
+At the top, each partition's pulse events enter a queue of 4 entries. An
+event that meets a full queue is dropped and counted in ``EVENT_DROPS`` of
+the top. Events leave the queues in round-robin order over the partitions,
+in cycles in which no command response is being sent. Read data from a
+partition never enters these queues, because the top reserves a response
+register for it before the read is sent. Every event that a cell records
+either reaches the response stream or is counted in exactly one of the two
+drop counters.
+
+10 Collisions and Ordering
+==========================
+
+The cases below are where requests meet on one address or resource.
+
+=================================================  =============================================
+Case                                               Outcome
+=================================================  =============================================
+Two partitions want refills from one bank in the   Round robin per bank; the loser keeps its
+same cycle                                         pending request and wins the next cycle
+Several cells of a partition have pending          Round robin over the cells, one refill issue a
+refills                                            cycle per partition
+A host descriptor write and a refill read hit      The write is held one cycle, so the refill
+the same word in the same cycle                    returns the old descriptor
+A refill is issued while the host writes the       The refill uses the entry before the write; the
+same queue table entry                             write sets the index to 0 and wins over the
+                                                   refill's index advance
+A refill of a queue is in flight when its run      The refill is discarded and never reaches the
+bit is cleared                                     cell
+A configuration word and refills are due on one    The word waits at most 4 cycles; then the top
+return bus                                         skips one refill issue for that partition
+A cell's request arrives while its queue's run     The request is dropped
+bit is clear
+Read data and pulse events on one event bus        Read data goes first
+Command responses and pulse events on the          Command responses go first; events fill the
+response stream                                    other cycles
+Host descriptor or queue writes during refills     A refill issued after the write's ACK returns
+                                                   the new data; one issued before it may return
+                                                   either
+=================================================  =============================================
+
+11 Refill Path and Latency
+==========================
+
+The refill path and its stations are internal, but they set the refill rate.
+A refill of partition 3 without contention takes 7 cycles from the cell's
+refill flag to the prefetch register, as the table below gives.
+
+=====  ==============================================================
+Cycle  Stage
+=====  ==============================================================
+0      Refill flag in the compare cell
+1      Request register of the partition
+2      Pending bit at the top
+3      Bank address register at the top
+4      SRAM samples the address; read data after the falling edge
+5      Crossbar register at the top, onto the return bus
+6      Return input register of the partition
+7      Prefetch register of the cell
+=====  ==============================================================
+
+A cell therefore takes a new descriptor at most once every 8 cycles, and a
+partition with 8 or more busy cells sustains one refill a cycle when the
+partitions' queues lie in different banks.
+
+12 Partition Ports
+==================
+
+The partition ports are listed below. Slot 0 of each bus belongs to the
+partition itself. The feedthroughs pass slot s+1 on one edge to slot s on
+the other, so the four partitions are identical.
+
+======================  =====  =========  =====================================
+Port                    Dir    Bits       Function
+======================  =====  =========  =====================================
+``base_in``             in     100        Base bus from the west
+``base_out``            out    100        Base bus to the east, from the
+                                          partition's station register
+``return_in``           in     4 x 72     Return words; slot 0 is this
+                                          partition's
+``return_out``          out    3 x 72     ``return_in`` slots 1 to 3 as slots
+                                          0 to 2
+``request_out``         out    4 x 8      Slot 0 from this partition's request
+                                          register; slots 1 to 3 are
+                                          ``request_in`` slots 0 to 2
+``request_in``          in     3 x 8      Requests from the east
+``event_out``           out    4 x 24     Slot 0 from this partition's event
+                                          register; slots 1 to 3 are
+                                          ``event_in`` slots 0 to 2
+``event_in``            in     3 x 24     Events from the east
+``channel_out``         out    16         Channel levels
+``partition_index``     in     2          Position, 0 (west) to 3 (east)
+``clk``, ``rst_n``      in     1, 1       Clock and reset from the top
+``scan_en``             in     1          Scan shift enable
+``scan_in``             in     2          Scan chain inputs
+``scan_out``            out    2          Scan chain outputs
+======================  =====  =========  =====================================
+
+A return word holds valid 71, kind 70:69 (0 descriptor, 1 replayed
+descriptor, 2 register access, 3 flush), cell 68:64 and a 64-bit payload.
+A register access payload holds data 15:0, address 23:16 and write 24. A
+request holds valid 7, cell 6:2 and kind 1:0 (0 refill). An event holds
+valid 23, kind 22:21 (0 pulse start, 1 pulse end, 2 missed start, 3 read
+data), cell 20:16 and data 15:0.
+
+The base bus is registered at the west edge of each partition (the
+station). Inside partition p it passes 3 - p further stages, chosen by
+``partition_index``, then a distribution register, then every cell's
+compare register, so every compare register of every partition sees the
+generator register's value 6 cycles later.
