@@ -123,7 +123,10 @@ which the counter restarts. With ``PRESCALE`` unchanged since reset,
 
 Every compare register of every cell loads the generator register's value 6
 cycles later. The compare register therefore holds ``time_base_0`` = n - 8
-after edge n.
+after edge n. Each partition also keeps one time register that holds
+``time_base_0`` in step with the compare registers. Every comparison in core
+clocks (a chained start, an end of end kind 0) and every captured time comes
+from this register.
 
 4.2 Crank and cam inputs
 ------------------------
@@ -239,7 +242,9 @@ a refill whenever its prefetched descriptor moves to active, and it has at
 most one request outstanding. Setting a queue's run bit issues the cell's
 first refill. Clearing it empties both descriptor registers of the cell,
 discards any refill in flight, and drops the cell's later requests until the
-run bit is set again. Refills continue without end while the run bit is set,
+run bit is set again. Setting the run bit also sets the index to 0 and
+clears the wrapped bit, so a restarted queue begins at its first entry.
+Refills continue without end while the run bit is set,
 so the queue is replayed until the host changes it.
 
 6 Compare Cell Operation
@@ -280,10 +285,11 @@ start field, in core clocks, whatever its base select. It starts when the
 32-bit modular difference between ``time_base_0`` and that time is below
 2^31.
 
-A comparison counts only when the compare register was loaded with the base
-that the cell's current phase selects. After a change of base the first
-compare is skipped, so a value of the old base is never compared against the
-new start.
+A comparison on the compare register counts only when the compare register
+was loaded with the base that the cell's current phase selects. After a
+change of base the first such compare is skipped, so a value of the old base
+is never compared against the new start. Comparisons on the partition's time
+register are never skipped.
 
 6.3 End rule
 ------------
@@ -410,7 +416,7 @@ Bits    Kind       Fields
 ======  =========  ==========================================================
 
 Event data is the low 16 bits of ``time_base_0`` at the compare that
-started or ended the pulse, as the compare register held it. For a missed
+started or ended the pulse, as the partition's time register held it. For a missed
 start it is the angle seen at that compare. Unused bits are 0.
 
 The host may hold ``host_rsp_ready`` low for any time. Command responses
@@ -493,8 +499,8 @@ The cases below are where requests meet on one address or resource.
 =================================================  =============================================
 Case                                               Outcome
 =================================================  =============================================
-Two partitions want refills from one bank in the   Round robin per bank; the loser keeps its
-same cycle                                         pending request and wins the next cycle
+Two or more partitions want refills from one       Round robin per bank; a loser keeps its pick
+bank in the same cycle                             and is served within 3 cycles
 Several cells of a partition have pending          Round robin over the cells, one refill issue a
 refills                                            cycle per partition
 A host descriptor write and a refill read hit      The write is held one cycle, so the refill

@@ -1,0 +1,207 @@
+.. ============================================================================
+.. design_review.rst
+.. Faults found in the architecture plan and their fixes
+.. ============================================================================
+
+===========================
+Timing Unit Design Review
+===========================
+
+1 Method
+========
+
+The architecture plan was reviewed before any design work by reviewers who
+had only the customer's requirements and the plan. Their task was to break
+the plan. They worked concrete cases through it step by step (area and pin
+counts against the floorplan, timing budgets across boundaries and corners,
+the clock and power plans, and the design's own hazards), recomputed its
+budgets, and reported only the faults that they could show with a failing
+case. The plan was then fixed (R1 to R8). A second reading of the plan found
+five more faults, each present in the plan as written (R9 to R13). These are
+now settled in the Timing Unit Interface Specification. A later change to the
+architecture is reviewed in the same way.
+
+2 Faults
+========
+
+The faults are listed below with their failing cases, their fixes and the
+test or run that covers each. Testbench runs are named by their ``+test``
+argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Angle compares fail at the wrap. A pulse on ``angle_base_0`` from
+       7,600 for 160 steps has its end at 7,760, which the angle never
+       reaches after 7,679, so the channel stays on. A start of 200 seen at
+       an angle of 7,000 reads as passed and fires 880 steps early, and a
+       one-entry queue replayed at 1,200 fires its start of 1,000 at once.
+     - high
+     - Angle sums and differences are taken modulo 7,680, and a start
+       counts as reached only within the partition's window behind it.
+       Otherwise the cell waits for the next engine cycle (Timing Unit
+       Interface Specification, section 6.2).
+     - ``+test=angle_wrap``, with starts, ends and chained starts across
+       the wrap on both angle bases, and a one-entry queue
+   * - R2
+     - The angle freezes and jumps at the gap. At 3,000 rpm (tooth period
+       333 us) the generator stops one period after the last tooth before
+       the gap, as if that tooth were late. The angle stands for 12 degrees
+       of crank and jumps 128 steps at the next tooth, then 43 more at the
+       tooth after, whose step interval was taken from the gap period.
+     - high
+     - Once synchronized, the generator steps through the two missing teeth
+       at the last normal period, and the tooth after the gap uses the gap
+       period divided by 3 (Timing Unit Interface Specification, sections
+       4.3 and 4.4).
+     - ``+test=gap``, asserting a single-step advance through every gap at
+       constant speed, and with a late tooth
+   * - R3
+     - The refill rate is below one a cycle. With a register station in
+       every partition on the request and return buses, the refill latency
+       of P3 was 13 cycles and its loop 14. Eight cells then give 8/14 =
+       0.57 refills a cycle and 13 cells 0.93, both within the accepted
+       sizing range.
+     - high
+     - The return, request and event feedthroughs are buffered wire with no
+       register. The latency of P3 is 7 cycles and its loop 8, so 8 cells
+       sustain one refill a cycle (Timing Unit Specification, sections 3.2
+       and 3.3).
+     - ``+test=workload`` at the chosen ``COMPARE_CELLS`` (figure
+       ``refill_rate``, at least 1.0 in sign-off), and the netlist
+       simulation of the refill latency of P3
+   * - R4
+     - Partition read data is lost with pulse events. Under the refill-rate
+       workload each partition sends about one event a cycle, and four
+       event buses feed a response stream of one word a cycle, so the event
+       queue drops. A partition register read that returns as an event is
+       dropped too, and the host waits forever. The 2-bit event kind also
+       had no code left for a write acknowledgement.
+     - high
+     - The top acknowledges partition writes. One partition read is
+       outstanding at a time, with a response register reserved before it
+       leaves, and read data goes ahead of pulse events on the event bus.
+       Only pulse events are dropped, and the drops are counted (Timing Unit
+       Interface Specification, sections 7.3 and 9).
+     - ``+test=read_saturation``, with ``host_rsp_ready`` held low,
+       checking that every read completes and that the drop counters match
+       the missing events
+   * - R5
+     - Host reads and configuration writes starve behind refills. At one
+       refill a cycle, port 1 of every bank and every return bus are busy
+       each cycle. With refills always first, a host read of a bank or a
+       configuration write to a partition waited for the whole run, and the
+       in-order command stream held every later command, a channel disable
+       included.
+     - medium
+     - Host reads use SRAM port 0, which serves the host alone. A
+       configuration word waits at most 4 cycles for its return bus, and
+       then the top skips one refill issue for that partition (Timing Unit
+       Interface Specification, section 10).
+     - ``+test=host_under_load``, asserting both bounds during full refill
+       traffic
+   * - R6
+     - Scan shift clears the chains. The reset synchronizer and the reset
+       register of each partition were on the chains. A 0 shifted through
+       one of them clears every flip-flop behind it, so that partition's
+       chains shift out zeros.
+     - high
+     - Those registers are kept off the chains, and the internal resets are
+       held inactive while ``scan_en`` is 1 (Timing Unit Specification,
+       section 8).
+     - scan shift simulation through every chain on the routed netlists,
+       with patterns of zeros and ones
+   * - R7
+     - Turned SRAMs cannot reach the met5 grid. The SRAM's ``vccd1`` and
+       ``vssd1`` pins are vertical met4 bars along its short edges. Turned
+       by 90 degrees, the bars run parallel to the horizontal met5 straps,
+       and a strap gets a via only where it happens to lie on a bar (about
+       3% of placements), so the eight macros are left unpowered.
+     - high
+     - The macros are not turned. The south row is in R0 and the north row
+       in MX, so both read ports face the middle channel (Timing Unit
+       Specification, section 5.2).
+     - sign-off grid and IR checks at the top, and the floorplan check
+       script (macro orientation)
+   * - R8
+     - The floorplan misses both utilization targets. 19,000 cells of about
+       12 um2 at 60% need 380,000 um2, but the partition was 290 x 1,130 um
+       (328,000 um2, about 70%). At the top, standard cells alone over the
+       area left by macros and halos gave about 27%, and the turned SRAM
+       block left no room for the strips.
+     - high
+     - Utilization counts standard cells, taps and macros over the core. A
+       partition's core is its cell area over 0.60, and the top's cells,
+       SRAMs and partitions fill 54% of its core, which gives a die of about
+       3.94 x 1.575 mm from the estimates (Timing Unit Specification,
+       section 5.1).
+     - floorplan check script on every placed and routed database, and the
+       outline in the specification's limits from RTL freeze
+   * - R9
+     - A replayed descriptor fires again as soon as its pulse ends. A
+       one-entry queue holds an unchained ``time_base_0`` descriptor with
+       start 1,000,000 and duration 100,000. Its replayed copy becomes
+       active at 1,100,000, where the start lies less than 2^31 behind, so
+       it fires at once and again after each refill. An angle descriptor
+       whose pulse is shorter than the window does the same (start 1,000,
+       duration 3 and window 8, where the copy is active at 1,003 and the
+       start is still inside the window).
+     - high
+     - An unchained time-based sequence fires once and then halts its cell
+       until the host clears the run bit. A replayed angle descriptor can
+       fire only after a compare has seen its start outside the window
+       (Timing Unit Interface Specification, sections 6.2 and 6.4).
+     - ``+test=one_shot``
+   * - R10
+     - A pulse that starts at an angle has no width in time. Start and end
+       were compared on one base, so the width was in angle steps. At 6,000
+       rpm a step lasts 2.6 us, 260 times the 10 ns resolution, and the
+       width changes with speed. A stalled engine leaves the injector open,
+       and a chained offset in time after an angle pulse has no meaning.
+     - high
+     - The end kind bit chooses the unit of the duration, with core clocks
+       as the default, and chained offsets are in core clocks. A pulse
+       whose end is in angle ends at once when synchronization is lost or
+       the engine stalls (Timing Unit Interface Specification, sections
+       5.1, 6.2 and 6.3).
+     - ``+test=angle_width``
+   * - R11
+     - The first compare after a change of base uses the old base. An angle
+       pulse ends at 1,003, and the next descriptor selects ``time_base_0``
+       with start 0xC0000000 while ``time_base_0`` is 0xBFFF0000. The
+       compare register still holds the angle 0x3EB, and 0x3EB - 0xC0000000
+       modulo 2^32 is 0x400003EB, below 2^31, so the pulse starts 655 us
+       early.
+     - high
+     - The compare register carries the select of the base that it holds,
+       and a compare counts only when that select matches the cell's phase,
+       so the first compare after a change is skipped (Timing Unit
+       Interface Specification, section 6.2).
+     - ``+test=base_change``
+   * - R12
+     - Nothing starts a cell's first refill or removes the descriptors it
+       holds. If a cell requests whenever its prefetch is empty, it loads
+       whatever the SRAM holds straight after reset, such as an angle start
+       of 50,000 that is never reached.
+     - high
+     - Each queue has a run bit, cleared by reset. Setting it issues the
+       first refill, and clearing it empties the cell and discards refills
+       in flight (Timing Unit Interface Specification, sections 5.2 and 10).
+     - ``+test=run_bit``
+   * - R13
+     - The read index is undefined when the host replaces a queue table
+       entry during a refill. With length 16 and index 9, a new entry with
+       base 64 and length 4 that keeps the advanced index 10 sends the next
+       refill to address 74, a descriptor of another cell.
+     - high
+     - A queue table write sets the index to 0 and wins over an index
+       advance in the same cycle (Timing Unit Interface Specification,
+       section 10).
+     - ``+test=queue_rewrite``

@@ -1,0 +1,451 @@
+.. ============================================================================
+.. specification.rst
+.. Design, floorplan, clocking and power of the timing unit
+.. ============================================================================
+
+===========================
+Timing Unit Specification
+===========================
+
+1 Design
+========
+
+The timing unit turns a 60-2 crank wheel and two cam inputs into engine
+angle and drives 64 injector and ignition channels from queues of pulse
+descriptors. It is built in sky130hd and runs on one 100 MHz clock, whose
+period is set by the 10 ns pulse-width resolution of the injector drivers.
+The ports, command packets, registers and cycle timing seen at the ports are
+given in the Timing Unit Interface Specification.
+
+The block is hardened as two levels. The top level ``timing_unit`` holds the
+angle generator, the descriptor store with its eight SRAMs, the bank crossbar
+and the host interface. Four instances of the hardened partition
+``compare_partition`` sit in a row east of it, and each holds
+``COMPARE_CELLS`` compare cells and the output logic of 16 channels. There is
+no second clock domain, so the crank and cam pins and the reset are the only
+asynchronous inputs.
+
+1.1 Angle generator
+-------------------
+
+The crank and cam pins pass through ``synchronizer`` wrappers and a noise
+filter placed by the pins. A 24-bit counter measures each tooth period. The
+generator detects the missing-tooth gap and the 720-degree cycle and
+interpolates the angle in 1/64-tooth steps, 7,680 steps to the cycle. Once
+synchronized it keeps stepping through the two missing teeth at the last
+normal period, so the angle advances one step at a time at constant speed.
+It drives the 100-bit base bus from one register, the generator register,
+which holds two 32-bit time bases, two 16-bit angle bases and four status
+flags (Timing Unit Interface Specification, section 4).
+
+1.2 Descriptor store and crossbar
+---------------------------------
+
+The store has four banks of 256 descriptors of 64 bits. A bank is two
+``descriptor_ram`` macros at one address, the low word in one and the high
+word in the other. Port 1 of each SRAM is read only and serves refills alone.
+Port 0 serves host writes and host reads, so host traffic does not wait for
+refills at the SRAMs. Each compare cell owns one circular queue, described by
+an entry of the queue table at the top. The 4 x 4 crossbar takes the read
+data of each bank to the return bus of the partition that asked for it.
+
+1.3 Host interface
+------------------
+
+The host interface executes command packets from the 32-bit command stream
+one at a time and returns responses and pulse events on the 32-bit response
+stream. Partition registers are written over the return bus, and one
+partition read is outstanding at a time. Pulse events wait in a queue of four
+entries per partition at the top.
+
+1.4 Compare partition
+---------------------
+
+Each compare cell holds an active and a prefetched descriptor. Each cycle it
+registers the base that its current phase selects (the compare register) and
+compares it with the start or the end of the pulse. Durations of end kind 0,
+chained starts and event data are timed on ``time_base_0`` at the same stage
+as the compare register. Chained descriptors give the pilot, main and post
+pulses of one injection, or the dwell and spark of one coil. The descriptor
+registers are clock gated by their load enables. The output logic ORs the
+pulses of the cells mapped to each channel and applies the channel's enable,
+polarity and forced level. The compare rules are given in the Timing Unit
+Interface Specification, section 6.
+
+2 Names
+=======
+
+The names below are used by the specification's limits, the constraints and
+the flow scripts, and must not change.
+
+=========================  ====================================================
+Item                       Name
+=========================  ====================================================
+Top level and its module   ``timing_unit``
+Partition and its module   ``compare_partition``, instances ``u_partition_0``
+                           (P0, west) to ``u_partition_3`` (P3, east)
+Clock port, SDC clock      ``clk``, ``core_clk``
+Modes                      ``func`` (10 ns, ``scan_en`` 0), ``shift`` (40 ns,
+                           ``scan_en`` 1)
+Corners                    ``ss_100C_1v60`` (slow), ``tt_025C_1v80``
+                           (typical), ``ff_n40C_1v95`` (fast)
+Sizing parameter           ``COMPARE_CELLS`` in ``timing_unit_pkg``, 16
+                           planned, 8 to 20 accepted
+SRAM macro                 ``sky130_sram_1kbyte_1rw1r_32x256_8``, behind
+                           ``descriptor_ram``
+Wrappers                   ``clock_gate`` (``sky130_fd_sc_hd__sdlclkp``),
+                           ``synchronizer`` (two flip-flops)
+=========================  ====================================================
+
+3 Pipeline and Stations
+=======================
+
+3.1 Base bus
+------------
+
+The generator register is placed by the west edge of P0. Each partition
+registers the base bus once at its west edge (the station) and carries the
+station's output across itself as buffered wire to ``base_out`` on its east
+edge, where the next partition's station takes it. Inside partition p the bus
+then passes 3 - p equalizing stages, selected by the static input
+``partition_index``, and a distribution register at the centre of the
+partition, which feeds the compare registers.
+
+The stations of the base bus are listed below, with the cycle at which each
+holds a given generator value.
+
+====================================  ============================  =====
+Stage                                 Placed                        Cycle
+====================================  ============================  =====
+Generator register                    top, by the west edge of P0   0
+Station of partition p                west edge of partition p      1 + p
+Last of the 3 - p equalizing stages   partition p                   4
+Distribution register                 centre of the partition       5
+Compare register of each cell         compare cell                  6
+====================================  ============================  =====
+
+Every compare register of every partition sees a generator value 6 cycles
+after the generator register, against a limit of 7, so cylinders on different
+partitions match to one tick of the time base.
+
+3.2 Refill path
+---------------
+
+The return, request and event feedthroughs are buffered wire with no
+register, because a register in each partition would lengthen the refill
+loop. A partition's own slot is registered where it enters or leaves the
+partition. A refill of the farthest partition without contention passes the
+stations below.
+
+=====  ===========================================  ===========================
+Cycle  Stage                                        Placed
+=====  ===========================================  ===========================
+0      Refill flag                                  compare cell of P3
+1      Request register                             P3, slot 0 of
+                                                    ``request_out``
+2      Pending bit, reached through P2, P1 and P0   top, east logic strip
+3      Bank address register                        top
+4      SRAM samples the address, data after the     SRAM block, port 1
+       falling edge
+5      Crossbar register                            top, east logic strip
+6      Return input register, reached through P0,   P3, slot 0 of
+       P1 and P2                                    ``return_in``
+7      Prefetch register                            compare cell of P3
+=====  ===========================================  ===========================
+
+The other partitions take the same 7 cycles, against a limit of 14. The SRAM
+read data is buffered at the macro pins and registered only after the
+crossbar, which leaves about 4.5 ns from the falling edge to the crossbar
+register. A feedthrough crossing of one partition is budgeted at 1.5 ns at
+the slow corner. The request from P3 and the return to P3 each cross three
+partitions in one cycle, which takes 4.5 ns of the 9.7 ns left after the setup
+uncertainty.
+
+The refill protocol is model-checked before the store's RTL is written, with
+two partitions, two banks, two cells and queues of two entries. Contention
+for a bank or a return bus is resolved as given in the Timing Unit Interface
+Specification, section 10.
+
+3.3 Refill loop and rate
+------------------------
+
+A cell raises its next request in the cycle after its prefetch register
+loads, so its refill loop is the latency plus one, 8 cycles. The top issues
+at most one refill a cycle for each partition. A partition therefore sustains
+one refill a cycle when 8 or more of its cells are busy and the partitions'
+queues lie in different banks, which holds over the accepted range of
+``COMPARE_CELLS``.
+
+The workload run of the top-level testbench measures the figure
+``refill_rate``, the lowest of the four partitions' refills a cycle over
+1,000 cycles of steady traffic. In that run each partition's queues lie in
+its own bank and the host sends no configuration words. The specification's
+limits require 1.0. The run must keep every cell busy, for example with
+queues of chained descriptors, because an unchained time-based sequence
+halts its cell after one firing (Timing Unit Interface Specification,
+section 6.4).
+
+4 Buses and Slots
+=================
+
+Some 500 bus bits cannot pass in the 20 um channels, so each partition
+carries the buses of the partitions east of it. Slot 0 of each bus belongs to
+the partition itself, and the feedthrough takes slot s + 1 on one edge to
+slot s on the other. The four instances are therefore identical, and every
+feedthrough ends in P3. The top ties the inputs that nothing drives (the
+return slots of P1 to P3 that no partition feeds, and the east request and
+event inputs of P3) and leaves the east outputs of P3 open. The partition
+ports and word formats are given in the Timing Unit Interface Specification,
+section 12.
+
+The bus bits at the two edges of a partition are counted below.
+
+=========  ============  ============
+Bus        West edge     East edge
+=========  ============  ============
+Base       100           100
+Return     4 x 72 = 288  3 x 72 = 216
+Request    4 x 8 = 32    3 x 8 = 24
+Event      4 x 24 = 96   3 x 24 = 72
+Total      516           412
+=========  ============  ============
+
+The pin of slot s on the east edge lies at the same height as the pin of slot
+s on the west edge, so the wires cross each channel straight on met3. Pin
+positions, layers, stations and each partition's port budgets are given in
+Partition Budgets and Bus Plan.
+
+5 Floorplan
+===========
+
+5.1 Sizes
+---------
+
+Utilization is the area of standard cells, taps and macros over the core
+area, as the layout tools report it. A partition's core is its cell area
+divided by 0.60. At the top, the standard cells, the eight SRAMs and the four
+partition outlines together fill 54% of the core. The die is a 2.5:1
+rectangle.
+
+The cell areas rest on about 19,000 cells per partition and 19,000 at the
+top, at about 12 um2 a cell. Every figure derived from them is marked as an
+estimate and is replaced after trial synthesis. If the outline would then
+pass 7 mm2, ``COMPARE_CELLS`` comes down within its range. The sizes follow
+in the order below.
+
+===================  ===============================  ========================
+Item                 Arithmetic                       Result
+===================  ===============================  ========================
+Partition cells      19,000 x 12 um2                  228,000 um2 (estimate)
+Partition core       228,000 / 0.60                   380,000 um2 (estimate)
+Top cells            19,000 x 12 um2                  228,000 um2 (estimate)
+SRAMs                8 x 479.78 x 397.5 um            1,525,700 um2
+Partitions           4 x 380,000                      1,520,000 um2 (estimate)
+Top core             3,273,700 / 0.54                 6.06 mm2 (estimate)
+Die, 2.5:1           core plus about 13 um a side     3.94 x 1.575 mm,
+                                                      6.2 mm2 (estimate)
+Core                 die less the margin              3.91 x 1.55 mm
+                                                      (estimate)
+Partition height     core less strips of about        1,450 um (estimate)
+                     50 um north and south
+Partition width      380,000 / 1,450                  262 um (estimate)
+Partition row        4 x 262 + 3 x 20                 1,108 um (estimate)
+SRAM block           4 x 479.78 by 2 x 397.5 um       1,919 x 795 um, plus the
+                                                      middle channel
+===================  ===============================  ========================
+
+The die stays under the 7 mm2 limit. West of the partition row, about 880 um
+of core width remains beside the SRAM block for the west strip and the east
+logic strip (estimate). The top's own cells take less than a tenth of the
+area left after the SRAMs and the partitions (0.23 of about 3.0 mm2), which
+leaves the strips room for the bus buffers, the clock trunk and the output
+buffers.
+
+5.2 Arrangement
+---------------
+
+From west to east, the die holds the following.
+
+- A west strip with the host interface, the reset synchronizer and the scan
+  ports.
+- The SRAM block of four columns, one for each bank, and two rows. The low
+  words are in the south row, in orientation R0, and the high words in the
+  north row, in orientation MX. The read ports (port 1) of both rows face a
+  middle channel, which carries the read-data buffers, the refill addresses
+  and the crossbar inputs east. The host ports (port 0) face the north and
+  south strips. The macros are not turned, because their vertical met4
+  supply bars must cross the horizontal met5 straps. Nothing routes over a
+  macro.
+- An east logic strip along the west edge of P0 with the queue table, the
+  pending bits and arbiters, the crossbar registers, the event queue and the
+  generator register.
+- Partitions P0 to P3 in a row, all in orientation R0, spanning the core
+  height less the north and south strips, with plain channels of 20 um
+  between them.
+
+The north strip carries the crank and cam synchronizers at its west end and
+the output buffers of ``channel_out`` above each partition. The south strip
+carries the clock trunk and the wiring to the partitions' south-edge pins.
+
+The pins are placed as listed below.
+
+=============================================  ===============================
+Pins                                           Edge
+=============================================  ===============================
+Host streams, ``rst_n``, ``scan_en``,          top, west
+``scan_in``, ``scan_out``
+``crank_in``, ``cam_in``                       top, north, west end
+``channel_out`` bits 16p to 16p+15             top, north, above partition p
+``clk``                                        top, south, at the east corner
+Base, return, request and event buses          partition, west and east
+``channel_out``                                partition, north
+``clk``, ``rst_n``, scan, ``partition_index``  partition, south (clock pin in
+                                               the middle)
+=============================================  ===============================
+
+The partitions route on met1 to met4. The top routes signals on met1 to met4
+and uses met5 for power only.
+
+6 Clocking
+==========
+
+The clock enters on the south edge at the east corner, beside the
+microcontroller's clock controller and about 3 mm from the SRAMs. A trunk of
+clock buffers, routed with double width and double spacing, runs west along
+the south strip to the root buffer. The root is placed where the latency to
+the farthest SRAM equals the latency to the partition clock pins plus the
+partitions' own insertion delay. From the root, one branch feeds the top's
+tree (its registers and the clock pins of all 16 SRAM ports), and a
+delay-matched branch feeds the four partition clock pins.
+
+The clock limits below hold across both levels, SRAM clock pins included,
+and are measured on flat timing in both modes.
+
+============================================  ==========
+Limit                                         Value
+============================================  ==========
+Insertion delay, ``clk`` to any clock pin     7.5 ns
+Skew across both levels                       0.7 ns
+Skew between stations of neighbouring         0.1 ns
+partitions
+Uncertainty, setup                            0.3 ns
+Uncertainty, hold                             50 ps
+============================================  ==========
+
+The partitions have identical trees, so the skew between the stations of
+neighbouring partitions is the difference of the top's arrivals at their
+clock pins. Each base-bus station path crosses a whole partition width, which
+gives it hold margin. The test enable of every ``clock_gate`` is
+``scan_en``.
+
+7 Power Grid
+============
+
+Each partition has met1 rails and vertical met4 straps, and its supply pins
+are on met4. The top has met4 straps in its own area and horizontal met5
+straps across the whole die. Through via4 the met5 straps join the
+partitions' met4 straps and the vertical met4 supply bars of the SRAMs,
+whose supplies ``vccd1`` and ``vssd1`` join ``VPWR`` and ``VGND``. The top is
+fed at both ends of each met5 strap, on the west and east edges. A
+partition's own analysis is fed at the points where the top's met5 straps
+cross its met4 straps.
+
+The static drop of the two levels adds, so the 3% limit per rail is divided
+as below.
+
+=============  ======  ==============================================
+Level          Drop    Power taken
+=============  ======  ==============================================
+Top            2%      cells from the workload run, 6 mW per SRAM
+                       (estimate)
+Partition      1%      cells from the workload run
+Both levels    3%
+=============  ======  ==============================================
+
+8 Scan
+======
+
+The block has ten scan chains, each on its own pin pair at the top, as
+listed below.
+
+=====================  ======  ====================================
+Level                  Chains  Pins of the level
+=====================  ======  ====================================
+``compare_partition``  2       ``scan_in[1:0]``, ``scan_out[1:0]``
+``timing_unit``        2       own chains
+Whole block            10      ``scan_in[9:0]``, ``scan_out[9:0]``
+=====================  ======  ====================================
+
+A chain holds at most about 2,000 flip-flops (estimate). The chains shift in
+mode ``shift`` at 25 MHz with ``scan_en`` at 1. The reset synchronizer and
+the partitions' reset registers are kept off the chains, and the internal
+resets are held inactive while ``scan_en`` is 1, so shifting cannot clear a
+chain. The SRAMs are not scanned.
+
+9 Reset
+=======
+
+The block has one clock domain and one reset. ``rst_n`` asserts
+asynchronously and is released through a two-stage reset synchronizer at the
+top. Each partition registers its reset input once more, so the partitions
+leave reset one cycle after the top. No port accepts a transfer until the
+whole path behind it is out of reset. The SRAM contents are kept, and every
+queue's run bit is cleared, so no cell refills until the host sets it. The
+release timing at the ports, the minimum reset length and the effect of a
+reset in mid-traffic are given in the Timing Unit Interface Specification,
+section 3.
+
+10 Targets
+==========
+
+The targets of the customer's statement are listed below with the place where
+each is measured. Sign-off means the sign-off command at each level with the
+specification's limits.
+
+=============================  ==============================  ==============================
+Target                         Value                           Measured by
+=============================  ==============================  ==============================
+Core clock, ``func``           100 MHz                         sign-off timing, flat timing
+                                                               script
+Scan shift clock, ``shift``    25 MHz                          sign-off timing, flat timing
+                                                               script
+Crank and cam inputs           asynchronous                    sign-off clock-domain crossing
+                                                               check
+Setup                          ``ss_100C_1v60``                sign-off timing, flat timing
+                                                               script
+Hold                           ``ss_100C_1v60``,               sign-off timing, flat timing
+                               ``ff_n40C_1v95``                script
+Clock uncertainty              0.3 ns setup, 50 ps hold        sign-off timing
+Host streams                   4.5 ns input and output delay   sign-off port budgets, top
+Output channels                3.5 ns output delay             sign-off port budgets, top
+Utilization                    60% partitions, 54% top         floorplan check script
+Insertion delay                7.5 ns, both levels             flat timing script
+Clock skew                     0.7 ns, both levels             flat timing script
+Hold buffers                   under 2% of cell area           hold-buffer script on each
+                                                               routed database
+Static IR drop                 3% per rail, 2% top and 1%      sign-off grid and IR checks
+                               partition, 6 mW per SRAM
+Outline                        2.5:1, under 7 mm2              floorplan check script, and
+                                                               the specification's limits
+                                                               from RTL freeze
+Channels between partitions    20 um at most                   floorplan check script
+Pin sides                      section 5.2                     floorplan check script
+Routing layers                 met1 to met4 signals, met5      sign-off routing layers,
+                               power only at the top           floorplan check script
+Base-bus latency               equal, 7 cycles at most         netlist simulation of the
+                                                               routed netlists
+Refill latency                 14 cycles at most without       netlist simulation of the
+                               contention                      routed netlists
+Refill rate                    one a cycle per partition,      ``+test=workload``, figure
+                               banks distinct                  ``refill_rate`` in sign-off
+Feedthroughs                   identical in the four           bus plan check script
+                               instances, ending in P3
+Budgets and bus plan           match the routed design         bus plan check script
+Partition size                 about 19,000 cells,             trial synthesis, sign-off
+                               ``COMPARE_CELLS`` 8 to 20       size check
+Scan                           ten chains, reset registers     scan shift simulation,
+                               off the chains                  floorplan check script
+Both levels                    sign-off passes, flat timing    sign-off, flat timing script
+                               with extracted parasitics
+                               in both modes
+=============================  ==============================  ==============================
