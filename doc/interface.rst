@@ -140,8 +140,8 @@ edge is a rising edge of the filtered level of the cam input that
 
 A rising edge of ``crank_in`` that is sampled at edge n, and then held, sets
 the tooth-edge flag in the generator register after edge
-n + ``FILTER_LENGTH`` + 2, within one cycle, because the input is
-asynchronous.
+n + max(``FILTER_LENGTH``, 1) + 2. Because the input is asynchronous, the
+edge at which it is first sampled may be one later than expected.
 
 4.3 Tooth periods and synchronization
 -------------------------------------
