@@ -123,9 +123,9 @@ which the counter restarts. With ``PRESCALE`` unchanged since reset,
 
 Every compare register of every cell loads the generator register's value 6
 cycles later. The compare register therefore holds ``time_base_0`` = n - 8
-after edge n. Each partition also keeps one time register that holds
-``time_base_0`` in step with the compare registers. Every comparison in core
-clocks (a chained start, an end of end kind 0) and every captured time comes
+after edge n. Each partition also keeps one aligned register that holds the
+base bus in step with the compare registers. Captured times and angles (the
+start of a pulse, the end of a pulse for a chained start, event data) come
 from this register.
 
 4.2 Crank and cam inputs
@@ -285,17 +285,31 @@ start field, in core clocks, whatever its base select. It starts when the
 32-bit modular difference between ``time_base_0`` and that time is below
 2^31.
 
-A comparison on the compare register counts only when the compare register
-was loaded with the base that the cell's current phase selects. After a
-change of base the first such compare is skipped, so a value of the old base
-is never compared against the new start. Comparisons on the partition's time
-register are never skipped.
+Each cycle the compare register loads the base that the cell's phase
+selects, as the table below gives.
+
+=========================  ==================================
+Phase                      Base loaded
+=========================  ==================================
+Waiting, not chained       the descriptor's base select
+Waiting, chained           ``time_base_0``
+Pulse, end kind 0          ``time_base_0``
+Pulse, end kind 1          the descriptor's base select
+Idle or halted             ``time_base_0``
+=========================  ==================================
+
+A comparison counts only when the compare register was loaded with the base
+that the cell's current phase selects. After a change of base the first
+compare is skipped, so a value of the old base is never compared against the
+new start.
 
 6.3 End rule
 ------------
 
 With end kind 0, the pulse ends when ``time_base_0`` reaches the time of its
-start plus the duration. With end kind 1, the pulse ends when the selected
+start plus max(duration, 1), so a late start keeps its full length. A pulse
+that started on another base than ``time_base_0`` loses its first end
+compare to the change of base, so it lasts max(duration, 2) cycles. With end kind 1, the pulse ends when the selected
 base reaches the start value at which it began plus the duration, modulo 2^32
 for time bases and modulo 7,680 for angle bases, with the same half-range
 rule as a start. A duration of 0 acts as 1. An angle duration must be below
@@ -416,7 +430,7 @@ Bits    Kind       Fields
 ======  =========  ==========================================================
 
 Event data is the low 16 bits of ``time_base_0`` at the compare that
-started or ended the pulse, as the partition's time register held it. For a missed
+started or ended the pulse, as the partition's aligned register held it. For a missed
 start it is the angle seen at that compare. Unused bits are 0.
 
 The host may hold ``host_rsp_ready`` low for any time. Command responses
