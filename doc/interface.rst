@@ -87,7 +87,9 @@ and pulse in progress. Commands must be sent again after reset. A pulse that
 was on at the reset ends at once because ``channel_out`` is cleared.
 
 While ``scan_en`` is 1 the internal resets are held inactive, so shifting
-never clears a chain. ``scan_en`` must be 0 in functional operation.
+never clears a chain. ``scan_en`` must be 0 in functional operation. Scan
+pins 1:0 carry the top's own two chains, and pins 2p+3:2p+2 carry the two
+chains of partition p.
 
 4 Time and Angle Bases
 ======================
@@ -385,9 +387,17 @@ Header bits that the table does not name are ignored. A queue command
 whose cell number is ``COMPARE_CELLS`` or more gets an ERROR response and
 changes nothing.
 
-The ``QUEUE_READ`` data word holds base 7:0, last 15:8, bank 17:16, run 18,
-wrapped 19 and index 31:24. The ``PARTITION_READ`` data word holds the
-16-bit register in bits 15:0.
+The ``DESCRIPTOR_READ`` data words are the low word, then the high word. The
+``QUEUE_READ`` data word holds base 7:0, last 15:8, bank 17:16, run 18,
+wrapped 19 and index 31:24, as the table held them in the cycle before the
+read, so a refill in flight may or may not show in the index. The
+``PARTITION_READ`` data word holds the 16-bit register in bits 15:0.
+
+``QUEUE_WRITE`` leaves the run bit as it is. ``QUEUE_RUN`` with run 1 on a
+queue that is already running changes nothing and issues no second refill.
+``QUEUE_RUN`` with run 0 always sends a flush word, even to a stopped queue.
+A ``CONTROL_WRITE`` to a read-only or unlisted address is acknowledged and
+changes nothing.
 
 7.2 Command completion
 ----------------------
