@@ -1,0 +1,196 @@
+.. ============================================================================
+.. budgets.rst
+.. Partition port budgets and the bus plan
+.. ============================================================================
+
+==============================
+Partition Budgets and Bus Plan
+==============================
+
+1 Design
+========
+
+Four copies of ``compare_partition`` (``u_partition_0`` to ``u_partition_3``,
+P0 to P3 from west to east) sit in a row in orientation R0, with plain
+channels of 20 um or less between them. Each copy carries the buses of the
+partitions east of it. Slot 0 of a bus is the partition's own, and the
+feedthrough moves slot s + 1 on one edge to slot s on the other, so the four
+copies are identical and the feedthroughs end in P3. The return bus runs from
+west to east, and the request and event buses run from east to west.
+
+The bus pins are on met3, 516 on the west edge and 412 on the east edge. Each
+east pin lies at exactly the height of the west pin of the same bus, slot and
+bit, so every wire crosses a channel straight.
+
+2 Budgets
+=========
+
+2.1 Reference
+-------------
+
+Every budget counts from the mean clock arrival at the partition's registers,
+at the slow corner (ss_100C_1v60), with 0.3 ns of setup uncertainty. Budgets
+are shares of the period, so the shift mode (40 ns) gets four times the
+figures of the func mode (10 ns). Every ``-min`` delay is 0 ns.
+
+2.2 Derivation
+--------------
+
+A feedthrough crossing of one partition, buffered wire from a pin on one edge
+to a pin on the other, is budgeted at 1.5 ns at the slow corner. A channel is
+short enough to count as part of the crossing.
+
+The top's crossbar register drives the return bus to P0's west edge within
+1.5 ns, so slot s reaches the west edge of partition k at 1.5 + 1.5k ns. Slot
+s is in use at partition k only while k + s is 3 or less, so its latest
+arrival at any copy is 6.0 - 1.5s ns, which is its input delay. It leaves the
+east edge as slot s - 1 at most one crossing later, which gives east slot j an
+output delay of 10 - 0.3 - (6.0 - 1.5j) = 3.7 + 1.5j ns. Slot 0 is registered
+at the west edge, and its path from the pin has 3.7 ns less setup.
+
+A partition's own request and event words leave registers at its west edge
+and must reach the pin within 1.5 ns. Slot s reaches the east edge of the
+partition to the west at 1.5 + 1.5s ns, which is the input delay of east slot
+s, and after one more crossing leaves the west edge as slot s + 1. West slot j
+therefore has an output delay of 10 - 0.3 - (1.5 + 1.5j) = 8.2 - 1.5j ns. Slot
+3 leaves P0 at 6.0 ns at the latest, which leaves the top 3.7 ns to its
+pending register.
+
+The base bus is registered in each partition's west station and crosses the
+partition as buffered wire to ``base_out``. That output is due 2.0 ns after
+the clock (clock to output and one crossing), an output delay of 7.7 ns. The
+next partition's ``base_in``, or P0's from the generator register beside it,
+arrives by the same 2.0 ns, which is its input delay.
+
+``channel_out`` leaves the partition's output register and passes the top's
+output buffers in the north strip before the top's 3.5 ns output delay.
+Keeping 1.0 ns for that wiring gives the partition an output delay of 4.5 ns.
+
+2.3 Port budgets
+----------------
+
+The port budgets of ``compare_partition`` are listed below by bus and slot.
+Bits of a slot are numbered from 0, so slot s of a 72-bit bus is
+``[72s + 71:72s]``.
+
+.. csv-table::
+   :header: "Port", "Direction", "Slot", "Bits a slot", "Func -max (ns)", "Shift -max (ns)"
+   :widths: 18, 10, 6, 10, 14, 14
+
+   "base_in", "in", 0, 100, 2.0, 8.0
+   "base_out", "out", 0, 100, 7.7, 30.8
+   "return_in", "in", 0, 72, 6.0, 24.0
+   "return_in", "in", 1, 72, 4.5, 18.0
+   "return_in", "in", 2, 72, 3.0, 12.0
+   "return_in", "in", 3, 72, 1.5, 6.0
+   "return_out", "out", 0, 72, 3.7, 14.8
+   "return_out", "out", 1, 72, 5.2, 20.8
+   "return_out", "out", 2, 72, 6.7, 26.8
+   "request_in", "in", 0, 8, 1.5, 6.0
+   "request_in", "in", 1, 8, 3.0, 12.0
+   "request_in", "in", 2, 8, 4.5, 18.0
+   "request_out", "out", 0, 8, 8.2, 32.8
+   "request_out", "out", 1, 8, 6.7, 26.8
+   "request_out", "out", 2, 8, 5.2, 20.8
+   "request_out", "out", 3, 8, 3.7, 14.8
+   "event_in", "in", 0, 24, 1.5, 6.0
+   "event_in", "in", 1, 24, 3.0, 12.0
+   "event_in", "in", 2, 24, 4.5, 18.0
+   "event_out", "out", 0, 24, 8.2, 32.8
+   "event_out", "out", 1, 24, 6.7, 26.8
+   "event_out", "out", 2, 24, 5.2, 20.8
+   "event_out", "out", 3, 24, 3.7, 14.8
+   "channel_out", "out", 0, 16, 4.5, 18.0
+   "partition_index", "in", 0, 2, 2.0, 8.0
+   "scan_en", "in", 0, 1, 5.0, 20.0
+   "scan_in", "in", 0, 2, 5.0, 20.0
+   "scan_out", "out", 0, 2, 5.0, 20.0
+   "rst_n", "in", 0, 1, 4.0, 16.0
+
+2.4 Reset, scan and static inputs
+---------------------------------
+
+``rst_n`` is asserted asynchronously and released by the top's reset
+synchronizer, and the partition registers it once more. Its input delay is
+40% of the period, counted from the clock edge rather than from the
+registers' mean arrival, and its wire is bounded by a maximum delay 4.0 ns beyond
+that (8.0 ns in func, 20.0 ns in shift) with no hold check. ``scan_en`` is 0
+in func and 1 in shift by case analysis, so each mode times only its own
+paths. ``partition_index`` is tied at the top and never changes, and it keeps
+an ordinary budget.
+
+All inputs but the clock are driven by ``sky130_fd_sc_hd__buf_4`` and the
+clock by ``sky130_fd_sc_hd__clkbuf_8``. Every output drives 10 fF.
+
+3 Bus Plan
+==========
+
+3.1 Pin order
+-------------
+
+Along both edges the buses follow from south to north in the order return,
+base, request, event. Within a bus the pins go by bit, and the slots of one
+bit sit next to each other in slot order, 2.72 um apart (four met3 tracks).
+Bit b of slot s of a bus with S west slots is therefore pin b * S + s of that
+bus, and a feedthrough moves only one pin pitch on its way across. The block
+of 516 west pins is centred on the edge, on a met3 track. Pin shapes are
+1.2 um deep and 0.3 um wide.
+
+3.2 Pins and stations
+---------------------
+
+The bus plan is listed below with one row per bus and slot, for the present
+outline (260.82 x 1471.52 um). The y-coordinate of bit b is ``first_y +
+b * step`` on both edges, measured from the partition's lower edge to the pin
+centre. West pins lie at x = 0 and east pins at the die width.
+
+.. csv-table::
+   :header: "bus", "slot", "west_port", "east_port", "layer", "first_y_um", "step_um", "last_y_um", "station", "cycle"
+   :widths: 8, 5, 18, 18, 6, 10, 8, 10, 34, 8
+
+   "return", 0, "return_in[71:0]", "return_out[71:0]", "met3", 35.70, 10.88, 808.18, "u_return_decoder.return_valid, return_kind, return_cell, return_payload", 6
+   "return", 1, "return_in[143:72]", "return_out[143:72]", "met3", 38.42, 10.88, 810.90, "none", ""
+   "return", 2, "return_in[215:144]", "return_out[215:144]", "met3", 41.14, 10.88, 813.62, "none", ""
+   "return", 3, "return_in[287:216]", "none", "met3", 43.86, 10.88, 816.34, "none", ""
+   "base", 0, "base_in[99:0]", "base_out[99:0]", "met3", 819.06, 2.72, 1088.34, "u_base_pipeline.station", "1 + p"
+   "request", 0, "request_out[7:0]", "request_in[7:0]", "met3", 1091.06, 10.88, 1167.22, "u_request_arbiter.request_valid, request_cell", 1
+   "request", 1, "request_out[15:8]", "request_in[15:8]", "met3", 1093.78, 10.88, 1169.94, "none", ""
+   "request", 2, "request_out[23:16]", "request_in[23:16]", "met3", 1096.50, 10.88, 1172.66, "none", ""
+   "request", 3, "request_out[31:24]", "none", "met3", 1099.22, 10.88, 1175.38, "none", ""
+   "event", 0, "event_out[23:0]", "event_in[23:0]", "met3", 1178.10, 10.88, 1428.34, "u_event_arbiter.event_word", 1
+   "event", 1, "event_out[47:24]", "event_in[47:24]", "met3", 1180.82, 10.88, 1431.06, "none", ""
+   "event", 2, "event_out[71:48]", "event_in[71:48]", "met3", 1183.54, 10.88, 1433.78, "none", ""
+   "event", 3, "event_out[95:72]", "none", "met3", 1186.26, 10.88, 1436.50, "none", ""
+
+The cycle column counts as sections 3.1 and 3.2 of the Timing Unit
+Specification do. The base station of partition p loads in cycle 1 + p after
+the generator's register. The return input register of P3 loads in cycle 6 of
+a refill, the request register in cycle 1 after the refill flag, and the
+event register one cycle after its event. Rows with no station are buffered
+wire.
+
+3.3 Channel and control pins
+----------------------------
+
+``channel_out[b]`` is on met2 on the north edge, at x = 5.52 + (b + 0.5) *
+15.611 um, snapped to the nearest met2 track. The top's ``channel_out[16p + b]``
+sits on its own north edge at the same x within partition p, so each channel
+leaves straight up through the north strip.
+
+The control pins are on met2 on the south edge, as listed below. ``clk`` is in
+the middle, and the others follow it westward 9.2 um apart, towards the top's
+reset synchronizer and scan ports.
+
+.. csv-table::
+   :header: "Pin", "x (um)"
+   :widths: 20, 10
+
+   "clk", 130.41
+   "rst_n", 121.21
+   "scan_en", 112.01
+   "scan_in[0]", 102.81
+   "scan_in[1]", 93.61
+   "scan_out[0]", 84.41
+   "scan_out[1]", 75.21
+   "partition_index[0]", 66.01
+   "partition_index[1]", 56.81

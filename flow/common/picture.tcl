@@ -1,0 +1,25 @@
+# -----------------------------------------------------------------------------
+# picture.tcl
+# Picture of one stage's layout, from its DEF
+# -----------------------------------------------------------------------------
+
+set build_dir $::env(BUILD_DIR)
+set stage     $::env(STAGE)
+set platform  $::env(FLOW_HOME)/platforms/sky130hd
+
+read_lef $platform/lef/sky130_fd_sc_hd.tlef
+read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+foreach lef $::env(LEFS) {
+    read_lef $lef
+}
+read_def $build_dir/$stage/$stage.def
+
+# About 2,400 pixels along the longer side of the die
+set die   [[ord::get_db_block] getDieArea]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set size  [expr {max([$die dx], [$die dy]) / double($units)}]
+
+# Supply wiring is left out, or it would cover the cells.
+save_image -resolution [expr {$size / 2400.0}] \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $build_dir/$stage/$stage.png

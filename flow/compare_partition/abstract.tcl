@@ -1,0 +1,32 @@
+# -----------------------------------------------------------------------------
+# abstract.tcl
+# Partition LEF and per-corner Liberty for the top
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set view     $::env(VIEW)
+set stage    $::env(ABSTRACT_STAGE)
+set view_dir $build_dir/abstract
+file mkdir $view_dir
+
+# One corner a session: with several loaded, every view would get the slow
+# clock-to-output times.
+set rc_of_corner {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
+if {$view ne "lef"} {
+    set corners [dict create $view [dict get $rc_of_corner $view]]
+}
+
+read_libraries
+read_db $build_dir/$stage/$stage.odb
+
+if {$view eq "lef"} {
+    # Every layer the partition uses is closed over its whole outline, so the
+    # top reaches it only at its pins.
+    write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+} else {
+    read_constraints $::env(VIEW_SDC)
+    estimate_parasitics -placement
+    write_timing_model -corner $view -library_name ${design}_$view -cell_name $design \
+        $view_dir/${design}_$view.lib
+}

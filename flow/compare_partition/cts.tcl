@@ -1,0 +1,40 @@
+# -----------------------------------------------------------------------------
+# cts.tcl
+# Partition clock tree, then setup and hold repair
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+
+open_stage place
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.2
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# -----------------------------------------------------------------------------
+# Tree
+# -----------------------------------------------------------------------------
+
+set tree_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : ""}]
+clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers {*}$tree_options
+set_propagated_clock [all_clocks]
+
+# Port budgets count from the registers' mean clock arrival, which exists only
+# now, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints $sdc_file
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+write_stage cts
+estimate_parasitics -placement
+report_stage cts
+report_clock_skew

@@ -1,0 +1,66 @@
+# -----------------------------------------------------------------------------
+# settings.tcl
+# Partition settings by stage of the flow
+# -----------------------------------------------------------------------------
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+set tap_distance       14.0
+
+# Bus plan, south to north on both edges: name, port on the west edge, port
+# on the east edge, bits a slot, west slots, east slots. The slots of one bit
+# sit next to each other, so a feedthrough moves one pin pitch across.
+set bus_plan {
+    return   return_in    return_out   72  4  3
+    base     base_in      base_out    100  1  1
+    request  request_out  request_in    8  4  3
+    event    event_out    event_in     24  4  3
+}
+set bus_layer          met3
+set bus_track_offset   0.34
+set bus_track_pitch    0.68
+set bus_pin_pitch      2.72
+set bus_pin_size       {1.20 0.30}
+
+set north_layer        met2
+set south_layer        met2
+set south_pin_step     9.20
+set south_pins {
+    rst_n  scan_en  scan_in[0]  scan_in[1]  scan_out[0]  scan_out[1]
+    partition_index[0]  partition_index[1]
+}
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+
+set rail_width         0.48
+set strap_width        1.60
+set strap_pitch        55.20
+set strap_offset       27.60
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+set signal_layers      met1-met4
+set clock_layers       met3-met4
+set place_density      0.66
+set place_seed         1
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+set clock_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root         sky130_fd_sc_hd__clkbuf_16
+set setup_margin       0.05
+set hold_margin        0.15
+
+# -----------------------------------------------------------------------------
+# Changes
+# -----------------------------------------------------------------------------
+
+set eco_from           cts

@@ -1,0 +1,80 @@
+# -----------------------------------------------------------------------------
+# settings.tcl
+# Top-level settings by stage of the flow
+# -----------------------------------------------------------------------------
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+set tap_distance       14.0
+
+# Strips and gaps from west to east
+set west_strip         150.00
+set sram_gap           60.00
+set east_strip_least   150.00
+
+# SRAM rows: the strip between a row and the core edge carries the host port
+set sram_strip         81.60
+
+# Instance names give each SRAM its bank and its half of the descriptor word.
+set sram_bank_pattern  {bank\D*(\d+)}
+set sram_high_pattern  {high|upper|_hi\M|word\D*1}
+
+# Rows beside a macro stop this far from it.
+set macro_halo_x       10.00
+set macro_halo_y       2.72
+
+# Macro edges that sit a little above a global-routing cell boundary route
+# clean on this kit, so each SRAM's top edge is put 1.5 um above a 6.9 um line.
+set gcell_pitch        6.90
+set gcell_offset       1.50
+
+set pin_layer_vertical   met3
+set pin_layer_horizontal met2
+set west_pin_step        5.44
+set west_pins {
+    scan_out  scan_in  scan_en  rst_n
+    host_rsp_data  host_rsp_valid  host_rsp_ready
+    host_cmd_data  host_cmd_valid  host_cmd_ready
+}
+set engine_pin_step      20.24
+set clock_pin_inset      40.02
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+
+set rail_width         0.48
+set strap_width        1.60
+set strap_pitch        27.60
+set strap_offset       13.80
+
+# met5 straps cross the whole die and are fed at both ends only.
+set top_strap_width    4.00
+set top_strap_pitch    40.80
+set top_strap_offset   20.40
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+set signal_layers      met1-met4
+set clock_layers       met3-met4
+set place_density      0.62
+set place_seed         1
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+set clock_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root         sky130_fd_sc_hd__clkbuf_16
+set setup_margin       0.05
+set hold_margin        0.15
+
+# -----------------------------------------------------------------------------
+# Changes
+# -----------------------------------------------------------------------------
+
+set eco_from           cts
