@@ -229,7 +229,7 @@ The low word holds bits 31:0 and the high word bits 63:32.
 ----------
 
 Every compare cell owns one queue, so there are 4 x ``COMPARE_CELLS`` queues.
-Queue q = 32p + c belongs to cell c of partition p (``COMPARE_CELLS`` is 16).
+Queue q = 32p + c belongs to cell c of partition p (``COMPARE_CELLS`` is 14).
 A queue table entry holds a bank, a base address, ``last`` (the queue length
 minus 1), a read index, a run bit and a wrapped bit.
 

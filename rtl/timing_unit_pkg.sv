@@ -5,7 +5,7 @@
 package timing_unit_pkg;
 
   // Sizing
-  localparam int COMPARE_CELLS   = 16;
+  localparam int COMPARE_CELLS   = 14;
   localparam int PARTITIONS      = 4;
   localparam int CHANNELS        = 16;
   localparam int CELL_BITS       = 5;

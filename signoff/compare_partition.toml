@@ -1,0 +1,79 @@
+# -----------------------------------------------------------------------------
+# compare_partition.toml
+# Sign-off settings of the compare partition
+# -----------------------------------------------------------------------------
+
+include = "signoff/compare_partition.limits.toml"
+design  = "designs/compare_partition.json"
+patience = 3
+
+[files]
+synth = "build/compare_partition/synth/netlist.v"
+def   = "build/compare_partition/final/final.def"
+gds   = "build/compare_partition/final/final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/compare_partition.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/compare_partition.sdc"]
+
+# -----------------------------------------------------------------------------
+# Port budgets, as shares of the period (Partition Budgets and Bus Plan, 2.3)
+# -----------------------------------------------------------------------------
+
+# The slots of one bus carry different budgets, and each entry below holds
+# the tightest slot of its bus.
+
+[[timing.port]]
+name = ["base_in*", "partition_index*"]
+input_pct = [0.0, 20.0]
+
+[[timing.port]]
+name = ["base_out*"]
+output_pct = [0.0, 77.0]
+
+[[timing.port]]
+name = ["return_in*", "request_in*", "event_in*"]
+input_pct = [0.0, 15.0]
+
+[[timing.port]]
+name = ["return_out*", "request_out*", "event_out*"]
+output_pct = [0.0, 37.0]
+
+[[timing.port]]
+name = ["channel_out*"]
+output_pct = [0.0, 45.0]
+
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["clk"]
+driver = "sky130_fd_sc_hd__clkbuf_8"
+
+[[timing.port]]
+name = ["*"]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched in the layout after a first global placement"

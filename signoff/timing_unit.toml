@@ -1,0 +1,74 @@
+# -----------------------------------------------------------------------------
+# timing_unit.toml
+# Sign-off settings of the top level
+# -----------------------------------------------------------------------------
+
+include = "signoff/timing_unit.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/timing_unit/synth/netlist.v"
+def   = "build/timing_unit/final/final.def"
+gds   = "build/timing_unit/final/final.gds"
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+# The LEF copy adds antenna gate area to the SRAM's inputs, which the kit's
+# LEF leaves out.
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef  = "build/timing_unit/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[macro]]
+name = "compare_partition"
+lef  = "build/compare_partition/abstract/compare_partition.lef"
+gds  = "build/compare_partition/final/final.gds"
+lib  = { ss_100C_1v60 = "build/compare_partition/abstract/compare_partition_ss_100C_1v60.lib", tt_025C_1v80 = "build/compare_partition/abstract/compare_partition_tt_025C_1v80.lib", ff_n40C_1v95 = "build/compare_partition/abstract/compare_partition_ff_n40C_1v95.lib" }
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/timing_unit.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/timing_unit.sdc"]
+
+# -----------------------------------------------------------------------------
+# SRAM pins
+# -----------------------------------------------------------------------------
+
+[[timing.macro_pin]]
+name   = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
+reason = "the SRAM view sets a 0.04 ns slew limit on address and mask pins that no cell of the kit meets; the constraints hold them to the design's own limit"
+
+# -----------------------------------------------------------------------------
+# Asynchronous inputs
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["crank_in", "cam_in"]
+reason = "engine sensor pins, asynchronous to the core clock"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous assert, released by the two-stage reset synchronizer"
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched in the layout after a first global placement"
