@@ -34,3 +34,45 @@ endef
 # Options of the router's own tree builder, passed to the clock tree scripts.
 # Without a skew bound it spends skew on timing.
 export CTS_OPTIONS := -max_skew 0.15
+
+# -----------------------------------------------------------------------------
+# Equivalence checking
+# -----------------------------------------------------------------------------
+
+EQUIV_CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+EQUIV_WALL_S   ?= 600
+
+# Scan outputs go here once the chains are stitched, since the chain order
+# in the netlist has no counterpart in the RTL. Both sides then lose them.
+EQUIV_REMOVED_PORTS ?=
+
+# $(1) check folder, $(2) level, $(3) black-box modules
+define reference_recipe
+	@mkdir -p $(1)/inputs
+	$(SYNTH) ref --top $(2) $(addprefix --blackbox ,$(3)) $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) \
+	  --lib $(EQUIV_CELL_LIB) --lib $(SRAM_LIB) --threads $(THREADS) \
+	  --findings $(1)/reference.findings -o $(1)/inputs/reference.v \
+	  $(filter %_pkg.sv,$(RTL)) $(filter-out %_pkg.sv,$(RTL)) > $(1)/reference.log 2>&1 \
+	  || (tail -30 $(1)/reference.log; false)
+endef
+
+# $(1) check folder, $(2) database
+define netlist_recipe
+	@mkdir -p $(1)/inputs
+	NETLIST_DB=$(2) NETLIST_OUT=$(1)/inputs/netlist.v NETLIST_REMOVED_PORTS="$(EQUIV_REMOVED_PORTS)" \
+	  $(call pnr_recipe,scripts/write_netlist.tcl,$(1)/netlist.log)
+endef
+
+# The checker refuses paths through a link, so it runs in the real folder.
+# Exit 0 alone passes: 1 is a difference, 2 no answer, above that a refusal.
+# $(1) check folder, $(2) level
+define equiv_recipe
+	@rm -f $(1)/verdict.txt
+	sed -e 's|@TOP@|$(2)|' -e 's|@CELL_LIB@|$(realpath $(EQUIV_CELL_LIB))|' \
+	    -e 's|@SRAM_LIB@|$(realpath $(SRAM_LIB))|' -e 's|@THREADS@|$(THREADS)|' \
+	    -e 's|@WALL_S@|$(EQUIV_WALL_S)|' tools/equiv.yaml > $(1)/job.yaml
+	cd -P $(1) && { $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -h 'Verdict:' run.log | sed 's/.*Verdict: /$(2): /'; \
+	  [ $$status -eq 0 ] || { tail -20 run.log; echo "$(2): exit $$status"; exit 1; }; \
+	  grep -h 'Verdict:' run.log | sed 's/.*Verdict: //' > verdict.txt; }
+endef
