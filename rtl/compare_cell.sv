@@ -81,7 +81,7 @@ module compare_cell
   logic        first_compare;
   logic        outstanding;
 
-  logic [63:0] active;
+  logic [63:32] active;
   logic        active_replay;
   logic        active_chained;
   logic [63:0] prefetch;
@@ -294,7 +294,7 @@ module compare_cell
   );
 
   always_ff @(posedge active_clk) begin
-    active         <= next_descriptor;
+    active         <= next_descriptor[63:32];
     active_replay  <= next_replay;
     active_chained <= next_chained;
   end
