@@ -32,7 +32,7 @@ include tools/tools.mk
 export THREADS SIGNOFF_MODE
 export VIEWS_DIR := $(abspath $(VIEWS))
 
-.PHONY: all views abstract clean FORCE $(STAGES)
+.PHONY: all views abstract clean FORCE $(STAGES) equiv check-floorplan
 .DELETE_ON_ERROR:
 
 all: place
@@ -148,6 +148,52 @@ $(PARTITION_VIEWS)/compare_partition_%.lib: $(PARTITION_VIEWS)/inputs.sha
 	  $(call pnr_recipe,flow/compare_partition/abstract.tcl,$(@D)/lib_$*.log)
 
 abstract: $(PARTITION_LEF) $(PARTITION_LIBS)
+
+# -----------------------------------------------------------------------------
+# Equivalence checking
+# -----------------------------------------------------------------------------
+
+# The netlist of the last layout stage is proved equal to the RTL. The top
+# compares the partitions and the SRAMs at their pins.
+EQUIV_STAGE ?= $(lastword $(STAGES))
+
+compare_partition_boxes :=
+timing_unit_boxes       := compare_partition
+
+# $(1) level
+define equiv_rules
+$(BUILD)/$(1)/equiv/inputs/netlist.v: $(BUILD)/$(1)/$(EQUIV_STAGE)/$(EQUIV_STAGE).odb scripts/write_netlist.tcl tools/tools.mk
+	$$(call netlist_recipe,$(BUILD)/$(1)/equiv,$(BUILD)/$(1)/$(EQUIV_STAGE)/$(EQUIV_STAGE).odb)
+
+$(BUILD)/$(1)/equiv/inputs/reference.v: $(RTL) $(SRAM_LIB) tools/tools.mk
+	$$(call reference_recipe,$(BUILD)/$(1)/equiv,$(1),$($(1)_boxes))
+
+$(BUILD)/$(1)/equiv/verdict.txt: $(BUILD)/$(1)/equiv/inputs/netlist.v $(BUILD)/$(1)/equiv/inputs/reference.v tools/equiv.yaml
+	$$(call equiv_recipe,$(BUILD)/$(1)/equiv,$(1))
+
+equiv-$(1): $(BUILD)/$(1)/equiv/verdict.txt
+.PHONY: equiv-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
+equiv: $(addprefix equiv-,$(LEVELS))
+
+# -----------------------------------------------------------------------------
+# Floorplan check
+# -----------------------------------------------------------------------------
+
+# Placed layout and flow settings against the floorplan targets
+FLOORPLAN_CHECKER ?= openroad
+
+define floorplan_check_rules
+check-floorplan-$(1): $(BUILD)/$(1)/place/place.odb
+	LEVEL=$(1) DEF=$(BUILD)/$(1)/place/place.def LEFS="$($(1)_lefs)" \
+	  $(FLOORPLAN_CHECKER) -no_splash -exit scripts/check_floorplan.tcl
+.PHONY: check-floorplan-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call floorplan_check_rules,$(level))))
+check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
