@@ -195,7 +195,7 @@ module timing_unit
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .scan_in         (scan_in[3:2]),
-    .scan_out        (),
+    .scan_out        (scan_out[3:2]),
     .partition_index (2'd0),
     .base_in         (base_bus),
     .return_in       (return_bus),
@@ -213,7 +213,7 @@ module timing_unit
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .scan_in         (scan_in[5:4]),
-    .scan_out        (),
+    .scan_out        (scan_out[5:4]),
     .partition_index (2'd1),
     .base_in         (base_link_1),
     .return_in       ({{RETURN_BITS{1'b0}}, return_link_1}),
@@ -231,7 +231,7 @@ module timing_unit
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .scan_in         (scan_in[7:6]),
-    .scan_out        (),
+    .scan_out        (scan_out[7:6]),
     .partition_index (2'd2),
     .base_in         (base_link_2),
     .return_in       ({{RETURN_BITS{1'b0}}, return_link_2}),
@@ -249,7 +249,7 @@ module timing_unit
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .scan_in         (scan_in[9:8]),
-    .scan_out        (),
+    .scan_out        (scan_out[9:8]),
     .partition_index (2'd3),
     .base_in         (base_link_3),
     .return_in       ({{RETURN_BITS{1'b0}}, return_link_3}),
@@ -265,6 +265,6 @@ module timing_unit
   // Scan chains
   // The chains are stitched in the layout. Pins 1:0 carry the top's own two
   // chains and pins 2p+3:2p+2 those of partition p.
-  assign scan_out = 10'd0;
+  assign scan_out[1:0] = 2'd0;
 
 endmodule
