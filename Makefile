@@ -195,5 +195,54 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call floorplan_check_rules,$(level))))
 check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
 
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+# Sign-off groups that need only the sources
+CI_CHECKS   ?= lock,design,bench
+SIGNOFF_OUT := $(BUILD)/signoff
+LAST_STAGE  := $(lastword $(STAGES))
+
+define ci_rules
+ci-function-$(1):
+	signoff run signoff/$(1).toml --only $(CI_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)/ci_$(1)
+
+ci-early-$(1): $(BUILD)/$(1)/place/place.odb
+	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/place/place.def -j $(THREADS) --out $(SIGNOFF_OUT)/early_$(1)
+
+ci-slack-$(1): $(BUILD)/$(1)/$(LAST_STAGE)/$(LAST_STAGE).odb
+	scripts/check_stage_slack.sh $(1) $(BUILD)/$(1)/$(LAST_STAGE)/$(LAST_STAGE).rpt
+
+.PHONY: ci-function-$(1) ci-early-$(1) ci-slack-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call ci_rules,$(level))))
+
+ci-function: $(addprefix ci-function-,$(LEVELS))
+ci-early:    $(addprefix ci-early-,$(LEVELS))
+ci-slack:    $(addprefix ci-slack-,$(LEVELS))
+
+# The flow runs at full size through its last stage at every level.
+ci: ci-function
+	$(MAKE) $(LAST_STAGE) abstract
+	$(MAKE) ci-slack check-floorplan ci-early equiv
+
+.PHONY: ci ci-function ci-early ci-slack
+
+# -----------------------------------------------------------------------------
+# Picture for the README
+# -----------------------------------------------------------------------------
+
+# doc/images/timing_unit.png is generated here and committed.
+DOC_PICTURE_STAGE ?= $(LAST_STAGE)
+
+doc-picture: $(BUILD)/timing_unit/$(DOC_PICTURE_STAGE)/$(DOC_PICTURE_STAGE).odb
+	BUILD_DIR=$(BUILD)/timing_unit STAGE=$(DOC_PICTURE_STAGE) PIXELS=1000 PICTURE=$(abspath doc/images/timing_unit.png) \
+	  LEFS="$(timing_unit_lefs)" QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) -no_splash -exit flow/common/picture.tcl > $(BUILD)/timing_unit/doc_picture.log 2>&1
+
+.PHONY: doc-picture
+
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

@@ -14,12 +14,14 @@ foreach lef $::env(LEFS) {
 }
 read_def $build_dir/$stage/$stage.def
 
-# About 2,400 pixels along the longer side of the die
-set die   [[ord::get_db_block] getDieArea]
-set units [[ord::get_db_tech] getDbUnitsPerMicron]
-set size  [expr {max([$die dx], [$die dy]) / double($units)}]
+# About 2,400 pixels along the longer side of the die, unless PIXELS says
+set pixels  [expr {[info exists ::env(PIXELS)] ? $::env(PIXELS) : 2400}]
+set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "$build_dir/$stage/$stage.png"}]
+set die     [[ord::get_db_block] getDieArea]
+set units   [[ord::get_db_tech] getDbUnitsPerMicron]
+set size    [expr {max([$die dx], [$die dy]) / double($units)}]
 
 # Supply wiring is left out, or it would cover the cells.
-save_image -resolution [expr {$size / 2400.0}] \
+save_image -resolution [expr {$size / double($pixels)}] \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    $build_dir/$stage/$stage.png
+    $picture

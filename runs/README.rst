@@ -1,0 +1,29 @@
+.. ============================================================================
+.. README.rst
+.. Table of flow runs
+.. ============================================================================
+
+====
+Runs
+====
+
+1 Run Table
+===========
+
+Each row is one stage of one flow run, read from that stage's report
+(build/LEVEL/STAGE/STAGE.rpt). Slack is at ss_100C_1v60 for setup and at
+ff_n40C_1v95 for hold, with placement-estimated parasitics before routing.
+Overflow is the number of congested gcell edges of a trial global route.
+Area is the standard-cell area, macros excluded.
+
+.. csv-table::
+   :file: runs.csv
+   :header-rows: 1
+
+2 Records
+=========
+
+The runs that decided something have a record each.
+
+- ``trial_placement.rst``: first full-size placement of both levels, and the
+  choice of ``COMPARE_CELLS``.

@@ -1,0 +1,9 @@
+run,commit,level,stage,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+1,7198b96,compare_partition,place,21526,+0.454,0.000,-0.030,136,n/a,,COMPARE_CELLS 16
+1,7198b96,compare_partition,cts,21526,+0.144,0.000,+0.150,n/a,n/a,,COMPARE_CELLS 16
+1,7198b96,timing_unit,place,15533,+1.149,0.000,+0.091,5,n/a,,COMPARE_CELLS 16
+1,7198b96,timing_unit,cts,15533,+1.032,0.000,+0.158,n/a,n/a,,COMPARE_CELLS 16
+2,d1e8042,compare_partition,place,19033,+0.464,0.000,-0.030,405,n/a,187001.8,COMPARE_CELLS 14
+2,d1e8042,compare_partition,cts,19033,+0.156,0.000,+0.150,n/a,n/a,194121.2,COMPARE_CELLS 14
+2,d1e8042,timing_unit,place,14294,+0.876,0.000,+0.145,59,n/a,209083.0,COMPARE_CELLS 14
+2,d1e8042,timing_unit,cts,14294,+0.803,0.000,+0.157,n/a,n/a,212735.3,COMPARE_CELLS 14
