@@ -25,7 +25,11 @@ if {$view eq "lef"} {
     # top reaches it only at its pins.
     write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 } else {
+    # The tree is built, so the arcs and the clock tree path carry its latency
+    # and the top can balance against it.
+    set ::clock_tree_built 1
     read_constraints $::env(VIEW_SDC)
+    set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     write_timing_model -corner $view -library_name ${design}_$view -cell_name $design \
         $view_dir/${design}_$view.lib
