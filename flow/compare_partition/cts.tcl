@@ -37,4 +37,7 @@ check_placement
 write_stage cts
 estimate_parasitics -placement
 report_stage cts
+foreach corner [dict keys $corners] {
+    tee -quiet -append -file $build_dir/cts/cts.rpt [list report_clock_latency -corner $corner]
+}
 report_clock_skew

@@ -73,6 +73,33 @@ set clock_root         sky130_fd_sc_hd__clkbuf_16
 set setup_margin       0.05
 set hold_margin        0.15
 
+# Trunk and partition branch: placed buffers in the south strip, the trunk on
+# the lowest row, the branch above it and the partition pin drivers on top
+set trunk_cell         sky130_fd_sc_hd__clkbuf_16
+set trunk_step         400.0
+set trunk_row_share    0.30
+set branch_row_share   0.60
+set pin_row_share      0.85
+set trunk_rule         clock_double
+
+# Root placement model at the slow corner, read from a built tree on this
+# floorplan: one trunk or branch stage, the pair and pin driver stages, the
+# tree builder's latency from its head (fixed, and for each micron to the
+# farthest SRAM pin), and the slew at a partition pin.
+set stage_delay        0.255
+set split_delay        0.58
+set tree_fixed_delay   2.55
+set tree_wire_delay    0.10e-3
+set partition_slew     0.15
+
+# Sizes tried for the match buffer at the head of each branch once the top's
+# tree is built, from the fastest to the slowest
+set match_cells {
+    sky130_fd_sc_hd__clkbuf_16  sky130_fd_sc_hd__clkbuf_8  sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_2   sky130_fd_sc_hd__clkbuf_1  sky130_fd_sc_hd__clkdlybuf4s15_1
+    sky130_fd_sc_hd__clkdlybuf4s18_1  sky130_fd_sc_hd__clkdlybuf4s25_1  sky130_fd_sc_hd__clkdlybuf4s50_1
+}
+
 # -----------------------------------------------------------------------------
 # Changes
 # -----------------------------------------------------------------------------
