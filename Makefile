@@ -195,5 +195,37 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call floorplan_check_rules,$(level))))
 check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
 
+# -----------------------------------------------------------------------------
+# Clock reports
+# -----------------------------------------------------------------------------
+
+# On the clock tree stage: the flat clock estimate across both levels, and
+# each level's latency, slack and station paths in both modes
+CLOCK_MODES := func shift
+
+clock-estimate: $(BUILD)/timing_unit/cts/cts.odb $(PARTITION_LIBS)
+	BUILD_DIR=$(BUILD)/timing_unit $(call pnr_recipe,scripts/clock_estimate.tcl,$(BUILD)/timing_unit/cts/clock_estimate.log)
+	@cat $(BUILD)/timing_unit/cts/clock_estimate.rpt
+
+# $(1) level, $(2) mode
+define clock_timing_recipe
+	LEVEL=$(1) SIGNOFF_MODE=$(2) BUILD_DIR=$(BUILD)/$(1) \
+	  $(call pnr_recipe,scripts/clock_timing.tcl,$(BUILD)/$(1)/cts/clock_timing_$(2).log)
+	@cat $(BUILD)/$(1)/cts/clock_timing_$(2).rpt
+
+endef
+
+# $(1) level
+define clock_timing_rules
+clock-timing-$(1): $(BUILD)/$(1)/cts/cts.odb
+	$$(foreach mode,$(CLOCK_MODES),$$(call clock_timing_recipe,$(1),$$(mode)))
+.PHONY: clock-timing-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call clock_timing_rules,$(level))))
+clock-report: clock-estimate $(addprefix clock-timing-,$(LEVELS))
+
+.PHONY: clock-estimate clock-report
+
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
