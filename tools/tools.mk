@@ -76,3 +76,37 @@ define equiv_recipe
 	  [ $$status -eq 0 ] || { tail -20 run.log; echo "$(2): exit $$status"; exit 1; }; \
 	  grep -h 'Verdict:' run.log | sed 's/.*Verdict: //' > verdict.txt; }
 endef
+
+# -----------------------------------------------------------------------------
+# Measurement scripts
+# -----------------------------------------------------------------------------
+
+# The measurement scripts run in the router's timer, which times a hierarchy
+# flat from each level's netlist and parasitics. Each script writes its own
+# summary, so the tool's output goes to the log alone.
+# $(1) script, $(2) log file
+measure_command = $(PNR) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1
+
+# -----------------------------------------------------------------------------
+# Simulation
+# -----------------------------------------------------------------------------
+
+SIM_SEED    ?= 1
+CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+
+# The kit's cell models in their functional form, without timing. A register
+# output gets one unit of delay, so that data never races a clock that passes
+# more buffers than the clock of its launching register.
+SIM_CELL_OPTIONS := -DFUNCTIONAL -DUNIT_DELAY=\#1 -nospecify \
+                    -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v
+
+# The testbench writes its results to summary.txt in the folder, and the run
+# itself never stops make: a missing summary fails the measurement instead.
+# $(1) folder, $(2) testbench module, $(3) sources, $(4) include folders
+define sim_recipe
+	@mkdir -p $(1)
+	@rm -f $(1)/summary.txt
+	@printf '%s\n' $(SIM_CELL_OPTIONS) $(addprefix -I,$(4)) $(3) > $(1)/files.f
+	$(SIM) sim -f $(1)/files.f --top $(2) --seed $(SIM_SEED) --timescale 1ns/1ps \
+	  --threads $(THREADS) --build-threads $(THREADS) +summary=$(1)/summary.txt > $(1)/sim.log 2>&1 || true
+endef
