@@ -195,5 +195,155 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call floorplan_check_rules,$(level))))
 check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
 
+# -----------------------------------------------------------------------------
+# Measurements
+# -----------------------------------------------------------------------------
+
+# The targets that the sign-off command does not measure, on the databases of
+# one stage. Each level's netlist is written from that stage's database unless
+# LEVEL_NETLIST names one. Until a stage brings extracted parasitics, flat
+# timing uses the placement estimate. A routed stage names its SPEF files by
+# level, with % for the corner, for example
+#   make measure MEASURE_STAGE=route timing_unit_SPEF=build/timing_unit/route/%.spef ...
+MEASURE_STAGE   ?= cts
+MEASURE_CORNERS := ss_100C_1v60 ff_n40C_1v95
+MEASURE_MODES   := func shift
+MEASURE_DIR     := $(BUILD)/measure/$(MEASURE_STAGE)
+
+compare_partition_NETLIST ?=
+timing_unit_NETLIST       ?=
+compare_partition_SPEF    ?=
+timing_unit_SPEF          ?=
+
+SRAM_MODEL := $(SRAM_KIT)/verilog/$(SRAM).v
+
+measure_db         = $(BUILD)/$(1)/$(MEASURE_STAGE)/$(MEASURE_STAGE).odb
+measure_netlist    = $(or $($(1)_NETLIST),$(MEASURE_DIR)/$(1)/netlist.v)
+measure_estimate   = $(MEASURE_DIR)/$(1)/estimated_$(2).spef
+measure_spef       = $(if $($(1)_SPEF),$(subst %,$(2),$($(1)_SPEF)),$(call measure_estimate,$(1),$(2)))
+measure_parasitics = $(if $($(1)_SPEF),extracted,placement estimate (no SPEF yet))
+
+# Prints summaries and fails on a FAIL line or on a summary that is missing,
+# which marks a run that stopped before its end.
+# $(1) summary files
+define judge_summaries
+	@status=0; for summary in $(1); do \
+	  if [ -s $$summary ]; then cat $$summary; if grep -q '^FAIL' $$summary; then status=1; fi; \
+	  else echo "FAIL  $$summary was not written, see the log beside it"; status=1; fi; \
+	done; exit $$status
+endef
+
+# $(1) level
+define measure_level_rules
+$(MEASURE_DIR)/$(1)/netlist.v: $(call measure_db,$(1)) scripts/write_netlist.tcl
+	@mkdir -p $$(@D)
+	NETLIST_DB=$$< NETLIST_OUT=$$@ $$(call pnr_recipe,scripts/write_netlist.tcl,$$(@D)/netlist.log)
+
+$(foreach corner,$(MEASURE_CORNERS),$(call measure_estimate,$(1),$(corner))) &: \
+    $(call measure_db,$(1)) scripts/write_parasitics.tcl $(call level_scripts,$(1))
+	@mkdir -p $(MEASURE_DIR)/$(1)
+	LEVEL=$(1) STAGE=$(MEASURE_STAGE) SPEF_PREFIX=$(MEASURE_DIR)/$(1)/estimated BUILD_DIR=$(BUILD)/$(1) \
+	  $$(call pnr_recipe,scripts/write_parasitics.tcl,$(MEASURE_DIR)/$(1)/parasitics.log)
+
+$(MEASURE_DIR)/hold/$(1).txt: $(call measure_db,$(1)) $(BUILD)/$(1)/synth/netlist.v scripts/hold_share.tcl
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	@LEVEL=$(1) DB=$$< SYNTH_NETLIST=$(BUILD)/$(1)/synth/netlist.v SUMMARY=$$@ \
+	  $$(call measure_command,scripts/hold_share.tcl,$$(@:.txt=.log)) || true
+
+# Utilization by the floorplan check, which reads the stage's DEF
+$(MEASURE_DIR)/utilization/$(1).txt: $(call measure_db,$(1)) scripts/check_floorplan.tcl
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	@LEVEL=$(1) DEF=$(BUILD)/$(1)/$(MEASURE_STAGE)/$(MEASURE_STAGE).def LEFS="$$($(1)_lefs)" \
+	  $(FLOORPLAN_CHECKER) -no_splash -exit scripts/check_floorplan.tcl > $$(@:.txt=.log) 2>&1 || true
+	@grep '^\(PASS\|FAIL\) *utilization ' $$(@:.txt=.log) | sed 's/^\([A-Z]*\) *utilization */\1  utilization      $(1): /' > $$@.new || true
+	@if [ -s $$@.new ]; then mv $$@.new $$@; else rm -f $$@.new; fi
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call measure_level_rules,$(level))))
+
+MEASURE_NETLISTS := $(foreach level,$(LEVELS),$(call measure_netlist,$(level)))
+MEASURE_SPEFS    := $(foreach level,$(LEVELS),$(foreach corner,$(MEASURE_CORNERS),$(call measure_spef,$(level),$(corner))))
+
+# Flat timing: one session for each corner and mode, for slack or for the
+# clock arrival at every register and SRAM clock pin.
+# $(1) timing or clock, $(2) corner, $(3) mode
+define flat_rules
+$(MEASURE_DIR)/flat/$(1)_$(2)_$(3).txt: $(MEASURE_NETLISTS) $(MEASURE_SPEFS) $(SRAM_LIB) \
+    constraints/timing_unit.sdc scripts/flat_timing.tcl
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	@MEASURE=$(1) CORNER=$(2) MODE=$(3) SUMMARY=$$@ REPORT_DIR=$$(@D) SDC=constraints/timing_unit.sdc SRAM_LIB=$(SRAM_LIB) \
+	  TOP_NETLIST=$(call measure_netlist,timing_unit) PARTITION_NETLIST=$(call measure_netlist,compare_partition) \
+	  TOP_SPEF=$(call measure_spef,timing_unit,$(2)) PARTITION_SPEF=$(call measure_spef,compare_partition,$(2)) \
+	  PARASITICS="top $(call measure_parasitics,timing_unit); partition $(call measure_parasitics,compare_partition)" \
+	  $$(call measure_command,scripts/flat_timing.tcl,$$(@:.txt=.log)) || true
+endef
+
+$(foreach kind,timing clock,$(foreach corner,$(MEASURE_CORNERS),$(foreach mode,$(MEASURE_MODES), \
+  $(eval $(call flat_rules,$(kind),$(corner),$(mode))))))
+
+flat_summaries = $(foreach corner,$(MEASURE_CORNERS),$(foreach mode,$(MEASURE_MODES),$(MEASURE_DIR)/flat/$(1)_$(corner)_$(mode).txt))
+
+# Bus plan and budgets against the partition's pins, stations and SDC
+$(MEASURE_DIR)/budgets/compare_partition.txt: $(call measure_db,compare_partition) doc/budgets.rst \
+    constraints/compare_partition.sdc scripts/check_budgets.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	@DB=$< DOC=doc/budgets.rst SDC=constraints/compare_partition.sdc SUMMARY=$@ \
+	  $(call measure_command,scripts/check_budgets.tcl,$(@:.txt=.log)) || true
+
+# Gate-level simulation of both levels' netlists
+$(MEASURE_DIR)/gate/probes.svh: $(MEASURE_NETLISTS) scripts/gate_probes.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/gate_probes.tcl $(call measure_netlist,timing_unit) $(call measure_netlist,compare_partition) $@
+
+$(MEASURE_DIR)/gate/summary.txt: $(MEASURE_DIR)/gate/probes.svh $(MEASURE_NETLISTS) $(SRAM_MODEL) \
+    tests/gate_latency_tb.sv tests/host_commands.svh
+	$(call sim_recipe,$(@D),gate_latency_tb,$(SRAM_MODEL) $(MEASURE_NETLISTS) tests/gate_latency_tb.sv,$(@D) tests)
+
+# Four-state simulation of the RTL
+$(BUILD)/xcheck/summary.txt: $(RTL) $(SRAM_MODEL) tests/xcheck_tb.sv tests/host_commands.svh
+	$(call sim_recipe,$(@D),xcheck_tb,$(SRAM_MODEL) $(filter %_pkg.sv,$(RTL)) $(filter-out %_pkg.sv,$(RTL)) tests/xcheck_tb.sv,tests)
+
+FLAT_SUMMARIES   := $(call flat_summaries,timing)
+CLOCK_SUMMARIES  := $(call flat_summaries,clock)
+HOLD_SUMMARIES   := $(foreach level,$(LEVELS),$(MEASURE_DIR)/hold/$(level).txt)
+USAGE_SUMMARIES  := $(foreach level,$(LEVELS),$(MEASURE_DIR)/utilization/$(level).txt)
+BUDGET_SUMMARIES := $(MEASURE_DIR)/budgets/compare_partition.txt
+GATE_SUMMARIES   := $(MEASURE_DIR)/gate/summary.txt
+X_SUMMARIES      := $(BUILD)/xcheck/summary.txt
+
+flat-timing: $(FLAT_SUMMARIES)
+	$(call judge_summaries,$^)
+
+clock-skew: $(CLOCK_SUMMARIES)
+	$(call judge_summaries,$^)
+
+hold-share: $(HOLD_SUMMARIES)
+	$(call judge_summaries,$^)
+
+utilization: $(USAGE_SUMMARIES)
+	$(call judge_summaries,$^)
+
+check-budgets: $(BUDGET_SUMMARIES)
+	$(call judge_summaries,$^)
+
+gate-latency: $(GATE_SUMMARIES)
+	$(call judge_summaries,$^)
+
+xcheck: $(X_SUMMARIES)
+	$(call judge_summaries,$^)
+
+measure: $(FLAT_SUMMARIES) $(CLOCK_SUMMARIES) $(HOLD_SUMMARIES) $(USAGE_SUMMARIES) $(BUDGET_SUMMARIES) \
+         $(GATE_SUMMARIES) $(X_SUMMARIES)
+	$(call judge_summaries,$^)
+
+clean-measure:
+	rm -rf $(BUILD)/measure $(BUILD)/xcheck
+
+.PHONY: flat-timing clock-skew hold-share utilization check-budgets gate-latency xcheck measure clean-measure
+
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
