@@ -226,7 +226,7 @@ ci-slack:    $(addprefix ci-slack-,$(LEVELS))
 # The flow runs at full size through its last stage at every level.
 ci: ci-function
 	$(MAKE) $(LAST_STAGE) abstract
-	$(MAKE) ci-slack check-floorplan ci-early equiv
+	$(MAKE) ci-slack check-floorplan ci-early equiv measure
 
 .PHONY: ci ci-function ci-early ci-slack
 
@@ -425,6 +425,16 @@ clean-measure:
 	rm -rf $(BUILD)/measure $(BUILD)/xcheck
 
 .PHONY: flat-timing clock-skew hold-share utilization check-budgets gate-latency xcheck measure clean-measure
+
+# -----------------------------------------------------------------------------
+# Bus plan figures
+# -----------------------------------------------------------------------------
+
+# The pin figures of the budget document are generated here and committed.
+bus-plan: $(BUILD)/compare_partition/floorplan/floorplan.odb
+	python3 scripts/update_bus_plan.py $(BUILD)/compare_partition/floorplan/floorplan.def doc/budgets.rst
+
+.PHONY: bus-plan
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
