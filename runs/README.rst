@@ -25,5 +25,5 @@ Area is the standard-cell area, macros excluded.
 
 The runs that decided something have a record each.
 
-- ``trial_placement.rst``: first full-size placement of both levels, and the
-  choice of ``COMPARE_CELLS``.
+- ``trial_placement.rst`` (runs 1 to 3): first full-size placement of both
+  levels, the choice of ``COMPARE_CELLS``, and the matched top clock tree.

@@ -7,3 +7,6 @@ run,commit,level,stage,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2,d1e8042,compare_partition,cts,19033,+0.156,0.000,+0.150,n/a,n/a,194121.2,COMPARE_CELLS 14
 2,d1e8042,timing_unit,place,14294,+0.876,0.000,+0.145,59,n/a,209083.0,COMPARE_CELLS 14
 2,d1e8042,timing_unit,cts,14294,+0.803,0.000,+0.157,n/a,n/a,212735.3,COMPARE_CELLS 14
+3,929ada8,compare_partition,cts,19033,+0.156,0.000,+0.150,n/a,n/a,194121.2,matched top clock tree
+3,929ada8,timing_unit,place,14294,+1.168,0.000,+0.146,10,n/a,210285.4,matched top clock tree
+3,929ada8,timing_unit,cts,14294,+0.807,0.000,+0.150,n/a,n/a,213908.9,matched top clock tree
