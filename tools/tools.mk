@@ -36,15 +36,32 @@ endef
 export CTS_OPTIONS := -max_skew 0.15
 
 # -----------------------------------------------------------------------------
+# Simulation
+# -----------------------------------------------------------------------------
+
+# Command that scripts/scan_sim.sh runs on its file list. Netlists run without
+# specify blocks, from X.
+export SCAN_SIM_COMMAND := $(SIM) sim --top scan_shift_tb --seed 1 -nospecify --threads $(THREADS)
+
+# -----------------------------------------------------------------------------
 # Equivalence checking
 # -----------------------------------------------------------------------------
 
 EQUIV_CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 EQUIV_WALL_S   ?= 600
 
-# Scan outputs go here once the chains are stitched, since the chain order
-# in the netlist has no counterpart in the RTL. Both sides then lose them.
-EQUIV_REMOVED_PORTS ?=
+# The chain order in the netlist has no counterpart in the RTL, so both
+# sides lose the scan outputs.
+EQUIV_REMOVED_PORTS ?= scan_out
+
+# Scan data pins are tied low in the compared netlist. With scan_en held at 0
+# they select nothing, but the control rule counts each chain link as a new
+# reader of the register before it, and refuses one whose only reader in the
+# RTL is a port (the base bus station bits that only pass through).
+EQUIV_TIED_PINS ?= SCD
+
+# $(1) pin, $(2) netlist
+tie_low = sed -i "s/\.$(1)([^)]*)/.$(1)(1'b0)/" $(2)
 
 # $(1) check folder, $(2) level, $(3) black-box modules
 define reference_recipe
@@ -61,6 +78,7 @@ define netlist_recipe
 	@mkdir -p $(1)/inputs
 	NETLIST_DB=$(2) NETLIST_OUT=$(1)/inputs/netlist.v NETLIST_REMOVED_PORTS="$(EQUIV_REMOVED_PORTS)" \
 	  $(call pnr_recipe,scripts/write_netlist.tcl,$(1)/netlist.log)
+	$(foreach pin,$(EQUIV_TIED_PINS),$(call tie_low,$(pin),$(1)/inputs/netlist.v);)
 endef
 
 # The checker refuses paths through a link, so it runs in the real folder.
