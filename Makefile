@@ -197,3 +197,12 @@ check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+# Flops are swapped in the floorplan stage and stitched in the place stage.
+$(foreach level,$(LEVELS),$(foreach stage,floorplan place,\
+  $(eval $(BUILD)/$(level)/$(stage)/inputs.sha: flow/common/scan.tcl)))
+

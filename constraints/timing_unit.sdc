@@ -26,8 +26,13 @@ create_clock -name core_clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.30 [get_clocks core_clk]
 set_clock_uncertainty -hold  0.05 [get_clocks core_clk]
 
-# Scan enable selects the mode: 0 in func, 1 in shift.
-set_case_analysis $scan_enable [get_ports scan_en]
+# Scan enable selects the mode: 0 in func, 1 in shift. The layout flow sets
+# scan_enable_free and leaves it unset, so that repair also sees the paths
+# from scan_en and the slews of its tree. The chain links are timed in every
+# mode, since the kit's scan flops check SCD without a condition.
+if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
+    set_case_analysis $scan_enable [get_ports scan_en]
+}
 
 # -----------------------------------------------------------------------------
 # Drivers and loads

@@ -11,6 +11,15 @@ link_design $design
 read_constraints $sdc_file
 
 # -----------------------------------------------------------------------------
+# Scan flops
+# -----------------------------------------------------------------------------
+
+# Flops take their scan twins before the outline is sized, so that it counts
+# their area.
+source $repository/flow/common/scan.tcl
+swap_scan_flops $scan_kept_flops $scan_enable_port
+
+# -----------------------------------------------------------------------------
 # Outline
 # -----------------------------------------------------------------------------
 

@@ -21,6 +21,13 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
 # -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+source $repository/flow/common/scan.tcl
+stitch_scan_chains $scan_chain_ports $scan_out_buffer $scan_max_stripes $build_dir/place/scan_chains.csv
+
+# -----------------------------------------------------------------------------
 # Repair and legalization
 # -----------------------------------------------------------------------------
 
@@ -36,6 +43,10 @@ check_placement
 write_stage place
 estimate_parasitics -placement
 report_stage place
+
+set channel [open $build_dir/place/place.rpt a]
+puts $channel [report_buffer_tree $scan_enable_port]
+close $channel
 
 # -----------------------------------------------------------------------------
 # Congestion estimate

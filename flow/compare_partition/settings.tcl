@@ -33,6 +33,23 @@ set south_pins {
 }
 
 # -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+# Flops kept plain and off the chains, by instance name
+set scan_kept_flops    {reset_register*}
+
+set scan_enable_port   scan_en
+set scan_chain_ports   {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
+set scan_out_buffer    sky130_fd_sc_hd__buf_2
+
+# The flow times scan_en free, which the constraints read.
+set scan_enable_free   1
+
+# Stripes tried for each chain's snake after the first global placement
+set scan_max_stripes   40
+
+# -----------------------------------------------------------------------------
 # Power grid
 # -----------------------------------------------------------------------------
 

@@ -10,6 +10,15 @@ read_verilog $netlist
 link_design $design
 read_constraints $sdc_file
 
+# -----------------------------------------------------------------------------
+# Scan flops
+# -----------------------------------------------------------------------------
+
+# Flops take their scan twins before the outline is sized, so that it counts
+# their area.
+source $repository/flow/common/scan.tcl
+swap_scan_flops $scan_kept_flops $scan_enable_port
+
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 
 proc microns {value} {
