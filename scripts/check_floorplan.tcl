@@ -52,6 +52,9 @@ set aspect_tolerance    0.05
 # tenth of the die width.
 set end_share           0.10
 
+# Chains hold about 2,000 flops at most, which this bound allows 5% over.
+set chain_length_limit  2100
+
 # -----------------------------------------------------------------------------
 # Inputs
 # -----------------------------------------------------------------------------
@@ -74,6 +77,7 @@ foreach file [concat [list $def] $lefs] {
 # Flow settings
 if {[catch {
     source $repository/flow/common/outline.tcl
+    source $repository/flow/common/scan.tcl
     source $repository/flow/$level/settings.tcl
 } message]} {
     result FAIL settings "could not read: $message"
@@ -119,6 +123,15 @@ foreach inst [$block getInsts] {
 
 proc area {box} {
     expr {[um [expr {[$box xMax] - [$box xMin]}]] * [um [expr {[$box yMax] - [$box yMin]}]]}
+}
+
+proc matches_kept {name} {
+    foreach pattern $::scan_kept_flops {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 proc master_of {inst} {
@@ -518,7 +531,6 @@ check "routing layers" {
     if {$signal_met5} {
         lappend problems "$signal_met5 signal shapes on met5"
     }
-    set ::scan_chains [expr {[string first "\nSCANCHAINS " $text] >= 0}]
     unset text
 
     set figure [format "signals %s, clock %s, met5 supply shapes %d, signal shapes above met4 %d" \
@@ -534,13 +546,203 @@ check "routing layers" {
 # Scan chains
 # -----------------------------------------------------------------------------
 
-# A layout with chains fails until the chain check is written.
-if {![info exists scan_chains]} {
-    result FAIL "scan chains" "could not run: the layout was not read"
-} elseif {$scan_chains} {
-    result FAIL "scan chains" "chains present, and no chain check exists yet"
-} else {
-    result "NOT CHECKED" "scan chains" "not checked: no chains yet"
+# Scan inputs, scan output ports and partition scan inputs that a net reaches
+# through buffers and inverters, as {kind object inversions}
+proc chain_successors {net} {
+    set found {}
+    set queue [list [list $net 0]]
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry net parity
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+                lappend found [list port [$bterm getName] $parity]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst   [$iterm getInst]
+            set master [$inst getMaster]
+            set pin    [[$iterm getMTerm] getName]
+            if {$pin eq "SCD" && [flop_kind $master] eq "scan"} {
+                lappend found [list flop $inst $parity]
+            } elseif {[$master isBlock] && [string match scan_in* $pin]} {
+                lappend found [list partition $iterm $parity]
+            } elseif {[set kind [repeater_kind $master]] ne ""} {
+                set output [$inst getFirstOutput]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend queue [list [$output getNet] [expr {$kind eq "inverter" ? 1 - $parity : $parity}]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Pins reached from a port through buffers and inverters, with their inversions
+proc tree_sinks {port} {
+    set sinks {}
+    set bterm [[ord::get_db_block] findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        return $sinks
+    }
+    set queue [list [list [$bterm getNet] 0]]
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry net parity
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            set kind [repeater_kind [$inst getMaster]]
+            set output [$inst getFirstOutput]
+            if {$kind ne "" && $output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend queue [list [$output getNet] [expr {$kind eq "inverter" ? 1 - $parity : $parity}]]
+            } else {
+                dict set sinks $iterm $parity
+            }
+        }
+    }
+    return $sinks
+}
+
+proc bit_of {name} {
+    if {![regexp {\[(\d+)\]$} $name -> bit]} {
+        error "no bit index in $name"
+    }
+    return $bit
+}
+
+# Every chain runs from scan_in[k] to scan_out[k] through scan flops, or
+# through the scan pins of a partition, each flop on exactly one chain.
+check "scan chains" {
+    set scan_flops {}
+    set problems   {}
+    set kept       0
+    foreach inst $cells {
+        set name [$inst getName]
+        switch [flop_kind [$inst getMaster]] {
+            scan {
+                dict set scan_flops $inst 0
+                if {[matches_kept $name]} {
+                    lappend problems "$name is a scan flop"
+                }
+            }
+            plain {
+                incr kept
+                if {![matches_kept $name]} {
+                    lappend problems "$name is a plain flop off the chains"
+                }
+            }
+        }
+    }
+    set enabled [tree_sinks $scan_enable_port]
+
+    set ports {}
+    foreach bterm [$block getBTerms] {
+        if {[string match scan_in* [$bterm getName]]} {
+            lappend ports [list [bit_of [$bterm getName]] $bterm]
+        }
+    }
+
+    set lengths {}
+    foreach entry [lsort -integer -index 0 $ports] {
+        lassign $entry chain bterm
+        set net    [$bterm getNet]
+        set length 0
+        set first  ""
+        set last   ""
+        set ended  ""
+        set through {}
+        while {$ended eq ""} {
+            if {$net eq "NULL"} {
+                set ended "an open net after [expr {$last eq "" ? [$bterm getName] : $last}]"
+                break
+            }
+            set next [chain_successors $net]
+            if {[llength $next] != 1} {
+                set ended [format "%d successors after %s" [llength $next] [expr {$last eq "" ? [$bterm getName] : $last}]]
+                break
+            }
+            lassign [lindex $next 0] kind object parity
+            if {$parity} {
+                lappend problems "chain $chain is inverted before $kind [expr {$kind eq "port" ? $object : [$object getName]}]"
+            }
+            switch $kind {
+                port {
+                    if {$object ne "scan_out\[$chain\]"} {
+                        lappend problems "chain $chain ends at $object"
+                    }
+                    set ended port
+                }
+                partition {
+                    set inst [$object getInst]
+                    set bit  [bit_of [[$object getMTerm] getName]]
+                    if {![regexp {(\d+)$} [$inst getName] -> number] || 2 * $number + 2 + $bit != $chain} {
+                        lappend problems "chain $chain passes [$inst getName] scan_in\[$bit\]"
+                    }
+                    lappend through "[$inst getName] chain $bit"
+                    set net [[$inst findITerm "scan_out\[$bit\]"] getNet]
+                }
+                flop {
+                    set name [$object getName]
+                    if {![dict exists $scan_flops $object]} {
+                        set ended "an unknown flop $name"
+                        break
+                    }
+                    if {[dict get $scan_flops $object]} {
+                        set ended "$name a second time"
+                        break
+                    }
+                    dict set scan_flops $object 1
+                    if {![dict exists $enabled [$object findITerm SCE]] || [dict get $enabled [$object findITerm SCE]]} {
+                        lappend problems "SCE of $name is not on $scan_enable_port"
+                    }
+                    if {$first eq ""} {
+                        set first $name
+                    }
+                    set last $name
+                    incr length
+                    set net [[$object findITerm Q] getNet]
+                }
+            }
+        }
+        if {$ended ne "port"} {
+            lappend problems "chain $chain stops at $ended"
+        }
+        foreach end [list $first $last] {
+            if {$end ne "" && [matches_kept $end]} {
+                lappend problems "chain $chain starts or ends on $end"
+            }
+        }
+        if {$length > $chain_length_limit} {
+            lappend problems "chain $chain holds $length flops"
+        }
+        if {[llength $through]} {
+            lappend lengths "$chain: [join $through {, }]"
+        } else {
+            lappend lengths "$chain: $length"
+        }
+    }
+
+    set stitched 0
+    dict for {inst on_chain} $scan_flops {
+        if {$on_chain} {
+            incr stitched
+        } else {
+            lappend problems "[$inst getName] is on no chain"
+        }
+    }
+
+    set figure [format "%d chains (%s), %d of %d scan flops stitched, %d kept plain, at most %d a chain" \
+        [llength $ports] [join $lengths {; }] $stitched [dict size $scan_flops] $kept $chain_length_limit]
+    if {[llength $ports] == 0} {
+        lappend problems "no scan_in port"
+    }
+    if {[llength $problems]} {
+        result FAIL "scan chains" "$figure, [llength $problems] problems, first: [lindex $problems 0]"
+    } else {
+        result PASS "scan chains" $figure
+    }
 }
 
 finish
