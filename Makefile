@@ -206,3 +206,50 @@ clean:
 $(foreach level,$(LEVELS),$(foreach stage,floorplan place,\
   $(eval $(BUILD)/$(level)/$(stage)/inputs.sha: flow/common/scan.tcl)))
 
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/place/scan_chains.csv: $(BUILD)/$(level)/place/place.odb ;))
+
+# Shift through every chain of the last layout stage's netlist, with the
+# scan outputs kept. The top runs with the partition's netlist.
+SCAN_SIM_STAGE ?= $(lastword $(STAGES))
+SCAN_SIM_FILES := scripts/scan_sim.sh tests/cases/scan_shift_tb.sv
+
+define scan_sim_netlist_rules
+$(BUILD)/$(1)/scan_sim/netlist.v: $(BUILD)/$(1)/$(SCAN_SIM_STAGE)/$(SCAN_SIM_STAGE).odb scripts/write_netlist.tcl
+	@mkdir -p $$(@D)
+	NETLIST_DB=$$< NETLIST_OUT=$$@ $$(call pnr_recipe,scripts/write_netlist.tcl,$$(@D)/netlist.log)
+endef
+$(foreach level,$(LEVELS),$(eval $(call scan_sim_netlist_rules,$(level))))
+
+$(BUILD)/compare_partition/scan_sim/verdict.txt: $(BUILD)/compare_partition/scan_sim/netlist.v \
+                                                 $(BUILD)/compare_partition/place/scan_chains.csv $(SCAN_SIM_FILES)
+	scripts/scan_sim.sh $(@D) $(wordlist 1,2,$^)
+
+$(BUILD)/timing_unit/scan_sim/verdict.txt: $(BUILD)/timing_unit/scan_sim/netlist.v $(BUILD)/timing_unit/place/scan_chains.csv \
+                                           $(BUILD)/compare_partition/scan_sim/netlist.v \
+                                           $(BUILD)/compare_partition/place/scan_chains.csv $(SCAN_SIM_FILES)
+	scripts/scan_sim.sh $(@D) $(wordlist 1,4,$^)
+
+$(foreach level,$(LEVELS),$(eval scan-sim-$(level): $(BUILD)/$(level)/scan_sim/verdict.txt))
+scan-sim: $(addprefix scan-sim-,$(LEVELS))
+.PHONY: scan-sim $(addprefix scan-sim-,$(LEVELS))
+
+# Timing of the place and clock tree stages in the modes of sign-off, where
+# scan_en is held by case analysis
+SCAN_REPORT_STAGES := place cts
+SCAN_REPORT_MODES  := func shift
+
+# $(1) level, $(2) stage, $(3) mode
+define scan_report_rules
+$(BUILD)/$(1)/$(2)/scan_$(3).rpt: $(BUILD)/$(1)/$(2)/$(2).odb scripts/report_scan.tcl flow/common/scan.tcl \
+                                  $(call level_scripts,$(1)) $($(1)_views)
+	BUILD_DIR=$(BUILD)/$(1) LEVEL=$(1) STAGE=$(2) SIGNOFF_MODE=$(3) \
+	  $$(call pnr_recipe,scripts/report_scan.tcl,$(BUILD)/$(1)/$(2)/scan_$(3).log)
+	@head -5 $$@
+endef
+$(foreach level,$(LEVELS),$(foreach stage,$(SCAN_REPORT_STAGES),$(foreach mode,$(SCAN_REPORT_MODES),\
+  $(eval $(call scan_report_rules,$(level),$(stage),$(mode))))))
+
+$(foreach level,$(LEVELS),$(eval scan-report-$(level): \
+  $(foreach stage,$(SCAN_REPORT_STAGES),$(foreach mode,$(SCAN_REPORT_MODES),$(BUILD)/$(level)/$(stage)/scan_$(mode).rpt))))
+scan-report: $(addprefix scan-report-,$(LEVELS))
+.PHONY: scan-report $(addprefix scan-report-,$(LEVELS))
