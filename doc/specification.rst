@@ -89,8 +89,9 @@ Modes                      ``func`` (10 ns, ``scan_en`` 0), ``shift`` (40 ns,
                            ``scan_en`` 1)
 Corners                    ``ss_100C_1v60`` (slow), ``tt_025C_1v80``
                            (typical), ``ff_n40C_1v95`` (fast)
-Sizing parameter           ``COMPARE_CELLS`` in ``timing_unit_pkg``, 16
-                           planned, 8 to 20 accepted
+Sizing parameter           ``COMPARE_CELLS`` in ``timing_unit_pkg``, 14
+                           after trial synthesis (16 planned, 8 to 20
+                           accepted)
 SRAM macro                 ``sky130_sram_1kbyte_1rw1r_32x256_8``, behind
                            ``descriptor_ram``
 Wrappers                   ``clock_gate`` (``sky130_fd_sc_hd__sdlclkp``),
@@ -144,8 +145,11 @@ Cycle  Stage                                        Placed
 1      Request register                             P3, slot 0 of
                                                     ``request_out``
 2      Pending bit, reached through P2, P1 and P0   top, east logic strip
-3      Bank address register                        top
-4      SRAM samples the address, data after the     SRAM block, port 1
+3      Pick register, the chosen cell of each       top, east logic strip
+       partition
+4      SRAM samples the address that the bank       SRAM block, port 1
+       arbitration forms from the pick register
+       and the queue table, data after the
        falling edge
 5      Crossbar register                            top, east logic strip
 6      Return input register, reached through P0,   P3, slot 0 of
@@ -153,7 +157,13 @@ Cycle  Stage                                        Placed
 7      Prefetch register                            compare cell of P3
 =====  ===========================================  ===========================
 
-The other partitions take the same 7 cycles, against a limit of 14. The SRAM
+The other partitions take the same 7 cycles, against a limit of 14. The plan
+put a bank address register at cycle 3. Trial synthesis of that form gave
+10.8 to 11.8 ns from the pending bits to the register, because the
+round-robin search over the cells alone takes about 5 ns at the slow corner.
+The pick register holds the search's result instead, and the table lookup
+and bank arbitration drive the SRAM address pins in the next cycle, which
+keeps the latency at 7 cycles. The SRAM
 read data is buffered at the macro pins and registered only after the
 crossbar, which leaves about 4.5 ns from the falling edge to the crossbar
 register. A feedthrough crossing of one partition is budgeted at 1.5 ns at
@@ -261,7 +271,25 @@ area left after the SRAMs and the partitions (0.23 of about 3.0 mm2), which
 leaves the strips room for the bus buffers, the clock trunk and the output
 buffers.
 
-5.2 Arrangement
+Trial synthesis replaced the estimates (runs 2 and 4 of the run table). At
+16 cells a partition came to 21,526 cells, so ``COMPARE_CELLS`` was set to
+14, which gives 19,033. The top came to 14,959 cells, below its estimate,
+and nothing was added to make up the difference. The flow sizes both outlines
+from the synthesized cell area with the scan flops already swapped in, as
+listed below.
+
+===================  =========================================
+Item                 Measured
+===================  =========================================
+Partition cells      19,033, 219,793 um2 after the clock tree
+Partition outline    262.20 x 1,471.52 um, 59.9% utilization
+Top cells            14,959, 241,703 um2 after the clock tree
+Die                  3,965.66 x 1,574.88 um, 6.25 mm2, 2.52:1
+Top utilization      54.0%
+Partition channels   19.32 um
+===================  =========================================
+
+5.3 Arrangement
 ---------------
 
 From west to east, the die holds the following.

@@ -10,3 +10,7 @@ run,commit,level,stage,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 3,929ada8,compare_partition,cts,19033,+0.156,0.000,+0.150,n/a,n/a,194121.2,matched top clock tree
 3,929ada8,timing_unit,place,14294,+1.168,0.000,+0.146,10,n/a,210285.4,matched top clock tree
 3,929ada8,timing_unit,cts,14294,+0.807,0.000,+0.150,n/a,n/a,213908.9,matched top clock tree
+4,bbbb09f,compare_partition,place,19033,+0.523,0.000,-0.007,188,n/a,212405.0,scan swapped and stitched
+4,bbbb09f,compare_partition,cts,19033,+0.207,0.000,+0.150,n/a,n/a,219793.3,scan swapped and stitched
+4,bbbb09f,timing_unit,place,14959,+1.353,0.000,+0.146,5,n/a,237278.8,scan swapped and stitched
+4,bbbb09f,timing_unit,cts,14959,+0.965,0.000,+0.150,n/a,n/a,241703.1,scan swapped and stitched
