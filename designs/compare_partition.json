@@ -48,8 +48,20 @@
     "seconds": 40,
     "instance": "dut.u_partition_0",
     "plusargs": [
-      "+test=smoke"
-    ]
+      "+test=basic",
+      "+test=angle",
+      "+test=wrap",
+      "+test=collision",
+      "+test=workload",
+      "+test=saturate",
+      "+test=starve",
+      "+test=reset",
+      "+test=reset +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=random +seed=3"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/timing_unit_model.sv",

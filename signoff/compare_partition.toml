@@ -13,6 +13,15 @@ def   = "build/compare_partition/final/final.def"
 gds   = "build/compare_partition/final/final.gds"
 
 # -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+# The SRAM is not in the partition. The top's RTL around the partition, which
+# the testbench runs, holds it, so it needs its model here.
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+# -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
 
