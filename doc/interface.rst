@@ -153,8 +153,8 @@ cycles between tooth edges in a 24-bit counter that saturates. At each tooth
 edge the new period is compared with the previous one. A gap is detected
 when the new period is more than 1.5 times the previous one. The previous
 period of the tooth after a gap is the gap period divided by 3, rounded down.
-No gap is detected until two periods have been measured since the generator
-was enabled or last stalled.
+The first tooth edge after the generator is enabled or stalls only starts
+the count, so no gap is detected until two periods have been measured.
 
 The tooth that ends a gap is tooth 0 of a revolution. Real teeth are
 numbered 0 to 57, and positions 58 and 59 are the missing teeth. A cam edge
@@ -246,8 +246,9 @@ first refill. Clearing it empties both descriptor registers of the cell,
 discards any refill in flight, and drops the cell's later requests until the
 run bit is set again. Setting the run bit also sets the index to 0 and
 clears the wrapped bit, so a restarted queue begins at its first entry.
-Refills continue without end while the run bit is set,
-so the queue is replayed until the host changes it.
+Refills continue without end while the run bit is set, so the queue is
+replayed until the host changes it. Reset clears every field of the queue
+table.
 
 6 Compare Cell Operation
 ========================
@@ -311,12 +312,18 @@ new start.
 With end kind 0, the pulse ends when ``time_base_0`` reaches the time of its
 start plus max(duration, 1), so a late start keeps its full length. A pulse
 that started on another base than ``time_base_0`` loses its first end
-compare to the change of base, so it lasts max(duration, 2) cycles. With end kind 1, the pulse ends when the selected
-base reaches the start value at which it began plus the duration, modulo 2^32
-for time bases and modulo 7,680 for angle bases, with the same half-range
-rule as a start. A duration of 0 acts as 1. An angle duration must be below
-3,840. A pulse with end kind 1 on an angle base also ends at once when
-synchronization is lost or the stalled flag is set.
+compare to the change of base, so it lasts max(duration, 2) cycles.
+
+With end kind 1, the pulse ends when the selected base reaches the start
+value at which it began plus the duration, modulo 2^32 for time bases and
+modulo 7,680 for angle bases, with the same half-range rule as a start. The
+start value is the selected base as the partition's aligned register held it
+at the compare that started the pulse, for a chained descriptor too. A
+duration of 0 acts as 1. An angle duration must be below 3,840. A pulse with
+end kind 1 on an angle base also ends at once when synchronization is lost
+or the stalled flag is set.
+
+A flush ends a pulse in progress at once and records no end event.
 
 6.4 Sequences and one-shot descriptors
 --------------------------------------
