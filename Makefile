@@ -200,7 +200,7 @@ check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
 # -----------------------------------------------------------------------------
 
 # Sign-off groups that need only the sources
-CI_CHECKS   ?= lock,design,bench
+CI_CHECKS   ?= lock,design,bench,coverage,mutants
 SIGNOFF_OUT := $(BUILD)/signoff
 LAST_STAGE  := $(lastword $(STAGES))
 
