@@ -35,6 +35,10 @@ endef
 # Without a skew bound it spends skew on timing.
 export CTS_OPTIONS := -max_skew 0.15
 
+# Script that the route stage sources after detailed routing, for timing
+# repair on extracted wires by the router's own command.
+export ROUTED_REPAIR := $(abspath tools/routed_repair.tcl)
+
 # -----------------------------------------------------------------------------
 # Equivalence checking
 # -----------------------------------------------------------------------------
