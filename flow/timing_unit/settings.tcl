@@ -74,6 +74,41 @@ set setup_margin       0.05
 set hold_margin        0.15
 
 # -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+set route_bottom_layer met1
+set route_top_layer    met4
+set diode_cell         sky130_fd_sc_hd__diode_2
+set antenna_margin     30
+set routed_hold_margin 0.05
+
+# Share of each layer's tracks that global routing leaves to detailed
+# routing. The logic is packed between the SRAM rows, and its wires crowd
+# round the corners of the last SRAM bank, where any reserve on met2 to met4
+# left a few gcell edges one track over. Only met1, which holds the cells'
+# pins and rails, keeps a reserve.
+set route_adjustments {
+    met1  0.10
+    met2  0.00
+    met3  0.00
+    met4  0.00
+}
+
+# -----------------------------------------------------------------------------
+# Final
+# -----------------------------------------------------------------------------
+
+# Plain fill only: decap cells placed after routing can break spacing to
+# the wires.
+set fill_cells {
+    sky130_fd_sc_hd__fill_8
+    sky130_fd_sc_hd__fill_4
+    sky130_fd_sc_hd__fill_2
+    sky130_fd_sc_hd__fill_1
+}
+
+# -----------------------------------------------------------------------------
 # Changes
 # -----------------------------------------------------------------------------
 
