@@ -9,7 +9,7 @@ VIEWER       ?= openroad
 
 BUILD   := build
 LEVELS  := compare_partition timing_unit
-STAGES  := synth floorplan pdn place cts
+STAGES  := synth floorplan pdn place cts route final
 CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 SRAM     := sky130_sram_1kbyte_1rw1r_32x256_8
@@ -19,7 +19,7 @@ SRAM_LEF := $(VIEWS)/$(SRAM).lef
 SRAM_LIB := $(VIEWS)/$(SRAM).lib
 
 # Stage of the partition whose LEF and Liberty the top reads
-PARTITION_STAGE ?= cts
+PARTITION_STAGE ?= final
 PARTITION_VIEWS := $(BUILD)/compare_partition/abstract
 PARTITION_LEF   := $(PARTITION_VIEWS)/compare_partition.lef
 PARTITION_LIBS  := $(foreach corner,$(CORNERS),$(PARTITION_VIEWS)/compare_partition_$(corner).lib)
@@ -32,7 +32,7 @@ include tools/tools.mk
 export THREADS SIGNOFF_MODE
 export VIEWS_DIR := $(abspath $(VIEWS))
 
-.PHONY: all views abstract clean FORCE $(STAGES) equiv check-floorplan
+.PHONY: all views abstract handoff gds clean FORCE $(STAGES) equiv check-floorplan
 .DELETE_ON_ERROR:
 
 all: place
@@ -104,6 +104,31 @@ $(2)-$(1): $(BUILD)/$(1)/$(2)/$(2).odb $(BUILD)/$(1)/$(2)/$(2).png
 endef
 
 # -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
+
+KLAYOUT   ?= klayout
+PLATFORM  := $(FLOW_HOME)/platforms/sky130hd
+CELL_GDS  := $(PLATFORM)/gds/sky130_fd_sc_hd.gds
+SRAM_GDS  := $(SRAM_KIT)/gds/$(SRAM).gds
+BASE_LEFS := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
+
+# The final DEF streamed with the layouts of its cells and macros.
+# $(1) level
+define gds_rules
+$(BUILD)/$(1)/final/final.gds: $(BUILD)/$(1)/final/final.odb flow/common/stream_gds.py $($(1)_gds)
+	GDS_DEF=$(BUILD)/$(1)/final/final.def GDS_OUT=$$@.part GDS_TECH=$(PLATFORM)/sky130hd.lyt \
+	  GDS_LEFS="$(BASE_LEFS) $($(1)_lefs)" GDS_FILES="$(CELL_GDS) $($(1)_gds)" \
+	  $(KLAYOUT) -b -r flow/common/stream_gds.py > $(BUILD)/$(1)/final/gds.log 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)/final/gds.log; false)
+	mv $$@.part $$@
+
+gds-$(1): $(BUILD)/$(1)/final/final.gds
+final-$(1): $(BUILD)/$(1)/final/final.gds
+.PHONY: gds-$(1)
+endef
+
+# -----------------------------------------------------------------------------
 # Levels
 # -----------------------------------------------------------------------------
 
@@ -111,11 +136,13 @@ endef
 compare_partition_lefs  := $(abspath $(SRAM_LEF))
 compare_partition_plan  := $(BUILD)/timing_unit/synth/netlist.v
 compare_partition_views :=
+compare_partition_gds   :=
 
 # Every stage of the top reads the partition's LEF and Liberty.
 timing_unit_lefs  := $(abspath $(SRAM_LEF) $(PARTITION_LEF))
 timing_unit_plan  :=
 timing_unit_views := $(PARTITION_LEF) $(PARTITION_LIBS)
+timing_unit_gds   := $(SRAM_GDS) $(BUILD)/compare_partition/final/final.gds
 
 define level_rules
 $(call synth_rules,$(1))
@@ -123,6 +150,9 @@ $(call layout_rules,$(1),floorplan,$(BUILD)/$(1)/synth/netlist.v $($(1)_plan) $(
 $(call layout_rules,$(1),pdn,$(BUILD)/$(1)/floorplan/floorplan.odb $($(1)_views))
 $(call layout_rules,$(1),place,$(BUILD)/$(1)/pdn/pdn.odb $($(1)_views))
 $(call layout_rules,$(1),cts,$(BUILD)/$(1)/place/place.odb $($(1)_views))
+$(call layout_rules,$(1),route,$(BUILD)/$(1)/cts/cts.odb $(ROUTED_REPAIR) $($(1)_views))
+$(call layout_rules,$(1),final,$(BUILD)/$(1)/route/route.odb $($(1)_views))
+$(call gds_rules,$(1))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -148,6 +178,72 @@ $(PARTITION_VIEWS)/compare_partition_%.lib: $(PARTITION_VIEWS)/inputs.sha
 	  $(call pnr_recipe,flow/compare_partition/abstract.tcl,$(@D)/lib_$*.log)
 
 abstract: $(PARTITION_LEF) $(PARTITION_LIBS)
+
+# -----------------------------------------------------------------------------
+# Top-level views for chip integration
+# -----------------------------------------------------------------------------
+
+TOP_VIEWS := $(BUILD)/timing_unit/abstract
+TOP_LEF   := $(TOP_VIEWS)/timing_unit.lef
+TOP_LIBS  := $(foreach corner,$(CORNERS),$(TOP_VIEWS)/timing_unit_$(corner).lib)
+
+$(TOP_VIEWS)/inputs.sha: $(call level_scripts,timing_unit) flow/timing_unit/abstract.tcl \
+                         $(BUILD)/timing_unit/final/final.odb $(timing_unit_views) FORCE
+	$(hash_inputs)
+
+$(TOP_LEF): $(TOP_VIEWS)/inputs.sha
+	BUILD_DIR=$(BUILD)/timing_unit VIEW=lef ABSTRACT_STAGE=final \
+	  $(call pnr_recipe,flow/timing_unit/abstract.tcl,$(@D)/lef.log)
+
+$(TOP_VIEWS)/timing_unit_%.lib: $(TOP_VIEWS)/inputs.sha
+	grep -v set_driving_cell constraints/timing_unit.sdc > $(@D)/views_$*.sdc
+	BUILD_DIR=$(BUILD)/timing_unit VIEW=$* VIEW_SDC=$(abspath $(@D)/views_$*.sdc) ABSTRACT_STAGE=final \
+	  $(call pnr_recipe,flow/timing_unit/abstract.tcl,$(@D)/lib_$*.log)
+
+top-views: $(TOP_LEF) $(TOP_LIBS)
+.PHONY: top-views
+
+# -----------------------------------------------------------------------------
+# Hand-off
+# -----------------------------------------------------------------------------
+
+# GDS, LEF, Liberty and SPEF for each corner, netlist and constraints of both
+# levels, copied from their final stages under plain names.
+HANDOFF := $(BUILD)/handoff
+
+compare_partition_handoff_lef  := $(PARTITION_LEF)
+compare_partition_handoff_libs := $(PARTITION_VIEWS)
+timing_unit_handoff_lef        := $(TOP_LEF)
+timing_unit_handoff_libs       := $(TOP_VIEWS)
+
+# $(1) level
+define handoff_rules
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final/final.gds
+$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final/final.odb
+$(HANDOFF)/$(1)/$(1).sdc: $(BUILD)/$(1)/final/final.odb
+$(HANDOFF)/$(1)/$(1).lef: $($(1)_handoff_lef)
+$(HANDOFF)/$(1)/$(1)_%.lib: $($(1)_handoff_libs)/$(1)_%.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(HANDOFF)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/final/final.odb
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/final/final_$$*.spef $$@
+
+$(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef:
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).sdc:
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/final/final$$(suffix $$@) $$@
+
+handoff-$(1): $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .sdc) \
+              $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner).spef)
+.PHONY: handoff-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+handoff: $(addprefix handoff-,$(LEVELS))
+gds: $(addprefix gds-,$(LEVELS))
 
 # -----------------------------------------------------------------------------
 # Equivalence checking

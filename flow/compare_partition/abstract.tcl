@@ -25,8 +25,18 @@ if {$view eq "lef"} {
     # top reaches it only at its pins.
     write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 } else {
+    # The model carries the partition's clock tree delays.
+    set ::clock_tree_built 1
     read_constraints $::env(VIEW_SDC)
-    estimate_parasitics -placement
+    set_propagated_clock [all_clocks]
+
+    # A routed stage leaves extracted parasitics for each corner.
+    set spef $build_dir/$stage/${stage}_$view.spef
+    if {[file exists $spef]} {
+        read_spef $spef
+    } else {
+        estimate_parasitics -placement
+    }
     write_timing_model -corner $view -library_name ${design}_$view -cell_name $design \
         $view_dir/${design}_$view.lib
 }
