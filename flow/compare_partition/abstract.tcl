@@ -30,7 +30,14 @@ if {$view eq "lef"} {
     set ::clock_tree_built 1
     read_constraints $::env(VIEW_SDC)
     set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
+
+    # A routed stage leaves extracted parasitics for each corner.
+    set spef $build_dir/$stage/${stage}_$view.spef
+    if {[file exists $spef]} {
+        read_spef $spef
+    } else {
+        estimate_parasitics -placement
+    }
     write_timing_model -corner $view -library_name ${design}_$view -cell_name $design \
         $view_dir/${design}_$view.lib
 }
