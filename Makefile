@@ -378,19 +378,20 @@ clock-report: clock-estimate $(addprefix clock-timing-,$(LEVELS))
 
 # The targets that the sign-off command does not measure, on the databases of
 # one stage. Each level's netlist is written from that stage's database unless
-# LEVEL_NETLIST names one. Until a stage brings extracted parasitics, flat
-# timing uses the placement estimate. A routed stage names its SPEF files by
-# level, with % for the corner, for example
-#   make measure MEASURE_STAGE=route timing_unit_SPEF=build/timing_unit/route/%.spef ...
-MEASURE_STAGE   ?= cts
+# LEVEL_NETLIST names one. The routed stages extract a SPEF for each corner,
+# which LEVEL_SPEF names with % for the corner. Before routing, flat timing
+# uses the placement estimate.
+MEASURE_STAGE   ?= $(lastword $(STAGES))
 MEASURE_CORNERS := ss_100C_1v60 ff_n40C_1v95
 MEASURE_MODES   := func shift
 MEASURE_DIR     := $(BUILD)/measure/$(MEASURE_STAGE)
 
+routed_spef = $(if $(filter route final,$(MEASURE_STAGE)),$(BUILD)/$(1)/$(MEASURE_STAGE)/$(MEASURE_STAGE)_%.spef)
+
 compare_partition_NETLIST ?=
 timing_unit_NETLIST       ?=
-compare_partition_SPEF    ?=
-timing_unit_SPEF          ?=
+compare_partition_SPEF    ?= $(call routed_spef,compare_partition)
+timing_unit_SPEF          ?= $(call routed_spef,timing_unit)
 
 SRAM_MODEL := $(SRAM_KIT)/verilog/$(SRAM).v
 
