@@ -121,7 +121,10 @@ so it holds n - 2 after edge n. It wraps at 2^32.
 ``time_base_1`` is 0 during reset. A prescale counter counts from 0 to
 ``PRESCALE`` and restarts, and ``time_base_1`` increments at every edge at
 which the counter restarts. With ``PRESCALE`` unchanged since reset,
-``time_base_1`` after edge n is floor((n - 2) / (PRESCALE + 1)).
+``time_base_1`` after edge n is floor((n - 2) / (PRESCALE + 1)). A write to
+``PRESCALE`` does not clear the prescale counter. The counter restarts at the
+first edge at which it is at or above the new value, so a lower value takes
+effect at once.
 
 Every compare register of every cell loads the generator register's value 6
 cycles later. The compare register therefore holds ``time_base_0`` = n - 8
@@ -347,7 +350,9 @@ T + 10 + max(duration, 1). Pulses of every cell of every partition with the
 same start rise at the same edge.
 
 A chained descriptor that is already prefetched when the previous pulse (of
-end kind 0) ends rises max(offset, 1) cycles after that pulse falls.
+end kind 0) ends rises max(offset, 1) cycles after that pulse falls. One that
+arrives later starts by the same rule if its start time is still ahead, and
+at its first compare otherwise.
 
 6.6 Output logic
 ----------------
@@ -532,8 +537,9 @@ Case                                               Outcome
 =================================================  =============================================
 Two or more partitions want refills from one       Round robin per bank; a loser keeps its pick
 bank in the same cycle                             and is served within 3 cycles
-Several cells of a partition have pending          Round robin over the cells, one refill issue a
-refills                                            cycle per partition
+Several cells of a partition have pending          Round robin over the cells, starting after the
+refills                                            cell served last; one refill issue a cycle per
+                                                   partition
 A host descriptor write and a refill read hit      The write is held one cycle, so the refill
 the same word in the same cycle                    returns the old descriptor
 A refill is issued while the host writes the       The refill uses the entry before the write; the

@@ -236,6 +236,9 @@ package timing_unit_model_pkg;
     bit [31:0]   time_1;
     int unsigned time_1_lag;
 
+    // The stimulus keeps the crank input low through this edge
+    bit [31:0]   crank_low_until;
+
     generator_entry_t history [HISTORY_SIZE];
     bit [31:0]   newest;
 
@@ -274,6 +277,7 @@ package timing_unit_model_pkg;
       prescale_count  = 0;
       time_1          = 0;
       time_1_lag      = 0;
+      crank_low_until = 0;
       newest          = 0;
       blank           = '{default: 0};
       blank.interval  = 1;
@@ -314,6 +318,19 @@ package timing_unit_model_pkg;
           differ[i] = 0;
         end
       end
+    endfunction
+
+    // The angle has stood at its last step before the next tooth since edge
+    // first, and no tooth edge can arrive by edge last.
+    function bit angle_held(bit [31:0] first, bit [31:0] last);
+      generator_entry_t entry;
+      if (!enable || !synchronized || steps < step_limit || tooth_due.size() > 0) return 0;
+      if (crank_low_until < last || first == 0 || first > newest || newest - first >= HISTORY_SIZE) return 0;
+      for (bit [31:0] e = first; e <= newest; e++) begin
+        entry = at(e);
+        if (!entry.synchronized || entry.angle_0 != angle_0) return 0;
+      end
+      return 1;
     endfunction
 
     function void tooth_edge(bit [31:0] edge_number);
@@ -810,6 +827,12 @@ package timing_unit_model_pkg;
         if (activation_high >= OPEN) ahead = 128;
         else if (later(activation_high, START_SLACK) > edge_number)
           ahead = int'(later(activation_high, START_SLACK) - edge_number) / int'(entry.interval) + 1;
+      end
+      // A held angle reads the same at every edge the first compare may fall on
+      if (unit.generator.angle_held(edge_number - COMPARE_LAG - ANGLE_LAG,
+                                    later(later(activation_high, START_SLACK), 1))) begin
+        behind = 0;
+        ahead  = 0;
       end
       for (int k = -behind; k <= ahead; k++)
         if (angle_missed(angle_difference(angle + k, int'(active.start)), window) !=

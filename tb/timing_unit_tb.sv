@@ -752,6 +752,94 @@ module timing_unit_tb;
     drain();
     wait_settled(20000);
     account_events();
+
+    channel_sweep();
+    late_chains();
+  endtask
+
+  // Every cell pulses once on every channel of its partition, in a slot of
+  // its own so that a pulse on any other channel shows. Each pass reads the
+  // queues from another bank, and ends on a time_base_1 pulse of end kind 1.
+  // PRESCALE is 0 here, because the phase of the prescale counter after a
+  // write is not known, and with it the length of that pulse.
+  task automatic channel_sweep();
+    localparam int SPACING = 8;
+    localparam int WIDTH   = 3;
+    localparam int PERIOD  = SPACING * COMPARE_CELLS;
+    localparam int BASE    = 160;
+    descriptor_t value;
+    bit [31:0] start;
+    bit [31:0] first;
+    int channel;
+
+    for (int p = 0; p < PARTITIONS; p++) configure(p, 16'hFFFF, 0, 0, 0, 8, 0);
+    void'(control_write(CONTROL_PRESCALE, 0));
+    stop_all();
+    first = edge_count;
+    for (int pass = 0; pass < 4; pass++) begin
+      for (int c = 0; c < COMPARE_CELLS; c++)
+        for (int k = 1; k < 4; k++) begin
+          channel = (c + 4 * pass + k) % CHANNELS;
+          if (k < 3) value = make_descriptor(PERIOD - WIDTH, WIDTH, 0, channel, 0, 1);
+          else value = make_descriptor(PERIOD - WIDTH, 1, 1, channel, 1, 0);
+          for (int b = 0; b < 4; b++) void'(descriptor_write(b, BASE + 4 * c + k, value));
+        end
+      drain();
+
+      start = time_now() + 1000;
+      for (int c = 0; c < COMPARE_CELLS; c++) begin
+        value = make_descriptor(start + SPACING * c, WIDTH, 0, (c + 4 * pass) % CHANNELS, 0, 1);
+        for (int b = 0; b < 4; b++) void'(descriptor_write(b, BASE + 4 * c, value));
+      end
+      for (int p = 0; p < PARTITIONS; p++)
+        for (int c = 0; c < COMPARE_CELLS; c++) void'(queue_write(p, c, BASE + 4 * c, 3, (p + pass) % 4));
+      for (int p = 0; p < PARTITIONS; p++)
+        for (int c = 0; c < COMPARE_CELLS; c++) void'(queue_run(p, c, 1));
+      drain();
+      if (time_now() + 20 > start) fail("channel sweep loaded too late for its schedule");
+      while (time_now() < start + 4 * PERIOD + 100) @(posedge clk);
+      for (int p = 0; p < PARTITIONS; p++)
+        for (int c = 0; c < COMPARE_CELLS; c++) void'(queue_run(p, c, 0));
+      drain();
+    end
+
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int i = 0; i < CHANNELS; i++)
+        if (count_rises(16 * p + i, first, edge_count) != COMPARE_CELLS)
+          fail($sformatf("partition %0d channel %0d pulsed %0d times in the sweep, once for each cell expected",
+                         p, i, count_rises(16 * p + i, first, edge_count)));
+  endtask
+
+  // A chained descriptor that arrives after the pulse before it has ended
+  // still starts its offset after that end.
+  task automatic late_chains();
+    localparam int OFFSET = 40;
+    descriptor_t list [$];
+    bit [31:0] first;
+    int pulse_widths [$];
+    bit [31:0] starts [$];
+    bit [31:0] ends [$];
+
+    stop_all();
+    first = edge_count;
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int c = 0; c < COMPARE_CELLS; c++) begin
+        list = '{make_descriptor(time_now() - 10, 1, 0, c, 0, 1), make_descriptor(OFFSET, 3, 0, c, 0, 0)};
+        load_queue(p, c, (p + c) % 4, 100 + 2 * c + 28 * p, list);
+      end
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int c = 0; c < COMPARE_CELLS; c++) void'(queue_run(p, c, 1));
+    drain();
+    wait_settled(5000);
+
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int c = 0; c < COMPARE_CELLS; c++) begin
+        widths(16 * p + c, first, pulse_widths, starts, ends);
+        if (starts.size() != 2 || starts[1] - ends[0] != OFFSET)
+          fail($sformatf("partition %0d cell %0d: %0d pulses, the chained one not %0d cycles after the first fell",
+                         p, c, starts.size(), OFFSET));
+      end
+    stop_all();
   endtask
 
   // ===========================================================================
@@ -887,9 +975,11 @@ module timing_unit_tb;
     bit [31:0] cycle_start;
     int offset;
     int base;
+    int spare_from [PARTITIONS];
 
     wait_after_reset();
     model.drops_allowed = 1;
+    spare_from = '{9, 9, 2, 1};
     offset = 5000;
     void'(control_write(CONTROL_OFFSET, offset));
     configure(0, 16'hFFFF, 0, 0, 0, 16, 7);
@@ -916,6 +1006,15 @@ module timing_unit_tb;
       list = '{make_descriptor(3830, 20, base, 8, 1, 0)};
       load_queue(p, 8, p, 12, list);
     end
+
+    // The remaining cells each replay one short angle pulse, once a cycle
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int c = spare_from[p]; c < COMPARE_CELLS; c++) begin
+        base = 2 + c % 2;
+        list = '{make_descriptor((1000 + 200 * c + (base == 3 ? offset : 0)) % ANGLE_STEPS, 2 + c % 3, base, c,
+                                 c % 4 < 2, 0)};
+        load_queue(p, c, p, 32 + c, list);
+      end
     drain();
 
     synchronize(96, 2, 1);
@@ -924,6 +1023,8 @@ module timing_unit_tb;
       for (int c = 3; c <= 8; c++) void'(queue_run(p, c, 1));
     void'(queue_run(0, 0, 1));
     void'(queue_run(1, 0, 1));
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int c = spare_from[p]; c < COMPARE_CELLS; c++) void'(queue_run(p, c, 1));
     drain();
 
     // Start 200 loaded at 7000 must wait for the next cycle, in both bases
@@ -970,9 +1071,74 @@ module timing_unit_tb;
         fail($sformatf("partition %0d: start 200 loaded at 7000 fired %0d times in two cycles", p,
                        count_rises(16 * p + 1, cycle_start, edge_count)));
     end
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int c = spare_from[p]; c < COMPARE_CELLS; c++)
+        if (count_rises(16 * p + c, cycle_start, edge_count) != 2)
+          fail($sformatf("partition %0d cell %0d: angle replay fired %0d times in two cycles", p, c,
+                         count_rises(16 * p + c, cycle_start, edge_count)));
     void'(control_read(CONTROL_ANGLE));
     drain();
+    stop_all();
+    account_events();
+
+    window_edges();
     events_off();
+    account_events();
+  endtask
+
+  // With the crank at rest the angle stands at the last step before the
+  // next tooth, so a start exactly W - 1 or W steps behind it meets the
+  // first compare of a descriptor. Each cell gets two descriptors. The first
+  // fires at once, and the second, prefetched during the first pulse, either
+  // fires at once or is a missed start. The held angle is odd, and so is the
+  // angle less the window in partitions 0 and 2.
+  task automatic window_edges();
+    descriptor_t list [$];
+    int window [PARTITIONS];
+    int angle;
+    int distance;
+    int base;
+    int expected;
+
+    window = '{8, 5, 100, 3839};
+    for (int p = 0; p < PARTITIONS; p++) void'(partition_write(p, REG_WINDOW, window[p]));
+    model.drops_allowed = 0;
+    wheel_on = 0;
+    model.generator.crank_low_until = '1;
+    while (model.generator.steps < model.generator.step_limit) @(posedge clk);
+    cycles(50);
+    drain();
+
+    clear_transitions();
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int c = 0; c < COMPARE_CELLS; c++) begin
+        base     = 2 + (c + p) % 2;
+        angle    = model.generator.angle_0;
+        if (base == 3) angle = (angle + model.generator.angle_offset) % ANGLE_STEPS;
+        distance = (c % 3 == 2) ? window[p] - 1 : window[p];
+        list = '{make_descriptor((angle + ANGLE_STEPS - window[p] + 1) % ANGLE_STEPS, 20, base, c, 0, 0),
+                 make_descriptor((angle + ANGLE_STEPS - distance) % ANGLE_STEPS, 6, base, c, 0, 0)};
+        load_queue(p, c, (p + c) % 4, 2 * c + 32 * p, list);
+      end
+    drain();
+
+    // Runs spaced out, so that no event is dropped
+    for (int c = 0; c < COMPARE_CELLS; c++)
+      for (int p = 0; p < PARTITIONS; p++) begin
+        wait_done(queue_run(p, c, 1));
+        cycles(8);
+      end
+    cycles(200);
+    drain();
+
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int c = 0; c < COMPARE_CELLS; c++) begin
+        expected = (c % 3 == 2) ? 2 : 1;
+        if (rises[16 * p + c].size() != expected)
+          fail($sformatf("partition %0d cell %0d: %0d pulses at a held angle, %0d expected", p, c,
+                         rises[16 * p + c].size(), expected));
+      end
+    stop_all();
     account_events();
   endtask
 
@@ -1014,6 +1180,9 @@ module timing_unit_tb;
     int expected;
     int position;
     bit switched;
+    int banks [PARTITIONS];
+    int last_cells [PARTITIONS];
+    bit [COMPARE_CELLS-1:0] groups [PARTITIONS];
 
     wait_after_reset();
     model.drops_allowed = 1;
@@ -1139,6 +1308,80 @@ module timing_unit_tb;
     void'(queue_run(3, 6, 0));
     drain();
     model.quiet = 0;
+
+    // Refill requests of one cycle, each partition on its own bank
+    banks      = '{0, 1, 2, 3};
+    last_cells = '{13, 13, 4, 13};
+    groups     = '{14'h2100, 14'h3021, 14'h2212, 14'h3086};
+    refill_burst(banks, last_cells, groups, 1);
+
+    // The same with every partition on bank 0. Partition 3 then holds its
+    // pick of cell 13 while the bank serves the others, and cells 2 and 12
+    // queue up behind it.
+    banks      = '{0, 0, 0, 0};
+    last_cells = '{13, 13, 13, 12};
+    groups     = '{14'h203F, 14'h203F, 14'h203F, 14'h3004};
+    refill_burst(banks, last_cells, groups, 0);
+  endtask
+
+  // Every cell of a group runs the same three chained pulses, and the group
+  // asks for refills in one cycle as the first pulses end. The third
+  // descriptor arrives after its cell has gone idle, so the third pulses rise
+  // in the order of service, which is round robin from the cell after the
+  // last one served. The last cell of each partition is started last, so it
+  // is served last before the burst.
+  task automatic refill_burst(int bank [PARTITIONS], int last_cell [PARTITIONS],
+                              bit [COMPARE_CELLS-1:0] group [PARTITIONS], bit in_order);
+    descriptor_t list [$];
+    bit [31:0] start;
+    bit [31:0] first;
+    bit [31:0] previous;
+    int cell_number;
+    int pulse_widths [$];
+    bit [31:0] starts [$];
+    bit [31:0] ends [$];
+
+    start = time_now() + 1500;
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int c = 0; c < COMPARE_CELLS; c++)
+        if (group[p][c]) begin
+          list = '{make_descriptor(start, 10, 0, c, 0, 1), make_descriptor(1, 1, 0, c, 0, 1),
+                   make_descriptor(1, 4, 0, c, 0, 0)};
+          load_queue(p, c, bank[p], 3 * c + 48 * p, list);
+        end
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int c = 0; c < COMPARE_CELLS; c++)
+        if (group[p][c] && c != last_cell[p]) void'(queue_run(p, c, 1));
+    drain();
+    cycles(60);
+    for (int p = 0; p < PARTITIONS; p++) void'(queue_run(p, last_cell[p], 1));
+    drain();
+    cycles(60);
+    if (time_now() + 20 > start) fail("refill burst loaded too late for its schedule");
+    first = edge_count;
+    while (time_now() < start + 300) @(posedge clk);
+
+    for (int p = 0; p < PARTITIONS; p++) begin
+      previous = 0;
+      for (int k = 1; k <= COMPARE_CELLS; k++) begin
+        cell_number = (last_cell[p] + k) % COMPARE_CELLS;
+        if (!group[p][cell_number]) continue;
+        widths(16 * p + cell_number, first, pulse_widths, starts, ends);
+        if (starts.size() != 3) begin
+          fail($sformatf("partition %0d cell %0d: %0d pulses in the refill burst, 3 expected", p, cell_number,
+                         starts.size()));
+        end else if (in_order) begin
+          if (starts[2] <= previous)
+            fail($sformatf("partition %0d cell %0d served out of round-robin order after cell %0d", p,
+                           cell_number, last_cell[p]));
+          previous = starts[2];
+        end
+      end
+    end
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int c = 0; c < COMPARE_CELLS; c++)
+        if (group[p][c]) void'(queue_run(p, c, 0));
+    drain();
   endtask
 
   // ===========================================================================
@@ -1338,10 +1581,20 @@ module timing_unit_tb;
     end
     drain();
 
-    // Minimum reset: nothing loads before a run bit is set
+    // Partition registers away from their reset values
+    for (int p = 0; p < PARTITIONS; p++)
+      configure(p, 16'h5A5A ^ p, 16'hC3C3 ^ p, 16'h0F00 ^ p, 16'h0A00 ^ p, 1000 + p, p % 2 ? 2 : 0);
+    drain();
+
+    // Minimum reset: every register back to its reset value, and nothing
+    // loads before a run bit is set. Only CHANNEL_ENABLE is written, so the
+    // events below rely on the reset value of EVENT_ENABLE.
     apply_reset(2);
     wait_after_reset();
-    for (int p = 0; p < PARTITIONS; p++) configure(p, 16'hFFFF, 0, 0, 0, 8, 7);
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int a = 0; a <= REG_LEVEL; a++) void'(partition_read(p, a));
+    drain();
+    for (int p = 0; p < PARTITIONS; p++) void'(partition_write(p, REG_ENABLE, 16'hFFFF));
     for (int i = 0; i < 64; i++) reads.push_back(descriptor_read(i % 4, i / 4));
     for (int q = 0; q < CELL_COUNT; q++) reads.push_back(queue_read(q / COMPARE_CELLS, q % COMPARE_CELLS));
     for (int q = 0; q < CELL_COUNT; q++)
@@ -1376,6 +1629,7 @@ module timing_unit_tb;
     drain();
     while (time_now() < start + 100) @(posedge clk);
     if (channel_out == 0) fail("no pulse on before the mid-traffic reset");
+    account_events();
     void'(descriptor_write(2, 9, 64'hDEAD_BEEF_0BAD_F00D));
     void'(partition_read(1, REG_ENABLE));
     void'(control_read(CONTROL_TIME_0));
