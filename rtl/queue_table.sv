@@ -150,13 +150,31 @@ module queue_table
     end
   end
 
-  assign read_index = read_address - read_base;
-  assign read_last  = read_last_address - read_base;
+  // The selected entry is registered before the index and length are
+  // subtracted, and the word again, because the host interface lies at the
+  // far side of the SRAM block. The host interface waits long enough for
+  // both stages.
+  logic [7:0] selected_base;
+  logic [7:0] selected_last_address;
+  logic [7:0] selected_address;
+  logic [1:0] selected_bank;
+  logic       selected_run;
+  logic       selected_wrapped;
 
-  // The read word is registered, because the host interface lies at the far
-  // side of the SRAM block.
   always_ff @(posedge clk) begin
-    host_read_data <= {read_index, 4'd0, read_wrapped, read_run, read_bank, read_last, read_base};
+    selected_base         <= read_base;
+    selected_last_address <= read_last_address;
+    selected_address      <= read_address;
+    selected_bank         <= read_bank;
+    selected_run          <= read_run;
+    selected_wrapped      <= read_wrapped;
+  end
+
+  assign read_index = selected_address - selected_base;
+  assign read_last  = selected_last_address - selected_base;
+
+  always_ff @(posedge clk) begin
+    host_read_data <= {read_index, 4'd0, selected_wrapped, selected_run, selected_bank, read_last, selected_base};
   end
 
 endmodule
