@@ -278,12 +278,14 @@ equiv: $(addprefix equiv-,$(LEVELS))
 # Floorplan check
 # -----------------------------------------------------------------------------
 
-# Placed layout and flow settings against the floorplan targets
+# The last layout stage and the flow settings against the floorplan targets.
+# Utilization is a target of the finished layout, so it is judged there.
 FLOORPLAN_CHECKER ?= openroad
+FLOORPLAN_STAGE   ?= $(lastword $(STAGES))
 
 define floorplan_check_rules
-check-floorplan-$(1): $(BUILD)/$(1)/place/place.odb
-	LEVEL=$(1) DEF=$(BUILD)/$(1)/place/place.def LEFS="$($(1)_lefs)" \
+check-floorplan-$(1): $(BUILD)/$(1)/$(FLOORPLAN_STAGE)/$(FLOORPLAN_STAGE).odb
+	LEVEL=$(1) DEF=$(BUILD)/$(1)/$(FLOORPLAN_STAGE)/$(FLOORPLAN_STAGE).def LEFS="$($(1)_lefs)" \
 	  $(FLOORPLAN_CHECKER) -no_splash -exit scripts/check_floorplan.tcl
 .PHONY: check-floorplan-$(1)
 endef

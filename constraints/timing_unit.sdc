@@ -34,6 +34,17 @@ if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
     set_case_analysis $scan_enable [get_ports scan_en]
 }
 
+# With scan_en free in the layout flow, its paths into the partitions would
+# be held to the core period, which they never meet at a partition's scan
+# enable budget. scan_en changes only in shift mode, whose clock is four core
+# periods long, so these paths get four cycles. Sign-off holds scan_en by
+# case analysis and times the same paths in shift mode at 40 ns, so it never
+# reads this exception.
+if {[info exists ::scan_enable_free] && $::scan_enable_free} {
+    set_multicycle_path 4 -setup -from [get_ports scan_en]
+    set_multicycle_path 3 -hold  -from [get_ports scan_en]
+}
+
 # -----------------------------------------------------------------------------
 # Drivers and loads
 # -----------------------------------------------------------------------------

@@ -438,6 +438,11 @@ proc sinks_of {port} {
         foreach pin [get_pins -of_objects $net -filter {direction == input}] {
             set cell [get_cells -of_objects $pin]
             set library [lib_cell $cell]
+
+            # An antenna diode hangs on a wire and passes nothing on.
+            if {[string match *__diode_* [get_property $cell ref_name]]} {
+                continue
+            }
             if {[get_property $library is_buffer] || [get_property $library is_inverter]} {
                 set next [expr {$inversions + [get_property $library is_inverter]}]
                 foreach output [get_pins -of_objects $cell -filter {direction == output}] {

@@ -26,9 +26,13 @@ set south_strip            40.80
 set partition_channel      20.00
 set east_margin            30.36
 
-# Repair, the clock tree and hold buffers added 5.4% to the partition's
-# synthesis area on the trial, and taps fill 1.65% of every row.
-set cell_growth            1.06
+# Growth of the cell area from synthesis, with scan flops, to the routed
+# database. In the partition, repair on the extracted routes, the cells at
+# its pins, hold buffers and antenna diodes added 13% (run 5), and at the top
+# the clock trunk, repair and hold buffers about 6%. Taps fill 1.65% of every
+# row.
+set partition_cell_growth  1.13
+set top_cell_growth        1.06
 set tap_density            0.0165
 
 set partition_count        4
@@ -48,15 +52,15 @@ proc snap_up {value step} {
 
 # Core area that holds the given cells, and the taps, at the given utilization.
 proc core_area_for {cells utilization} {
-    global cell_growth tap_density
-    expr {$cells * $cell_growth / ($utilization - $tap_density)}
+    global partition_cell_growth tap_density
+    expr {$cells * $partition_cell_growth / ($utilization - $tap_density)}
 }
 
 # Top core area: its own cells at the top's utilization, with the macros and
 # partitions counted in full and no taps under them.
 proc top_core_area {top_cells macros} {
-    global cell_growth tap_density top_utilization
-    expr {($top_cells * $cell_growth + $macros * (1.0 - $tap_density)) / ($top_utilization - $tap_density)}
+    global top_cell_growth tap_density top_utilization
+    expr {($top_cells * $top_cell_growth + $macros * (1.0 - $tap_density)) / ($top_utilization - $tap_density)}
 }
 
 # Partition core {width height} from the two levels' cell areas and the SRAM
