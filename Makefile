@@ -535,6 +535,38 @@ bus-plan: $(BUILD)/compare_partition/floorplan/floorplan.odb
 
 .PHONY: bus-plan
 
+# -----------------------------------------------------------------------------
+# Partition supply feeds
+# -----------------------------------------------------------------------------
+
+# The partition's sign-off feeds its grid where the top's met5 straps cross
+# its met4 straps. signoff/compare_partition.feeds.toml is generated here from
+# the routed levels and committed.
+feeds: $(BUILD)/timing_unit/$(LAST_STAGE)/$(LAST_STAGE).odb
+	python3 scripts/partition_feeds.py $(BUILD)/timing_unit/$(LAST_STAGE)/$(LAST_STAGE).def \
+	  $(BUILD)/compare_partition/$(LAST_STAGE)/$(LAST_STAGE).def u_partition_0 signoff/compare_partition.feeds.toml
+
+.PHONY: feeds
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# Every level from a clean build to GDS, then the sign-off command at each
+# level, the partition first because the top's levels check reads its run,
+# then the project's own measurements. Every step runs, and the target fails
+# at the end if any of them failed.
+signoff:
+	$(MAKE) clean
+	$(MAKE) $(LAST_STAGE) abstract handoff feeds
+	status=0; \
+	signoff run signoff/compare_partition.toml -j $(THREADS) --record || status=1; \
+	signoff run signoff/timing_unit.toml -j $(THREADS) --record || status=1; \
+	$(MAKE) -k measure scan-sim equiv check-floorplan || status=1; \
+	exit $$status
+
+.PHONY: signoff
+
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 

@@ -140,7 +140,7 @@ of 516 west pins is centred on the edge, on a met3 track. Pin shapes are
 ---------------------
 
 The bus plan is listed below with one row per bus and slot, for the present
-outline (262.20 x 1471.52 um). The y-coordinate of bit b is ``first_y +
+outline (275.08 x 1493.28 um). The y-coordinate of bit b is ``first_y +
 b * step`` on both edges, measured from the partition's lower edge to the pin
 centre. West pins lie at x = 0 and east pins at the die width. The outline,
 the y-coordinates, the channel pin rule and the control pin table are
@@ -151,19 +151,19 @@ floorplan, with scripts/update_bus_plan.py.
    :header: "bus", "slot", "west_port", "east_port", "layer", "first_y_um", "step_um", "last_y_um", "station", "cycle"
    :widths: 8, 5, 18, 18, 6, 10, 8, 10, 34, 8
 
-   "return", 0, "return_in[71:0]", "return_out[71:0]", "met3", 35.70, 10.88, 808.18, "u_return_decoder.return_valid, return_kind, return_cell, return_payload", 6
-   "return", 1, "return_in[143:72]", "return_out[143:72]", "met3", 38.42, 10.88, 810.90, "none", ""
-   "return", 2, "return_in[215:144]", "return_out[215:144]", "met3", 41.14, 10.88, 813.62, "none", ""
-   "return", 3, "return_in[287:216]", "none", "met3", 43.86, 10.88, 816.34, "none", ""
-   "base", 0, "base_in[99:0]", "base_out[99:0]", "met3", 819.06, 2.72, 1088.34, "u_base_pipeline.station", "1 + p"
-   "request", 0, "request_out[7:0]", "request_in[7:0]", "met3", 1091.06, 10.88, 1167.22, "u_request_arbiter.request_valid, request_cell", 1
-   "request", 1, "request_out[15:8]", "request_in[15:8]", "met3", 1093.78, 10.88, 1169.94, "none", ""
-   "request", 2, "request_out[23:16]", "request_in[23:16]", "met3", 1096.50, 10.88, 1172.66, "none", ""
-   "request", 3, "request_out[31:24]", "none", "met3", 1099.22, 10.88, 1175.38, "none", ""
-   "event", 0, "event_out[23:0]", "event_in[23:0]", "met3", 1178.10, 10.88, 1428.34, "u_event_arbiter.event_word", 1
-   "event", 1, "event_out[47:24]", "event_in[47:24]", "met3", 1180.82, 10.88, 1431.06, "none", ""
-   "event", 2, "event_out[71:48]", "event_in[71:48]", "met3", 1183.54, 10.88, 1433.78, "none", ""
-   "event", 3, "event_out[95:72]", "none", "met3", 1186.26, 10.88, 1436.50, "none", ""
+   "return", 0, "return_in[71:0]", "return_out[71:0]", "met3", 46.58, 10.88, 819.06, "u_return_decoder.return_valid, return_kind, return_cell, return_payload", 6
+   "return", 1, "return_in[143:72]", "return_out[143:72]", "met3", 49.30, 10.88, 821.78, "none", ""
+   "return", 2, "return_in[215:144]", "return_out[215:144]", "met3", 52.02, 10.88, 824.50, "none", ""
+   "return", 3, "return_in[287:216]", "none", "met3", 54.74, 10.88, 827.22, "none", ""
+   "base", 0, "base_in[99:0]", "base_out[99:0]", "met3", 829.94, 2.72, 1099.22, "u_base_pipeline.station", "1 + p"
+   "request", 0, "request_out[7:0]", "request_in[7:0]", "met3", 1101.94, 10.88, 1178.10, "u_request_arbiter.request_valid, request_cell", 1
+   "request", 1, "request_out[15:8]", "request_in[15:8]", "met3", 1104.66, 10.88, 1180.82, "none", ""
+   "request", 2, "request_out[23:16]", "request_in[23:16]", "met3", 1107.38, 10.88, 1183.54, "none", ""
+   "request", 3, "request_out[31:24]", "none", "met3", 1110.10, 10.88, 1186.26, "none", ""
+   "event", 0, "event_out[23:0]", "event_in[23:0]", "met3", 1188.98, 10.88, 1439.22, "u_event_arbiter.event_word", 1
+   "event", 1, "event_out[47:24]", "event_in[47:24]", "met3", 1191.70, 10.88, 1441.94, "none", ""
+   "event", 2, "event_out[71:48]", "event_in[71:48]", "met3", 1194.42, 10.88, 1444.66, "none", ""
+   "event", 3, "event_out[95:72]", "none", "met3", 1197.14, 10.88, 1447.38, "none", ""
 
 The cycle column counts as sections 3.1 and 3.2 of the Timing Unit
 Specification do. The base station of partition p loads in cycle 1 + p after
@@ -175,8 +175,8 @@ wire.
 3.3 Channel and control pins
 ----------------------------
 
-``channel_out[b]`` is on met2 on the north edge, at x = 5.73 + (b + 0.5) *
-15.671 um, snapped to the nearest met2 track. The top's ``channel_out[16p + b]``
+``channel_out[b]`` is on met2 on the north edge, at x = 5.31 + (b + 0.5) *
+16.529 um, snapped to the nearest met2 track. The top's ``channel_out[16p + b]``
 sits on its own north edge at the same x within partition p, so each channel
 leaves straight up through the north strip.
 
@@ -188,12 +188,12 @@ reset synchronizer and scan ports.
    :header: "Pin", "x (um)"
    :widths: 20, 10
 
-   "clk", 131.33
-   "rst_n", 122.13
-   "scan_en", 112.93
-   "scan_in[0]", 103.73
-   "scan_in[1]", 94.53
-   "scan_out[0]", 85.33
-   "scan_out[1]", 76.13
-   "partition_index[0]", 66.93
-   "partition_index[1]", 57.73
+   "clk", 137.77
+   "rst_n", 128.57
+   "scan_en", 119.37
+   "scan_in[0]", 110.17
+   "scan_in[1]", 100.97
+   "scan_out[0]", 91.77
+   "scan_out[1]", 82.57
+   "partition_index[0]", 73.37
+   "partition_index[1]", 64.17

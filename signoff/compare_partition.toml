@@ -3,7 +3,7 @@
 # Sign-off settings of the compare partition
 # -----------------------------------------------------------------------------
 
-include = "signoff/compare_partition.limits.toml"
+include = ["signoff/compare_partition.limits.toml", "signoff/compare_partition.feeds.toml"]
 design  = "designs/compare_partition.json"
 patience = 3
 
