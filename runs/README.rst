@@ -27,3 +27,5 @@ The runs that decided something have a record each.
 
 - ``trial_placement.rst`` (runs 1 to 3): first full-size placement of both
   levels, the choice of ``COMPARE_CELLS``, and the matched top clock tree.
+- ``first_route.rst`` (runs 5 and 6): the first routed runs, the partition's
+  utilization, the flow's scan enable paths and the queue read path.

@@ -14,3 +14,9 @@ run,commit,level,stage,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 4,bbbb09f,compare_partition,cts,19033,+0.207,0.000,+0.150,n/a,n/a,219793.3,scan swapped and stitched
 4,bbbb09f,timing_unit,place,14959,+1.353,0.000,+0.146,5,n/a,237278.8,scan swapped and stitched
 4,bbbb09f,timing_unit,cts,14959,+0.965,0.000,+0.150,n/a,n/a,241703.1,scan swapped and stitched
+5,85ab0eb,compare_partition,final,19033,+0.019,0.000,+0.136,0,0,234367.3,first routed run; 63.9% utilization
+5,85ab0eb,timing_unit,final,14959,-0.625,-3.183,+0.167,0,0,256715.0,scan_en held to the core period in the flow
+5,85ab0eb,flat,final,,-0.428,-0.719,+0.141,,,,flat timing of both levels; host queue read path
+6,247e486,compare_partition,final,19033,+0.139,0.000,+0.124,0,0,235642.2,outline sized for the routed cell area
+6,247e486,timing_unit,final,13386,+0.078,0.000,+0.162,0,0,252173.1,queue read pipelined; scan_en at the shift period in the flow
+6,247e486,flat,final,,+0.078,0.000,+0.141,,,,flat timing of both levels; skew 0.342 ns; insertion 5.682 ns
