@@ -48,7 +48,7 @@ argument.
        counts as reached only within the partition's window behind it.
        Otherwise the cell waits for the next engine cycle (Timing Unit
        Interface Specification, section 6.2).
-     - ``+test=angle_wrap``, with starts, ends and chained starts across
+     - ``+test=wrap``, with starts, ends and chained starts across
        the wrap on both angle bases, and a one-entry queue
    * - R2
      - The angle freezes and jumps at the gap. At 3,000 rpm (tooth period
@@ -61,7 +61,7 @@ argument.
        at the last normal period, and the tooth after the gap uses the gap
        period divided by 3 (Timing Unit Interface Specification, sections
        4.3 and 4.4).
-     - ``+test=gap``, asserting a single-step advance through every gap at
+     - ``+test=angle``, asserting a single-step advance through every gap at
        constant speed, and with a late tooth
    * - R3
      - The refill rate is below one a cycle. With a register station in
@@ -90,7 +90,7 @@ argument.
        leaves, and read data goes ahead of pulse events on the event bus.
        Only pulse events are dropped, and the drops are counted (Timing Unit
        Interface Specification, sections 7.3 and 9).
-     - ``+test=read_saturation``, with ``host_rsp_ready`` held low,
+     - ``+test=saturate``, with ``host_rsp_ready`` held low,
        checking that every read completes and that the drop counters match
        the missing events
    * - R5
@@ -105,7 +105,7 @@ argument.
        configuration word waits at most 4 cycles for its return bus, and
        then the top skips one refill issue for that partition (Timing Unit
        Interface Specification, section 10).
-     - ``+test=host_under_load``, asserting both bounds during full refill
+     - ``+test=starve``, asserting both bounds during full refill
        traffic
    * - R6
      - Scan shift clears the chains. The reset synchronizer and the reset
@@ -158,7 +158,7 @@ argument.
        until the host clears the run bit. A replayed angle descriptor can
        fire only after a compare has seen its start outside the window
        (Timing Unit Interface Specification, sections 6.2 and 6.4).
-     - ``+test=one_shot``
+     - ``+test=basic`` (time) and ``+test=angle`` (angle)
    * - R10
      - A pulse that starts at an angle has no width in time. Start and end
        were compared on one base, so the width was in angle steps. At 6,000
@@ -171,7 +171,7 @@ argument.
        whose end is in angle ends at once when synchronization is lost or
        the engine stalls (Timing Unit Interface Specification, sections
        5.1, 6.2 and 6.3).
-     - ``+test=angle_width``
+     - ``+test=angle``
    * - R11
      - The first compare after a change of base uses the old base. An angle
        pulse ends at 1,003, and the next descriptor selects ``time_base_0``
@@ -184,7 +184,7 @@ argument.
        and a compare counts only when that select matches the cell's phase,
        so the first compare after a change is skipped (Timing Unit
        Interface Specification, section 6.2).
-     - ``+test=base_change``
+     - ``+test=angle``
    * - R12
      - Nothing starts a cell's first refill or removes the descriptors it
        holds. If a cell requests whenever its prefetch is empty, it loads
@@ -194,7 +194,7 @@ argument.
      - Each queue has a run bit, cleared by reset. Setting it issues the
        first refill, and clearing it empties the cell and discards refills
        in flight (Timing Unit Interface Specification, sections 5.2 and 10).
-     - ``+test=run_bit``
+     - ``+test=reset``
    * - R13
      - The read index is undefined when the host replaces a queue table
        entry during a refill. With length 16 and index 9, a new entry with
@@ -204,4 +204,4 @@ argument.
      - A queue table write sets the index to 0 and wins over an index
        advance in the same cycle (Timing Unit Interface Specification,
        section 10).
-     - ``+test=queue_rewrite``
+     - ``+test=collision``
