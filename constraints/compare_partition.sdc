@@ -64,9 +64,9 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # Base bus
-set_input_delay  {*}$outside -max [share 20] [get_ports base_in*]
+set_input_delay  {*}$outside -max [share 40] [get_ports base_in*]
 set_input_delay  {*}$outside -min 0.0        [get_ports base_in*]
-set_output_delay {*}$outside -max [share 77] [get_ports base_out*]
+set_output_delay {*}$outside -max [share 60] [get_ports base_out*]
 set_output_delay {*}$outside -min 0.0        [get_ports base_out*]
 
 # Return bus, 72 bits a slot, west to east
@@ -107,18 +107,11 @@ set_output_delay {*}$outside -min 0.0        [get_ports scan_out*]
 # Reset
 # -----------------------------------------------------------------------------
 
-# This delay counts from the clock edge, not from the registers' mean
-# arrival, so the bound below holds whatever latency the tree has.
-set_input_delay -clock core_clk -max [share 40] [get_ports rst_n]
-set_input_delay -clock core_clk -min 0.0        [get_ports rst_n]
-
-# The reset is asserted asynchronously and released by the top's synchronizer,
-# and the partition registers it once more. Its wire gets 4 ns behind the
-# input delay as a bound, not a clocked check.
-set_max_delay [expr {[share 40] + 4.0}] -ignore_clock_latency -from [get_ports rst_n]
-
-# An asynchronous assertion has no hold relation to the clock.
-set_false_path -hold -from [get_ports rst_n]
+# The top's reset synchronizer releases rst_n on the core clock, so the
+# release is an ordinary clocked input here, with recovery and removal
+# checks at the reset register.
+set_input_delay  {*}$outside -max [share 40] [get_ports rst_n]
+set_input_delay  {*}$outside -min 0.0        [get_ports rst_n]
 
 # -----------------------------------------------------------------------------
 # Variation and limits

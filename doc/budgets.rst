@@ -57,10 +57,13 @@ therefore has an output delay of 10 - 0.3 - (1.5 + 1.5j) = 8.2 - 1.5j ns. Slot
 pending register.
 
 The base bus is registered in each partition's west station and crosses the
-partition as buffered wire to ``base_out``. That output is due 2.0 ns after
-the clock (clock to output and one crossing), an output delay of 7.7 ns. The
-next partition's ``base_in``, or P0's from the generator register beside it,
-arrives by the same 2.0 ns, which is its input delay.
+partition as buffered wire to ``base_out``, through a buffer at each pin.
+The station's path from the pin needs little of the cycle, so the period is
+split evenly between the crossing and the next station. ``base_out`` is due
+4.0 ns after the clock, an output delay of 6.0 ns, and the next partition's
+``base_in``, or P0's from the generator register beside it, arrives by the
+same 4.0 ns, which is its input delay. The first split, 2.0 ns for the
+crossing, left no room for the pin buffer that every port needs.
 
 ``channel_out`` leaves the partition's output register and passes the top's
 output buffers in the north strip before the top's 3.5 ns output delay.
@@ -77,8 +80,8 @@ Bits of a slot are numbered from 0, so slot s of a 72-bit bus is
    :header: "Port", "Direction", "Slot", "Bits a slot", "Func -max (ns)", "Shift -max (ns)"
    :widths: 18, 10, 6, 10, 14, 14
 
-   "base_in", "in", 0, 100, 2.0, 8.0
-   "base_out", "out", 0, 100, 7.7, 30.8
+   "base_in", "in", 0, 100, 4.0, 16.0
+   "base_out", "out", 0, 100, 6.0, 24.0
    "return_in", "in", 0, 72, 6.0, 24.0
    "return_in", "in", 1, 72, 4.5, 18.0
    "return_in", "in", 2, 72, 3.0, 12.0
@@ -111,10 +114,9 @@ Bits of a slot are numbered from 0, so slot s of a 72-bit bus is
 ---------------------------------
 
 ``rst_n`` is asserted asynchronously and released by the top's reset
-synchronizer, and the partition registers it once more. Its input delay is
-40% of the period, counted from the clock edge rather than from the
-registers' mean arrival, and its wire is bounded by a maximum delay 4.0 ns beyond
-that (8.0 ns in func, 20.0 ns in shift) with no hold check. ``scan_en`` is 0
+synchronizer on the core clock, and the partition registers it once more.
+Its release is therefore an ordinary clocked input, with an input delay of
+40% of the period and recovery and removal checks at the reset register. ``scan_en`` is 0
 in func and 1 in shift by case analysis, so each mode times only its own
 paths. ``partition_index`` is tied at the top and never changes, and it keeps
 an ordinary budget.

@@ -41,12 +41,20 @@ sdc  = ["constraints/compare_partition.sdc"]
 # the tightest slot of its bus.
 
 [[timing.port]]
-name = ["base_in*", "partition_index*"]
+name = ["base_in*"]
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["partition_index*"]
 input_pct = [0.0, 20.0]
 
 [[timing.port]]
+name = ["rst_n"]
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
 name = ["base_out*"]
-output_pct = [0.0, 77.0]
+output_pct = [0.0, 60.0]
 
 [[timing.port]]
 name = ["return_in*", "request_in*", "event_in*"]
@@ -76,6 +84,15 @@ driver = "sky130_fd_sc_hd__clkbuf_8"
 name = ["*"]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10.0
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["request_out[0]", "request_out[1]"]
+reason = "the kind field of the partition's own request slot; refill is the only kind a partition sends, so the field is always 0"
 
 # -----------------------------------------------------------------------------
 # Scan

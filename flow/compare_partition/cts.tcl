@@ -19,6 +19,32 @@ set tree_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) :
 clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers {*}$tree_options
 set_propagated_clock [all_clocks]
 
+# The tree builder ends at the clock gates, so each gate drove its 32
+# descriptor flops alone, at 230 ps of slew at the typical corner against
+# the 150 ps limit. A clock buffer at the centre of each gate's flops now
+# drives them, which also unloads the gate, so the branch's latency changes
+# little.
+set block [ord::get_db_block]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    if {![string match $clock_gate_cell [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    set x 0.0
+    set y 0.0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found sink_x sink_y
+        set x [expr {$x + $sink_x}]
+        set y [expr {$y + $sink_y}]
+        incr sinks
+    }
+    if {$sinks < $gated_clock_sinks} continue
+    insert_buffer -buffer_cell $gated_clock_buffer -net [get_nets [$net getName]] \
+        -location [list [expr {$x / $sinks / $units}] [expr {$y / $sinks / $units}]]
+}
+detailed_placement
+
 # Port budgets count from the registers' mean clock arrival, which exists only
 # now, so the constraints are read again.
 set ::clock_tree_built 1

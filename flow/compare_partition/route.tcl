@@ -24,8 +24,8 @@ file mkdir $route_dir
 # the top, once the top's wire was added to it, and loaded the neighbour's
 # driver with tens of fF. Each port therefore gets a cell at its pin: an
 # input's lone buffer or an output's lone driver is moved there, and other
-# ports get a new buffer. Outputs straight from a register keep their wire,
-# since a buffer there missed their budget by 0.1 ns.
+# ports get a new buffer. Sign-off wants a buffer at every port, so outputs
+# straight from a register get one too.
 set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set moved {}
@@ -65,8 +65,8 @@ foreach port [get_ports -filter "direction == output"] {
     set pins [get_pins -quiet -of_objects $net]
     if {[llength $pins] == 0} continue
     set cell [get_cells -of_objects [lindex $pins 0]]
-    if {[get_property [get_lib_cells -of_objects $cell] is_sequential]} continue
-    if {[llength $pins] == 1 && ![dict exists $moved [get_full_name $cell]]} {
+    set sequential [get_property [get_lib_cells -of_objects $cell] is_sequential]
+    if {!$sequential && [llength $pins] == 1 && ![dict exists $moved [get_full_name $cell]]} {
         move_to_pin $cell $port
         continue
     }
@@ -129,6 +129,10 @@ route_globally -allow_congestion
 # Repair moves and adds enough cells that the incremental route leaves
 # overflow behind, so the design is routed globally once more instead.
 estimate_parasitics -global_routing
+
+# A margin on capacitance and slew, because extraction of the detailed routes
+# came out up to 0.1% over the limits that repair on global routes had met.
+repair_design -cap_margin $repair_margin -slew_margin $repair_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -79,6 +79,9 @@ set place_seed         1
 
 set clock_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root         sky130_fd_sc_hd__clkbuf_16
+set clock_gate_cell    sky130_fd_sc_hd__sdlclkp_*
+set gated_clock_buffer sky130_fd_sc_hd__clkbuf_8
+set gated_clock_sinks  8
 set setup_margin       0.05
 set hold_margin        0.15
 
@@ -91,6 +94,7 @@ set route_bottom_layer met1
 set route_top_layer    met4
 set diode_cell         sky130_fd_sc_hd__diode_2
 set antenna_margin     30
+set repair_margin      10
 set routed_hold_margin 0.05
 
 # Share of each layer's tracks that global routing leaves to detailed

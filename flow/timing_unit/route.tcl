@@ -69,6 +69,10 @@ route_globally -allow_congestion
 # Repair moves and adds enough cells that the incremental route leaves
 # overflow behind, so the design is routed globally once more instead.
 estimate_parasitics -global_routing
+
+# A margin on capacitance and slew, because extraction of the detailed routes
+# came out up to 0.1% over the limits that repair on global routes had met.
+repair_design -cap_margin $repair_margin -slew_margin $repair_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
