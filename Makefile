@@ -625,3 +625,9 @@ $(foreach level,$(LEVELS),$(eval scan-report-$(level): \
   $(foreach stage,$(SCAN_REPORT_STAGES),$(foreach mode,$(SCAN_REPORT_MODES),$(BUILD)/$(level)/$(stage)/scan_$(mode).rpt))))
 scan-report: $(addprefix scan-report-,$(LEVELS))
 .PHONY: scan-report $(addprefix scan-report-,$(LEVELS))
+
+# -----------------------------------------------------------------------------
+# Protocol models
+# -----------------------------------------------------------------------------
+
+include model/model.mk
