@@ -424,7 +424,9 @@ Command                 Complete when
 ``DESCRIPTOR_WRITE``    both words are written in the SRAMs
 ``QUEUE_WRITE``         the table entry is written
 ``QUEUE_RUN``           the run bit is written, and when clearing, the
-                        cell's flush word is on the partition's return bus
+                        cell's flush word is on the partition's return bus;
+                        the next command takes effect no sooner than 5
+                        cycles later, after the flush has emptied the cell
 ``PARTITION_WRITE``     the word is on the partition's return bus
 ``PARTITION_READ``      the read data is back from the partition
 ``CONTROL_WRITE``       the register is written
@@ -545,10 +547,15 @@ the same word in the same cycle                    returns the old descriptor
 A refill is issued while the host writes the       The refill uses the entry before the write; the
 same queue table entry                             write sets the index to 0 and wins over the
                                                    refill's index advance
-A refill of a queue is in flight when its run      The refill is discarded and never reaches the
-bit is cleared                                     cell
-A configuration word and refills are due on one    The word waits at most 4 cycles; then the top
-return bus                                         skips one refill issue for that partition
+A refill of a queue is in flight when its run      A refill between its issue and the crossbar
+bit is cleared                                     register is discarded. One already on the
+                                                   return bus reaches the cell ahead of the flush
+                                                   word, which then empties the cell and ends any
+                                                   pulse that it started
+A configuration word and refills are due on one    The word waits at most 4 cycles; the top skips
+return bus                                         one refill issue for that partition early
+                                                   enough for the skipped slot to reach the
+                                                   crossbar within that bound
 A cell's request arrives while its queue's run     The request is dropped
 bit is clear
 Read data and pulse events on one event bus        Read data goes first

@@ -6,8 +6,7 @@ Refill Protocol Models
 ========
 
 The refill protocol between the compare cells and the descriptor store is
-checked by two Murphi models before the store's RTL is written. Both run in
-Rumur. The messages model treats each message as an atomic step with any
+checked by two Murphi models, run in Rumur by ``make model`` outside CI. The messages model treats each message as an atomic step with any
 delay, so it finds ordering faults that no fixed latency hides. The pipeline
 model runs the top's refill pipeline one clock edge per rule, with every
 register updated at once from the values of the cycle before. It finds faults
@@ -412,3 +411,31 @@ finished. The cuts are the following.
   pipeline model must be run again without it.
 * Host reads, partition reads and the event bus are not modeled, nor is a
   reset during traffic.
+
+6 The RTL Against the Models' Fixes
+===================================
+
+The RTL was written alongside the models. Its refill issue and host
+interface were read against each fix, with the outcome below. No model was
+run on the RTL itself.
+
++----------------------------------------+------------------------------------------------------------+
+| Fix from a counterexample              | RTL                                                        |
++========================================+============================================================+
+| Only a 0 to 1 change of the run bit    | The queue table sets the pending bit only when the run    |
+| sets the pending bit                   | bit changes from 0 to 1.                                   |
++----------------------------------------+------------------------------------------------------------+
+| A run clear completes after the flush  | The command completes when the flush word is on the       |
+| has emptied the cell                   | return bus, and the host interface's decode, start and    |
+|                                        | completion states put the next command's effect at least  |
+|                                        | 5 cycles later, after the 2 cycles that the flush needs.  |
+|                                        | The queue table asserts one request outstanding a cell,   |
+|                                        | and no testbench run has fired it.                         |
++----------------------------------------+------------------------------------------------------------+
+| No refill of a held host write's word  | A held write closes its bank to refills in the next       |
+| in the cycle the write is performed    | cycle.                                                     |
++----------------------------------------+------------------------------------------------------------+
+| The skip for a configuration word      | The skip comes once the word has waited 3 cycles with a   |
+| comes early enough for a 4-cycle wait  | refill in the SRAM read stage, and the queue table        |
+|                                        | asserts the 4-cycle bound.                                 |
++----------------------------------------+------------------------------------------------------------+
