@@ -32,8 +32,10 @@ define pnr_recipe
 endef
 
 # Options of the router's own tree builder, passed to the clock tree scripts.
-# Without a skew bound it spends skew on timing.
-export CTS_OPTIONS := -max_skew 0.15
+# Without a skew bound it spends skew on timing. The sink slew bound at the
+# slow corner keeps register clock pins under sign-off's 150 ps at the typical
+# corner, which eight of the top's missed by 1 ps without it.
+export CTS_OPTIONS := -max_skew 0.15 -max_sink_slew 0.20
 
 # Script that the route stage sources after detailed routing, for timing
 # repair on extracted wires by the router's own command.
