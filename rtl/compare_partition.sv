@@ -45,7 +45,11 @@ module compare_partition
     end
   end
 
-  assign internal_rst_n = reset_register | scan_en;
+  // The input's own level joins the register's, so the internal reset
+  // asserts with rst_n whatever state the reset register powered up in. An
+  // edge-driven model of the register's clear would otherwise let the cells
+  // run from a random state until the first clock edge.
+  assign internal_rst_n = (reset_register & rst_n) | scan_en;
 
   // ===========================================================================
   // Scan
