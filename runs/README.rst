@@ -29,3 +29,5 @@ The runs that decided something have a record each.
   levels, the choice of ``COMPARE_CELLS``, and the matched top clock tree.
 - ``first_route.rst`` (runs 5 and 6): the first routed runs, the partition's
   utilization, the flow's scan enable paths and the queue read path.
+- ``signoff_first.rst`` (run 7): the first whole sign-off runs of both
+  levels, what failed and the fixes.

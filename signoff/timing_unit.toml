@@ -45,7 +45,7 @@ sdc  = ["constraints/timing_unit.sdc"]
 # -----------------------------------------------------------------------------
 
 [[timing.macro_pin]]
-name   = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
+name   = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
 reason = "the SRAM view sets a 0.04 ns slew limit on address and mask pins that no cell of the kit meets; the constraints hold them to the design's own limit"
 
 # -----------------------------------------------------------------------------
@@ -56,6 +56,15 @@ reason = "the SRAM view sets a 0.04 ns slew limit on address and mask pins that 
 scheme = "synchroniser"
 from   = ["crank_in", "cam_in"]
 reason = "engine sensor pins, asynchronous to the core clock"
+
+# The kind field of each partition's own request slot is tied to 0 inside the
+# partition, because refill is the only kind a partition sends. The
+# partition's timing view gives these outputs no clock, so they show as
+# unclocked sources into the pending bits.
+[[crossing]]
+scheme = "static"
+from   = ["u_partition_*.request_out[0]", "u_partition_*.request_out[1]"]
+reason = "constant 0 from the partition: the request kind field, whose only value is refill"
 
 [[crossing]]
 scheme = "reset"

@@ -105,7 +105,7 @@ set routed_hold_margin 0.05
 set route_adjustments {
     met1  0.25
     met2  0.05
-    met3  0.10
+    met3  0.05
     met4  0.00
 }
 
