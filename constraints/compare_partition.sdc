@@ -82,11 +82,11 @@ foreach slot {0 1 2} {
 # Request and event buses, east to west
 foreach {bus width} {request 8 event 24} {
     foreach slot {0 1 2} {
-        set_input_delay  {*}$outside -max [share [expr {15 + 15 * $slot}]] [slot_ports ${bus}_in $width $slot]
+        set_input_delay  {*}$outside -max [share [expr {20 + 15 * $slot}]] [slot_ports ${bus}_in $width $slot]
         set_input_delay  {*}$outside -min 0.0                             [slot_ports ${bus}_in $width $slot]
     }
     foreach slot {0 1 2 3} {
-        set_output_delay {*}$outside -max [share [expr {82 - 15 * $slot}]] [slot_ports ${bus}_out $width $slot]
+        set_output_delay {*}$outside -max [share [expr {77 - 15 * $slot}]] [slot_ports ${bus}_out $width $slot]
         set_output_delay {*}$outside -min 0.0                             [slot_ports ${bus}_out $width $slot]
     }
 }

@@ -49,12 +49,14 @@ output delay of 10 - 0.3 - (6.0 - 1.5j) = 3.7 + 1.5j ns. Slot 0 is registered
 at the west edge, and its path from the pin has 3.7 ns less setup.
 
 A partition's own request and event words leave registers at its west edge
-and must reach the pin within 1.5 ns. Slot s reaches the east edge of the
-partition to the west at 1.5 + 1.5s ns, which is the input delay of east slot
-s, and after one more crossing leaves the west edge as slot s + 1. West slot j
-therefore has an output delay of 10 - 0.3 - (1.5 + 1.5j) = 8.2 - 1.5j ns. Slot
-3 leaves P0 at 6.0 ns at the latest, which leaves the top 3.7 ns to its
-pending register.
+and must reach the pin, through its buffer, within 2.0 ns. Slot s reaches the
+east edge of the partition to the west at 2.0 + 1.5s ns, which is the input
+delay of east slot s, and after one more crossing leaves the west edge as
+slot s + 1. West slot j therefore has an output delay of
+10 - 0.3 - (2.0 + 1.5j) = 7.7 - 1.5j ns. Slot 3 leaves P0 at 6.5 ns at the
+latest, which leaves the top 3.2 ns to its pending register. A first budget
+of 1.5 ns for the own slot missed by 0.08 ns once every output had its pin
+buffer.
 
 The base bus is registered in each partition's west station and crosses the
 partition as buffered wire to ``base_out``, through a buffer at each pin.
@@ -89,20 +91,20 @@ Bits of a slot are numbered from 0, so slot s of a 72-bit bus is
    "return_out", "out", 0, 72, 3.7, 14.8
    "return_out", "out", 1, 72, 5.2, 20.8
    "return_out", "out", 2, 72, 6.7, 26.8
-   "request_in", "in", 0, 8, 1.5, 6.0
-   "request_in", "in", 1, 8, 3.0, 12.0
-   "request_in", "in", 2, 8, 4.5, 18.0
-   "request_out", "out", 0, 8, 8.2, 32.8
-   "request_out", "out", 1, 8, 6.7, 26.8
-   "request_out", "out", 2, 8, 5.2, 20.8
-   "request_out", "out", 3, 8, 3.7, 14.8
-   "event_in", "in", 0, 24, 1.5, 6.0
-   "event_in", "in", 1, 24, 3.0, 12.0
-   "event_in", "in", 2, 24, 4.5, 18.0
-   "event_out", "out", 0, 24, 8.2, 32.8
-   "event_out", "out", 1, 24, 6.7, 26.8
-   "event_out", "out", 2, 24, 5.2, 20.8
-   "event_out", "out", 3, 24, 3.7, 14.8
+   "request_in", "in", 0, 8, 2.0, 8.0
+   "request_in", "in", 1, 8, 3.5, 14.0
+   "request_in", "in", 2, 8, 5.0, 20.0
+   "request_out", "out", 0, 8, 7.7, 30.8
+   "request_out", "out", 1, 8, 6.2, 24.8
+   "request_out", "out", 2, 8, 4.7, 18.8
+   "request_out", "out", 3, 8, 3.2, 12.8
+   "event_in", "in", 0, 24, 2.0, 8.0
+   "event_in", "in", 1, 24, 3.5, 14.0
+   "event_in", "in", 2, 24, 5.0, 20.0
+   "event_out", "out", 0, 24, 7.7, 30.8
+   "event_out", "out", 1, 24, 6.2, 24.8
+   "event_out", "out", 2, 24, 4.7, 18.8
+   "event_out", "out", 3, 24, 3.2, 12.8
    "channel_out", "out", 0, 16, 4.5, 18.0
    "partition_index", "in", 0, 2, 2.0, 8.0
    "scan_en", "in", 0, 1, 5.0, 20.0
@@ -142,7 +144,7 @@ of 516 west pins is centred on the edge, on a met3 track. Pin shapes are
 ---------------------
 
 The bus plan is listed below with one row per bus and slot, for the present
-outline (275.08 x 1493.28 um). The y-coordinate of bit b is ``first_y +
+outline (274.62 x 1493.28 um). The y-coordinate of bit b is ``first_y +
 b * step`` on both edges, measured from the partition's lower edge to the pin
 centre. West pins lie at x = 0 and east pins at the die width. The outline,
 the y-coordinates, the channel pin rule and the control pin table are
@@ -177,8 +179,8 @@ wire.
 3.3 Channel and control pins
 ----------------------------
 
-``channel_out[b]`` is on met2 on the north edge, at x = 5.31 + (b + 0.5) *
-16.529 um, snapped to the nearest met2 track. The top's ``channel_out[16p + b]``
+``channel_out[b]`` is on met2 on the north edge, at x = 5.32 + (b + 0.5) *
+16.499 um, snapped to the nearest met2 track. The top's ``channel_out[16p + b]``
 sits on its own north edge at the same x within partition p, so each channel
 leaves straight up through the north strip.
 
@@ -190,12 +192,12 @@ reset synchronizer and scan ports.
    :header: "Pin", "x (um)"
    :widths: 20, 10
 
-   "clk", 137.77
-   "rst_n", 128.57
-   "scan_en", 119.37
-   "scan_in[0]", 110.17
-   "scan_in[1]", 100.97
-   "scan_out[0]", 91.77
-   "scan_out[1]", 82.57
-   "partition_index[0]", 73.37
-   "partition_index[1]", 64.17
+   "clk", 137.31
+   "rst_n", 128.11
+   "scan_en", 118.91
+   "scan_in[0]", 109.71
+   "scan_in[1]", 100.51
+   "scan_out[0]", 91.31
+   "scan_out[1]", 82.11
+   "partition_index[0]", 72.91
+   "partition_index[1]", 63.71

@@ -57,12 +57,20 @@ name = ["base_out*"]
 output_pct = [0.0, 60.0]
 
 [[timing.port]]
-name = ["return_in*", "request_in*", "event_in*"]
+name = ["return_in*"]
 input_pct = [0.0, 15.0]
 
 [[timing.port]]
-name = ["return_out*", "request_out*", "event_out*"]
+name = ["request_in*", "event_in*"]
+input_pct = [0.0, 20.0]
+
+[[timing.port]]
+name = ["return_out*"]
 output_pct = [0.0, 37.0]
+
+[[timing.port]]
+name = ["request_out*", "event_out*"]
+output_pct = [0.0, 32.0]
 
 [[timing.port]]
 name = ["channel_out*"]
