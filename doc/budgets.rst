@@ -179,8 +179,8 @@ wire.
 3.3 Channel and control pins
 ----------------------------
 
-``channel_out[b]`` is on met2 on the north edge, at x = 5.32 + (b + 0.5) *
-16.499 um, snapped to the nearest met2 track. The top's ``channel_out[16p + b]``
+``channel_out[b]`` is on met2 on the north edge, at x = 5.52 + (b + 0.5) *
+16.474 um, snapped to the nearest met2 track. The top's ``channel_out[16p + b]``
 sits on its own north edge at the same x within partition p, so each channel
 leaves straight up through the north strip.
 

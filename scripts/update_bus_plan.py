@@ -43,6 +43,7 @@ def port_bits(field):
 def main():
     def_path, document = sys.argv[1], sys.argv[2]
     units, die, pins = read_def(def_path)
+    raw = open(def_path).read()
     width, height = die[2] - die[0], die[3] - die[1]
     text = open(document).read()
 
@@ -68,12 +69,17 @@ def main():
     if count == 0:
         raise SystemExit("update_bus_plan: no bus plan rows")
 
-    # Channel pin rule
-    channels = sorted((int(re.search(r"\[(\d+)\]", n).group(1)), v) for n, v in pins.items()
-                      if n.startswith("channel_out["))
-    first, last = channels[0][1][1], channels[-1][1][1]
-    pitch = (last - first) / (len(channels) - 1)
-    offset = first - 0.5 * pitch
+    # Channel pin rule: the channels share the core's width evenly, and
+    # each pin is then snapped to a track, so the rule comes from the rows.
+    channels = [n for n in pins if n.startswith("channel_out[")]
+    rows = [tuple(int(v) for v in m.groups()) for m in
+            re.finditer(r"^ROW \S+ \S+ (\d+) \d+ \S+ DO (\d+) BY \d+ STEP (\d+) \d+", raw, re.M)]
+    if not rows or not channels:
+        raise SystemExit("update_bus_plan: no rows or no channel pins")
+    core_left = min(x for x, count, step in rows) / units
+    core_right = max(x + count * step for x, count, step in rows) / units
+    pitch = (core_right - core_left) / len(channels)
+    offset = core_left
     text, count = re.subn(r"at x = [\d.]+ \+ \(b \+ 0\.5\) \*\s+[\d.]+ um",
                           f"at x = {offset:.2f} + (b + 0.5) *\n{pitch:.3f} um", text)
     if count != 1:
