@@ -477,3 +477,10 @@ Both levels                    sign-off passes, flat timing    sign-off, flat ti
                                with extracted parasitics
                                in both modes
 =============================  ==============================  ==============================
+
+11 RTL Freeze
+=============
+
+The RTL is frozen at commit 84a20fe. A later change to the RTL needs a reason
+from a sign-off or measurement report, a review or a failing test, and is
+made with that reason in its commit.

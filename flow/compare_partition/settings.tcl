@@ -95,6 +95,7 @@ set route_top_layer    met4
 set diode_cell         sky130_fd_sc_hd__diode_2
 set antenna_margin     30
 set repair_margin      10
+set routed_clock_slew  0.18
 set routed_hold_margin 0.05
 
 # Share of each layer's tracks that global routing leaves to detailed
