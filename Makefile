@@ -73,7 +73,7 @@ FORCE:
 # Stage rules
 # -----------------------------------------------------------------------------
 
-level_scripts = $(COMMON) flow/$(1)/setup.tcl flow/$(1)/settings.tcl constraints/$(1).sdc
+level_scripts = $(COMMON) flow/$(1)/setup.tcl flow/$(1)/settings.tcl constraints/$(1).sdc tools/tools.mk
 
 # $(1) level
 define synth_rules
