@@ -425,7 +425,7 @@ $(foreach corner,$(MEASURE_CORNERS),$(call measure_estimate,$(1),$(corner))) &: 
 	LEVEL=$(1) STAGE=$(MEASURE_STAGE) SPEF_PREFIX=$(MEASURE_DIR)/$(1)/estimated BUILD_DIR=$(BUILD)/$(1) \
 	  $$(call pnr_recipe,scripts/write_parasitics.tcl,$(MEASURE_DIR)/$(1)/parasitics.log)
 
-$(MEASURE_DIR)/hold/$(1).txt: $(call measure_db,$(1)) $(BUILD)/$(1)/synth/netlist.v scripts/hold_share.tcl
+$(MEASURE_DIR)/hold/$(1).txt: $(call measure_db,$(1)) $(BUILD)/$(1)/synth/netlist.v scripts/hold_share.tcl signoff/pending
 	@mkdir -p $$(@D)
 	@rm -f $$@
 	@LEVEL=$(1) DB=$$< SYNTH_NETLIST=$(BUILD)/$(1)/synth/netlist.v SUMMARY=$$@ \

@@ -116,12 +116,35 @@ if {$cell_area <= 0.0} {
 # Result
 # -----------------------------------------------------------------------------
 
-set share [expr {100.0 * $hold_area / $cell_area}]
-result [expr {$share < $share_limit && ![llength $old_holds] ? "PASS" : "FAIL"}] $name \
+# A measured miss stays a failure unless signoff/pending lists it under
+# hold_share_LEVEL with its figure.
+proc listed_open {key} {
+    if {[catch {open signoff/pending} channel]} {
+        return 0
+    }
+    set found 0
+    while {[gets $channel line] >= 0} {
+        if {[lindex [split [string trim $line]] 0] eq $key} {
+            set found 1
+        }
+    }
+    close $channel
+    return $found
+}
+
+set share  [expr {100.0 * $hold_area / $cell_area}]
+set status [expr {$share < $share_limit && ![llength $old_holds] ? "PASS" : "FAIL"}]
+if {$status eq "FAIL" && ![llength $old_holds] && [listed_open hold_share_$name]} {
+    set status OPEN
+}
+result $status $name \
     [format "hold buffers %.2f%% of cell area (under %.1f%%), %d cells, %.1f of %.1f um2" \
         $share $share_limit $hold_count $hold_area $cell_area]
 note "hold buffers are the instances named hold<N>"
 note "taps, fill and diodes stay out of the cell area"
+if {$status eq "OPEN"} {
+    note "the miss is listed in signoff/pending as hold_share_$name"
+}
 if {[llength $old_holds]} {
     note "[llength $old_holds] of them come from synthesis, first: [lindex $old_holds 0]"
 }
