@@ -31,3 +31,5 @@ The runs that decided something have a record each.
   utilization, the flow's scan enable paths and the queue read path.
 - ``signoff_first.rst`` (run 7): the first whole sign-off runs of both
   levels, what failed and the fixes.
+- ``signoff_pass_partition.rst`` (runs 8 and 9): the partition's sign-off,
+  its clock slew and hold buffer share.

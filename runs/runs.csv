@@ -20,3 +20,9 @@ run,commit,level,stage,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 6,247e486,compare_partition,final,19033,+0.139,0.000,+0.124,0,0,235642.2,outline sized for the routed cell area
 6,247e486,timing_unit,final,13386,+0.078,0.000,+0.162,0,0,252173.1,queue read pipelined; scan_en at the shift period in the flow
 6,247e486,flat,final,,+0.078,0.000,+0.141,,,,flat timing of both levels; skew 0.342 ns; insertion 5.682 ns
+8,e9eb065,compare_partition,final,19033,+0.061,0.000,+0.125,0,0,236653.2,pin buffers on every output; own slot budget 2.0 ns
+8,e9eb065,timing_unit,final,13386,+0.125,0.000,+0.171,0,0,252096.8,
+8,e9eb065,flat,final,,+0.061,0.000,+0.128,,,,flat; skew 0.342 ns; insertion 5.905 ns; partition sign-off failed clocks and electrical
+9,1a4ebea,compare_partition,final,19033,+0.004,0.000,+0.131,0,0,237889.4,50 um clock clusters; partition SIGNOFF PASS
+9,1a4ebea,timing_unit,final,13386,+0.087,0.000,+0.164,0,0,253261.6,
+9,1a4ebea,flat,final,,+0.004,0.000,+0.131,,,,flat; skew 0.554 ns; insertion 6.543 ns; partition hold buffers 2.07%

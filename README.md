@@ -9,50 +9,88 @@ built in sky130hd at 100 MHz and hardened as two levels: the top level
 the bank crossbar and the host interface, and four copies of the partition
 `compare_partition`, each with 14 compare cells and 16 channels.
 
-![Top level after clock tree synthesis](doc/images/timing_unit.png)
+![Top level, routed](doc/images/timing_unit.png)
 
-The picture shows the top level after its clock tree stage: the SRAM block at
-the west end and the four partitions in a row to the east (drawn by
-`make doc-picture` from run 2).
+The picture shows the routed top level: the SRAM block at the west end and
+the four partitions in a row to the east (drawn by `make doc-picture`, run 9).
 
 ## Status
 
-The design is not signed off. The RTL, testbench and flow exist at full size,
-and both levels are placed and have clock trees. Routing, GDS and a whole
-sign-off run are open. The figures below come from commit d1e8042 (run 2 in
-[runs/](runs/README.rst)).
+The sign-off command passes at both levels on run 9: SIGNOFF PASS for
+`compare_partition` (27 checks) and for `timing_unit` (30 checks, the
+partition's run included). The design is still **not signed off**, because
+the project's own hold buffer measurement misses its target in the partition
+(2.07% of cell area against under 2%), and because the passing runs were made
+on a fresh build folder, not by `make signoff` from a clean checkout. The
+open items stand in [signoff/pending](signoff/pending) with their figures.
+The RTL is frozen at commit 84a20fe: a later RTL change needs a reason from a
+report, a review or a failing test. The figures below come from run 9 (flow
+at commit 1a4ebea) in [runs/](runs/README.rst), with the sign-off command's
+own figures in [runs/signoff.csv](runs/signoff.csv).
 
-| Target | Specification | Measured | Run |
+The targets of the specification against what was measured are listed below.
+
+| Target | Specification | Measured (run 9) | By |
 |---|---|---|---|
-| Core clock | 100 MHz | setup WNS +0.156 ns (partition), +0.803 ns (top), ss, clock tree stage, estimated parasitics | 2 |
-| Hold | met at ff | hold WNS +0.150 ns (partition), +0.157 ns (top), ff, clock tree stage | 2 |
-| Partition size | about 19,000 cells | 19,033 cells at `COMPARE_CELLS` = 14 | 2 |
-| Top size | about 19,000 cells | 14,294 cells | 2 |
-| Utilization | 60% partition, 54% top | 59.8% partition, 54.0% top, clock tree stage | 2 |
-| Outline | 2.5:1, under 7 mm2 | 3833.64 x 1531.36 um, 5.87 mm2 | 2 |
-| Clock insertion delay | at most 7.5 ns across both levels | not measured flat yet | |
-| Clock skew | at most 0.7 ns across both levels | not measured flat yet | |
-| Hold buffers | under 2% of cell area | not measured yet | |
-| Static IR drop | 3% per rail | not measured yet | |
-| Refill rate | one refill per partition per cycle | testbench workload run not passing yet | |
-| Base-bus latency, refill bound | equal at every compare register, at most 14 cycles | gate-level run not written yet | |
-| Sign-off | SIGNOFF PASS at both levels | not run whole | |
+| Setup, flat across both levels | met at ss, func and shift | +0.004 ns at ss in func, +1.663 ns in shift | `make flat-timing`, extracted |
+| Hold, flat across both levels | met at ss and ff | +0.131 ns at ff in func, +0.135 ns in shift | `make flat-timing`, extracted |
+| Setup and hold at each level | met at every corner and mode | partition setup +0.040 ns, hold +0.130 ns; top setup +0.080 ns, hold +0.160 ns | sign-off `slack` |
+| Clock insertion delay | at most 7.5 ns | 6.543 ns at ss, 2.369 ns at ff | `make clock-skew`, flat |
+| Clock skew, SRAM pins included | at most 0.7 ns | 0.554 ns at ss, 0.155 ns at ff | `make clock-skew`, flat |
+| Utilization | 60% partition, 54% top | 60.9% partition, 54.2% top | `make utilization` |
+| Outline | 2.5:1, under 7 mm2 | 4022.70 x 1596.64 um, 2.52:1, 6.42 mm2 | floorplan check |
+| Hold buffers | under 2% of cell area | 2.07% partition (open), 0.65% top | `make hold-share` |
+| Static IR drop | 1% partition, 2% top | 0.04% partition, 0.58% top | sign-off `ir` |
+| Base-bus latency | equal at every compare register, at most 7 | 6 cycles at all 56 compare registers | `make gate-latency` |
+| Refill latency | at most 14 cycles | 7 cycles in every partition | `make gate-latency` |
+| Refill rate | one a cycle per partition | 1.000 (FIGURE refill_rate) | testbench workload run |
+| Partition size | about 19,000 cells | 19,033 at `COMPARE_CELLS` = 14 | synthesis |
+| Top size | about 19,000 cells | 13,386 | synthesis |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF PASS | `signoff run` |
+
+The outline that the utilization targets give on the routed design is
+a partition of 274.62 x 1493.28 um (60.9% utilization, 237,889 um2 of cells) and a die of 4022.70 x 1596.64 um, 6.42 mm2 (54.2% utilization with the eight SRAMs and the four partitions). The partition's core is its synthesized cell area with scan, grown by 1.13 for what repair and routing add, over 0.60, and the top's core holds its own cells, the SRAMs and the partitions at 0.54.
+
+What is closed: the specification, interface, budgets and design review
+documents; the RTL at full size; the reference model and testbench (twelve
+runs, coverage at 99% of lines and branches, 29 of 30 and 30 of 30 mutants
+caught); the refill protocol models; scan with ten chains and their shift
+simulation; the matched clock trunk; routing with no router DRC; GDS and the
+hand-off views; the project's own measurements above.
+
+What is open is listed in [signoff/pending](signoff/pending). Known weaknesses:
+
+- Two mutants of the angle generator's stall counter survive, because no run
+  can wait the 2^24 - 1 cycles that a stall takes within the testbench's time
+  budget. Stall detection is untested.
+- Same-cycle collisions (a host write against a refill of the same word, a
+  queue write against a refill) cannot be forced from the ports; the
+  testbench checks the allowed outcomes, and the protocol models check the
+  cycle-level rules.
+- The protocol models leave out parts of the environment, as the model
+  record says (one partition in the messages model, no descriptor values).
+- Figures that rest on the SRAM's typical-only timing view are estimates.
 
 ## Building and testing
 
-The test command is `make ci`. It runs the sign-off command's lock, design
-and bench checks at both levels, the flow at full size through its last
-stage, the stage slack and floorplan checks, the sign-off command's early
-constraint checks on the placed layouts, and equivalence checking of the last
-netlist against the RTL. `.ci/run` installs what it needs and calls it.
+The test command is `make ci`. It runs the sign-off command's lock, design,
+bench, coverage and mutant checks at both levels, the flow at full size
+through routing and fill, the stage slack and floorplan checks, the sign-off
+command's early constraint checks on the placed layouts, equivalence checking
+of the final netlists against the RTL, and the project's own measurements.
+`.ci/run` installs what it needs and calls it.
 
-| Target | What it builds |
+| Target | What it builds or runs |
 |---|---|
-| `make synth`, `floorplan`, `pdn`, `place`, `cts` | one stage at both levels, in build/LEVEL/STAGE |
-| `make abstract` | the partition's LEF and one Liberty per corner for the top |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `final` | one stage at both levels, in build/LEVEL/STAGE |
+| `make abstract`, `handoff` | the partition's LEF and Liberty for the top; GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff |
 | `make equiv` | equivalence of the last stage's netlist with the RTL |
-| `make check-floorplan` | floorplan targets on the placed layouts |
+| `make check-floorplan` | floorplan, pin, macro, layer and scan chain targets |
+| `make measure` | flat timing, clock insertion and skew, hold buffers, utilization, budgets and bus plan, gate-level latency, four-state reset check |
+| `make scan-sim` | a shift through every scan chain of the final netlists |
+| `make signoff` | every level from clean to GDS, the sign-off command at both levels, and the measurements |
 | `make model` | the refill protocol models, outside CI |
+| `make bus-plan`, `feeds`, `doc-picture` | the generated figures of the budget document, the partition's supply feeds, the README picture |
 
 Stages rerun when the content of their inputs changes. `build/` is a link to
 a folder outside the checkout, made by hand; without it make builds in place.
@@ -60,9 +98,10 @@ a folder outside the checkout, made by hand; without it make builds in place.
 ## Tools
 
 The project needs the installed sign-off command `signoff`, which is the
-project's sign-off, and OpenROAD, Yosys, Verilator and KLayout for the open
-steps. The synthesis, layout, simulation and equivalence tools, their
-versions and which tool runs each step are listed in [tools/](tools/README.rst).
+project's sign-off, and OpenROAD, Yosys, Verilator, KLayout and Rumur (for
+`make model`) for the open steps. The synthesis, layout, simulation and
+equivalence tools, their versions and which tool runs each step are listed in
+[tools/](tools/README.rst).
 
 ## Documents
 
@@ -74,3 +113,5 @@ versions and which tool runs each step are listed in [tools/](tools/README.rst).
   stations.
 - [Timing Unit Design Review](doc/design_review.rst): faults found in the plan
   and how each is covered.
+- [Refill Protocol Models](doc/protocol_model.rst): the two models, their
+  findings and cuts.
