@@ -115,3 +115,5 @@ equivalence tools, their versions and which tool runs each step are listed in
   and how each is covered.
 - [Refill Protocol Models](doc/protocol_model.rst): the two models, their
   findings and cuts.
+- [Timing Unit Integration Notes](doc/integration.rst): hand-off views,
+  pins, power, clock, reset, scan and port budgets for the chip.
