@@ -332,13 +332,18 @@ ci: ci-function
 # Picture for the README
 # -----------------------------------------------------------------------------
 
-# doc/images/timing_unit.png is generated here and committed.
+# doc/images/LEVEL.png are generated here and committed.
 DOC_PICTURE_STAGE ?= $(LAST_STAGE)
 
-doc-picture: $(BUILD)/timing_unit/$(DOC_PICTURE_STAGE)/$(DOC_PICTURE_STAGE).odb
-	BUILD_DIR=$(BUILD)/timing_unit STAGE=$(DOC_PICTURE_STAGE) PIXELS=1000 PICTURE=$(abspath doc/images/timing_unit.png) \
-	  LEFS="$(timing_unit_lefs)" QT_QPA_PLATFORM=offscreen \
-	  $(VIEWER) -no_splash -exit flow/common/picture.tcl > $(BUILD)/timing_unit/doc_picture.log 2>&1
+define doc_picture_recipe
+	BUILD_DIR=$(BUILD)/$(1) STAGE=$(DOC_PICTURE_STAGE) PIXELS=1000 PICTURE=$(abspath doc/images/$(1).png) \
+	  LEFS="$($(1)_lefs)" QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) -no_splash -exit flow/common/picture.tcl > $(BUILD)/$(1)/doc_picture.log 2>&1
+
+endef
+
+doc-picture: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(DOC_PICTURE_STAGE)/$(DOC_PICTURE_STAGE).odb)
+	$(foreach level,$(LEVELS),$(call doc_picture_recipe,$(level)))
 
 .PHONY: doc-picture
 
