@@ -79,6 +79,11 @@ At the top, setup slack was +0.080 ns and hold +0.160 ns over both modes and
 all three corners, static IR drop 0.58% against 2%, and the power of the
 workload 192 mW with each SRAM taken as 6 mW (an estimate).
 
+The routed partition of run 9 is drawn below (``make doc-picture``).
+
+.. image:: ../doc/images/compare_partition.png
+   :width: 200
+
 3 Not checked
 =============
 
