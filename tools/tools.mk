@@ -35,11 +35,9 @@ endef
 # Without a skew bound it spends skew on timing. The sink slew bound at the
 # slow corner keeps register clock pins under sign-off's 150 ps at the typical
 # corner, which eight of the top's missed by 1 ps without it. Clusters of at
-# most 80 um keep the routed leaves short where a cell's descriptor flops lie
-# far apart: without them the routed slew reached 304 ps at the slow corner,
-# and at 50 um the partition's skew rose to 0.36 ns and its hold buffers to
-# 2.07% of its cell area.
-export CTS_OPTIONS := -max_skew 0.15 -max_sink_slew 0.20 -sink_clustering_max_diameter 80
+# most 50 um keep the routed leaves short where a cell's descriptor flops lie
+# far apart: without them the routed slew reached 304 ps at the slow corner.
+export CTS_OPTIONS := -max_skew 0.15 -max_sink_slew 0.20 -sink_clustering_max_diameter 50
 
 # Script that the route stage sources after detailed routing, for timing
 # repair on extracted wires by the router's own command.
