@@ -33,3 +33,5 @@ The runs that decided something have a record each.
   levels, what failed and the fixes.
 - ``signoff_pass_partition.rst`` (runs 8 and 9): the partition's sign-off,
   its clock slew and hold buffer share.
+- ``hold_share.rst`` (run 10): the clock cluster bound against the
+  partition's hold buffers, tried and set aside.

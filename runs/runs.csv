@@ -26,3 +26,6 @@ run,commit,level,stage,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 9,1a4ebea,compare_partition,final,19033,+0.004,0.000,+0.131,0,0,237889.4,50 um clock clusters; partition SIGNOFF PASS
 9,1a4ebea,timing_unit,final,13386,+0.087,0.000,+0.164,0,0,253261.6,
 9,1a4ebea,flat,final,,+0.004,0.000,+0.131,,,,flat; skew 0.554 ns; insertion 6.543 ns; partition hold buffers 2.07%
+10,d806452,compare_partition,final,19033,+0.057,0.000,+0.120,0,0,237236.3,80 um clock clusters; partition SIGNOFF PASS; set aside
+10,d806452,timing_unit,final,13386,+0.060,0.000,+0.150,0,0,253500.6,sign-off setup -0.053 ns on an SRAM read path; set aside
+10,d806452,flat,final,,+0.057,0.000,+0.119,,,,flat; skew 0.311 ns; insertion 5.940 ns; hold buffers 1.57% and 0.62%; set aside
