@@ -23,6 +23,9 @@ the project's own hold buffer measurement misses its target in the partition
 (2.07% of cell area against under 2%), and because the passing runs were made
 on a fresh build folder, not by `make signoff` from a clean checkout. The
 open items stand in [signoff/pending](signoff/pending) with their figures.
+Run 10 tried wider clock clusters, which brought the partition's hold
+buffers to 1.57%, but its top failed sign-off on an SRAM read path, so it was
+set aside ([runs/hold_share.rst](runs/hold_share.rst)).
 The RTL is frozen at commit 84a20fe: a later RTL change needs a reason from a
 report, a review or a failing test. The figures below come from run 9 (flow
 at commit 1a4ebea) in [runs/](runs/README.rst), with the sign-off command's
