@@ -271,23 +271,44 @@ area left after the SRAMs and the partitions (0.23 of about 3.0 mm2), which
 leaves the strips room for the bus buffers, the clock trunk and the output
 buffers.
 
-Trial synthesis replaced the estimates (runs 2 and 4 of the run table). At
-16 cells a partition came to 21,526 cells, so ``COMPARE_CELLS`` was set to
-14, which gives 19,033. The top came to 14,959 cells, below its estimate,
-and nothing was added to make up the difference. The flow sizes both outlines
-from the synthesized cell area with the scan flops already swapped in, as
-listed below.
+5.2 Measured Sizes
+------------------
 
-===================  =========================================
+Trial synthesis replaced the estimates. At 16 cells a partition came to
+21,526 cells, so ``COMPARE_CELLS`` was set to 14, which gives 19,033. The
+flow sizes both outlines from the synthesized cell area with the scan flops
+already swapped in. A partition's core is that area, grown by 1.13 for what
+the clock tree, repair and routing add, over 0.60. The frozen design's
+routed sizes (run 9 of the run table) are listed below.
+
+===================  ==================================================
 Item                 Measured
-===================  =========================================
-Partition cells      19,033, 219,793 um2 after the clock tree
-Partition outline    262.20 x 1,471.52 um, 59.9% utilization
-Top cells            14,959, 241,703 um2 after the clock tree
-Die                  3,965.66 x 1,574.88 um, 6.25 mm2, 2.52:1
-Top utilization      54.0%
-Partition channels   19.32 um
-===================  =========================================
+===================  ==================================================
+Partition cells      19,033 synthesized, 237,889 um2 routed
+Partition outline    274.62 x 1,493.28 um, 410,085 um2, 60.9%
+                     utilization
+Top cells            13,386 synthesized, 253,262 um2 routed
+Die                  4,022.70 x 1,596.64 um, 6.42 mm2, 2.52:1
+Top utilization      54.2%
+Partition channels   19.78 um at the widest
+===================  ==================================================
+
+The top's own logic came to 13,386 cells against its estimate of about
+19,000, and nothing was added to make up the difference. The estimate was a
+round figure for a level. The descriptors themselves are held in the SRAMs,
+so the top's registers are only the queue table of 56 queues, the pending
+bits and picks, the crossbar and return registers, the event queue, the
+host interface and the angle generator, 3,382 flip-flops in all. A
+partition, by contrast, holds two 64-bit descriptors and a compare register
+in each of its 14 cells.
+
+The specification's limits hold each level's synthesized cell count to a
+ceiling of 38,000, twice the estimate of about 19,000. Synthesis settings
+alone move the count by about half, so the ceiling allows for them, and the
+sign-off size check applies its own factor on top of it. The outline limits
+joined at RTL freeze: a die of at most 6,480,000 um2 for ``timing_unit``
+(54% utilization on the frozen design, under the 7 mm2 limit) and an outline
+of at most 417,000 um2 for ``compare_partition`` (60%).
 
 5.3 Arrangement
 ---------------
@@ -457,7 +478,7 @@ Outline                        2.5:1, under 7 mm2              floorplan check s
                                                                the specification's limits
                                                                from RTL freeze
 Channels between partitions    20 um at most                   floorplan check script
-Pin sides                      section 5.2                     floorplan check script
+Pin sides                      section 5.3                     floorplan check script
 Routing layers                 met1 to met4 signals, met5      sign-off routing layers,
                                power only at the top           floorplan check script
 Base-bus latency               equal, 7 cycles at most         netlist simulation of the

@@ -2,6 +2,8 @@
 
 kind = "block"
 kit = "sky130hd"
+# Ceiling on synthesized cells: twice the level's estimate of about 19,000,
+# because synthesis settings alone move the count by about half
 cells = 38000
 
 [limits]
@@ -34,3 +36,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.3]
+
+# Outline at 60% utilization on the frozen design (run 9: 410,085 um2 at 60.9%)
+[[goal]]
+figure = "die_area_um2"
+max = 417000

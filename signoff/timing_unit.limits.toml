@@ -2,6 +2,8 @@
 
 kind = "block"
 kit = "sky130hd"
+# Ceiling on synthesized cells: twice the level's estimate of about 19,000,
+# because synthesis settings alone move the count by about half
 cells = 38000
 
 [limits]
@@ -72,3 +74,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_refill_rate"
 min = 1.0
+
+# Outline at 54% utilization on the frozen design (run 9: 6,422,800 um2 at 54.2%),
+# under the 7 mm2 limit
+[[goal]]
+figure = "die_area_um2"
+max = 6480000
