@@ -6,10 +6,11 @@
 THREADS      ?= 8
 SIGNOFF_MODE ?= func
 VIEWER       ?= openroad
+EXTRACTOR    ?= openroad
 
 BUILD   := build
 LEVELS  := compare_partition timing_unit
-STAGES  := synth floorplan pdn place cts route final
+STAGES  := synth floorplan pdn place cts route eco final
 CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 SRAM     := sky130_sram_1kbyte_1rw1r_32x256_8
@@ -25,11 +26,11 @@ PARTITION_LEF   := $(PARTITION_VIEWS)/compare_partition.lef
 PARTITION_LIBS  := $(foreach corner,$(CORNERS),$(PARTITION_VIEWS)/compare_partition_$(corner).lib)
 
 RTL    := $(sort $(wildcard rtl/*.sv))
-COMMON := flow/common/setup.tcl flow/common/outline.tcl
+COMMON := flow/common/setup.tcl flow/common/outline.tcl flow/common/extract.tcl
 
 include tools/tools.mk
 
-export THREADS SIGNOFF_MODE
+export THREADS SIGNOFF_MODE EXTRACTOR
 export VIEWS_DIR := $(abspath $(VIEWS))
 
 .PHONY: all views abstract handoff gds clean FORCE $(STAGES) equiv check-floorplan
@@ -150,12 +151,17 @@ $(call layout_rules,$(1),floorplan,$(BUILD)/$(1)/synth/netlist.v $($(1)_plan) $(
 $(call layout_rules,$(1),pdn,$(BUILD)/$(1)/floorplan/floorplan.odb $($(1)_views))
 $(call layout_rules,$(1),place,$(BUILD)/$(1)/pdn/pdn.odb $($(1)_views))
 $(call layout_rules,$(1),cts,$(BUILD)/$(1)/place/place.odb $($(1)_views))
-$(call layout_rules,$(1),route,$(BUILD)/$(1)/cts/cts.odb $(ROUTED_REPAIR) $($(1)_views))
-$(call layout_rules,$(1),final,$(BUILD)/$(1)/route/route.odb $($(1)_views))
+$(call layout_rules,$(1),route,$(BUILD)/$(1)/cts/cts.odb flow/common/ports.tcl $(ROUTED_REPAIR) $($(1)_views))
+$(call layout_rules,$(1),eco,$(BUILD)/$(1)/route/route.odb flow/common/eco.tcl $($(1)_views))
+$(call layout_rules,$(1),final,$(BUILD)/$(1)/eco/eco.odb $($(1)_views))
 $(call gds_rules,$(1))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# The top's clock trunk
+$(BUILD)/timing_unit/cts/inputs.sha: flow/common/clock.tcl
+
 $(foreach stage,$(STAGES),$(eval $(stage): $(addprefix $(stage)-,$(LEVELS))))
 
 # -----------------------------------------------------------------------------

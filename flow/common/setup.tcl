@@ -75,15 +75,67 @@ proc layer_rc_from_rules {rules_file} {
     }
 }
 
+# Resistance of each cut layer in ohms, from the kit's own technology LEF
+proc cut_resistance {} {
+    set channel [open $::pdk/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef]
+    set found {}
+    set layer {}
+    set cut 0
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            dict set found $layer $ohms
+        }
+    }
+    close $channel
+    if {[dict size $found] != 5} {
+        error "expected 5 cut layers with resistance in the kit's LEF, found [dict keys $found]"
+    }
+    return $found
+}
+
+# Corners of the written parasitics and their extraction rules
+set spef_corners {
+    ss_100C_1v60  max
+    tt_025C_1v80  nom
+    ff_n40C_1v95  min
+}
+
+# Extracts a routed DEF at every corner of spef_corners into PREFIX_CORNER.spef
+# and loads those of the timed corners. The router's own extraction read
+# clock nets up to 0.3 ns apart from sign-off's, so OpenROAD extracts, as
+# sign-off does.
+proc extract_routed {def prefix} {
+    global spef_corners corners rc_rules
+    set ::env(EXTRACT_LEFS) $::read_lefs
+    set ::env(EXTRACT_DEF)  $def
+    set ::env(EXTRACT_CUTS) [cut_resistance]
+    dict for {corner rc} $spef_corners {
+        set ::env(EXTRACT_RULES) $rc_rules/rules.openrcx.sky130A.$rc.calibre
+        set ::env(EXTRACT_SPEF)  ${prefix}_$corner.spef
+        file delete -force $::env(EXTRACT_SPEF)
+        exec $::env(EXTRACTOR) -no_splash -exit $::repository/flow/common/extract.tcl \
+            > ${prefix}_$corner.extract.log 2>@1
+        if {![file exists $::env(EXTRACT_SPEF)]} {
+            error "extraction wrote no $::env(EXTRACT_SPEF), see ${prefix}_$corner.extract.log"
+        }
+    }
+    foreach corner [dict keys $corners] {
+        read_spef -corner $corner ${prefix}_$corner.spef
+    }
+}
+
 # Libraries, LEFs and wire values for every corner; extra_libs holds
 # {corner file} pairs of blocks that have a view per corner.
 proc read_libraries {{extra_lefs {}} {extra_libs {}}} {
     global tech_lef cell_lef sram_lef sram_lib cell_libs corners rc_rules dont_use
 
-    read_lef $tech_lef
-    read_lef $cell_lef
-    read_lef $sram_lef
-    foreach lef $extra_lefs {
+    set ::read_lefs [concat [list $tech_lef $cell_lef $sram_lef] $extra_lefs]
+    foreach lef $::read_lefs {
         read_lef $lef
     }
 
@@ -102,12 +154,16 @@ proc read_libraries {{extra_lefs {}} {extra_libs {}}} {
         }
     }
 
-    # Via resistance in kilohms a cut
-    set_layer_rc -via mcon -resistance 9.249e-3
-    set_layer_rc -via via  -resistance 4.500e-3
-    set_layer_rc -via via2 -resistance 3.369e-3
-    set_layer_rc -via via3 -resistance 0.377e-3
-    set_layer_rc -via via4 -resistance 0.006e-3
+    # The platform's technology LEF gives the cuts no resistance, so the
+    # kit's figures are set on the database for extraction, and per corner
+    # for estimates. set_layer_rc -via without -corner writes its kilohms
+    # into the database as ohms, which left extraction with almost none.
+    dict for {layer ohms} [cut_resistance] {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+        foreach corner [dict keys $corners] {
+            set_layer_rc -corner $corner -via $layer -resistance [expr {$ohms / 1000.0}]
+        }
+    }
 
     set_wire_rc -signal -layers {met3 met2}
     set_wire_rc -clock  -layers {met3 met4}

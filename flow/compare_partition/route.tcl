@@ -20,71 +20,8 @@ file mkdir $route_dir
 # Port buffers
 # -----------------------------------------------------------------------------
 
-# A port wire that runs far inside on met3 or met4 broke the antenna rule at
-# the top, once the top's wire was added to it, and loaded the neighbour's
-# driver with tens of fF. Each port therefore gets a cell at its pin: an
-# input's lone buffer or an output's lone driver is moved there, and other
-# ports get a new buffer. Sign-off wants a buffer at every port, so outputs
-# straight from a register get one too.
-set block [ord::get_db_block]
-set units [[ord::get_db_tech] getDbUnitsPerMicron]
-set moved {}
-
-proc move_to_pin {cell port} {
-    global block moved
-    set box [[$block findBTerm [get_full_name $port]] getBBox]
-    [$block findInst [get_full_name $cell]] setLocation [$box xCenter] [$box yCenter]
-    dict set moved [get_full_name $cell] 1
-}
-
-foreach port [get_ports -filter "direction == input"] {
-    set pins [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]
-    if {[get_full_name $port] eq "clk" || [llength $pins] != 1} continue
-    set cell [get_cells -of_objects $pins]
-    if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
-        move_to_pin $cell $port
-    }
-}
-buffer_ports -inputs
-
-# The gate area of each input's buffer keeps the antenna ratio of a
-# neighbour's long output wire within the rule, so repair must not shrink it.
-set input_buffers {}
-foreach port [get_ports -filter "direction == input"] {
-    set pins [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]
-    if {[get_full_name $port] eq "clk" || [llength $pins] != 1} continue
-    set cell [get_cells -of_objects $pins]
-    if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
-        replace_cell $cell $port_buffer
-        lappend input_buffers $cell
-    }
-}
-
-foreach port [get_ports -filter "direction == output"] {
-    set net  [get_nets -quiet -of_objects $port]
-    set pins [get_pins -quiet -of_objects $net]
-    if {[llength $pins] == 0} continue
-    set cell [get_cells -of_objects [lindex $pins 0]]
-    set sequential [get_property [get_lib_cells -of_objects $cell] is_sequential]
-    if {!$sequential && [llength $pins] == 1 && ![dict exists $moved [get_full_name $cell]]} {
-        move_to_pin $cell $port
-        continue
-    }
-
-    # The new buffer drives the whole net at first, so the gates inside are
-    # handed back to the net ahead of it.
-    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-    set box [[$block findBTerm [get_full_name $port]] getBBox]
-    set buffer [insert_buffer -buffer_cell $port_buffer -net $net \
-        -location [list [expr {[$box xCenter] / double($units)}] [expr {[$box yCenter] / double($units)}]]]
-    set upstream [[[$block findInst [get_full_name $buffer]] findITerm A] getNet]
-    foreach load $loads {
-        set iterm [$block findITerm [get_full_name $load]]
-        $iterm disconnect
-        $iterm connect $upstream
-    }
-}
-set_dont_touch $input_buffers
+source $repository/flow/common/ports.tcl
+buffer_every_port $port_buffer
 detailed_placement
 
 # -----------------------------------------------------------------------------
@@ -178,14 +115,10 @@ if {[file exists $drc_report]} {
 }
 set antennas [check_antennas -report_file $route_dir/antenna.rpt]
 
-# Written ahead of extraction, which drops the router's patches.
+# Written first, since extraction reads the DEF.
 write_stage route
 
-foreach corner [dict keys $corners] {
-    extract_parasitics -ext_model_file $rc_rules/rules.openrcx.sky130A.[dict get $corners $corner].calibre
-    write_spef $route_dir/route_$corner.spef
-    read_spef -corner $corner $route_dir/route_$corner.spef
-}
+extract_routed $route_dir/route.def $route_dir/route
 report_stage route
 
 set channel [open $route_dir/route.rpt a]

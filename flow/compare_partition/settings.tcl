@@ -83,7 +83,11 @@ set clock_gate_cell    sky130_fd_sc_hd__sdlclkp_*
 set gated_clock_buffer sky130_fd_sc_hd__clkbuf_8
 set gated_clock_sinks  8
 set setup_margin       0.05
-set hold_margin        0.15
+
+# Routed hold slack came out below the placed estimate by up to 0.07 ns at 99%
+# of the partition's endpoints (run 9), so hold is repaired to that margin
+# here, and the repair rounds on sign-off's parasitics mend the rest.
+set hold_margin        0.07
 
 # -----------------------------------------------------------------------------
 # Routing
@@ -124,7 +128,11 @@ set fill_cells {
 }
 
 # -----------------------------------------------------------------------------
-# Changes
+# Repair on sign-off's parasitics
 # -----------------------------------------------------------------------------
 
-set eco_from           cts
+# The repair rounds read the same extraction as sign-off, and the timer read
+# the same slack from it to within 5 ps, so their margins are small.
+set eco_rounds         3
+set eco_setup_margin   0.02
+set eco_hold_margin    0.02

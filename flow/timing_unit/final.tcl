@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-open_stage route
+open_stage eco
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]
@@ -50,7 +50,7 @@ set antennas [check_antennas -report_file $final_dir/antenna.rpt]
 # Database, netlist and constraints
 # -----------------------------------------------------------------------------
 
-# Written ahead of extraction, which drops the router's patches.
+# Written first, since extraction reads the DEF.
 write_stage final
 write_verilog -remove_cells $fill_cells $final_dir/final.v
 write_sdc $final_dir/final.sdc
@@ -59,13 +59,7 @@ write_sdc $final_dir/final.sdc
 # Parasitics
 # -----------------------------------------------------------------------------
 
-foreach {corner rc} {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} {
-    extract_parasitics -ext_model_file $rc_rules/rules.openrcx.sky130A.$rc.calibre
-    write_spef $final_dir/final_$corner.spef
-}
-foreach corner [dict keys $corners] {
-    read_spef -corner $corner $final_dir/final_$corner.spef
-}
+extract_routed $final_dir/final.def $final_dir/final
 
 report_stage final
 

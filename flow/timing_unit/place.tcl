@@ -32,7 +32,7 @@ stitch_scan_chains $scan_chain_ports $scan_out_buffer $scan_max_stripes $build_d
 # -----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
 detailed_placement
 
 estimate_parasitics -placement

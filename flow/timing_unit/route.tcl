@@ -28,6 +28,14 @@ repair_tie_fanout $tie_cell/HI
 detailed_placement
 
 # -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+
+source $repository/flow/common/ports.tcl
+buffer_every_port $port_buffer
+detailed_placement
+
+# -----------------------------------------------------------------------------
 # Global route
 # -----------------------------------------------------------------------------
 
@@ -72,7 +80,7 @@ estimate_parasitics -global_routing
 
 # A margin on capacitance and slew, because extraction of the detailed routes
 # came out up to 0.1% over the limits that repair on global routes had met.
-repair_design -cap_margin $repair_margin -slew_margin $repair_margin
+repair_design -cap_margin $repair_margin -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -118,14 +126,10 @@ if {[file exists $drc_report]} {
 }
 set antennas [check_antennas -report_file $route_dir/antenna.rpt]
 
-# Written ahead of extraction, which drops the router's patches.
+# Written first, since extraction reads the DEF.
 write_stage route
 
-foreach corner [dict keys $corners] {
-    extract_parasitics -ext_model_file $rc_rules/rules.openrcx.sky130A.[dict get $corners $corner].calibre
-    write_spef $route_dir/route_$corner.spef
-    read_spef -corner $corner $route_dir/route_$corner.spef
-}
+extract_routed $route_dir/route.def $route_dir/route
 report_stage route
 
 set channel [open $route_dir/route.rpt a]

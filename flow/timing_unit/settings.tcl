@@ -88,7 +88,11 @@ set place_seed         1
 set clock_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root         sky130_fd_sc_hd__clkbuf_16
 set setup_margin       0.05
-set hold_margin        0.15
+
+# Routed hold slack came out below the placed estimate by up to 0.07 ns at 99%
+# of the partition's endpoints (run 9), so hold is repaired to that margin
+# here, and the repair rounds on sign-off's parasitics mend the rest.
+set hold_margin        0.07
 
 # Trunk and partition branch: placed buffers in the south strip, the trunk on
 # the lowest row, the branch above it and the partition pin drivers on top
@@ -121,11 +125,18 @@ set match_cells {
 # Routing
 # -----------------------------------------------------------------------------
 
+set port_buffer        sky130_fd_sc_hd__buf_4
 set route_bottom_layer met1
 set route_top_layer    met4
 set diode_cell         sky130_fd_sc_hd__diode_2
 set antenna_margin     30
 set repair_margin      10
+
+# The SRAM read data crosses up to 1,900 um of the middle channel to the
+# crossbar registers. Under the library's 1.5 ns slew limit, repair left
+# those nets at 1.2 to 1.4 ns, which cost 0.8 ns in the next gate and 0.25 ns
+# of setup time at the register, so the top's repair aims at half the limit.
+set slew_margin        50
 set routed_clock_slew  0.18
 set routed_hold_margin 0.05
 
@@ -155,7 +166,11 @@ set fill_cells {
 }
 
 # -----------------------------------------------------------------------------
-# Changes
+# Repair on sign-off's parasitics
 # -----------------------------------------------------------------------------
 
-set eco_from           cts
+# The repair rounds read the same extraction as sign-off, and the timer read
+# the same slack from it to within 5 ps, so their margins are small.
+set eco_rounds         3
+set eco_setup_margin   0.02
+set eco_hold_margin    0.02

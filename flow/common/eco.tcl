@@ -1,0 +1,94 @@
+# -----------------------------------------------------------------------------
+# eco.tcl
+# Timing repair rounds on sign-off's parasitics
+# -----------------------------------------------------------------------------
+
+# Worst slack of the loaded parasitics: setup at the slow corner, hold at both.
+proc eco_slacks {} {
+    list [worst_slack -max -corner ss_100C_1v60] \
+        [expr {min([worst_slack -min -corner ss_100C_1v60], [worst_slack -min -corner ff_n40C_1v95])}]
+}
+
+# Master, place and orientation of every instance, by name
+proc placement_snapshot {} {
+    set snapshot {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $snapshot
+}
+
+# Nets whose pins were added, moved or resized since the snapshot
+proc changed_nets {snapshot} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        set name [$inst getName]
+        if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq $now} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    dict values $nets
+}
+
+# Repairs setup and hold on the parasitics that OpenROAD extracted from the
+# routed DEF (PREFIX_CORNER.spef), reroutes what changed and extracts again,
+# until both slacks are met or the rounds run out. Each round writes the
+# stage's database. Returns the last slacks and the router's violations.
+proc repair_on_extraction {prefix stage_dir rounds setup_margin hold_margin route_options} {
+    global corners
+    foreach corner [dict keys $corners] {
+        read_spef -corner $corner ${prefix}_$corner.spef
+    }
+    set violations 0
+    set log [open $stage_dir/eco_rounds.txt w]
+    puts $log "round  setup_ns  hold_ns  changed_nets  drc"
+
+    for {set round 0} {1} {incr round} {
+        lassign [eco_slacks] setup hold
+        set line [format "%5d  %8.3f  %7.3f" $round $setup $hold]
+        if {($setup >= 0 && $hold >= 0) || $round >= $rounds} {
+            puts $log $line
+            break
+        }
+
+        set snapshot [placement_snapshot]
+        global_route -start_incremental
+        if {$setup < $setup_margin} {
+            repair_timing -setup -setup_margin $setup_margin
+        }
+        repair_timing -hold -hold_margin $hold_margin
+        detailed_placement
+        set nets [changed_nets $snapshot]
+        foreach net $nets {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        global_route -end_incremental
+        detailed_route {*}$route_options -output_drc $stage_dir/drc_eco.rpt
+
+        set violations 0
+        if {[file exists $stage_dir/drc_eco.rpt]} {
+            set channel [open $stage_dir/drc_eco.rpt]
+            while {[gets $channel line_text] >= 0} {
+                if {[string match "violation type:*" $line_text]} {
+                    incr violations
+                }
+            }
+            close $channel
+        }
+        puts $log [format "%s  %12d  %3d" $line [llength $nets] $violations]
+        flush $log
+
+        write_stage eco
+        extract_routed $stage_dir/eco.def $stage_dir/eco
+    }
+    close $log
+    concat [eco_slacks] $violations
+}
