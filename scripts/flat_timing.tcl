@@ -7,7 +7,7 @@
 set latency_limit 7.5
 set skew_limit    0.7
 
-set path_count    5
+set path_count    10
 set summary_lines {}
 set failures      0
 
@@ -130,9 +130,32 @@ if {[catch {
 # Slack
 # -----------------------------------------------------------------------------
 
+# Levels that a path's data passes through, in order: top, or P0 to P3.
+# The path's pins run from its end back to its clock source.
+proc path_levels {path} {
+    set start [file dirname [get_full_name [$path startpoint]]]
+    set pins {}
+    foreach pin [[$path path] pins] {
+        set name [get_full_name $pin]
+        lappend pins $name
+        if {[string equal -length [string length $start] $start $name] && $start ne "."} break
+    }
+    set levels {}
+    foreach name [lreverse $pins] {
+        set level top
+        if {[regexp {^u_partition_(\d+)/} $name -> index]} {
+            set level P$index
+        }
+        if {[lindex $levels end] ne $level} {
+            lappend levels $level
+        }
+    }
+    join $levels " > "
+}
+
 proc path_line {path} {
-    format "%8s  %s -> %s" [ns [$path slack]] \
-        [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]
+    format "%8s  %s -> %s  (%s)" [ns [$path slack]] \
+        [get_full_name [$path startpoint]] [get_full_name [$path endpoint]] [path_levels $path]
 }
 
 if {$measure eq "timing"} {
