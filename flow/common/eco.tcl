@@ -9,6 +9,30 @@ proc eco_slacks {} {
         [expr {min([worst_slack -min -corner ss_100C_1v60], [worst_slack -min -corner ff_n40C_1v95])}]
 }
 
+# Clock buffers whose register clock pins see a slew over the limit at the
+# slow corner, each with its next larger size. Those of the largest size
+# already are listed with an empty size.
+proc slow_clock_drivers {limit sizes} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        set size [lsearch -exact $sizes $master]
+        if {$size < 0} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        set worst 0.0
+        foreach sink [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+            if {[string match */CLK [get_full_name $sink]]} {
+                set worst [expr {max($worst, [get_property $sink slew_max])}]
+            }
+        }
+        if {$worst > $limit} {
+            lappend found [$inst getName] [lindex $sizes [expr {$size + 1}]]
+        }
+    }
+    return $found
+}
+
 # Master, place and orientation of every instance, by name
 proc placement_snapshot {} {
     set snapshot {}
@@ -39,25 +63,33 @@ proc changed_nets {snapshot} {
 # routed DEF (PREFIX_CORNER.spef), reroutes what changed and extracts again,
 # until both slacks are met or the rounds run out. Each round writes the
 # stage's database. Returns the last slacks and the router's violations.
-proc repair_on_extraction {prefix stage_dir rounds setup_margin hold_margin route_options} {
-    global corners
+proc repair_on_extraction {prefix stage_dir rounds setup_margin hold_margin clock_slew route_options} {
+    global corners clock_buffers
     foreach corner [dict keys $corners] {
         read_spef -corner $corner ${prefix}_$corner.spef
     }
     set violations 0
     set log [open $stage_dir/eco_rounds.txt w]
-    puts $log "round  setup_ns  hold_ns  changed_nets  drc"
+    puts $log "round  setup_ns  hold_ns  slow_clocks  changed_nets  drc"
 
     for {set round 0} {1} {incr round} {
         lassign [eco_slacks] setup hold
-        set line [format "%5d  %8.3f  %7.3f" $round $setup $hold]
-        if {($setup >= 0 && $hold >= 0) || $round >= $rounds} {
+        set slow [slow_clock_drivers $clock_slew $clock_buffers]
+        set resizable [dict filter $slow value ?*]
+        set line [format "%5d  %8.3f  %7.3f  %11d" $round $setup $hold [expr {[llength $slow] / 2}]]
+        if {($setup >= 0 && $hold >= 0 && ![dict size $resizable]) || $round >= $rounds} {
             puts $log $line
             break
         }
 
         set snapshot [placement_snapshot]
         global_route -start_incremental
+
+        # A clock buffer of the largest size over the limit stays as it is,
+        # and the round's report still counts it.
+        dict for {name size} $resizable {
+            replace_cell [get_cells $name] $size
+        }
         if {$setup < $setup_margin} {
             repair_timing -setup -setup_margin $setup_margin
         }

@@ -8,9 +8,11 @@
 # driver with tens of fF. Each port therefore gets a cell at its pin: an
 # input's lone buffer or an output's lone gate is moved there, and other
 # ports get a new buffer. Sign-off wants a buffer at every port, so outputs
-# straight from a register or a macro get one too, and repair may neither
-# remove nor shrink these cells (it had removed one at the top).
-proc buffer_every_port {port_buffer} {
+# straight from a register or a macro get one too. Repair may neither remove
+# nor shrink an input's buffer, and with keep_outputs an output's cell (at
+# the top it had removed one). A partition leaves its output cells free,
+# since a kept feedthrough driver cost a hold buffer on each of 312 bits.
+proc buffer_every_port {port_buffer keep_outputs} {
     set block [ord::get_db_block]
     set units [[ord::get_db_tech] getDbUnitsPerMicron]
     set moved {}
@@ -50,7 +52,9 @@ proc buffer_every_port {port_buffer} {
             && ![dict exists $moved [get_full_name $cell]]} {
             move_to_pin $block $cell $port
             dict set moved [get_full_name $cell] 1
-            lappend kept $cell
+            if {$keep_outputs} {
+                lappend kept $cell
+            }
             continue
         }
 
@@ -66,7 +70,9 @@ proc buffer_every_port {port_buffer} {
             $iterm disconnect
             $iterm connect $upstream
         }
-        lappend kept [get_cells [get_full_name $buffer]]
+        if {$keep_outputs} {
+            lappend kept [get_cells [get_full_name $buffer]]
+        }
     }
     set_dont_touch $kept
 }

@@ -26,7 +26,7 @@ file mkdir $eco_dir
 
 set route_options [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1]
 lassign [repair_on_extraction $build_dir/route/route $eco_dir $eco_rounds \
-    $eco_setup_margin $eco_hold_margin $route_options] setup hold violations
+    $eco_setup_margin $eco_hold_margin $eco_clock_slew $route_options] setup hold violations
 
 write_stage eco
 report_stage eco

@@ -21,7 +21,7 @@ file mkdir $route_dir
 # -----------------------------------------------------------------------------
 
 source $repository/flow/common/ports.tcl
-buffer_every_port $port_buffer
+buffer_every_port $port_buffer 0
 detailed_placement
 
 # -----------------------------------------------------------------------------

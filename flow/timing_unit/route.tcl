@@ -32,7 +32,7 @@ detailed_placement
 # -----------------------------------------------------------------------------
 
 source $repository/flow/common/ports.tcl
-buffer_every_port $port_buffer
+buffer_every_port $port_buffer 1
 detailed_placement
 
 # -----------------------------------------------------------------------------

@@ -174,3 +174,10 @@ set fill_cells {
 set eco_rounds         3
 set eco_setup_margin   0.02
 set eco_hold_margin    0.02
+
+# Sign-off limits the clock slew at register pins to 150 ps at the typical
+# corner, which came to about 0.61 of the slow corner's on the routed top.
+# The tree's own repair judges slew on the router's extraction, which left
+# seven pins at 154 ps (run 11), so leaves over this slow-corner figure on
+# sign-off's parasitics get the next larger clock buffer.
+set eco_clock_slew     0.23
