@@ -213,8 +213,8 @@ top-views: $(TOP_LEF) $(TOP_LIBS)
 # Hand-off
 # -----------------------------------------------------------------------------
 
-# GDS, LEF, Liberty and SPEF for each corner, netlist and constraints of both
-# levels, copied from their final stages under plain names.
+# GDS, LEF, Liberty and SPEF for each corner, netlist and the constraints of
+# each mode for both levels, from their final stages under plain names.
 HANDOFF := $(BUILD)/handoff
 
 compare_partition_handoff_lef  := $(PARTITION_LEF)
@@ -226,7 +226,6 @@ timing_unit_handoff_libs       := $(TOP_VIEWS)
 define handoff_rules
 $(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final/final.gds
 $(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final/final.odb
-$(HANDOFF)/$(1)/$(1).sdc: $(BUILD)/$(1)/final/final.odb
 $(HANDOFF)/$(1)/$(1).lef: $($(1)_handoff_lef)
 $(HANDOFF)/$(1)/$(1)_%.lib: $($(1)_handoff_libs)/$(1)_%.lib
 	@mkdir -p $$(@D)
@@ -238,11 +237,16 @@ $(HANDOFF)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/final/final.odb
 $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef:
 	@mkdir -p $$(@D)
 	cp $$< $$@
-$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).sdc:
+$(HANDOFF)/$(1)/$(1).v:
 	@mkdir -p $$(@D)
 	cp $(BUILD)/$(1)/final/final$$(suffix $$@) $$@
 
-handoff-$(1): $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .sdc) \
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/final/final.odb flow/common/mode_sdc.tcl constraints/$(1).sdc
+	@mkdir -p $$(@D)
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SIGNOFF_MODE=$$* SDC_OUT=$$(abspath $$@) \
+	  $$(call pnr_recipe,flow/common/mode_sdc.tcl,$$(@D)/$(1)_$$*_sdc.log)
+
+handoff-$(1): $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _func.sdc _shift.sdc) \
               $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner).spef)
 .PHONY: handoff-$(1)
 endef

@@ -44,10 +44,12 @@ foreach {layer adjustment} $route_adjustments {
 }
 
 # The router accepts a route over the adjusted capacity while tracks remain,
-# so each congestion report is counted here, and any entry stops the stage.
+# so each congestion report is counted here. The first route only gives
+# repair its wire estimates, and the one that detailed routing follows must
+# be clean, so an entry stops the stage only there.
 set congestion $route_dir/congestion.rpt
 
-proc route_globally {args} {
+proc route_globally {strict args} {
     global congestion
     file delete -force $congestion
     global_route {*}$args -congestion_report_file $congestion
@@ -62,13 +64,13 @@ proc route_globally {args} {
         close $channel
     }
     puts "global route overflow: $edges gcell edges"
-    if {$edges > 0} {
+    if {$strict && $edges > 0} {
         error "global route leaves $edges congested gcell edges, see $congestion"
     }
     return $edges
 }
 
-route_globally -allow_congestion
+route_globally 0 -allow_congestion
 
 # -----------------------------------------------------------------------------
 # Repair on global routes
@@ -84,7 +86,7 @@ repair_design -cap_margin $repair_margin -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-set overflow [route_globally]
+set overflow [route_globally 1]
 
 # -----------------------------------------------------------------------------
 # Antennas
