@@ -30,9 +30,10 @@ set east_margin            30.36
 # database. In the partition, repair on the extracted routes, the cells at
 # its pins, hold buffers and antenna diodes added 13% (run 5), and 15.2% once
 # the eco stage repaired on sign-off's parasitics (run 12), which put its
-# utilization at 61.04% against the floorplan check's 61%. At 1.14 it
-# came to 60.8%, and the outline stays under its 417,000 um2 goal. At the top the clock trunk, repair and hold buffers add about 6%.
-# Taps fill 1.65% of every row.
+# utilization at 61.04% against the floorplan check's 61%. At 1.14 it came
+# to 60.8%, and the outline stays under its 417,000 um2 goal. At the top the
+# clock trunk, repair and hold buffers add about 6%. Taps fill 1.65% of
+# every row.
 set partition_cell_growth  1.14
 set top_cell_growth        1.06
 set tap_density            0.0165
