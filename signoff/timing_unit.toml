@@ -81,3 +81,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched in the layout after a first global placement"
+
+# -----------------------------------------------------------------------------
+# Corner bench
+# -----------------------------------------------------------------------------
+
+# The main bench holds its twelve runs. The stall run waits out the 2^24 - 1
+# cycle timeout in full, because a bench may not load the counter.
+[[extra_bench]]
+top      = "timing_unit_corner_tb"
+files    = ["tests/timing_unit_corner_tb.sv"]
+plusargs = ["+test=stall"]
