@@ -171,7 +171,7 @@ argument.
        whose end is in angle ends at once when synchronization is lost or
        the engine stalls (Timing Unit Interface Specification, sections
        5.1, 6.2 and 6.3).
-     - ``+test=angle``
+     - ``+test=angle``, and ``+test=stall`` of the corner testbench
    * - R11
      - The first compare after a change of base uses the old base. An angle
        pulse ends at 1,003, and the next descriptor selects ``time_base_0``
@@ -194,7 +194,7 @@ argument.
      - Each queue has a run bit, cleared by reset. Setting it issues the
        first refill, and clearing it empties the cell and discards refills
        in flight (Timing Unit Interface Specification, sections 5.2 and 10).
-     - ``+test=reset``
+     - ``+test=reset``, and ``+test=run_clear`` of the corner testbench
    * - R13
      - The read index is undefined when the host replaces a queue table
        entry during a refill. With length 16 and index 9, a new entry with
@@ -204,4 +204,5 @@ argument.
      - A queue table write sets the index to 0 and wins over an index
        advance in the same cycle (Timing Unit Interface Specification,
        section 10).
-     - ``+test=collision``
+     - ``+test=collision``, and ``+test=queue_write`` of the corner
+       testbench at the exact cycle

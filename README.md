@@ -55,21 +55,29 @@ The outline that the utilization targets give on the routed design is
 a partition of 274.62 x 1493.28 um (60.9% utilization, 237,889 um2 of cells) and a die of 4022.70 x 1596.64 um, 6.42 mm2 (54.2% utilization with the eight SRAMs and the four partitions). The partition's core is its synthesized cell area with scan, grown by 1.13 for what repair and routing add, over 0.60, and the top's core holds its own cells, the SRAMs and the partitions at 0.54.
 
 What is closed: the specification, interface, budgets and design review
-documents; the RTL at full size; the reference model and testbench (twelve
-runs, coverage at 99% of lines and branches, 29 of 30 and 30 of 30 mutants
-caught); the refill protocol models; scan with ten chains and their shift
-simulation; the matched clock trunk; routing with no router DRC; GDS and the
-hand-off views; the project's own measurements above.
+documents; the RTL at full size; the reference model and the main testbench
+(twelve runs); the corner testbench, which waits out the stall timeout and
+forces every collision case of the interface to its exact cycle (seven
+runs); coverage at 99.5% of lines and 99.2% of branches, with 30 of 30 and
+20 of 20 mutants caught; the refill protocol models; scan with ten chains
+and their shift simulation; the matched clock trunk; routing with no router
+DRC; GDS and the hand-off views; the project's own measurements above.
 
 What is open is listed in [signoff/pending](signoff/pending). Known weaknesses:
 
-- Two mutants of the angle generator's stall counter survive, because no run
-  can wait the 2^24 - 1 cycles that a stall takes within the testbench's time
-  budget. Stall detection is untested.
-- Same-cycle collisions (a host write against a refill of the same word, a
-  queue write against a refill) cannot be forced from the ports; the
-  testbench checks the allowed outcomes, and the protocol models check the
-  cycle-level rules.
+- The stall run waits the full 2^24 - 1 cycles, because a testbench may not
+  load the period counter. It takes 6 to 12 minutes in Verilator, and the
+  top's sign-off bench, coverage and mutant checks take about 22 minutes
+  where they took 4.
+- `QUEUE_RUN` with run 1 leaves a stopped queue's index where its last refill
+  put it, where the Timing Unit Interface Specification (section 5.2)
+  returns it to 0. The RTL is frozen, so the testbenches write the queue
+  entry before each restart, and the difference is open.
+- The specification does not state `TOOTH_PERIOD` after the tooth that ends a
+  stall. The stall run expects the saturated count, 0xFFFFFF, as the RTL
+  gives it.
+- The collision counts are judged in the coverage check's runs. The mutant
+  netlists are flat, so the cover points are not attached there.
 - The protocol models leave out parts of the environment, as the model
   record says (one partition in the messages model, no descriptor values).
 - Figures that rest on the SRAM's typical-only timing view are estimates.
@@ -116,6 +124,8 @@ equivalence tools, their versions and which tool runs each step are listed in
   stations.
 - [Timing Unit Design Review](doc/design_review.rst): faults found in the plan
   and how each is covered.
+- [Timing Unit Verification Plan](doc/verification.rst): testbench runs, the
+  stall timeout and the collision cases.
 - [Refill Protocol Models](doc/protocol_model.rst): the two models, their
   findings and cuts.
 - [Timing Unit Integration Notes](doc/integration.rst): hand-off views,
