@@ -176,7 +176,8 @@ Synchronization follows these rules.
    after tooth 57: synchronization is lost. The generator then follows rules
    1 and 2 from the next gap.
 5. No tooth edge for 2^24 - 1 cycles: the stalled flag is set and
-   synchronization is lost. The stalled flag clears at the next tooth edge.
+   synchronization is lost. The stalled flag clears at the next tooth edge,
+   which reads the saturated count, 0xFFFFFF, into ``TOOTH_PERIOD``.
 
 Clearing ``GENERATOR_CONTROL.enable`` also clears synchronized, stalled and
 the measured periods.
@@ -247,9 +248,11 @@ a refill whenever its prefetched descriptor moves to active, and it has at
 most one request outstanding. Setting a queue's run bit issues the cell's
 first refill. Clearing it empties both descriptor registers of the cell,
 discards any refill in flight, and drops the cell's later requests until the
-run bit is set again. Setting the run bit also sets the index to 0 and
-clears the wrapped bit, so a restarted queue begins at its first entry.
-Refills continue without end while the run bit is set, so the queue is
+run bit is set again. Setting the run bit leaves the index and the wrapped
+bit as the last issued refill left them, and a refill that a run clear
+discarded has already advanced the index. A queue that must restart at its
+first entry is therefore written with ``QUEUE_WRITE`` before its run bit is
+set. Refills continue without end while the run bit is set, so the queue is
 replayed until the host changes it. Reset clears every field of the queue
 table.
 

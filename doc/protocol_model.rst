@@ -190,8 +190,12 @@ and the models implement it.
 #. The partition's request register takes a request that waited in an earlier
    cycle first, then new requests in cell order, then the other cells.
 #. Setting the run bit also sets the read index to 0 and clears the wrapped
-   bit, as the queue section of the specification states, so the refills
-   that a run clear discards leave no trace in the next run.
+   bit, as the queue section of the specification then stated, so the
+   refills that a run clear discards leave no trace in the next run. The
+   RTL leaves the index where the last issued refill put it, which the
+   corner testbench found, and the specification was corrected to the RTL:
+   the host writes the queue entry before a restart. The models keep the
+   earlier rule, so they do not cover a restart without that write.
 #. A refill that has passed the crossbar register when the run bit is cleared
    still reaches the cell, ahead of the flush, and the flush then empties the
    cell. While the flush waits in the holding register, such a descriptor can

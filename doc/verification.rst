@@ -290,13 +290,17 @@ each mutant that the other runs leave (five), side by side.
 7 Open Points
 =============
 
-- ``QUEUE_RUN`` with run 1 does not return the queue's index to 0, which
-  section 5.2 of the Timing Unit Interface Specification requires. A
-  restarted queue resumes at the entry after its last refill. Both
-  testbenches write the queue entry before a restart.
-- The ``TOOTH_PERIOD`` check after a stall rests on reading the period of
-  the tooth that ends a stall as the saturated count. The specification says
-  only that the counter saturates and that this tooth starts the count.
+- ``QUEUE_RUN`` with run 1 did not return the queue's index to 0, which
+  section 5.2 of the Timing Unit Interface Specification then required. A
+  restarted queue resumes at the entry after its last issued refill. The
+  RTL is frozen, and the specification now states that behaviour and asks
+  the host to write the queue entry before a restart, as both testbenches
+  do. No run restarts a queue without that write.
+- The ``TOOTH_PERIOD`` check after a stall reads the period of the tooth
+  that ends a stall as the saturated count. The specification said only
+  that the counter saturates and that this tooth starts the count, and now
+  states the reading, as the RTL gives it. The reference model keeps the
+  old period there, but the main testbench never reads it after a stall.
 - The collision counts are judged in the coverage check's runs, not on the
   mutant netlists.
 - The stall run adds 6 to 12 minutes of simulation to each check that runs

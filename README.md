@@ -69,13 +69,11 @@ What is open is listed in [signoff/pending](signoff/pending). Known weaknesses:
   load the period counter. It takes 6 to 12 minutes in Verilator, and the
   top's sign-off bench, coverage and mutant checks take about 22 minutes
   where they took 4.
-- `QUEUE_RUN` with run 1 leaves a stopped queue's index where its last refill
-  put it, where the Timing Unit Interface Specification (section 5.2)
-  returns it to 0. The RTL is frozen, so the testbenches write the queue
-  entry before each restart, and the difference is open.
-- The specification does not state `TOOTH_PERIOD` after the tooth that ends a
-  stall. The stall run expects the saturated count, 0xFFFFFF, as the RTL
-  gives it.
+- `QUEUE_RUN` with run 1 leaves a stopped queue's index where its last
+  issued refill put it. The Timing Unit Interface Specification (section
+  5.2) said that it returned to 0; the RTL is frozen, so the specification
+  now states the RTL's behaviour and has the host write the queue entry
+  before a restart. The protocol models still follow the earlier rule.
 - The collision counts are judged in the coverage check's runs. The mutant
   netlists are flat, so the cover points are not attached there.
 - The protocol models leave out parts of the environment, as the model
