@@ -26,6 +26,91 @@ proc clock_slew {pin corner} {
     tcl::mathfunc::max {*}$slews
 }
 
+# Clock pins of the top's registers, SRAMs and partitions
+proc top_clock_sinks {sram_name partition} {
+    set registers  {}
+    set srams      {}
+    set partitions {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        switch -- [get_property [get_property $pin instance] ref_name] \
+            $sram_name { lappend srams $pin } \
+            $partition { lappend partitions $pin } \
+            default    { lappend registers $pin }
+    }
+    list $registers $srams $partitions
+}
+
+# -----------------------------------------------------------------------------
+# Branch match
+# -----------------------------------------------------------------------------
+
+# Arrivals are taken midway between early and late, since the partition's
+# view carries no derate.
+proc middle_arrival {pin corner} {
+    lassign [clock_arrival $pin $corner] early late
+    expr {($early + $late) / 2.0}
+}
+
+proc top_mean {corner} {
+    global register_pins sram_pins
+    set pins [concat $register_pins $sram_pins]
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [middle_arrival $pin $corner]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
+proc partition_mean {corner} {
+    global partition_pins partition_libs
+    set sum 0.0
+    foreach pin $partition_pins {
+        set slew [clock_slew $pin $corner]
+        lassign [block_clock_latency [dict get $partition_libs $corner] clk $slew] low high
+        set sum [expr {$sum + [middle_arrival $pin $corner] + ($low + $high) / 2.0}]
+    }
+    expr {$sum / [llength $partition_pins]}
+}
+
+# Mean arrival at the top's sinks less that at the partitions' registers, at
+# each corner. The top's mean moves with its head, so only the head is timed
+# again for each pair of sizes.
+proc branch_gaps {top_head top_offset} {
+    lmap corner [dict keys $::corners] {
+        expr {[dict get $top_offset $corner] + [middle_arrival [get_pins $top_head/X] $corner]
+              - [partition_mean $corner]}
+    }
+}
+
+proc gap_text {gaps} {
+    join [lmap corner [dict keys $::corners] gap $gaps { format "%s %.3f" $corner $gap }] ", "
+}
+
+# Sizes the match buffers at the heads of the two branches for the least gap
+# at the worse corner, and returns the gaps before and after and the sizes.
+proc match_branches {partition_match top_match top_head match_cells} {
+    set top_offset {}
+    foreach corner [dict keys $::corners] {
+        dict set top_offset $corner [expr {[top_mean $corner] - [middle_arrival [get_pins $top_head/X] $corner]}]
+    }
+    set before [branch_gaps $top_head $top_offset]
+    set best {}
+    foreach partition_cell $match_cells {
+        replace_cell [get_cells $partition_match] $partition_cell
+        foreach top_cell $match_cells {
+            replace_cell [get_cells $top_match] $top_cell
+            set worst [tcl::mathfunc::max {*}[lmap gap [branch_gaps $top_head $top_offset] { expr {abs($gap)} }]]
+            if {![llength $best] || $worst < [lindex $best 0]} {
+                set best [list $worst $partition_cell $top_cell]
+            }
+        }
+    }
+    lassign $best worst partition_cell top_cell
+    replace_cell [get_cells $partition_match] $partition_cell
+    replace_cell [get_cells $top_match] $top_cell
+    list $before [branch_gaps $top_head $top_offset] $partition_cell $top_cell
+}
+
 # -----------------------------------------------------------------------------
 # Block views
 # -----------------------------------------------------------------------------

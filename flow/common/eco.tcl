@@ -62,28 +62,37 @@ proc changed_nets {snapshot} {
 # Repairs setup and hold on the parasitics that OpenROAD extracted from the
 # routed DEF (PREFIX_CORNER.spef), reroutes what changed and extracts again,
 # until both slacks are met or the rounds run out. Each round writes the
-# stage's database. Returns the last slacks and the router's violations.
-proc repair_on_extraction {prefix stage_dir rounds setup_margin hold_margin clock_slew route_options} {
+# stage's database. A level may name a clock edit, a proc that answers
+# "needed" with 1 or 0 on the first round's parasitics and makes its edit on
+# "apply". Returns the last slacks and the router's violations.
+proc repair_on_extraction {prefix stage_dir rounds setup_margin hold_margin clock_slew route_options {clock_edit ""}} {
     global corners clock_buffers
     foreach corner [dict keys $corners] {
         read_spef -corner $corner ${prefix}_$corner.spef
     }
     set violations 0
     set log [open $stage_dir/eco_rounds.txt w]
-    puts $log "round  setup_ns  hold_ns  slow_clocks  changed_nets  drc"
+    puts $log "round  setup_ns  hold_ns  slow_clocks  clock_edit  changed_nets  drc"
 
     for {set round 0} {1} {incr round} {
         lassign [eco_slacks] setup hold
         set slow [slow_clock_drivers $clock_slew $clock_buffers]
         set resizable [dict filter $slow value ?*]
-        set line [format "%5d  %8.3f  %7.3f  %11d" $round $setup $hold [expr {[llength $slow] / 2}]]
-        if {($setup >= 0 && $hold >= 0 && ![dict size $resizable]) || $round >= $rounds} {
+        set edit 0
+        if {$round == 0 && $clock_edit ne ""} {
+            set edit [$clock_edit needed]
+        }
+        set line [format "%5d  %8.3f  %7.3f  %11d  %10d" $round $setup $hold [expr {[llength $slow] / 2}] $edit]
+        if {($setup >= 0 && $hold >= 0 && ![dict size $resizable] && !$edit) || $round >= $rounds} {
             puts $log $line
             break
         }
 
         set snapshot [placement_snapshot]
         global_route -start_incremental
+        if {$edit} {
+            $clock_edit apply
+        }
 
         # A clock buffer of the largest size over the limit stays as it is,
         # and the round's report still counts it.

@@ -30,15 +30,7 @@ proc pin_location {pin} {
 # Clock sinks
 # -----------------------------------------------------------------------------
 
-set register_pins  {}
-set sram_pins      {}
-set partition_pins {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-    switch -- [get_property [get_property $pin instance] ref_name] \
-        $sram_name { lappend sram_pins $pin } \
-        $partition { lappend partition_pins $pin } \
-        default    { lappend register_pins $pin }
-}
+lassign [top_clock_sinks $sram_name $partition] register_pins sram_pins partition_pins
 
 # West to east
 set partition_pins [lmap entry [lsort -real -index 0 [lmap pin $partition_pins {
@@ -230,70 +222,10 @@ set_propagated_clock [all_clocks]
 # Branch match
 # -----------------------------------------------------------------------------
 
-# Arrivals are taken midway between early and late, since the partition's
-# view carries no derate.
-proc middle_arrival {pin corner} {
-    lassign [clock_arrival $pin $corner] early late
-    expr {($early + $late) / 2.0}
-}
-
-proc top_mean {corner} {
-    global register_pins sram_pins
-    set pins [concat $register_pins $sram_pins]
-    set sum 0.0
-    foreach pin $pins {
-        set sum [expr {$sum + [middle_arrival $pin $corner]}]
-    }
-    expr {$sum / [llength $pins]}
-}
-
-proc partition_mean {corner} {
-    global partition_pins partition_libs
-    set sum 0.0
-    foreach pin $partition_pins {
-        set slew [clock_slew $pin $corner]
-        lassign [block_clock_latency [dict get $partition_libs $corner] clk $slew] low high
-        set sum [expr {$sum + [middle_arrival $pin $corner] + ($low + $high) / 2.0}]
-    }
-    expr {$sum / [llength $partition_pins]}
-}
-
-# The top's mean moves with its head, so only the head is timed again for
-# each pair of sizes. Each pair is judged by its worse corner.
 estimate_parasitics -placement
-foreach corner [dict keys $corners] {
-    dict set top_offset $corner [expr {[top_mean $corner] - [middle_arrival [get_pins $top_head/X] $corner]}]
-}
-
-proc branch_gaps {} {
-    global corners top_offset top_head
-    lmap corner [dict keys $corners] {
-        expr {[dict get $top_offset $corner] + [middle_arrival [get_pins $top_head/X] $corner]
-              - [partition_mean $corner]}
-    }
-}
-
-proc gap_text {gaps} {
-    join [lmap corner [dict keys $::corners] gap $gaps { format "%s %.3f" $corner $gap }] ", "
-}
-
-puts "clock: top sinks less partition registers before the match: [gap_text [branch_gaps]] ns"
-set best {}
-foreach partition_cell $match_cells {
-    replace_cell [get_cells $partition_match] $partition_cell
-    foreach top_cell $match_cells {
-        replace_cell [get_cells $top_match] $top_cell
-        set gaps  [branch_gaps]
-        set worst [tcl::mathfunc::max {*}[lmap gap $gaps { expr {abs($gap)} }]]
-        if {![llength $best] || $worst < [lindex $best 0]} {
-            set best [list $worst $partition_cell $top_cell]
-        }
-    }
-}
-lassign $best worst partition_cell top_cell
-replace_cell [get_cells $partition_match] $partition_cell
-replace_cell [get_cells $top_match] $top_cell
-puts "clock: partition match $partition_cell, top match $top_cell, after the match: [gap_text [branch_gaps]] ns"
+lassign [match_branches $partition_match $top_match $top_head $match_cells] before after partition_cell top_cell
+puts "clock: top sinks less partition registers before the match: [gap_text $before] ns"
+puts "clock: partition match $partition_cell, top match $top_cell, after the match: [gap_text $after] ns"
 
 # -----------------------------------------------------------------------------
 # Routing rule and protection

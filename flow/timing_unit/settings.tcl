@@ -181,3 +181,13 @@ set eco_hold_margin    0.02
 # seven pins at 154 ps (run 11), so leaves over this slow-corner figure on
 # sign-off's parasitics get the next larger clock buffer.
 set eco_clock_slew     0.23
+
+# Largest gap between the mean clock arrival at the top's sinks and at the
+# partitions' registers that the repair rounds leave, a seventh of the skew
+# limit
+set eco_branch_gap     0.10
+
+# Spread of clock arrival across both levels at the slow corner that the
+# repair rounds aim at, with 0.15 ns of the 0.7 ns limit kept for the flat
+# measurement's own reading
+set eco_clock_spread   0.55
