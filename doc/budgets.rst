@@ -144,7 +144,7 @@ of 516 west pins is centred on the edge, on a met3 track. Pin shapes are
 ---------------------
 
 The bus plan is listed below with one row per bus and slot, for the present
-outline (274.62 x 1493.28 um). The y-coordinate of bit b is ``first_y +
+outline (276.46 x 1496.00 um). The y-coordinate of bit b is ``first_y +
 b * step`` on both edges, measured from the partition's lower edge to the pin
 centre. West pins lie at x = 0 and east pins at the die width. The outline,
 the y-coordinates, the channel pin rule and the control pin table are
@@ -155,19 +155,19 @@ floorplan, with scripts/update_bus_plan.py.
    :header: "bus", "slot", "west_port", "east_port", "layer", "first_y_um", "step_um", "last_y_um", "station", "cycle"
    :widths: 8, 5, 18, 18, 6, 10, 8, 10, 34, 8
 
-   "return", 0, "return_in[71:0]", "return_out[71:0]", "met3", 46.58, 10.88, 819.06, "u_return_decoder.return_valid, return_kind, return_cell, return_payload", 6
-   "return", 1, "return_in[143:72]", "return_out[143:72]", "met3", 49.30, 10.88, 821.78, "none", ""
-   "return", 2, "return_in[215:144]", "return_out[215:144]", "met3", 52.02, 10.88, 824.50, "none", ""
-   "return", 3, "return_in[287:216]", "none", "met3", 54.74, 10.88, 827.22, "none", ""
-   "base", 0, "base_in[99:0]", "base_out[99:0]", "met3", 829.94, 2.72, 1099.22, "u_base_pipeline.station", "1 + p"
-   "request", 0, "request_out[7:0]", "request_in[7:0]", "met3", 1101.94, 10.88, 1178.10, "u_request_arbiter.request_valid, request_cell", 1
-   "request", 1, "request_out[15:8]", "request_in[15:8]", "met3", 1104.66, 10.88, 1180.82, "none", ""
-   "request", 2, "request_out[23:16]", "request_in[23:16]", "met3", 1107.38, 10.88, 1183.54, "none", ""
-   "request", 3, "request_out[31:24]", "none", "met3", 1110.10, 10.88, 1186.26, "none", ""
-   "event", 0, "event_out[23:0]", "event_in[23:0]", "met3", 1188.98, 10.88, 1439.22, "u_event_arbiter.event_word", 1
-   "event", 1, "event_out[47:24]", "event_in[47:24]", "met3", 1191.70, 10.88, 1441.94, "none", ""
-   "event", 2, "event_out[71:48]", "event_in[71:48]", "met3", 1194.42, 10.88, 1444.66, "none", ""
-   "event", 3, "event_out[95:72]", "none", "met3", 1197.14, 10.88, 1447.38, "none", ""
+   "return", 0, "return_in[71:0]", "return_out[71:0]", "met3", 47.94, 10.88, 820.42, "u_return_decoder.return_valid, return_kind, return_cell, return_payload", 6
+   "return", 1, "return_in[143:72]", "return_out[143:72]", "met3", 50.66, 10.88, 823.14, "none", ""
+   "return", 2, "return_in[215:144]", "return_out[215:144]", "met3", 53.38, 10.88, 825.86, "none", ""
+   "return", 3, "return_in[287:216]", "none", "met3", 56.10, 10.88, 828.58, "none", ""
+   "base", 0, "base_in[99:0]", "base_out[99:0]", "met3", 831.30, 2.72, 1100.58, "u_base_pipeline.station", "1 + p"
+   "request", 0, "request_out[7:0]", "request_in[7:0]", "met3", 1103.30, 10.88, 1179.46, "u_request_arbiter.request_valid, request_cell", 1
+   "request", 1, "request_out[15:8]", "request_in[15:8]", "met3", 1106.02, 10.88, 1182.18, "none", ""
+   "request", 2, "request_out[23:16]", "request_in[23:16]", "met3", 1108.74, 10.88, 1184.90, "none", ""
+   "request", 3, "request_out[31:24]", "none", "met3", 1111.46, 10.88, 1187.62, "none", ""
+   "event", 0, "event_out[23:0]", "event_in[23:0]", "met3", 1190.34, 10.88, 1440.58, "u_event_arbiter.event_word", 1
+   "event", 1, "event_out[47:24]", "event_in[47:24]", "met3", 1193.06, 10.88, 1443.30, "none", ""
+   "event", 2, "event_out[71:48]", "event_in[71:48]", "met3", 1195.78, 10.88, 1446.02, "none", ""
+   "event", 3, "event_out[95:72]", "none", "met3", 1198.50, 10.88, 1448.74, "none", ""
 
 The cycle column counts as sections 3.1 and 3.2 of the Timing Unit
 Specification do. The base station of partition p loads in cycle 1 + p after
@@ -180,7 +180,7 @@ wire.
 ----------------------------
 
 ``channel_out[b]`` is on met2 on the north edge, at x = 5.52 + (b + 0.5) *
-16.474 um, snapped to the nearest met2 track. The top's ``channel_out[16p + b]``
+16.589 um, snapped to the nearest met2 track. The top's ``channel_out[16p + b]``
 sits on its own north edge at the same x within partition p, so each channel
 leaves straight up through the north strip.
 
@@ -192,12 +192,12 @@ reset synchronizer and scan ports.
    :header: "Pin", "x (um)"
    :widths: 20, 10
 
-   "clk", 137.31
-   "rst_n", 128.11
-   "scan_en", 118.91
-   "scan_in[0]", 109.71
-   "scan_in[1]", 100.51
-   "scan_out[0]", 91.31
-   "scan_out[1]", 82.11
-   "partition_index[0]", 72.91
-   "partition_index[1]", 63.71
+   "clk", 138.23
+   "rst_n", 129.03
+   "scan_en", 119.83
+   "scan_in[0]", 110.63
+   "scan_in[1]", 101.43
+   "scan_out[0]", 92.23
+   "scan_out[1]", 83.03
+   "partition_index[0]", 73.83
+   "partition_index[1]", 64.63
