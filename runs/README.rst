@@ -35,3 +35,8 @@ The runs that decided something have a record each.
   its clock slew and hold buffer share.
 - ``hold_share.rst`` (run 10): the clock cluster bound against the
   partition's hold buffers, tried and set aside.
+- ``extraction.rst`` (runs 11 to 13): sign-off's extraction in the flow, the
+  eco stage, the hold buffer share closed, and the clock branch match on the
+  routed parasitics.
+- ``release.rst`` (run 14): release 1.0, from ``make signoff`` on a clean
+  checkout, with the release runs of the sign-off command.

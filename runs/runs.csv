@@ -29,3 +29,14 @@ run,commit,level,stage,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 10,d806452,compare_partition,final,19033,+0.057,0.000,+0.120,0,0,237236.3,80 um clock clusters; partition SIGNOFF PASS; set aside
 10,d806452,timing_unit,final,13386,+0.060,0.000,+0.150,0,0,253500.6,sign-off setup -0.053 ns on an SRAM read path; set aside
 10,d806452,flat,final,,+0.057,0.000,+0.119,,,,flat; skew 0.311 ns; insertion 5.940 ns; hold buffers 1.57% and 0.62%; set aside
+11,435c9ef,compare_partition,final,19033,+0.015,0.000,+0.073,0,0,237620.4,sign-off's extraction in the flow; eco stage 1 round; partition SIGNOFF PASS
+11,435c9ef,timing_unit,final,13386,+0.100,0.000,+0.140,0,0,258634.3,port buffers kept; sign-off failed clock slew at 7 pins (154 ps)
+11,435c9ef,flat,final,,+0.033,0.000,+0.099,,,,flat; skew 0.530 ns; insertion 6.298 ns; hold buffers 1.78% and 0.58%
+12,6b5a203,compare_partition,final,19033,+0.152,0.000,+0.050,0,0,238505.0,make signoff from a clean checkout; utilization 61.04% over the check's 61%
+12,6b5a203,timing_unit,route,13386,,,,1,,,stopped at the first global route on one gcell edge one track over
+13,a86bd73,compare_partition,final,19033,+0.078,0.000,+0.049,0,0,239688.6,make signoff from a clean checkout; partition SIGNOFF PASS; 60.8% utilization
+13,a86bd73,timing_unit,final,13386,+0.218,0.000,+0.129,0,0,261655.9,top SIGNOFF PASS
+13,a86bd73,flat,final,,+0.215,0.000,+0.100,,,,flat; skew 1.429 ns (failed); insertion 7.244 ns; hold buffers 1.34% and 0.93%
+14,a35926b,compare_partition,final,19033,+0.078,0.000,+0.049,0,0,239688.6,release 1.0; make signoff from a clean checkout; SIGNOFF PASS
+14,a35926b,timing_unit,final,13386,+0.218,0.000,+0.129,0,0,261731.0,release 1.0; branches matched on the routed parasitics; SIGNOFF PASS
+14,a35926b,flat,final,,+0.215,0.000,+0.100,,,,flat; skew 0.543 ns; insertion 6.732 ns; hold buffers 1.34% and 0.94%
