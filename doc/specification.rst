@@ -277,19 +277,19 @@ buffers.
 Trial synthesis replaced the estimates. At 16 cells a partition came to
 21,526 cells, so ``COMPARE_CELLS`` was set to 14, which gives 19,033. The
 flow sizes both outlines from the synthesized cell area with the scan flops
-already swapped in. A partition's core is that area, grown by 1.13 for what
+already swapped in. A partition's core is that area, grown by 1.14 for what
 the clock tree, repair and routing add, over 0.60. The frozen design's
-routed sizes (run 9 of the run table) are listed below.
+routed sizes (run 14 of the run table, release 1.0) are listed below.
 
 ===================  ==================================================
 Item                 Measured
 ===================  ==================================================
-Partition cells      19,033 synthesized, 237,889 um2 routed
-Partition outline    274.62 x 1,493.28 um, 410,085 um2, 60.9%
+Partition cells      19,033 synthesized, 239,689 um2 routed
+Partition outline    276.46 x 1,496.00 um, 413,584 um2, 60.8%
                      utilization
-Top cells            13,386 synthesized, 253,262 um2 routed
-Die                  4,022.70 x 1,596.64 um, 6.42 mm2, 2.52:1
-Top utilization      54.2%
+Top cells            13,386 synthesized, 261,731 um2 routed
+Die                  4,032.36 x 1,599.36 um, 6.45 mm2, 2.52:1
+Top utilization      54.4%
 Partition channels   19.78 um at the widest
 ===================  ==================================================
 

@@ -11,39 +11,42 @@ the bank crossbar and the host interface, and four copies of the partition
 
 ![Top level, routed](doc/images/timing_unit.png)
 
-The picture shows the routed top level: the SRAM block at the west end and
-the four partitions in a row to the east (drawn by `make doc-picture`, run 9).
+The picture shows the routed top level of release 1.0: the SRAM block at the
+west end and the four partitions in a row to the east (drawn by
+`make doc-picture` from run 14).
 
-## Status
+## Release 1.0
 
-The sign-off command passes at both levels on run 9: SIGNOFF PASS for
-`compare_partition` (27 checks) and for `timing_unit` (30 checks, the
-partition's run included). The design is still **not signed off**, because
-the project's own hold buffer measurement misses its target in the partition
-(2.07% of cell area against under 2%), and because the passing runs were made
-on a fresh build folder, not by `make signoff` from a clean checkout. The
-open items stand in [signoff/pending](signoff/pending) with their figures.
-Run 10 tried wider clock clusters, which brought the partition's hold
-buffers to 1.57%, but its top failed sign-off on an SRAM read path, so it was
-set aside ([runs/hold_share.rst](runs/hold_share.rst)).
-The RTL is frozen at commit 84a20fe: a later RTL change needs a reason from a
-report, a review or a failing test. The figures below come from run 9 (flow
-at commit 1a4ebea) in [runs/](runs/README.rst), with the sign-off command's
-own figures in [runs/signoff.csv](runs/signoff.csv).
+Release 1.0 is signed off. Its figures come from run 14, a `make signoff`
+from a clean checkout at commit a35926b, with `build/` linked to an empty
+folder: the sign-off command gave SIGNOFF PASS for `compare_partition` (28
+checks) and for `timing_unit` (30 checks, the partition's run included), and
+every measurement of the project's own passed. The sign-off command's release
+runs on the same database are recorded in
+[runs/release.rst](runs/release.rst): SIGNOFF PASS at both levels, with
+nothing open (29 and 31 checks). The commits after
+a35926b change documents and run records only, no file that the build
+reads. [signoff/pending](signoff/pending) is empty.
 
-The targets of the specification against what was measured are listed below.
+The RTL is frozen at commit 84a20fe and unchanged since. The run table and
+the records of each run that decided something are in
+[runs/](runs/README.rst), and the sign-off command's own figures in
+[runs/signoff.csv](runs/signoff.csv).
 
-| Target | Specification | Measured (run 9) | By |
+The targets of the specification against what was measured in run 14 are
+listed below.
+
+| Target | Specification | Measured (run 14) | By |
 |---|---|---|---|
-| Setup, flat across both levels | met at ss, func and shift | +0.004 ns at ss in func, +1.663 ns in shift | `make flat-timing`, extracted |
-| Hold, flat across both levels | met at ss and ff | +0.131 ns at ff in func, +0.135 ns in shift | `make flat-timing`, extracted |
-| Setup and hold at each level | met at every corner and mode | partition setup +0.040 ns, hold +0.130 ns; top setup +0.080 ns, hold +0.160 ns | sign-off `slack` |
-| Clock insertion delay | at most 7.5 ns | 6.543 ns at ss, 2.369 ns at ff | `make clock-skew`, flat |
-| Clock skew, SRAM pins included | at most 0.7 ns | 0.554 ns at ss, 0.155 ns at ff | `make clock-skew`, flat |
-| Utilization | 60% partition, 54% top | 60.9% partition, 54.2% top | `make utilization` |
-| Outline | 2.5:1, under 7 mm2 | 4022.70 x 1596.64 um, 2.52:1, 6.42 mm2 | floorplan check |
-| Hold buffers | under 2% of cell area | 2.07% partition (open), 0.65% top | `make hold-share` |
-| Static IR drop | 1% partition, 2% top | 0.04% partition, 0.58% top | sign-off `ir` |
+| Setup, flat across both levels | met at ss, func and shift | +0.215 ns at ss in func, +1.613 ns in shift | `make flat-timing`, extracted |
+| Hold, flat across both levels | met at ss and ff | +0.100 ns at ff in func and in shift | `make flat-timing`, extracted |
+| Setup and hold at each level | met at every corner and mode | partition setup +0.207 ns, hold +0.084 ns; top setup +0.219 ns, hold +0.129 ns | sign-off `slack` |
+| Clock insertion delay | at most 7.5 ns | 6.732 ns at ss, 2.457 ns at ff | `make clock-skew`, flat |
+| Clock skew, SRAM pins included | at most 0.7 ns | 0.543 ns at ss, 0.194 ns at ff | `make clock-skew`, flat |
+| Utilization | 60% partition, 54% top | 60.8% partition, 54.4% top | `make utilization` |
+| Outline | 2.5:1, under 7 mm2 | 4032.36 x 1599.36 um, 2.52:1, 6.45 mm2 | floorplan check |
+| Hold buffers | under 2% of cell area | 1.34% partition, 0.94% top | `make hold-share` |
+| Static IR drop | 1% partition, 2% top | 0.06% partition, 0.58% top | sign-off `ir` |
 | Base-bus latency | equal at every compare register, at most 7 | 6 cycles at all 56 compare registers | `make gate-latency` |
 | Refill latency | at most 14 cycles | 7 cycles in every partition | `make gate-latency` |
 | Refill rate | one a cycle per partition | 1.000 (FIGURE refill_rate) | testbench workload run |
@@ -51,24 +54,30 @@ The targets of the specification against what was measured are listed below.
 | Top size | about 19,000 cells | 13,386 | synthesis |
 | Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF PASS | `signoff run` |
 
-The outline that the utilization targets give on the routed design is
-a partition of 274.62 x 1493.28 um (60.9% utilization, 237,889 um2 of cells) and a die of 4022.70 x 1596.64 um, 6.42 mm2 (54.2% utilization with the eight SRAMs and the four partitions). The partition's core is its synthesized cell area with scan, grown by 1.13 for what repair and routing add, over 0.60, and the top's core holds its own cells, the SRAMs and the partitions at 0.54.
+The partition is 276.46 x 1496.00 um and the die 4032.36 x 1599.36 um. The
+partition's core is its synthesized cell area with scan, grown by 1.14 for
+what the clock tree, repair and routing add, over 0.60, and the top's core
+holds its own cells, the SRAMs and the partitions at 0.54.
 
-What is closed: the specification, interface, budgets and design review
-documents; the RTL at full size; the reference model and the main testbench
-(twelve runs); the corner testbench, which waits out the stall timeout and
-forces every collision case of the interface to its exact cycle (seven
-runs); coverage at 99.5% of lines and 99.2% of branches, with 30 of 30 and
-20 of 20 mutants caught; the refill protocol models; scan with ten chains
-and their shift simulation; the matched clock trunk; routing with no router
-DRC; GDS and the hand-off views; the project's own measurements above.
+What is closed: the specification, interface, budgets, design review and
+verification documents; the RTL at full size; the reference model and the
+main testbench (twelve runs); the corner testbench, which waits out the stall
+timeout and forces every collision case of the interface to its exact cycle
+(seven runs); coverage at 99.5% of lines and 99.2% of branches at the top,
+with 30 of 30 and 20 of 20 mutants caught at both levels; the refill protocol
+models; scan with ten chains and their shift simulation; the matched clock
+trunk, with the branches matched again on the routed parasitics; routing
+with no router DRC; the eco stage, which repairs on the parasitics that
+sign-off extracts; GDS and the hand-off views; the project's own
+measurements above.
 
-What is open is listed in [signoff/pending](signoff/pending). Known weaknesses:
+Nothing is open in [signoff/pending](signoff/pending). Known weaknesses:
 
 - The stall run waits the full 2^24 - 1 cycles, because a testbench may not
   load the period counter. It takes 6 to 12 minutes in Verilator, and the
   top's sign-off bench, coverage and mutant checks take about 22 minutes
-  where they took 4.
+  where they took 4. The release runs of the sign-off command leave the
+  corner testbench out, so two stall counter mutants survive there.
 - `QUEUE_RUN` with run 1 leaves a stopped queue's index where its last
   issued refill put it. The Timing Unit Interface Specification (section
   5.2) said that it returned to 0; the RTL is frozen, so the specification
@@ -76,6 +85,10 @@ What is open is listed in [signoff/pending](signoff/pending). Known weaknesses:
   before a restart. The protocol models still follow the earlier rule.
 - The collision counts are judged in the coverage check's runs. The mutant
   netlists are flat, so the cover points are not attached there.
+- Most of the partition's hold buffers sit on its bus inputs, whose minimum
+  input delay is budgeted at 0 ns from the mean clock arrival. Flat timing
+  shows those paths, with the buffers in, holding by 0.17 ns or more at the
+  fast corner.
 - The protocol models leave out parts of the environment, as the model
   record says (one partition in the messages model, no descriptor values).
 - Figures that rest on the SRAM's typical-only timing view are estimates.
@@ -84,15 +97,15 @@ What is open is listed in [signoff/pending](signoff/pending). Known weaknesses:
 
 The test command is `make ci`. It runs the sign-off command's lock, design,
 bench, coverage and mutant checks at both levels, the flow at full size
-through routing and fill, the stage slack and floorplan checks, the sign-off
+through routing, the eco stage and fill, the stage slack and floorplan checks, the sign-off
 command's early constraint checks on the placed layouts, equivalence checking
 of the final netlists against the RTL, and the project's own measurements.
 `.ci/run` installs what it needs and calls it.
 
 | Target | What it builds or runs |
 |---|---|
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `final` | one stage at both levels, in build/LEVEL/STAGE |
-| `make abstract`, `handoff` | the partition's LEF and Liberty for the top; GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `final` | one stage at both levels, in build/LEVEL/STAGE; `eco` repairs timing, clock slew and, at the top, the clock branches on the parasitics that sign-off extracts |
+| `make abstract`, `handoff` | the partition's LEF and Liberty for the top; GDS, LEF, Liberty and SPEF per corner, netlist, and SDC per mode of both levels in build/handoff |
 | `make equiv` | equivalence of the last stage's netlist with the RTL |
 | `make check-floorplan` | floorplan, pin, macro, layer and scan chain targets |
 | `make measure` | flat timing, clock insertion and skew, hold buffers, utilization, budgets and bus plan, gate-level latency, four-state reset check |
