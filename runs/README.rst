@@ -38,5 +38,5 @@ The runs that decided something have a record each.
 - ``extraction.rst`` (runs 11 to 13): sign-off's extraction in the flow, the
   eco stage, the hold buffer share closed, and the clock branch match on the
   routed parasitics.
-- ``release.rst`` (run 14): release 1.0, from ``make signoff`` on a clean
-  checkout, with the release runs of the sign-off command.
+- ``release.rst`` (runs 14 and 15): release 1.0, from ``make signoff`` on a
+  clean checkout, with the release runs of the sign-off command.

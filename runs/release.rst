@@ -83,6 +83,11 @@ three, with the levels that each crosses, are below.
 The 0.829 ns path is the worst across a partition edge in ``func``: the event
 bus of P3 through the feedthroughs of P2, P1 and P0 to the top.
 
+A last ``make signoff`` from a clean checkout of the release commit,
+7304f22, which adds only documents and run records to a35926b, was run 15.
+It gave SIGNOFF PASS at both levels with the same figures as run 14, and
+every project measurement passed again.
+
 4 Layout
 ========
 

@@ -40,3 +40,6 @@ run,commit,level,stage,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 14,a35926b,compare_partition,final,19033,+0.078,0.000,+0.049,0,0,239688.6,release 1.0; make signoff from a clean checkout; SIGNOFF PASS
 14,a35926b,timing_unit,final,13386,+0.218,0.000,+0.129,0,0,261731.0,release 1.0; branches matched on the routed parasitics; SIGNOFF PASS
 14,a35926b,flat,final,,+0.215,0.000,+0.100,,,,flat; skew 0.543 ns; insertion 6.732 ns; hold buffers 1.34% and 0.94%
+15,7304f22,compare_partition,final,19033,+0.078,0.000,+0.049,0,0,239688.6,release commit; make signoff from a clean checkout; same figures as run 14
+15,7304f22,timing_unit,final,13386,+0.218,0.000,+0.129,0,0,261731.0,release commit; SIGNOFF PASS
+15,7304f22,flat,final,,+0.215,0.000,+0.100,,,,flat; skew 0.543 ns; insertion 6.732 ns; hold buffers 1.34% and 0.94%

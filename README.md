@@ -24,9 +24,10 @@ checks) and for `timing_unit` (30 checks, the partition's run included), and
 every measurement of the project's own passed. The sign-off command's release
 runs on the same database are recorded in
 [runs/release.rst](runs/release.rst): SIGNOFF PASS at both levels, with
-nothing open (29 and 31 checks). The commits after
-a35926b change documents and run records only, no file that the build
-reads. [signoff/pending](signoff/pending) is empty.
+nothing open (29 and 31 checks). Release 1.0 is commit 7304f22, which adds
+only documents and run records to a35926b. Run 15, `make signoff` from a
+clean checkout of 7304f22, gave the same verdicts and the same figures as
+run 14. [signoff/pending](signoff/pending) is empty.
 
 The RTL is frozen at commit 84a20fe and unchanged since. The run table and
 the records of each run that decided something are in
