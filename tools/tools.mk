@@ -15,9 +15,11 @@ TOOL_VERSIONS := $(shell $(SYNTH) --version 2>/dev/null; $(PNR) --version 2>/dev
 # Synthesis
 # -----------------------------------------------------------------------------
 
+# The script reads rtl/ and constraints/ from the folder that it runs in, so
+# that a patched copy of the sources can be synthesized from its own folder.
 # $(1) level, $(2) output folder
 define synth_recipe
-	$(SYNTH) tools/synth.tcl $(1) $(2) $(SRAM_LIB) $(SRAM_LEF) > $(2)/synth.log 2>&1 \
+	$(SYNTH) $(abspath tools/synth.tcl) $(1) $(2) $(abspath $(SRAM_LIB) $(SRAM_LEF)) > $(2)/synth.log 2>&1 \
 	  || (tail -30 $(2)/synth.log; false)
 endef
 
