@@ -642,6 +642,38 @@ scan-report: $(addprefix scan-report-,$(LEVELS))
 .PHONY: scan-report $(addprefix scan-report-,$(LEVELS))
 
 # -----------------------------------------------------------------------------
+# ECO 1
+# -----------------------------------------------------------------------------
+
+# Release 1.0's sources are copied with the patches of eco/eco1 applied, and
+# the patched RTL is synthesized on its own as the reference of equivalence.
+ECO1         := $(BUILD)/timing_unit_eco1
+ECO1_SOURCE  := $(ECO1)/source
+ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+ECO1_COPIED  := $(RTL) $(wildcard tb/* tests/*.sv tests/*.svh tests/cases/*) design.json
+
+$(ECO1_SOURCE)/inputs.sha: $(ECO1_COPIED) $(ECO1_PATCHES) FORCE
+	$(hash_inputs)
+
+$(ECO1_SOURCE)/design.json: $(ECO1_SOURCE)/inputs.sha
+	rm -rf $(ECO1_SOURCE)/rtl $(ECO1_SOURCE)/tb $(ECO1_SOURCE)/tests $(ECO1_SOURCE)/constraints
+	cp -r rtl tb tests constraints $(ECO1_SOURCE)/
+	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_SOURCE) < $$patch || exit 1; done
+	sed 's,"\(rtl\|tb\|tests\)/,"$(ECO1_SOURCE)/\1/,' design.json > $@
+
+eco1-source: $(ECO1_SOURCE)/design.json
+.PHONY: eco1-source
+
+ECO1_RTL = $(sort $(wildcard $(ECO1_SOURCE)/rtl/*.sv))
+
+$(ECO1)/synth/netlist.v: $(ECO1_SOURCE)/design.json tools/synth.tcl $(SRAM_LIB) $(SRAM_LEF)
+	@mkdir -p $(@D)
+	cd $(ECO1_SOURCE) && $(call synth_recipe,timing_unit,$(abspath $(@D)))
+
+eco1-synth: $(ECO1)/synth/netlist.v
+.PHONY: eco1-synth
+
+# -----------------------------------------------------------------------------
 # Protocol models
 # -----------------------------------------------------------------------------
 
