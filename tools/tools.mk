@@ -73,13 +73,13 @@ EQUIV_TIED_PINS ?= SCD
 # $(1) pin, $(2) netlist
 tie_low = sed -i "s/\.$(1)([^)]*)/.$(1)(1'b0)/" $(2)
 
-# $(1) check folder, $(2) level, $(3) black-box modules
+# $(1) check folder, $(2) level, $(3) black-box modules, $(4) RTL files
 define reference_recipe
 	@mkdir -p $(1)/inputs
 	$(SYNTH) ref --top $(2) $(addprefix --blackbox ,$(3)) $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) \
 	  --lib $(EQUIV_CELL_LIB) --lib $(SRAM_LIB) --threads $(THREADS) \
 	  --findings $(1)/reference.findings -o $(1)/inputs/reference.v \
-	  $(filter %_pkg.sv,$(RTL)) $(filter-out %_pkg.sv,$(RTL)) > $(1)/reference.log 2>&1 \
+	  $(filter %_pkg.sv,$(4)) $(filter-out %_pkg.sv,$(4)) > $(1)/reference.log 2>&1 \
 	  || (tail -30 $(1)/reference.log; false)
 endef
 
