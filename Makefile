@@ -26,6 +26,12 @@ PARTITION_LEF   := $(PARTITION_VIEWS)/compare_partition.lef
 PARTITION_LIBS  := $(foreach corner,$(CORNERS),$(PARTITION_VIEWS)/compare_partition_$(corner).lib)
 
 RTL    := $(sort $(wildcard rtl/*.sv))
+
+# Build folder and RTL of a level for the measurements, equivalence and scan
+# simulation. An ECO's run sets timing_unit_DIR and timing_unit_RTL to its own.
+level_dir  = $(or $($(1)_DIR),$(BUILD)/$(1))
+level_rtl  = $(or $($(1)_RTL),$(RTL))
+XCHECK_DIR ?= $(BUILD)/xcheck
 COMMON := flow/common/setup.tcl flow/common/outline.tcl flow/common/extract.tcl
 
 include tools/tools.mk
@@ -268,16 +274,16 @@ timing_unit_boxes       := compare_partition
 
 # $(1) level
 define equiv_rules
-$(BUILD)/$(1)/equiv/inputs/netlist.v: $(BUILD)/$(1)/$(EQUIV_STAGE)/$(EQUIV_STAGE).odb scripts/write_netlist.tcl tools/tools.mk
-	$$(call netlist_recipe,$(BUILD)/$(1)/equiv,$(BUILD)/$(1)/$(EQUIV_STAGE)/$(EQUIV_STAGE).odb)
+$(call level_dir,$(1))/equiv/inputs/netlist.v: $(call level_dir,$(1))/$(EQUIV_STAGE)/$(EQUIV_STAGE).odb scripts/write_netlist.tcl tools/tools.mk
+	$$(call netlist_recipe,$(call level_dir,$(1))/equiv,$(call level_dir,$(1))/$(EQUIV_STAGE)/$(EQUIV_STAGE).odb)
 
-$(BUILD)/$(1)/equiv/inputs/reference.v: $(RTL) $(SRAM_LIB) tools/tools.mk
-	$$(call reference_recipe,$(BUILD)/$(1)/equiv,$(1),$($(1)_boxes))
+$(call level_dir,$(1))/equiv/inputs/reference.v: $(call level_rtl,$(1)) $(SRAM_LIB) tools/tools.mk
+	$$(call reference_recipe,$(call level_dir,$(1))/equiv,$(1),$($(1)_boxes),$(call level_rtl,$(1)))
 
-$(BUILD)/$(1)/equiv/verdict.txt: $(BUILD)/$(1)/equiv/inputs/netlist.v $(BUILD)/$(1)/equiv/inputs/reference.v tools/equiv.yaml
-	$$(call equiv_recipe,$(BUILD)/$(1)/equiv,$(1))
+$(call level_dir,$(1))/equiv/verdict.txt: $(call level_dir,$(1))/equiv/inputs/netlist.v $(call level_dir,$(1))/equiv/inputs/reference.v tools/equiv.yaml
+	$$(call equiv_recipe,$(call level_dir,$(1))/equiv,$(1))
 
-equiv-$(1): $(BUILD)/$(1)/equiv/verdict.txt
+equiv-$(1): $(call level_dir,$(1))/equiv/verdict.txt
 .PHONY: equiv-$(1)
 endef
 
@@ -403,7 +409,7 @@ MEASURE_CORNERS := ss_100C_1v60 ff_n40C_1v95
 MEASURE_MODES   := func shift
 MEASURE_DIR     := $(BUILD)/measure/$(MEASURE_STAGE)
 
-routed_spef = $(if $(filter route final,$(MEASURE_STAGE)),$(BUILD)/$(1)/$(MEASURE_STAGE)/$(MEASURE_STAGE)_%.spef)
+routed_spef = $(if $(filter route final,$(MEASURE_STAGE)),$(call level_dir,$(1))/$(MEASURE_STAGE)/$(MEASURE_STAGE)_%.spef)
 
 compare_partition_NETLIST ?=
 timing_unit_NETLIST       ?=
@@ -412,7 +418,7 @@ timing_unit_SPEF          ?= $(call routed_spef,timing_unit)
 
 SRAM_MODEL := $(SRAM_KIT)/verilog/$(SRAM).v
 
-measure_db         = $(BUILD)/$(1)/$(MEASURE_STAGE)/$(MEASURE_STAGE).odb
+measure_db         = $(call level_dir,$(1))/$(MEASURE_STAGE)/$(MEASURE_STAGE).odb
 measure_netlist    = $(or $($(1)_NETLIST),$(MEASURE_DIR)/$(1)/netlist.v)
 measure_estimate   = $(MEASURE_DIR)/$(1)/estimated_$(2).spef
 measure_spef       = $(if $($(1)_SPEF),$(subst %,$(2),$($(1)_SPEF)),$(call measure_estimate,$(1),$(2)))
@@ -437,20 +443,20 @@ $(MEASURE_DIR)/$(1)/netlist.v: $(call measure_db,$(1)) scripts/write_netlist.tcl
 $(foreach corner,$(MEASURE_CORNERS),$(call measure_estimate,$(1),$(corner))) &: \
     $(call measure_db,$(1)) scripts/write_parasitics.tcl $(call level_scripts,$(1))
 	@mkdir -p $(MEASURE_DIR)/$(1)
-	LEVEL=$(1) STAGE=$(MEASURE_STAGE) SPEF_PREFIX=$(MEASURE_DIR)/$(1)/estimated BUILD_DIR=$(BUILD)/$(1) \
+	LEVEL=$(1) STAGE=$(MEASURE_STAGE) SPEF_PREFIX=$(MEASURE_DIR)/$(1)/estimated BUILD_DIR=$(call level_dir,$(1)) \
 	  $$(call pnr_recipe,scripts/write_parasitics.tcl,$(MEASURE_DIR)/$(1)/parasitics.log)
 
-$(MEASURE_DIR)/hold/$(1).txt: $(call measure_db,$(1)) $(BUILD)/$(1)/synth/netlist.v scripts/hold_share.tcl signoff/pending
+$(MEASURE_DIR)/hold/$(1).txt: $(call measure_db,$(1)) $(call level_dir,$(1))/synth/netlist.v scripts/hold_share.tcl signoff/pending
 	@mkdir -p $$(@D)
 	@rm -f $$@
-	@LEVEL=$(1) DB=$$< SYNTH_NETLIST=$(BUILD)/$(1)/synth/netlist.v SUMMARY=$$@ \
+	@LEVEL=$(1) DB=$$< SYNTH_NETLIST=$(call level_dir,$(1))/synth/netlist.v SUMMARY=$$@ \
 	  $$(call measure_command,scripts/hold_share.tcl,$$(@:.txt=.log)) || true
 
 # Utilization by the floorplan check, which reads the stage's DEF
 $(MEASURE_DIR)/utilization/$(1).txt: $(call measure_db,$(1)) scripts/check_floorplan.tcl
 	@mkdir -p $$(@D)
 	@rm -f $$@
-	@LEVEL=$(1) DEF=$(BUILD)/$(1)/$(MEASURE_STAGE)/$(MEASURE_STAGE).def LEFS="$$($(1)_lefs)" \
+	@LEVEL=$(1) DEF=$(call level_dir,$(1))/$(MEASURE_STAGE)/$(MEASURE_STAGE).def LEFS="$$($(1)_lefs)" \
 	  $(FLOORPLAN_CHECKER) -no_splash -exit scripts/check_floorplan.tcl > $$(@:.txt=.log) 2>&1 || true
 	@grep '^\(PASS\|FAIL\) *utilization ' $$(@:.txt=.log) | sed 's/^\([A-Z]*\) *utilization */\1  utilization      $(1): /' > $$@.new || true
 	@if [ -s $$@.new ]; then mv $$@.new $$@; else rm -f $$@.new; fi
@@ -499,8 +505,9 @@ $(MEASURE_DIR)/gate/summary.txt: $(MEASURE_DIR)/gate/probes.svh $(MEASURE_NETLIS
 	$(call sim_recipe,$(@D),gate_latency_tb,$(SRAM_MODEL) $(MEASURE_NETLISTS) tests/gate_latency_tb.sv,$(@D) tests)
 
 # Four-state simulation of the RTL
-$(BUILD)/xcheck/summary.txt: $(RTL) $(SRAM_MODEL) tests/xcheck_tb.sv tests/host_commands.svh
-	$(call sim_recipe,$(@D),xcheck_tb,$(SRAM_MODEL) $(filter %_pkg.sv,$(RTL)) $(filter-out %_pkg.sv,$(RTL)) tests/xcheck_tb.sv,tests)
+$(XCHECK_DIR)/summary.txt: $(call level_rtl,timing_unit) $(SRAM_MODEL) tests/xcheck_tb.sv tests/host_commands.svh
+	$(call sim_recipe,$(@D),xcheck_tb,$(SRAM_MODEL) $(filter %_pkg.sv,$(call level_rtl,timing_unit)) \
+	  $(filter-out %_pkg.sv,$(call level_rtl,timing_unit)) tests/xcheck_tb.sv,tests)
 
 FLAT_SUMMARIES   := $(call flat_summaries,timing)
 CLOCK_SUMMARIES  := $(call flat_summaries,clock)
@@ -508,7 +515,7 @@ HOLD_SUMMARIES   := $(foreach level,$(LEVELS),$(MEASURE_DIR)/hold/$(level).txt)
 USAGE_SUMMARIES  := $(foreach level,$(LEVELS),$(MEASURE_DIR)/utilization/$(level).txt)
 BUDGET_SUMMARIES := $(MEASURE_DIR)/budgets/compare_partition.txt
 GATE_SUMMARIES   := $(MEASURE_DIR)/gate/summary.txt
-X_SUMMARIES      := $(BUILD)/xcheck/summary.txt
+X_SUMMARIES      := $(XCHECK_DIR)/summary.txt
 
 flat-timing: $(FLAT_SUMMARIES)
 	$(call judge_summaries,$^)
@@ -601,7 +608,7 @@ SCAN_SIM_STAGE ?= $(lastword $(STAGES))
 SCAN_SIM_FILES := scripts/scan_sim.sh tests/cases/scan_shift_tb.sv
 
 define scan_sim_netlist_rules
-$(BUILD)/$(1)/scan_sim/netlist.v: $(BUILD)/$(1)/$(SCAN_SIM_STAGE)/$(SCAN_SIM_STAGE).odb scripts/write_netlist.tcl
+$(call level_dir,$(1))/scan_sim/netlist.v: $(call level_dir,$(1))/$(SCAN_SIM_STAGE)/$(SCAN_SIM_STAGE).odb scripts/write_netlist.tcl
 	@mkdir -p $$(@D)
 	NETLIST_DB=$$< NETLIST_OUT=$$@ $$(call pnr_recipe,scripts/write_netlist.tcl,$$(@D)/netlist.log)
 endef
@@ -611,12 +618,13 @@ $(BUILD)/compare_partition/scan_sim/verdict.txt: $(BUILD)/compare_partition/scan
                                                  $(BUILD)/compare_partition/place/scan_chains.csv $(SCAN_SIM_FILES)
 	scripts/scan_sim.sh $(@D) $(wordlist 1,2,$^)
 
-$(BUILD)/timing_unit/scan_sim/verdict.txt: $(BUILD)/timing_unit/scan_sim/netlist.v $(BUILD)/timing_unit/place/scan_chains.csv \
+$(call level_dir,timing_unit)/scan_sim/verdict.txt: $(call level_dir,timing_unit)/scan_sim/netlist.v \
+                                           $(BUILD)/timing_unit/place/scan_chains.csv \
                                            $(BUILD)/compare_partition/scan_sim/netlist.v \
                                            $(BUILD)/compare_partition/place/scan_chains.csv $(SCAN_SIM_FILES)
 	scripts/scan_sim.sh $(@D) $(wordlist 1,4,$^)
 
-$(foreach level,$(LEVELS),$(eval scan-sim-$(level): $(BUILD)/$(level)/scan_sim/verdict.txt))
+$(foreach level,$(LEVELS),$(eval scan-sim-$(level): $(call level_dir,$(level))/scan_sim/verdict.txt))
 scan-sim: $(addprefix scan-sim-,$(LEVELS))
 .PHONY: scan-sim $(addprefix scan-sim-,$(LEVELS))
 
@@ -672,6 +680,86 @@ $(ECO1)/synth/netlist.v: $(ECO1_SOURCE)/design.json tools/synth.tcl $(SRAM_LIB) 
 
 eco1-synth: $(ECO1)/synth/netlist.v
 .PHONY: eco1-synth
+
+# The ECO script works on release 1.0's routed top and writes its own eco
+# stage, which the top's final script then fills, checks and extracts.
+timing_unit_eco1_lefs := $(timing_unit_lefs)
+timing_unit_eco1_gds  := $(timing_unit_gds)
+
+$(ECO1)/eco/inputs.sha: $(call level_scripts,timing_unit) flow/timing_unit/eco1.tcl flow/common/eco.tcl \
+                        $(BUILD)/timing_unit/final/final.odb $(timing_unit_views) FORCE
+	$(hash_inputs)
+
+$(ECO1)/eco/eco.odb: $(ECO1)/eco/inputs.sha
+	BUILD_DIR=$(ECO1) $(call pnr_recipe,flow/timing_unit/eco1.tcl,$(ECO1)/eco/eco.log)
+
+$(ECO1)/final/inputs.sha: $(call level_scripts,timing_unit) flow/timing_unit/final.tcl $(ECO1)/eco/eco.odb \
+                          $(timing_unit_views) FORCE
+	$(hash_inputs)
+
+$(ECO1)/final/final.odb: $(ECO1)/final/inputs.sha
+	BUILD_DIR=$(ECO1) $(call pnr_recipe,flow/timing_unit/final.tcl,$(ECO1)/final/final.log)
+
+$(ECO1)/final/final.png: $(ECO1)/final/final.odb flow/common/picture.tcl
+	BUILD_DIR=$(ECO1) STAGE=final LEFS="$(timing_unit_lefs)" QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) -no_splash -exit flow/common/picture.tcl > $(ECO1)/final/picture.log 2>&1
+
+$(eval $(call gds_rules,timing_unit_eco1))
+
+eco1: $(ECO1)/final/final.gds $(ECO1)/synth/netlist.v
+.PHONY: eco1
+
+# Views of the ECO's top, as for release 1.0
+ECO1_VIEWS := $(ECO1)/abstract
+ECO1_LEF   := $(ECO1_VIEWS)/timing_unit.lef
+ECO1_LIBS  := $(foreach corner,$(CORNERS),$(ECO1_VIEWS)/timing_unit_$(corner).lib)
+
+$(ECO1_VIEWS)/inputs.sha: $(call level_scripts,timing_unit) flow/timing_unit/abstract.tcl \
+                          $(ECO1)/final/final.odb $(timing_unit_views) FORCE
+	$(hash_inputs)
+
+$(ECO1_LEF): $(ECO1_VIEWS)/inputs.sha
+	BUILD_DIR=$(ECO1) VIEW=lef ABSTRACT_STAGE=final \
+	  $(call pnr_recipe,flow/timing_unit/abstract.tcl,$(@D)/lef.log)
+
+$(ECO1_VIEWS)/timing_unit_%.lib: $(ECO1_VIEWS)/inputs.sha
+	grep -v set_driving_cell constraints/timing_unit.sdc > $(@D)/views_$*.sdc
+	BUILD_DIR=$(ECO1) VIEW=$* VIEW_SDC=$(abspath $(@D)/views_$*.sdc) ABSTRACT_STAGE=final \
+	  $(call pnr_recipe,flow/timing_unit/abstract.tcl,$(@D)/lib_$*.log)
+
+eco1-views: $(ECO1_LEF) $(ECO1_LIBS)
+.PHONY: eco1-views
+
+# Hand-off of the ECO's top under the top's own names. The partition's views
+# are release 1.0's.
+ECO1_HANDOFF := $(BUILD)/handoff_eco1/timing_unit
+
+$(ECO1_HANDOFF)/timing_unit.gds: $(ECO1)/final/final.gds
+$(ECO1_HANDOFF)/timing_unit.lef: $(ECO1_LEF)
+$(ECO1_HANDOFF)/timing_unit.gds $(ECO1_HANDOFF)/timing_unit.lef:
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO1_HANDOFF)/timing_unit.v: $(ECO1)/final/final.odb
+	@mkdir -p $(@D)
+	cp $(ECO1)/final/final.v $@
+
+$(ECO1_HANDOFF)/timing_unit_%.lib: $(ECO1_VIEWS)/timing_unit_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO1_HANDOFF)/timing_unit_%.spef: $(ECO1)/final/final.odb
+	@mkdir -p $(@D)
+	cp $(ECO1)/final/final_$*.spef $@
+
+$(ECO1_HANDOFF)/timing_unit_%.sdc: $(ECO1)/final/final.odb flow/common/mode_sdc.tcl constraints/timing_unit.sdc
+	@mkdir -p $(@D)
+	LEVEL=timing_unit BUILD_DIR=$(ECO1) SIGNOFF_MODE=$* SDC_OUT=$(abspath $@) \
+	  $(call pnr_recipe,flow/common/mode_sdc.tcl,$(ECO1)/final/mode_$*_sdc.log)
+
+handoff-eco1: $(addprefix $(ECO1_HANDOFF)/timing_unit,.gds .lef .v _func.sdc _shift.sdc) \
+              $(foreach corner,$(CORNERS),$(ECO1_HANDOFF)/timing_unit_$(corner).lib $(ECO1_HANDOFF)/timing_unit_$(corner).spef)
+.PHONY: handoff-eco1
 
 # -----------------------------------------------------------------------------
 # Protocol models

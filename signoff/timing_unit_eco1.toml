@@ -24,11 +24,11 @@ start  = "build/timing_unit/final/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "ECO 1 changes the queue table's next-state logic alone"
 
-# Ten gates for each of the 56 queue entries, and up to 60 buffers from timing
-# repair
+# Ten gates for each of the 56 queue entries, and up to 100 buffers from
+# timing repair, since the index multiplexer lengthens the refill advance path
 [[goal]]
 figure = "cells_added"
-max    = 620
+max    = 660
 
 [[goal]]
 figure = "cells_moved"
