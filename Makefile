@@ -300,8 +300,8 @@ FLOORPLAN_CHECKER ?= openroad
 FLOORPLAN_STAGE   ?= $(lastword $(STAGES))
 
 define floorplan_check_rules
-check-floorplan-$(1): $(BUILD)/$(1)/$(FLOORPLAN_STAGE)/$(FLOORPLAN_STAGE).odb
-	LEVEL=$(1) DEF=$(BUILD)/$(1)/$(FLOORPLAN_STAGE)/$(FLOORPLAN_STAGE).def LEFS="$($(1)_lefs)" \
+check-floorplan-$(1): $(call level_dir,$(1))/$(FLOORPLAN_STAGE)/$(FLOORPLAN_STAGE).odb
+	LEVEL=$(1) DEF=$(call level_dir,$(1))/$(FLOORPLAN_STAGE)/$(FLOORPLAN_STAGE).def LEFS="$($(1)_lefs)" \
 	  $(FLOORPLAN_CHECKER) -no_splash -exit scripts/check_floorplan.tcl
 .PHONY: check-floorplan-$(1)
 endef
@@ -320,7 +320,7 @@ LAST_STAGE  := $(lastword $(STAGES))
 
 define ci_rules
 ci-function-$(1):
-	signoff run signoff/$(1).toml --only $(CI_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)/ci_$(1)
+	signoff run signoff/$(1).toml --only $(CI_CHECKS) -j $$(or $$(ci_$(1)_threads),$(THREADS)) --out $(SIGNOFF_OUT)/ci_$(1)
 
 ci-early-$(1): $(BUILD)/$(1)/place/place.odb
 	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/place/place.def -j $(THREADS) --out $(SIGNOFF_OUT)/early_$(1)
@@ -333,16 +333,37 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call ci_rules,$(level))))
 
-ci-function: $(addprefix ci-function-,$(LEVELS))
+ci-function: $(addprefix ci-function-,$(LEVELS)) ci-function-eco1
 ci-early:    $(addprefix ci-early-,$(LEVELS))
 ci-slack:    $(addprefix ci-slack-,$(LEVELS))
 
-# The flow runs at full size through its last stage at every level.
-ci: ci-function
+# ECO 1: its sources' checks, then the ECO script on the routed top, its
+# slack and its equivalence with the patched RTL
+CI_ECO1_CHECKS ?= lock,design,bench
+
+ci-function-eco1: $(ECO1_SOURCE)/design.json
+	signoff run signoff/timing_unit_eco1.toml --only $(CI_ECO1_CHECKS) -j $(CI_SIDE_THREADS) --out $(SIGNOFF_OUT)/ci_eco1
+
+ci-eco1: eco1
+	scripts/check_stage_slack.sh timing_unit_eco1 $(ECO1)/final/final.rpt
+	$(MAKE) equiv-timing_unit $(ECO1_LEVEL)
+
+# The flow runs at full size through its last stage at every level, beside
+# the checks that need only the sources. The top's function checks take
+# longest, so they keep most threads; the flow keeps THREADS.
+CI_TOP_THREADS  ?= 6
+CI_SIDE_THREADS ?= 2
+
+ci-layout:
 	$(MAKE) $(LAST_STAGE) abstract
 	$(MAKE) ci-slack check-floorplan ci-early equiv measure
+	$(MAKE) ci-eco1
 
-.PHONY: ci ci-function ci-early ci-slack
+ci:
+	$(MAKE) -j 4 ci-layout ci-function-timing_unit ci-function-compare_partition ci-function-eco1 \
+	  ci_timing_unit_threads=$(CI_TOP_THREADS) ci_compare_partition_threads=$(CI_SIDE_THREADS)
+
+.PHONY: ci ci-function ci-early ci-slack ci-layout ci-eco1 ci-function-eco1
 
 # -----------------------------------------------------------------------------
 # Picture for the README
@@ -581,16 +602,19 @@ feeds: $(BUILD)/timing_unit/$(LAST_STAGE)/$(LAST_STAGE).odb
 signoff:
 	$(MAKE) clean
 	$(MAKE) $(LAST_STAGE) abstract handoff feeds
+	$(MAKE) eco1 eco1-views handoff-eco1
 	status=0; \
 	signoff run signoff/compare_partition.toml -j $(THREADS) --record || status=1; \
 	signoff run signoff/timing_unit.toml -j $(THREADS) --record || status=1; \
+	signoff run signoff/timing_unit_eco1.toml -j $(THREADS) --record || status=1; \
 	$(MAKE) -k measure scan-sim equiv check-floorplan || status=1; \
+	$(MAKE) measure-eco1 || status=1; \
 	exit $$status
 
 .PHONY: signoff
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) timing_unit_eco1 handoff handoff_eco1 measure measure_eco1 xcheck)
 
 # -----------------------------------------------------------------------------
 # Scan
@@ -760,6 +784,16 @@ $(ECO1_HANDOFF)/timing_unit_%.sdc: $(ECO1)/final/final.odb flow/common/mode_sdc.
 handoff-eco1: $(addprefix $(ECO1_HANDOFF)/timing_unit,.gds .lef .v _func.sdc _shift.sdc) \
               $(foreach corner,$(CORNERS),$(ECO1_HANDOFF)/timing_unit_$(corner).lib $(ECO1_HANDOFF)/timing_unit_$(corner).spef)
 .PHONY: handoff-eco1
+
+# The project's own measurements, equivalence and scan simulation on the
+# ECO's top, with release 1.0's partition
+ECO1_LEVEL = timing_unit_DIR=$(ECO1) timing_unit_RTL="$(ECO1_RTL)" \
+             MEASURE_DIR=$(BUILD)/measure_eco1/$(MEASURE_STAGE) XCHECK_DIR=$(ECO1)/xcheck
+
+measure-eco1: eco1
+	$(MAKE) -k measure scan-sim-timing_unit equiv-timing_unit check-floorplan-timing_unit $(ECO1_LEVEL)
+
+.PHONY: measure-eco1
 
 # -----------------------------------------------------------------------------
 # Protocol models

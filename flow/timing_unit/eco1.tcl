@@ -83,7 +83,8 @@ proc pin_net {inst pin} {
 }
 
 # Adds a cell at the place of the register it serves, to be legalized on
-# the nearest free sites.
+# the nearest free sites. Cells and nets take different names, since a
+# netlist may not give one name to both.
 proc add_gate {name master_name near connections} {
     set master [[ord::get_db] findMaster $master_name]
     set inst [odb::dbInst_create [block] $master $name]
@@ -119,22 +120,22 @@ dict for {entry fields} $entries {
     set run_bit [dict get $fields run_bit]
 
     set restart [odb::dbNet_create [block] eco1_restart_$suffix]
-    lappend added [add_gate eco1_restart_$suffix $restart_gate $run_bit \
+    lappend added [add_gate eco1_restart_and_$suffix $restart_gate $run_bit \
         [list A_N [pin_net $run_bit Q] B [pin_net $run_bit D] X $restart]]
 
     for {set bit 0} {$bit < $address_bits} {incr bit} {
         set register [dict get $fields address_field$bit]
         set base     [dict get $fields base_field$bit]
         set next     [pin_net $register D]
-        set chosen   [insert_before $register eco1_address_${suffix}_$bit]
-        lappend added [add_gate eco1_address_${suffix}_$bit $address_gate $register \
+        set chosen   [insert_before $register eco1_index_${suffix}_$bit]
+        lappend added [add_gate eco1_index_mux_${suffix}_$bit $address_gate $register \
             [list A0 $next A1 [pin_net $base Q] S $restart X $chosen]]
     }
 
     set register [dict get $fields wrapped_bit]
     set next     [pin_net $register D]
     set cleared  [insert_before $register eco1_wrapped_$suffix]
-    lappend added [add_gate eco1_wrapped_$suffix $wrapped_gate $register \
+    lappend added [add_gate eco1_wrapped_and_$suffix $wrapped_gate $register \
         [list A_N $restart B $next X $cleared]]
 }
 puts $log "gates added                 [llength $added]"
