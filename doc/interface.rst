@@ -7,6 +7,15 @@
 Timing Unit Interface Specification
 =====================================
 
+The releases that this specification describes are listed below.
+
+=======  =====================================================
+Release  Change
+=======  =====================================================
+1.0      First release
+1.1      ECO 1: a restarted queue begins at its first entry
+=======  =====================================================
+
 1 Overview
 ==========
 
@@ -248,13 +257,21 @@ a refill whenever its prefetched descriptor moves to active, and it has at
 most one request outstanding. Setting a queue's run bit issues the cell's
 first refill. Clearing it empties both descriptor registers of the cell,
 discards any refill in flight, and drops the cell's later requests until the
-run bit is set again. Setting the run bit leaves the index and the wrapped
-bit as the last issued refill left them, and a refill that a run clear
-discarded has already advanced the index. A queue that must restart at its
-first entry is therefore written with ``QUEUE_WRITE`` before its run bit is
-set. Refills continue without end while the run bit is set, so the queue is
-replayed until the host changes it. Reset clears every field of the queue
-table.
+run bit is set again. Setting the run bit of a stopped queue also sets its
+index to 0 and clears its wrapped bit at the same edge, so the first refill
+after a restart returns entry 0 and is not marked as a replay. Setting the
+run bit of a running queue changes nothing. Refills continue without end
+while the run bit is set, so the queue is replayed until the host changes
+it. Reset clears every field of the queue table.
+
+Release 1.0 keeps the queue position over a restart. Setting the run bit
+there leaves the index and the wrapped bit as the last issued refill left
+them, and a refill that a run clear discarded has already advanced the
+index, so a restarted queue resumes after its last issued refill. On a chip
+that integrates release 1.0, the host writes the queue entry with
+``QUEUE_WRITE`` before it sets the run bit, which starts the queue at entry
+0 as in release 1.1. Firmware written that way also runs unchanged on
+release 1.1.
 
 6 Compare Cell Operation
 ========================
@@ -409,7 +426,9 @@ read, so a refill in flight may or may not show in the index. The
 ``PARTITION_READ`` data word holds the 16-bit register in bits 15:0.
 
 ``QUEUE_WRITE`` leaves the run bit as it is. ``QUEUE_RUN`` with run 1 on a
-queue that is already running changes nothing and issues no second refill.
+stopped queue sets the index to 0 and clears the wrapped bit (section 5.2).
+On a queue that is already running it changes nothing and issues no second
+refill.
 ``QUEUE_RUN`` with run 0 always sends a flush word, even to a stopped queue.
 A ``CONTROL_WRITE`` to a read-only or unlisted address is acknowledged and
 changes nothing.
@@ -567,7 +586,38 @@ response stream                                    other cycles
 Host descriptor or queue writes during refills     A refill issued after the write's ACK returns
                                                    the new data; one issued before it may return
                                                    either
+A restart (run bit set on a stopped queue) and a   Cannot occur. A refill is issued only while its
+refill issue or index advance of the same queue    queue's run bit is set, and the bit is still
+                                                   clear in the cycle of the restart's write. The
+                                                   restart sets the pending bit, and the first
+                                                   refill samples the SRAM at entry 0 two edges
+                                                   later at the earliest
+A restart and a refill of the same queue that the  Cannot occur. That refill samples the SRAM at
+run clear discarded, between its issue and the     the clear's edge at the latest and is dropped
+crossbar register                                  at the next edge, at least 5 edges before the
+                                                   restart. It is never delivered, and the
+                                                   restart undoes its index advance
+A restart and a ``QUEUE_READ`` of the same entry   Cannot occur, because commands are executed one
+                                                   at a time. A ``QUEUE_READ`` whose header is
+                                                   taken at the edge after the restart, the
+                                                   earliest, returns run 1, index 0 and wrapped 0
+A restart and a refill request of the queue's own  Cannot occur. The clear's flush word empties
+cell                                               the cell and cancels a request waiting in the
+                                                   partition. The cell's last request reaches the
+                                                   queue table 2 edges before the restart at the
+                                                   latest and is dropped. The cell requests again
+                                                   only after the restart's first refill
 =================================================  =============================================
+
+The restart rows follow from the host interface's spacing of commands, with
+``host_rsp_ready`` held at 1. The run bit write of a ``QUEUE_RUN`` takes
+effect 3 edges after its header is taken. When a run clear takes effect at
+edge c, its flush word enters the crossbar register at edge c + 1 + w, where
+w (0 to 4) is the number of cycles that it waits in the holding register.
+The next header can then be taken at edge c + 3 + w, so a restart after a
+run clear takes effect at edge c + 6 + w at the earliest. The last request
+of the stopped cell is sampled by the queue table at edge c + 4 + w at the
+latest.
 
 11 Refill Path and Latency
 ==========================
