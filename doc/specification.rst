@@ -7,6 +7,15 @@
 Timing Unit Specification
 ===========================
 
+The releases that this specification describes are listed below.
+
+=======  =====================================================
+Release  Change
+=======  =====================================================
+1.0      First release
+1.1      ECO 1: a restarted queue begins at its first entry
+=======  =====================================================
+
 1 Design
 ========
 
@@ -505,3 +514,56 @@ Both levels                    sign-off passes, flat timing    sign-off, flat ti
 The RTL is frozen at commit 84a20fe. A later change to the RTL needs a reason
 from a sign-off or measurement report, a review or a failing test, and is
 made with that reason in its commit.
+
+12 ECO 1
+========
+
+12.1 Change
+-----------
+
+Release 1.1 changes the queue table of the top by ECO 1. Setting the run bit
+of a stopped queue also loads the queue's read address with its base and
+clears its wrapped bit at the same edge, so a restarted queue begins at its
+first entry, as the Timing Unit Interface Specification (section 5.2)
+states. In release 1.0 the run bit alone was written, and a restarted queue
+resumed after its last issued refill, which the corner testbench of release
+1.0 found. Setting the run bit of a running queue still changes nothing, and
+everything else is release 1.0's behaviour.
+
+The RTL of release 1.0 stays frozen. The change is kept as a patch of the
+queue table that the build applies to a copy of the sources, and the patched
+copy is synthesized as the reference for equivalence checking. The ECO is
+built by a script on release 1.0's routed top, which adds gates beside the
+queue table's registers and keeps the placement, the clock tree, the pins
+and the outline. ``compare_partition`` is untouched, and its RTL, scripts
+and database are those of release 1.0.
+
+12.2 Gates
+----------
+
+In the routed top, every field register of the queue table is a scan
+flip-flop without a clock gate, whose hold multiplexer lies in front of its
+D pin, and the run bit's next value is already the net at the D pin of the
+run bit register. The new gates are therefore placed in front of the D pins,
+and no enable changes. The gates of one queue entry are listed below.
+
+=====================  =====  ================================================
+Function               Gates  Form
+=====================  =====  ================================================
+Restart condition      1      AND of the run bit's next value and the
+                              inverted run bit
+Read address           8      2:1 multiplexer per bit, which selects the base
+                              when the restart condition is high
+Wrapped bit            1      AND of the wrapped bit's next value and the
+                              inverted restart condition
+One entry              10
+56 entries             560
+=====================  =====  ================================================
+
+The patch writes the restart condition as a run write to the selected queue
+with run 1 while the run bit is 0, which is the run bit's next value high
+while the run bit is low, so one gate serves. No cheaper correct form was
+found. The table holds the read address rather than the index, so each of
+the 8 address bits needs a gate that can load the base, and the cells that
+are already placed are not changed. A form that adds a register to each
+entry is excluded by the frozen clock tree and scan chains.
