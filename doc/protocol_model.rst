@@ -145,6 +145,24 @@ while other jobs shared it.
 | Pipeline        | 2,701,200   | 8,618,529   | 73 s   |
 +-----------------+-------------+-------------+--------+
 
+Both models were run again, unchanged, on the documents of release 1.1
+(ECO 1), because they already follow the restart rule that ECO 1 gives the
+RTL (decision 11). ``make model`` passed, with every cover reached, on 4
+threads of the same machine while it was nearly idle. The results are
+listed below.
+
++-----------------+-------------+-------------+----------------+------------------+
+| Model           | States      | Rules fired | Checker time   | Verdict          |
++=================+=============+=============+================+==================+
+| Messages        | 17,780      | 69,806      | < 1 s          | No error found   |
++-----------------+-------------+-------------+----------------+------------------+
+| Pipeline        | 2,701,200   | 8,618,529   | 65 s           | No error found   |
++-----------------+-------------+-------------+----------------+------------------+
+
+The whole target took 82 s of wall time, including the generation and
+compilation of both checkers. The state counts are those of the earlier
+runs, as expected of unchanged models.
+
 The messages model was also run once with two partitions, which is not part of
 the target, before the run set cleared the read index. It explored 77.4
 million states in 25 minutes without an error and was stopped with states
@@ -189,13 +207,13 @@ and the models implement it.
    loses its bank keeps its turn.
 #. The partition's request register takes a request that waited in an earlier
    cycle first, then new requests in cell order, then the other cells.
-#. Setting the run bit also sets the read index to 0 and clears the wrapped
-   bit, as the queue section of the specification then stated, so the
-   refills that a run clear discards leave no trace in the next run. The
-   RTL leaves the index where the last issued refill put it, which the
-   corner testbench found, and the specification was corrected to the RTL:
-   the host writes the queue entry before a restart. The models keep the
-   earlier rule, so they do not cover a restart without that write.
+#. Setting the run bit of a stopped queue also sets the read index to 0 and
+   clears the wrapped bit, so the refills that a run clear discards leave no
+   trace in the next run. Release 1.0's RTL left the index where the last
+   issued refill put it, which its corner testbench found. Release 1.1
+   (ECO 1) gives the RTL this rule, which the queue section of the
+   specification states again, so the models and the RTL agree on a restart
+   without a queue write before it.
 #. A refill that has passed the crossbar register when the run bit is cleared
    still reaches the cell, ahead of the flush, and the flush then empties the
    cell. While the flush waits in the holding register, such a descriptor can
@@ -378,6 +396,12 @@ to show that it fails. The table gives the change and the first error.
 | Pipeline     | A held write does not stall refills of its     | SRAM reads and writes one word in one cycle                  |
 |              | word                                           |                                                              |
 +--------------+------------------------------------------------+--------------------------------------------------------------+
+| Messages     | A run set on a stopped queue keeps the index   | refill wrap mark differs from the queue position             |
+|              | and the wrapped bit, as in release 1.0         |                                                              |
++--------------+------------------------------------------------+--------------------------------------------------------------+
+| Pipeline     | A run set on a stopped queue keeps the index   | refill reads another entry than the queue's read index       |
+|              | and the wrapped bit, as in release 1.0         |                                                              |
++--------------+------------------------------------------------+--------------------------------------------------------------+
 
 7 What the Models Leave Out
 ===========================
@@ -442,4 +466,8 @@ run on the RTL itself.
 | The skip for a configuration word      | The skip comes once the word has waited 3 cycles with a   |
 | comes early enough for a 4-cycle wait  | refill in the SRAM read stage, and the queue table        |
 |                                        | asserts the 4-cycle bound.                                 |
++----------------------------------------+------------------------------------------------------------+
+| A run set on a stopped queue sets the  | Release 1.0 writes the run bit alone. From release 1.1     |
+| read index to 0 and clears the wrapped | (ECO 1) the queue table loads the read address with the    |
+| bit                                    | base and clears the wrapped bit at the run set's edge.     |
 +----------------------------------------+------------------------------------------------------------+
