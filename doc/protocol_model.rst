@@ -218,8 +218,7 @@ and the models implement it.
    still reaches the cell, ahead of the flush, and the flush then empties the
    cell. While the flush waits in the holding register, such a descriptor can
    become active and start its pulse, which the flush ends. The collision
-   table of the specification says instead that such a refill never reaches
-   the cell, and one of the two must change.
+   table of the specification states this outcome.
 #. A queue write in the cycle of a refill issue of the same queue gives the
    same result as the refill followed by the write, because the write wins.
 #. Queue entries of different queues may share descriptor words.
@@ -440,7 +439,7 @@ finished. The cuts are the following.
 * Host reads, partition reads and the event bus are not modeled, nor is a
   reset during traffic.
 
-6 The RTL Against the Models' Fixes
+8 The RTL Against the Models' Fixes
 ===================================
 
 The RTL was written alongside the models. Its refill issue and host
@@ -450,21 +449,21 @@ run on the RTL itself.
 +----------------------------------------+------------------------------------------------------------+
 | Fix from a counterexample              | RTL                                                        |
 +========================================+============================================================+
-| Only a 0 to 1 change of the run bit    | The queue table sets the pending bit only when the run    |
+| Only a 0 to 1 change of the run bit    | The queue table sets the pending bit only when the run     |
 | sets the pending bit                   | bit changes from 0 to 1.                                   |
 +----------------------------------------+------------------------------------------------------------+
-| A run clear completes after the flush  | The command completes when the flush word is on the       |
-| has emptied the cell                   | return bus, and the host interface's decode, start and    |
-|                                        | completion states put the next command's effect at least  |
-|                                        | 5 cycles later, after the 2 cycles that the flush needs.  |
-|                                        | The queue table asserts one request outstanding a cell,   |
+| A run clear completes after the flush  | The command completes when the flush word is on the        |
+| has emptied the cell                   | return bus, and the host interface's decode, start and     |
+|                                        | completion states put the next command's effect at least   |
+|                                        | 5 cycles later, after the 2 cycles that the flush needs.   |
+|                                        | The queue table asserts one request outstanding a cell,    |
 |                                        | and no testbench run has fired it.                         |
 +----------------------------------------+------------------------------------------------------------+
-| No refill of a held host write's word  | A held write closes its bank to refills in the next       |
+| No refill of a held host write's word  | A held write closes its bank to refills in the next        |
 | in the cycle the write is performed    | cycle.                                                     |
 +----------------------------------------+------------------------------------------------------------+
-| The skip for a configuration word      | The skip comes once the word has waited 3 cycles with a   |
-| comes early enough for a 4-cycle wait  | refill in the SRAM read stage, and the queue table        |
+| The skip for a configuration word      | The skip comes once the word has waited 3 cycles with a    |
+| comes early enough for a 4-cycle wait  | refill in the SRAM read stage, and the queue table         |
 |                                        | asserts the 4-cycle bound.                                 |
 +----------------------------------------+------------------------------------------------------------+
 | A run set on a stopped queue sets the  | Release 1.0 writes the run bit alone. From release 1.1     |
