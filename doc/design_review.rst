@@ -19,7 +19,10 @@ budgets, and reported only the faults that they could show with a failing
 case. The plan was then fixed (R1 to R8). A second reading of the plan found
 five more faults, each present in the plan as written (R9 to R13). These are
 now settled in the Timing Unit Interface Specification. A later change to the
-architecture is reviewed in the same way.
+architecture is reviewed in the same way. ECO 1, which makes a restarted
+queue begin at its first entry in release 1.1, was reviewed after its RTL
+change was written, by concrete cases worked through the changed queue table
+and the release 1.0 RTL around it (R14).
 
 2 Faults
 ========
@@ -206,3 +209,26 @@ argument.
        section 10).
      - ``+test=collision``, and ``+test=queue_write`` of the corner
        testbench at the exact cycle
+   * - R14
+     - ECO 1 was worked through and no fault was found. A queue of three
+       entries was stopped with a refill in the SRAM read stage and
+       restarted at the closest spacing. With the clear at edge c, that
+       refill is dropped at c + 1, the cell's last request is sampled at
+       c + 4 at the latest, the restart comes at c + 6 (c + 10 when the
+       flush word waits 4 cycles), and the first refill samples entry 0 at
+       c + 8. A
+       ``QUEUE_READ`` sent straight after the restart reads run 1, index 0
+       and wrapped 0. A one-entry queue that had wrapped gets a first refill
+       that is not a replay. After ``QUEUE_WRITE`` and then ``QUEUE_RUN``,
+       the restart loads the base that the write set, the same address. A
+       restart takes effect at edge 8 at the earliest after reset, when the
+       table still holds its reset values. While ``scan_en`` is 1 the scan
+       flip-flops take their scan data pins, so the new gates, which sit in
+       front of their D pins, cannot disturb a shift, and the ECO changes no
+       scan data pin or clock.
+     - none
+     - None needed. The patch asserts that a restart meets neither an index
+       advance nor a queue write, which holds for the reasons given in the
+       Timing Unit Interface Specification, section 10.
+     - ``+test=restart`` and ``+test=restart_wrap`` of the corner
+       testbench, and the scan shift simulation of the changed top
