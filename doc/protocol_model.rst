@@ -147,9 +147,9 @@ while other jobs shared it.
 
 Both models were run again, unchanged, on the documents of release 1.1
 (ECO 1), because they already follow the restart rule that ECO 1 gives the
-RTL (decision 11). ``make model`` passed, with every cover reached, on 4
-threads of the same machine while it was nearly idle. The results are
-listed below.
+RTL (decision 11). ``make model`` passed twice, with every cover reached,
+on 4 threads of the same machine, once while it was nearly idle and once
+while other jobs shared it. Both runs gave the results below.
 
 +-----------------+-------------+-------------+----------------+------------------+
 | Model           | States      | Rules fired | Checker time   | Verdict          |
@@ -159,8 +159,8 @@ listed below.
 | Pipeline        | 2,701,200   | 8,618,529   | 65 s           | No error found   |
 +-----------------+-------------+-------------+----------------+------------------+
 
-The whole target took 82 s of wall time, including the generation and
-compilation of both checkers. The state counts are those of the earlier
+The whole target took 82 s and 84 s of wall time, including the generation
+and compilation of both checkers. The state counts are those of the earlier
 runs, as expected of unchanged models.
 
 The messages model was also run once with two partitions, which is not part of
