@@ -128,7 +128,7 @@ Rumur through apt when it is missing, generates the C checker with 4 threads,
 compiles it with ``cc -std=gnu11 -O2 -mcx16``, and runs each model under a
 limit of 300 s. A run fails when the checker reports an error or an unreached
 cover, or when it passes the limit. The checkers and their logs are kept in
-``/var/cache/timing_unit/model_build``. The target can also be run alone.
+``build/model``. The target can also be run alone.
 
 .. code-block:: sh
 

@@ -4,7 +4,7 @@
 # -----------------------------------------------------------------------------
 
 MODEL_DIR     ?= $(dir $(lastword $(MAKEFILE_LIST)))
-MODEL_BUILD   ?= /var/cache/timing_unit/model_build
+MODEL_BUILD   ?= build/model
 MODEL_THREADS ?= 4
 MODEL_TIMEOUT ?= 300
 MODEL_NAMES   := refill_messages refill_pipeline
