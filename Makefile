@@ -785,6 +785,17 @@ handoff-eco1: $(addprefix $(ECO1_HANDOFF)/timing_unit,.gds .lef .v _func.sdc _sh
               $(foreach corner,$(CORNERS),$(ECO1_HANDOFF)/timing_unit_$(corner).lib $(ECO1_HANDOFF)/timing_unit_$(corner).spef)
 .PHONY: handoff-eco1
 
+# ECO 1's gates, marked beside the queue table's registers in the east logic
+# strip
+ECO1_PICTURE_AREA ?= 1700 520 2260 1080
+
+doc-picture-eco1: $(ECO1)/final/final.odb
+	BUILD_DIR=$(ECO1) STAGE=final PIXELS=450 PICTURE=$(abspath doc/images/timing_unit_eco1.png) \
+	  AREA="$(ECO1_PICTURE_AREA)" HIGHLIGHT="eco1_*" LEFS="$(timing_unit_lefs)" QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) -gui -no_splash -exit flow/common/picture.tcl > $(ECO1)/doc_picture.log 2>&1
+
+.PHONY: doc-picture-eco1
+
 # The project's own measurements, equivalence and scan simulation on the
 # ECO's top, with release 1.0's partition
 ECO1_LEVEL = timing_unit_DIR=$(ECO1) timing_unit_RTL="$(ECO1_RTL)" \

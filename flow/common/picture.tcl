@@ -21,7 +21,22 @@ set die     [[ord::get_db_block] getDieArea]
 set units   [[ord::get_db_tech] getDbUnitsPerMicron]
 set size    [expr {max([$die dx], [$die dy]) / double($units)}]
 
+# A close-up: AREA gives the window in microns, and HIGHLIGHT a pattern of
+# instance names to mark in it, with the signal wires left out. Marking needs
+# the viewer's GUI mode.
+set window {}
+if {[info exists ::env(AREA)]} {
+    lassign $::env(AREA) x0 y0 x1 y1
+    set window [list -area $::env(AREA)]
+    set size [expr {max($x1 - $x0, $y1 - $y0)}]
+}
+set wires {}
+if {[info exists ::env(HIGHLIGHT)]} {
+    select -type Inst -name $::env(HIGHLIGHT) -highlight 0
+    set wires [list -display_option {Nets/Signal false} -display_option {Nets/Clock false}]
+}
+
 # Supply wiring is left out, or it would cover the cells.
-save_image -resolution [expr {$size / double($pixels)}] \
+save_image -resolution [expr {$size / double($pixels)}] {*}$window {*}$wires \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $picture
