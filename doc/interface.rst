@@ -632,7 +632,7 @@ Cycle  Stage
 0      Refill flag in the compare cell
 1      Request register of the partition
 2      Pending bit at the top
-3      Bank address register at the top
+3      Pick register at the top, the chosen cell of each partition
 4      SRAM samples the address; read data after the falling edge
 5      Crossbar register at the top, onto the return bus
 6      Return input register of the partition
