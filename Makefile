@@ -481,6 +481,50 @@ $(foreach kind,timing clock,$(foreach corner,$(MEASURE_CORNERS),$(foreach mode,$
 
 flat_summaries = $(foreach corner,$(MEASURE_CORNERS),$(foreach mode,$(MEASURE_MODES),$(MEASURE_DIR)/flat/$(1)_$(corner)_$(mode).txt))
 
+# The top's Liberty view as a chip times it, in a wrapper netlist, against
+# flat timing of the same layout, port by port. LIBERTY_TOP is the build
+# folder of the top whose views are compared. Another build of the top, such
+# as an ECO's in $(BUILD)/timing_unit_eco1, is compared by setting it to that
+# folder. Its last stage's netlist and SPEF are then read, and its results go
+# to a folder of their own beside the release top's.
+LIBERTY_TOP   ?= $(BUILD)/timing_unit
+LIBERTY_VIEWS ?= $(LIBERTY_TOP)/abstract
+LIBERTY_SDC   ?= constraints/timing_unit.sdc
+TECH_LEF      := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef
+
+ifeq ($(LIBERTY_TOP),$(BUILD)/timing_unit)
+LIBERTY_DIR        ?= $(MEASURE_DIR)/liberty
+LIBERTY_NETLIST    ?= $(call measure_netlist,timing_unit)
+LIBERTY_SPEF       ?= $(call measure_spef,timing_unit,%)
+LIBERTY_PARASITICS ?= $(call measure_parasitics,timing_unit)
+else
+LIBERTY_DIR        ?= $(MEASURE_DIR)/liberty_$(notdir $(LIBERTY_TOP))
+LIBERTY_NETLIST    ?= $(LIBERTY_DIR)/netlist.v
+LIBERTY_SPEF       ?= $(LIBERTY_TOP)/$(MEASURE_STAGE)/$(MEASURE_STAGE)_%.spef
+LIBERTY_PARASITICS ?= extracted
+
+$(LIBERTY_DIR)/netlist.v: $(LIBERTY_TOP)/$(MEASURE_STAGE)/$(MEASURE_STAGE).odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DB=$< NETLIST_OUT=$@ $(call pnr_recipe,scripts/write_netlist.tcl,$(@D)/netlist.log)
+endif
+
+# $(1) corner, $(2) mode
+define liberty_rules
+$(LIBERTY_DIR)/$(1)_$(2).txt: $(LIBERTY_VIEWS)/timing_unit_$(1).lib $(LIBERTY_VIEWS)/timing_unit.lef \
+    $(LIBERTY_NETLIST) $(subst %,$(1),$(LIBERTY_SPEF)) $(call measure_netlist,compare_partition) \
+    $(call measure_spef,compare_partition,$(1)) $(SRAM_LIB) $(LIBERTY_SDC) scripts/compare_liberty.tcl
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	@CORNER=$(1) MODE=$(2) SUMMARY=$$@ SDC=$(LIBERTY_SDC) SRAM_LIB=$(SRAM_LIB) TECH_LEF=$(TECH_LEF) \
+	  VIEW_LIB=$(LIBERTY_VIEWS)/timing_unit_$(1).lib VIEW_LEF=$(LIBERTY_VIEWS)/timing_unit.lef \
+	  TOP_NETLIST=$(LIBERTY_NETLIST) PARTITION_NETLIST=$(call measure_netlist,compare_partition) \
+	  TOP_SPEF=$(subst %,$(1),$(LIBERTY_SPEF)) PARTITION_SPEF=$(call measure_spef,compare_partition,$(1)) \
+	  PARASITICS="top $(LIBERTY_PARASITICS); partition $(call measure_parasitics,compare_partition)" \
+	  $$(call measure_command,scripts/compare_liberty.tcl,$$(@:.txt=.log)) || true
+endef
+
+$(foreach corner,$(MEASURE_CORNERS),$(foreach mode,$(MEASURE_MODES),$(eval $(call liberty_rules,$(corner),$(mode)))))
+
 # Bus plan and budgets against the partition's pins, stations and SDC
 $(MEASURE_DIR)/budgets/compare_partition.txt: $(call measure_db,compare_partition) doc/budgets.rst \
     constraints/compare_partition.sdc scripts/check_budgets.tcl
@@ -502,13 +546,14 @@ $(MEASURE_DIR)/gate/summary.txt: $(MEASURE_DIR)/gate/probes.svh $(MEASURE_NETLIS
 $(BUILD)/xcheck/summary.txt: $(RTL) $(SRAM_MODEL) tests/xcheck_tb.sv tests/host_commands.svh
 	$(call sim_recipe,$(@D),xcheck_tb,$(SRAM_MODEL) $(filter %_pkg.sv,$(RTL)) $(filter-out %_pkg.sv,$(RTL)) tests/xcheck_tb.sv,tests)
 
-FLAT_SUMMARIES   := $(call flat_summaries,timing)
-CLOCK_SUMMARIES  := $(call flat_summaries,clock)
-HOLD_SUMMARIES   := $(foreach level,$(LEVELS),$(MEASURE_DIR)/hold/$(level).txt)
-USAGE_SUMMARIES  := $(foreach level,$(LEVELS),$(MEASURE_DIR)/utilization/$(level).txt)
-BUDGET_SUMMARIES := $(MEASURE_DIR)/budgets/compare_partition.txt
-GATE_SUMMARIES   := $(MEASURE_DIR)/gate/summary.txt
-X_SUMMARIES      := $(BUILD)/xcheck/summary.txt
+FLAT_SUMMARIES    := $(call flat_summaries,timing)
+CLOCK_SUMMARIES   := $(call flat_summaries,clock)
+HOLD_SUMMARIES    := $(foreach level,$(LEVELS),$(MEASURE_DIR)/hold/$(level).txt)
+USAGE_SUMMARIES   := $(foreach level,$(LEVELS),$(MEASURE_DIR)/utilization/$(level).txt)
+BUDGET_SUMMARIES  := $(MEASURE_DIR)/budgets/compare_partition.txt
+GATE_SUMMARIES    := $(MEASURE_DIR)/gate/summary.txt
+X_SUMMARIES       := $(BUILD)/xcheck/summary.txt
+LIBERTY_SUMMARIES := $(foreach corner,$(MEASURE_CORNERS),$(foreach mode,$(MEASURE_MODES),$(LIBERTY_DIR)/$(corner)_$(mode).txt))
 
 flat-timing: $(FLAT_SUMMARIES)
 	$(call judge_summaries,$^)
@@ -531,14 +576,18 @@ gate-latency: $(GATE_SUMMARIES)
 xcheck: $(X_SUMMARIES)
 	$(call judge_summaries,$^)
 
+liberty-check: $(LIBERTY_SUMMARIES)
+	$(call judge_summaries,$^)
+
 measure: $(FLAT_SUMMARIES) $(CLOCK_SUMMARIES) $(HOLD_SUMMARIES) $(USAGE_SUMMARIES) $(BUDGET_SUMMARIES) \
-         $(GATE_SUMMARIES) $(X_SUMMARIES)
+         $(GATE_SUMMARIES) $(X_SUMMARIES) $(LIBERTY_SUMMARIES)
 	$(call judge_summaries,$^)
 
 clean-measure:
 	rm -rf $(BUILD)/measure $(BUILD)/xcheck
 
-.PHONY: flat-timing clock-skew hold-share utilization check-budgets gate-latency xcheck measure clean-measure
+.PHONY: flat-timing clock-skew hold-share utilization check-budgets gate-latency xcheck liberty-check measure \
+        clean-measure
 
 # -----------------------------------------------------------------------------
 # Bus plan figures

@@ -109,7 +109,7 @@ of the final netlists against the RTL, and the project's own measurements.
 | `make abstract`, `handoff` | the partition's LEF and Liberty for the top; GDS, LEF, Liberty and SPEF per corner, netlist, and SDC per mode of both levels in build/handoff |
 | `make equiv` | equivalence of the last stage's netlist with the RTL |
 | `make check-floorplan` | floorplan, pin, macro, layer and scan chain targets |
-| `make measure` | flat timing, clock insertion and skew, hold buffers, utilization, budgets and bus plan, gate-level latency, four-state reset check |
+| `make measure` | flat timing, clock insertion and skew, hold buffers, utilization, budgets and bus plan, gate-level latency, four-state reset check, the top's Liberty view against flat timing (`make liberty-check`) |
 | `make scan-sim` | a shift through every scan chain of the final netlists |
 | `make signoff` | every level from clean to GDS, the sign-off command at both levels, and the measurements |
 | `make model` | the refill protocol models, outside CI |
