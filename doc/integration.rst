@@ -23,11 +23,13 @@ File                        Corner or mode         Covered by
                                                    top's GDS holds the partition's
 ``LEVEL.lef``               all                    Partition: sign-off's macro check at the
                                                    top, which reads it. Top: written by the
-                                                   same abstract writer, not checked
+                                                   same abstract writer, pin names read by
+                                                   the Liberty check (section 1.1)
 ``LEVEL_ss_100C_1v60.lib``  slow, ``func``         Partition: sign-off's timing of the top,
-                                                   which reads it. Top: not checked
-``LEVEL_tt_025C_1v80.lib``  typical, ``func``      As above
-``LEVEL_ff_n40C_1v95.lib``  fast, ``func``         As above
+                                                   which reads it. Top: the Liberty check
+                                                   against flat timing (section 1.1)
+``LEVEL_tt_025C_1v80.lib``  typical, ``func``      Partition as above. Top: not checked
+``LEVEL_ff_n40C_1v95.lib``  fast, ``func``         As the slow corner
 ``LEVEL.v``                 all                    Sign-off's netlist simulation and
                                                    equivalence, and ``make equiv``
 ``LEVEL_CORNER.spef``       each corner            Extracted as sign-off extracts; flat
@@ -46,6 +48,86 @@ partition's views are needed only where the partition is reused on its own.
 The written SDC files hold the port delays as plain values, from the mean
 clock arrival at the level's registers on the final layout, so they need
 no helper script.
+
+1.1 Liberty View Against Flat Timing
+------------------------------------
+
+A chip times the block with its Liberty view. ``make liberty-check`` times
+the top's view as a chip does and compares the slack at each port with flat
+timing of the same layout, in ``func`` and ``shift`` at the slow and fast
+corners. The view session reads the corner's cell library, the view, the
+block's LEF and a wrapper netlist that instantiates ``timing_unit`` with
+every pin on a port of the same name. The LEF is needed because the view
+lists bus bits as separate pins, and only the LEF groups them into the buses
+that the wrapper connects. The flat session reads both levels' netlists and
+extracted SPEF, as flat timing does.
+
+Both sessions read the block's own constraints in the mode before any clock
+tree is known to them, so every port budget counts from the clock edge at
+``clk``. A view cannot see the registers behind its pins, and it holds the
+clock latency in its arcs, so both sides then time the same paths against
+the same budgets. Their slacks differ from sign-off's, which counts the
+budgets from the mean clock arrival (6.066 ns at the slow corner and
+2.270 ns at the fast one), but the difference between the two sides does
+not depend on it. A chip that times the view against budgets at ``clk``
+must allow for that latency itself, for example by balancing its clock tree
+against the view's clock tree path (section 3).
+
+The constraints' 5% cell delay derate is applied to the block's instance as
+to any cell. The view's clock-to-output arcs carry no derate, whereas its
+setup and hold arcs already include the block's, and the derate acts only on
+the former. Without it the outputs read up to 0.50 ns optimistic at the slow
+corner. ``clk`` is not compared, nor is ``scan_en``, which is held by case
+analysis in both modes. ``rst_n``, ``crank_in`` and ``cam_in`` are bounded by
+a maximum delay that ignores the clock latency, which the view folds into
+their setup arcs, so the view cannot show that bound. The other 44 inputs and
+108 outputs are compared for setup and hold.
+
+The tolerance at a corner is the sum of what the view can lose at one port.
+The figures below were measured on the release 1.0 build, at the slow corner
+and, in parentheses, at the fast one:
+
+#. Table interpolation. The view tabulates each arc at a few clock slews
+   and loads or data slews. Flat timing at each port's neighbouring table
+   points, interpolated as the timer interpolates the view, differed from
+   flat timing at the actual slews and loads by at most 6.8 ps (2.5 ps).
+#. Output loads. The timer adds the view's output pin capacitance (about
+   1 fF) to the chip's load, although the view's tables already include
+   that wire. This costs at most 14.0 ps (5.6 ps), at ``host_rsp_valid``.
+#. Input drivers. The view's input pin capacitance equals that of the
+   port's net, so ``sky130_fd_sc_hd__buf_4`` drives the same load on both
+   sides, within 0.1 ps.
+#. Clock latency. The view holds it from the same ``clk`` pin, so it adds
+   nothing beyond the interpolation of the clock slew.
+#. Derates. They act alike on both sides, as described above.
+#. Partition views. The top's view was written from the partitions' Liberty
+   views, not from their netlists. Timed on those views, the top's ports
+   differed from flat timing by up to 15.7 ps (5.6 ps).
+
+The sum is 36.6 ps (13.8 ps), and the tolerance is 40 ps at the slow corner
+and 15 ps at the fast one. The check fails on any port beyond it, on a port
+with a figure on one side only, and on an input that is missing or a figure
+that cannot be read. The results of the release 1.0 build, run 15 layout,
+are listed below. A negative difference means that the view shows less slack
+than flat timing.
+
+======  ================  =====  ==========================================  =========  =======
+Mode    Corner            Ports  Worst difference                            Tolerance  Verdict
+======  ================  =====  ==========================================  =========  =======
+func    ``ss_100C_1v60``  152    setup -23 ps (``channel_out[49]``),         40 ps      Pass
+                                 hold -9 ps (``scan_in[9]``)
+shift   ``ss_100C_1v60``  152    setup -23 ps (``channel_out[49]``),         40 ps      Pass
+                                 hold -9 ps (``scan_in[9]``)
+func    ``ff_n40C_1v95``  152    setup -8 ps (``scan_out[2]``),              15 ps      Pass
+                                 hold -3 ps (``scan_in[8]``)
+shift   ``ff_n40C_1v95``  152    setup -8 ps (``scan_out[2]``),              15 ps      Pass
+                                 hold -3 ps (``scan_in[8]``)
+======  ================  =====  ==========================================  =========  =======
+
+One view serves both modes. It was written with ``scan_en`` free, and the
+differences in ``shift`` equal those in ``func``. Run at the slow corner with
+the fast corner's view, the check was seen to fail on all 304 figures, by up
+to 6.84 ns.
 
 2 Outline, Pins and Power
 =========================
