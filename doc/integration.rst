@@ -219,7 +219,44 @@ Inputs are taken as driven by ``sky130_fd_sc_hd__buf_4`` and the clock by
 10 fF elsewhere. The partition's own port budgets are given in the Partition
 Budgets and Bus Plan.
 
-6 Open Items
+6 Release 1.1
+=============
+
+Release 1.1 is release 1.0 with ECO 1 alone: setting the run bit of a
+stopped queue returns its read index to the queue's first entry and clears
+its wrapped bit (Timing Unit Interface Specification, section 5.2). Firmware
+that writes each queue entry before a restart, as release 1.0 required,
+behaves the same on both releases. Nothing changes at the block's pins, its
+outline, its supply pins, its clock pin or its port budgets, and the
+partition's views are release 1.0's.
+
+``make handoff`` writes the views of release 1.1's top into
+build/handoff_eco1/timing_unit/, under the same file names as in section 1,
+from the ECO's final layout in build/timing_unit_eco1/. Those of the
+partition stay in build/handoff/compare_partition/. The figures that moved
+are listed below (release 1.0 from run 14, release 1.1 from run 16, flat
+timing with extracted parasitics unless marked).
+
+==================================  ==================  ==================
+Figure                              Release 1.0         Release 1.1
+==================================  ==================  ==================
+Setup, flat, slow corner, ``func``  +0.215 ns           +0.092 ns
+Setup, top's own sign-off           +0.219 ns           +0.092 ns
+Hold, top's own sign-off            +0.129 ns           +0.132 ns
+Insertion delay, slow corner        6.732 ns            6.749 ns
+Skew, slow and fast corner          0.543, 0.194 ns     0.516, 0.187 ns
+Top's cell area, sign-off           212,653 um2         219,637 um2
+Top's utilization                   54.4%               54.5%
+==================================  ==================  ==================
+
+The setup slack at the slow corner is the top's own, on the path from the
+refill pick register through the index increment to the read index, which
+now ends in the ECO's multiplexer. Setup in ``shift`` (+1.613 ns) and hold
+across both levels (+0.100 ns) did not move. The Liberty check of section
+1.1 on release 1.1's views gave the same worst differences as on release
+1.0's, within the same tolerance, in both modes at both corners.
+
+7 Open Items
 ============
 
 Nothing of the block is open: run 14 passed the sign-off command at both

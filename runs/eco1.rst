@@ -1,0 +1,121 @@
+.. ============================================================================
+.. eco1.rst
+.. Run 16: ECO 1 on release 1.0's routed top
+.. ============================================================================
+
+==========================================
+Run 16: ECO 1, Restart at the First Entry
+==========================================
+
+1 Cause
+=======
+
+Release 1.0 left a stopped queue's read index and wrapped bit where its last
+issued refill put them, and a refill that a run clear discarded had already
+advanced the index. A queue stopped with a refill in flight and started
+again skipped that descriptor. ECO 1 returns the index to the queue's base
+and clears the wrapped bit at the edge where the run bit of a stopped queue
+is set, as the interface first stated (Timing Unit Interface Specification,
+section 5.2). The change lies in the queue table alone.
+
+2 Build
+=======
+
+Run 16 rebuilt release 1.0 in a fresh build folder with ``make final
+abstract handoff feeds``, then ran ``make eco1 eco1-views handoff-eco1``,
+the sign-off command on ``signoff/timing_unit_eco1.toml`` (every check but
+coverage and mutants, which the testbench runs below cover) and ``make
+measure-eco1``. Release 1.0's stage reports came out identical to run 14's.
+
+The ECO script read release 1.0's routed top, found the 56 queue entries by
+their register names and added ten gates to each: an ``and2b`` that is high
+where the run bit's next value is 1 and the run bit is 0, eight ``mux2``
+cells that give the index register the base address then, and an ``and2b``
+that clears the wrapped bit's next value. Each gate was put at its register
+and legalized with every release cell locked. Its own summary
+(build/timing_unit_eco1/eco/eco1.txt) reads:
+
+.. code-block:: text
+
+   queue entries found         56
+   gates added                 560
+   nets rerouted               1624
+   router drc violations       0
+   after routing               setup -0.552 ns  hold 0.130 ns
+   repair round 1               92 cells  setup 0.092 ns  hold 0.132 ns  drc 0
+   release cells moved         0
+
+The first routed result missed setup by 0.552 ns at 108 index registers.
+The index multiplexer sits at the end of the refill advance path (pick
+register, increment of the index, wrap compare), which is the top's longest
+path, and in release 1.0 its 0.53 ns of multiplexer delay was not there.
+Repair on sign-off's parasitics, with every release cell held, upsized 240
+of the new gates and added 92 buffers, and setup then held by 0.092 ns. The
+whole script took 75 s on 8 threads.
+
+A first equivalence run failed on 1,008 registers, the bank, base and last
+address of every entry. The RTL patch had put the restart ahead of the
+queue write in the process that also loads those fields, so for a restart
+and a queue write in one cycle (which the host interface never issues) the
+patched RTL kept the fields that the ECO netlist loaded. The patch now gives
+the index and the wrapped bit a process of their own, and equivalence
+passes with the other fields as in release 1.0.
+
+3 Results
+=========
+
+The ECO's figures against release 1.0 are listed below. Release 1.0's come
+from run 14, the ECO's from run 16. Flat figures are across both levels with
+extracted parasitics, and sign-off's are the top's own.
+
+==================================  ==================  ==================
+Figure                              Release 1.0         ECO 1
+==================================  ==================  ==================
+Placed cells (sign-off)             18,724              19,379
+Cell area, sign-off                 212,653 um2         219,637 um2
+Utilization                         54.4%               54.5%
+Setup, flat, ss, ``func``           +0.215 ns           +0.092 ns
+Setup, flat, ss, ``shift``          +1.613 ns           +1.613 ns
+Hold, flat, ff, both modes          +0.100 ns           +0.100 ns
+TNS, setup and hold, both modes     0                   0
+Setup, top sign-off, ss             +0.219 ns           +0.092 ns
+Hold, top sign-off, ff              +0.129 ns           +0.132 ns
+Hold buffers, top                   0.94%               0.91%
+Clock insertion delay, ss           6.732 ns            6.749 ns
+Clock skew, flat, ss / ff           0.543 / 0.194 ns    0.516 / 0.187 ns
+Wire length, sign-off               2,247,748 um        2,310,989 um
+Vias                                202,716             216,532
+==================================  ==================  ==================
+
+The clock tree is unchanged, and the small moves of skew and insertion delay
+come from the coupling of the rerouted wires beside it. Run 16 judged
+power and static IR drop without the partitions' own runs, whose power the
+top's figures take in a whole ``make signoff``, so those two figures are not
+comparable with run 14's and are left out here.
+
+Sign-off's frozen check compared the ECO's final layout with release 1.0's
+routed top and passed all six items it keeps (ports, pins, pin order,
+outline, clock tree and placement). Its figures are listed below, against
+the goals of the ECO's configuration.
+
+==================  =========  ========================================
+Figure              Run 16     Goal
+==================  =========  ========================================
+``cells_added``     652        at most 660 (560 gates and repair)
+``cells_moved``     0          0
+``cells_removed``   0          0
+``cells_resized``   0
+``nets_rerouted``   4,010
+==================  =========  ========================================
+
+More nets were rerouted than the script touched (1,624), because the router
+also moves the wires of neighbouring nets where it makes room.
+
+4 What Was Not Run
+==================
+
+The sign-off run of the ECO left out coverage and mutants, and its LVS and
+levels checks failed because the partition had no sign-off run of its own
+in that build folder. Its record check failed for want of a row. ``make
+signoff`` runs all three configurations in order with ``--record``, which
+settles these.
