@@ -544,8 +544,9 @@ and database are those of release 1.0.
 In the routed top, the read address, wrapped bit and run bit of every entry
 are held in scan flip-flops without a clock gate, each with its hold
 multiplexer in front of the D pin, so the run bit's next value is already
-the net at the D pin of the run bit register. The new gates are therefore placed in front of the D pins,
-and no enable changes. The gates of one queue entry are listed below.
+the net at the D pin of the run bit register. The new gates are therefore
+placed in front of the D pins, and no enable changes. The gates of one queue
+entry are listed below.
 
 =====================  =====  ================================================
 Function               Gates  Form
