@@ -258,7 +258,10 @@ handoff-$(1): $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _func.sdc _shift.sdc
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
-handoff: $(addprefix handoff-,$(LEVELS))
+
+# Release 1.1 takes ECO 1's top, in build/handoff_eco1, with these partition
+# views.
+handoff: $(addprefix handoff-,$(LEVELS)) handoff-eco1
 gds: $(addprefix gds-,$(LEVELS))
 
 # -----------------------------------------------------------------------------
@@ -634,8 +637,7 @@ feeds: $(BUILD)/timing_unit/$(LAST_STAGE)/$(LAST_STAGE).odb
 # at the end if any of them failed.
 signoff:
 	$(MAKE) clean
-	$(MAKE) $(LAST_STAGE) abstract handoff feeds
-	$(MAKE) eco1 eco1-views handoff-eco1
+	$(MAKE) $(LAST_STAGE) abstract handoff feeds eco1
 	status=0; \
 	signoff run signoff/compare_partition.toml -j $(THREADS) --record || status=1; \
 	signoff run signoff/timing_unit.toml -j $(THREADS) --record || status=1; \
