@@ -114,10 +114,12 @@ reason = "scan chains are stitched in the layout after a first global placement"
 
 # The main bench holds its twelve runs. The stall run waits out the 2^24 - 1
 # cycle timeout in full, because a bench may not load the counter. Each
-# collision run names the rows of the collision table that it must hit.
+# collision run names the rows of the collision table that it must hit, and
+# the three restart runs check the restart of a stopped queue.
 [[extra_bench]]
 top      = "timing_unit_corner_tb"
 files    = ["build/timing_unit_eco1/source/tests/collision_cover.sv",
             "build/timing_unit_eco1/source/tests/timing_unit_corner_tb.sv"]
 plusargs = ["+test=shared_bank", "+test=host_write", "+test=queue_write", "+test=run_clear",
-            "+test=return_bus", "+test=event_bus", "+test=stall"]
+            "+test=return_bus", "+test=event_bus", "+test=restart", "+test=restart_wrap",
+            "+test=run_set", "+test=stall"]
