@@ -673,6 +673,14 @@ $(ECO1)/synth/netlist.v: $(ECO1_SOURCE)/design.json tools/synth.tcl $(SRAM_LIB) 
 eco1-synth: $(ECO1)/synth/netlist.v
 .PHONY: eco1-synth
 
+# Each mutant of the restart logic in eco/eco1/mutants must fail one of the
+# corner testbench's restart runs. ECO1_MUTANTS names other patches to try.
+ECO1_MUTANTS ?=
+
+eco1-mutants: $(ECO1_SOURCE)/design.json
+	eco/eco1/mutants/run.sh $(ECO1_MUTANTS)
+.PHONY: eco1-mutants
+
 # -----------------------------------------------------------------------------
 # Protocol models
 # -----------------------------------------------------------------------------
