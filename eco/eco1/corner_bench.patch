@@ -17,7 +17,7 @@
    task automatic restart(int partition, int cell_number, int bank, int base, int last);
      queue_write(partition, cell_number, bank, base, last);
      queue_run(partition, cell_number, 1);
-@@ -979,6 +979,368 @@
+@@ -979,6 +979,419 @@
    endtask
  
    // ===========================================================================
@@ -55,6 +55,10 @@
 +
 +  function automatic string queue_text(logic [31:0] word);
 +    return $sformatf("index %0d wrapped %0d run %0d", word[31:24], word[19], word[18]);
++  endfunction
++
++  function automatic bit entry_is(logic [31:0] word, int index, bit wrapped, bit run);
++    return word[31:24] === 8'(index) && word[19] === wrapped && word[18] === run;
 +  endfunction
 +
 +  // ===========================================================================
@@ -278,15 +282,16 @@
 +  endtask
 +
 +  task automatic test_run_set();
-+    localparam int PARTITION  = 3;
-+    localparam int CELL       = 2;
-+    localparam int BANK       = 0;
-+    localparam int BASE       = 120;
-+    localparam int NEIGHBOUR  = 11;
-+    localparam int OTHER_BASE = 140;
-+    localparam int RUNNING    = 6;
-+    localparam int RUN_BASE   = 40;
-+    localparam int BIT        = 16 * PARTITION + RUNNING;
++    localparam int PARTITION   = 3;
++    localparam int CELL        = 2;
++    localparam int BANK        = 0;
++    localparam int BASE        = 120;
++    localparam int NEIGHBOUR   = 11;
++    localparam int OTHER_BASE  = 140;
++    localparam int RUNNING     = 6;
++    localparam int RUN_BASE    = 40;
++    localparam int SHARED_BASE = 240;
++    localparam int BIT         = 16 * PARTITION + RUNNING;
 +    logic [31:0]  entry;
 +    logic [31:0]  stopped_entry;
 +    int unsigned  restarted;
@@ -359,6 +364,52 @@
 +    cycles(100);
 +    queue_run(PARTITION, NEIGHBOUR, 0);
 +
++    // Every queue, for the restart logic of each cell: QUEUE_RUN 1 while it
++    // runs, two run clears and a read with header bit 0 set, then reads just
++    // before and just after its restart. The last payload word before the
++    // restarts is unlike the queues' base.
++    for (int p = 0; p < PARTITIONS; p++) begin
++      partition_write(p, EVENT_ENABLE, 0);
++      for (int i = 0; i < 3; i++)
++        descriptor_write(p, SHARED_BASE + i, descriptor(i == 0 ? 0 : 2, 3 + i, 0, SPARE_CHANNEL, 0, i < 2));
++      for (int c = 0; c < COMPARE_CELLS; c++) restart(p, c, p, SHARED_BASE, 2);
++    end
++    cycles(200);
++
++    for (int p = 0; p < PARTITIONS; p++) begin
++      for (int c = 0; c < COMPARE_CELLS; c++) begin
++        queue_run(p, c, 1);
++        queue_read_word(queue_header(QUEUE_READ, p, c), entry, read_edge);
++        if (!entry_is(entry, 1, 1, 1))
++          fail($sformatf("queue %0d.%0d reads %s after QUEUE_RUN 1 while running", p, c, queue_text(entry)));
++        queue_run(p, c, 0);
++        queue_run(p, c, 0);
++        queue_read_word(queue_header(QUEUE_READ, p, c) | 32'd1, entry, read_edge);
++        if (!entry_is(entry, 1, 1, 0))
++          fail($sformatf("queue %0d.%0d reads %s after two run clears", p, c, queue_text(entry)));
++      end
++    end
++
++    control_write(EVENT_DROPS, 32'h0000_00FF);
++    for (int p = 0; p < PARTITIONS; p++) begin
++      for (int c = 0; c < COMPARE_CELLS; c++) begin
++        queue_read_word(queue_header(QUEUE_READ, p, c) | 32'd1, entry, read_edge);
++        if (!entry_is(entry, 1, 1, 0))
++          fail($sformatf("stopped queue %0d.%0d reads %s before its restart", p, c, queue_text(entry)));
++        send('{queue_header(QUEUE_RUN, p, c) | 32'd1}, restarted);
++        send('{queue_header(QUEUE_READ, p, c)}, read_edge);
++        next_response(response);
++        next_response(response);
++        entry = response.data[0];
++        if (!entry_is(entry, 0, 0, 1))
++          fail($sformatf("queue %0d.%0d reads %s after its restart, index 0 wrapped 0 run 1 expected", p, c,
++                         queue_text(entry)));
++      end
++    end
++    cycles(200);
++    for (int p = 0; p < PARTITIONS; p++)
++      for (int c = 0; c < COMPARE_CELLS; c++) queue_run(p, c, 0);
++
 +    // QUEUE_RUN 1 on a running queue, moved over its third refill, changes
 +    // nothing: the four entries pulse as planned
 +    load_tails(BANK, RUN_BASE, RUNNING);
@@ -386,7 +437,7 @@
    // Main
    // ===========================================================================
  
-@@ -1009,6 +1371,9 @@
+@@ -1009,6 +1422,9 @@
        "shared_bank": test_shared_bank();
        "return_bus":  test_return_bus();
        "event_bus":   test_event_bus();

@@ -1,0 +1,15 @@
+# -----------------------------------------------------------------------------
+# restart_running_cell.patch
+# Deliberate test bug: restart on running queue 2.13 alone
+# -----------------------------------------------------------------------------
+--- a/rtl/queue_table.sv
++++ b/rtl/queue_table.sv
+@@ -69,7 +69,7 @@
+       assign host_selected = host_partition == 2'(p) && host_cell == CELL_BITS'(c);
+       assign requested     = request_valid && request_cell == CELL_BITS'(c);
+       assign pending_kept  = (pending_bit && !advance[p][c]) || (requested && run_bit);
+-      assign restart       = host_run_write && host_selected && host_run && !run_bit;
++      assign restart       = host_run_write && host_selected && host_run && (!run_bit || (p == 2 && c == 13));
+ 
+       // Table fields
+       // A host write wins over the advance of a refill issued at its edge. A
