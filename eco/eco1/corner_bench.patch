@@ -17,7 +17,7 @@
    task automatic restart(int partition, int cell_number, int bank, int base, int last);
      queue_write(partition, cell_number, bank, base, last);
      queue_run(partition, cell_number, 1);
-@@ -979,6 +979,419 @@
+@@ -979,6 +979,414 @@
    endtask
  
    // ===========================================================================
@@ -176,7 +176,6 @@
 +    int unsigned  first_rise;
 +    int unsigned  restarted;
 +    int unsigned  read_edge;
-+    int unsigned  missed_edge;
 +    int           missed;
 +    int           starts;
 +    response_t    response;
@@ -252,12 +251,8 @@
 +      missed = 0;
 +      foreach (events[i])
 +        if (events[i].word[27:26] == 2'(PARTITION) && events[i].word[20:16] == 5'(CELL)) begin
-+          if (events[i].word[25:24] == 2'd2) begin
-+            missed++;
-+            missed_edge = events[i].edge_number;
-+          end else begin
-+            fail($sformatf("round %0d: event %08x after the restart past the window", round, events[i].word));
-+          end
++          if (events[i].word[25:24] == 2'd2) missed++;
++          else fail($sformatf("round %0d: event %08x after the restart past the window", round, events[i].word));
 +        end
 +      $display("round %0d: restart past the window, %0d missed-start events", round, missed);
 +      if (missed != 1) fail($sformatf("round %0d: %0d missed-start events after the restart past the window, 1 expected",
@@ -437,7 +432,7 @@
    // Main
    // ===========================================================================
  
-@@ -1009,6 +1422,9 @@
+@@ -1009,6 +1417,9 @@
        "shared_bank": test_shared_bank();
        "return_bus":  test_return_bus();
        "event_bus":   test_event_bus();
