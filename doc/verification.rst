@@ -22,12 +22,13 @@ the main bench.
 
 The corner testbench ``timing_unit_corner_tb`` holds what the main testbench
 cannot reach: the stall timeout, which needs 2^24 - 1 cycles without a tooth,
-and the collision cases of the Timing Unit Interface Specification, section
-10, each driven to its exact cycle. It checks expected values of its own at
-the ports, without the reference model. It is an extra bench of the sign-off
-configuration, so its runs count for coverage and for mutants. A checker
-module attached with ``bind`` counts the cycles in which each collision
-condition holds inside the design (section 5).
+the collision cases of the Timing Unit Interface Specification, section 10,
+each driven to its exact cycle, and the restart of a stopped queue (section
+6). It checks expected values of its own at the ports, without the reference
+model. It is an extra bench of the sign-off configuration, so its runs count
+for coverage and for mutants. A checker module attached with ``bind`` counts
+the cycles in which each collision condition holds inside the design
+(section 5).
 
 2 Main Testbench Runs
 =====================
@@ -258,7 +259,235 @@ coverage check and what is checked at the ports.
 Every row is hit. The round at which row 3 is hit is also seen at the ports,
 by its late ACK. The rounds of the other rows are found by the counts alone.
 
-6 Results
+6 Queue Restart
+===============
+
+6.1 Rule
+--------
+
+Setting the run bit of a stopped queue sets its index to 0 and clears its
+wrapped bit at the edge at which the run bit is written (ECO 1). The first
+refill after a restart therefore returns entry 0 and is not marked as a
+replay. Setting the run bit of a running queue changes nothing. Release 1.0
+left the index and the wrapped bit where the last issued refill put them,
+including a refill that the run clear then discarded.
+
+The reference model follows the rule. The collision run of the main
+testbench stops a streaming queue with a refill in flight and restarts it
+without a queue write, so the model checks the first entry after the
+restart. That run fails on release 1.0.
+
+6.2 Runs
+--------
+
+Three runs of the corner testbench check the rule at the ports. They are
+listed below with the cycles that each simulates and its Verilator wall
+time in the coverage check and in the mutant check's run with no mutant on
+(``signoff run signoff/timing_unit_eco1.toml --only
+design,bench,coverage,mutants``).
+
+================  ===========================================  ======  ========  ========
+Run               Checks                                       Cycles  Coverage  Mutants
+================  ===========================================  ======  ========  ========
+``restart``       A queue of four entries, stopped over its    23,812  1.1 s     0.5 s
+                  third refill and restarted 0 to 3 edges
+                  after the stream is ready, while four cells
+                  of the partition stream from the same bank
+``restart_wrap``  A one-entry angle queue restarted with its   11,953  0.5 s     0.2 s
+                  wrapped bit set, inside and past the window
+``run_set``       ``QUEUE_READ`` around a restart,             8,895   0.4 s     0.2 s
+                  ``QUEUE_RUN`` 1 on a running queue, and
+                  every queue through run writes and a
+                  restart
+================  ===========================================  ======  ========  ========
+
+The checks at the ports are listed below.
+
+================  ==========================================================
+Run               Expected at the ports
+================  ==========================================================
+``restart``       In each of 78 rounds the entries pulse for 4, 20, 5 and 7
+                  cycles in that order, the first no later than 12 cycles
+                  after the run bit is set, and every stream keeps running.
+``restart_wrap``  Inside the window of 1,024 steps, ``QUEUE_READ`` just
+                  after the restart gives index 0, wrapped 0 and run 1, and
+                  the entry fires once within 9 cycles with its start
+                  event. Past the window it reports one missed start.
+``run_set``       The reads of section 6.3, the four entries of a running
+                  queue unchanged by ``QUEUE_RUN`` 1, and for each of the
+                  56 queues an unchanged entry after ``QUEUE_RUN`` 1 while
+                  running, after two run clears and after a read with
+                  header bit 0 set, then index 0, wrapped 0 and run 1 just
+                  after its restart.
+================  ==========================================================
+
+The replay mark reaches the ports through the angle start rule (Timing Unit
+Interface Specification, section 6.2). A replay is armed only after a
+compare outside the window and never reports a missed start, so a restart
+that still marks entry 0 as a replay neither fires inside the window nor
+reports a miss past it.
+
+Every restart run fails on the RTL of release 1.0 and passes on the patched
+RTL. The first error of each on release 1.0 is given below.
+
+================  ==========================================================
+Run               First error on release 1.0
+================  ==========================================================
+``restart``       ``offset -6 gap 0: pulses 10+5 18+7 after the restart,
+                  widths 4 20 5 7 of entries 0 to 3 expected``
+``restart_wrap``  ``round 0: index 0 wrapped 1 run 1 after the restart,
+                  index 0 wrapped 0 run 1 expected``
+``run_set``       ``read 4 edges after the restart header: index 1 wrapped
+                  1 run 1, index 0 wrapped 0 run 1 expected``
+================  ==========================================================
+
+6.3 Restart collisions
+----------------------
+
+A restart can meet five events on the same entry. The checker stamps each
+event with the rising edge at which it takes effect and counts the restarts
+that follow it within the nearest distance that the host interface allows.
+
+The distances follow from the command sequence. A ``QUEUE_RUN`` 0 header
+taken at edge h writes the run bit at C = h + 3. Its flush word is on the
+return bus after C + 1, when the command completes, and in the partition's
+return register after C + 2. The next header is taken at C + 3 at the
+earliest, so a ``QUEUE_RUN`` 1 writes the run bit at R = C + 6. A
+``QUEUE_RUN`` 1 header taken at H gives R = H + 3, and the next header can
+be taken at R + 1.
+
+The rows are listed below with the run that reaches each, its hits in the
+coverage check and the outcome at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 18 25 10 7 35
+
+   * - Row
+     - Event on the entry
+     - Nearest to the restart edge R
+     - Run
+     - Hits
+     - Outcome at the ports
+   * - 11a
+     - Refill issue and index advance
+     - 6 edges before. An issue needs the run bit set and a restart needs it
+       clear, so the last advance is at C, by a refill issued in the cycle
+       before the run clear.
+     - ``restart``
+     - 2
+     - Entry 0 pulses first, then entries 1 to 3.
+   * - 11b
+     - Discarded refill, between issue and the crossbar register
+     - 5 edges before. The refill issued before C is in the SRAM read stage
+       after C and is dropped at C + 1, so no restart can reach it.
+     - ``restart``
+     - 2
+     - The discarded descriptor never reaches the cell, and entry 0 pulses
+       first.
+   * - 11c
+     - ``QUEUE_READ``
+     - Header 7 edges before or 1 edge after. Commands run one at a time,
+       and a read samples the table as it stands after its header edge.
+     - ``run_set``, ``restart_wrap``
+     - 1 before, 61 after
+     - Before, the stopped entry with run 0. At R + 1, index 0, wrapped 0
+       and run 1. From R + 2, index 1 and wrapped 0, because the first
+       refill of an idle partition is issued in the cycle after R.
+   * - 11d
+     - The cell's own refill request
+     - 2 edges before. The flush word is in the partition's return
+       register after C + 2, and the cell's request can still be granted in
+       that cycle. It reaches the table after C + 3 and is dropped at C + 4
+       (row 7).
+     - ``restart``
+     - 2
+     - The request is dropped, the restart issues one refill, and entry 0
+       pulses once.
+   * - 11e
+     - ``QUEUE_RUN`` 1 on a running queue and its index advance
+     - The same edge.
+     - ``run_set``
+     - 1
+     - Nothing changes. The entries pulse at 10, 16, 39 and 47 cycles after
+       the start, as without the command.
+
+No restart met an event of rows 11a to 11d at the same edge, and the
+closest distances seen are the ones above.
+
+6.4 Mutants
+-----------
+
+The script ``eco/eco1/mutants/run.sh`` (``make eco1-mutants``) checks the
+restart runs against one-point mutants of the patched queue table. For each
+patch in ``eco/eco1/mutants`` it copies the patched sources, applies the
+patch and runs ``restart``, ``restart_wrap`` and ``run_set`` in the
+simulator, after the same runs have passed on an unmutated copy. It prints
+one line for each mutant, CAUGHT with the first failing port check or
+SURVIVED, and exits with an error on a survivor or on a copy that cannot be
+built. ``ECO1_MUTANTS`` names other patches to try. A patch that changes
+only a comment is reported as SURVIVED.
+
+The mutants and the check that catches each first are listed below.
+
+=============================  =========================================  ==============================
+Mutant                         Change                                     First failing check
+=============================  =========================================  ==============================
+``restart_write_inverted``     Run write strobe inverted                  Read with header bit 0 set
+``restart_write_stuck``        Run write strobe stuck at 1                Read with header bit 0 set
+``restart_selected_inverted``  Queue select inverted                      ``restart`` pulses
+``restart_selected_stuck``     Queue select stuck at 1                    Read with header bit 0 set
+``restart_value_inverted``     Written run value inverted                 ``restart`` pulses
+``restart_value_stuck``        Written run value stuck at 1               Read after a second run clear
+``restart_running_only``       Run bit operand inverted                   ``restart`` pulses
+``restart_running_too``        Run bit operand stuck at 0                 Read after ``QUEUE_RUN`` 1
+                                                                          while running
+``restart_running_cell``       As above, in queue 2.13 only               Read after ``QUEUE_RUN`` 1
+                                                                          while running
+``restart_never``              Restart stuck at 0                         ``restart`` pulses
+``address_from_payload``       Index from the command's payload word      Read after a neighbour's
+                                                                          restart
+``address_zero``               Address 0 instead of the base              ``restart`` pulses
+``wrapped_kept``               Wrapped bit kept                           ``restart_wrap`` read
+``wrapped_set``                Wrapped bit set                            ``restart_wrap`` read
+=============================  =========================================  ==============================
+
+All 14 are caught, in 37 s of wall time. A swap of the restart branch with
+the queue write or the index advance is not in the list, because the three
+conditions never hold together (the assertion beside them in the queue
+table) and the swap changes no output.
+
+The first sign-off run of the restart runs left one mutant of its draw,
+the run bit operand stuck at 0 in the restart of queue 2.13 alone. The
+``run_set`` run then took every queue through ``QUEUE_RUN`` 1 while
+running, and ``restart_running_cell`` repeats that mutant.
+
+6.5 Sign-off figures
+--------------------
+
+The function checks of the ECO's sign-off configuration give the figures
+below, in the first run with the restart runs and in the run after
+``run_set`` took every queue.
+
+=================================  ======================  ======================
+Figure                             First run               With every queue
+=================================  ======================  ======================
+Lines covered                      828 of 832, 99.5%       828 of 832, 99.5%
+Branches covered                   380 of 383, 99.2%       380 of 383, 99.2%
+Mutants caught, all modules        29 of 30                30 of 30
+Mutants caught, control logic      20 of 20                20 of 20
+Bench check                        64 s                    49 s
+Coverage check                     722 s                   722 s
+Mutant check                       1,298 s                 1,372 s
+Wall time of the four checks       21 min 39 s             22 min 53 s
+=================================  ======================  ======================
+
+The four lines and three branches not covered are the saturation of the
+two drop counters and the default state of the host command sequence. The
+restart branch of the queue table is also covered by the main testbench's
+collision run.
+
+7 Results
 =========
 
 The sign-off command's function checks at the top level give the figures
@@ -287,15 +516,18 @@ runs the main testbench only. The coverage check runs the stall run once on
 the RTL, and the mutant check runs it twice with no mutant on and once for
 each mutant that the other runs leave (five), side by side.
 
-7 Open Points
+8 Open Points
 =============
 
-- ``QUEUE_RUN`` with run 1 did not return the queue's index to 0, which
-  section 5.2 of the Timing Unit Interface Specification then required. A
-  restarted queue resumes at the entry after its last issued refill. The
-  RTL is frozen, and the specification now states that behaviour and asks
-  the host to write the queue entry before a restart, as both testbenches
-  do. No run restarts a queue without that write.
+- In release 1.0 ``QUEUE_RUN`` with run 1 did not return the queue's index
+  to 0, and a restarted queue resumed at the entry after its last issued
+  refill. ECO 1 restores the rule, which section 6 checks. The runs that
+  predate it still write the queue entry before each restart, so they pass
+  on both releases.
+- The restart collisions of section 6.3 are stamped by the checker, which
+  the mutant netlists do not carry, and the mutant script runs the
+  simulator on RTL copies. A mutant of the restart logic in one cell is
+  caught only through the every-queue part of ``run_set``.
 - The ``TOOTH_PERIOD`` check after a stall reads the period of the tooth
   that ends a stall as the saturated count. The specification said only
   that the counter saturates and that this tooth starts the count, and now
