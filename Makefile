@@ -26,6 +26,12 @@ PARTITION_LEF   := $(PARTITION_VIEWS)/compare_partition.lef
 PARTITION_LIBS  := $(foreach corner,$(CORNERS),$(PARTITION_VIEWS)/compare_partition_$(corner).lib)
 
 RTL    := $(sort $(wildcard rtl/*.sv))
+
+# Build folder and RTL of a level for the measurements, equivalence and scan
+# simulation. An ECO's run sets timing_unit_DIR and timing_unit_RTL to its own.
+level_dir  = $(or $($(1)_DIR),$(BUILD)/$(1))
+level_rtl  = $(or $($(1)_RTL),$(RTL))
+XCHECK_DIR ?= $(BUILD)/xcheck
 COMMON := flow/common/setup.tcl flow/common/outline.tcl flow/common/extract.tcl
 
 include tools/tools.mk
@@ -268,16 +274,16 @@ timing_unit_boxes       := compare_partition
 
 # $(1) level
 define equiv_rules
-$(BUILD)/$(1)/equiv/inputs/netlist.v: $(BUILD)/$(1)/$(EQUIV_STAGE)/$(EQUIV_STAGE).odb scripts/write_netlist.tcl tools/tools.mk
-	$$(call netlist_recipe,$(BUILD)/$(1)/equiv,$(BUILD)/$(1)/$(EQUIV_STAGE)/$(EQUIV_STAGE).odb)
+$(call level_dir,$(1))/equiv/inputs/netlist.v: $(call level_dir,$(1))/$(EQUIV_STAGE)/$(EQUIV_STAGE).odb scripts/write_netlist.tcl tools/tools.mk
+	$$(call netlist_recipe,$(call level_dir,$(1))/equiv,$(call level_dir,$(1))/$(EQUIV_STAGE)/$(EQUIV_STAGE).odb)
 
-$(BUILD)/$(1)/equiv/inputs/reference.v: $(RTL) $(SRAM_LIB) tools/tools.mk
-	$$(call reference_recipe,$(BUILD)/$(1)/equiv,$(1),$($(1)_boxes))
+$(call level_dir,$(1))/equiv/inputs/reference.v: $(call level_rtl,$(1)) $(SRAM_LIB) tools/tools.mk
+	$$(call reference_recipe,$(call level_dir,$(1))/equiv,$(1),$($(1)_boxes),$(call level_rtl,$(1)))
 
-$(BUILD)/$(1)/equiv/verdict.txt: $(BUILD)/$(1)/equiv/inputs/netlist.v $(BUILD)/$(1)/equiv/inputs/reference.v tools/equiv.yaml
-	$$(call equiv_recipe,$(BUILD)/$(1)/equiv,$(1))
+$(call level_dir,$(1))/equiv/verdict.txt: $(call level_dir,$(1))/equiv/inputs/netlist.v $(call level_dir,$(1))/equiv/inputs/reference.v tools/equiv.yaml
+	$$(call equiv_recipe,$(call level_dir,$(1))/equiv,$(1))
 
-equiv-$(1): $(BUILD)/$(1)/equiv/verdict.txt
+equiv-$(1): $(call level_dir,$(1))/equiv/verdict.txt
 .PHONY: equiv-$(1)
 endef
 
@@ -294,8 +300,8 @@ FLOORPLAN_CHECKER ?= openroad
 FLOORPLAN_STAGE   ?= $(lastword $(STAGES))
 
 define floorplan_check_rules
-check-floorplan-$(1): $(BUILD)/$(1)/$(FLOORPLAN_STAGE)/$(FLOORPLAN_STAGE).odb
-	LEVEL=$(1) DEF=$(BUILD)/$(1)/$(FLOORPLAN_STAGE)/$(FLOORPLAN_STAGE).def LEFS="$($(1)_lefs)" \
+check-floorplan-$(1): $(call level_dir,$(1))/$(FLOORPLAN_STAGE)/$(FLOORPLAN_STAGE).odb
+	LEVEL=$(1) DEF=$(call level_dir,$(1))/$(FLOORPLAN_STAGE)/$(FLOORPLAN_STAGE).def LEFS="$($(1)_lefs)" \
 	  $(FLOORPLAN_CHECKER) -no_splash -exit scripts/check_floorplan.tcl
 .PHONY: check-floorplan-$(1)
 endef
@@ -314,7 +320,7 @@ LAST_STAGE  := $(lastword $(STAGES))
 
 define ci_rules
 ci-function-$(1):
-	signoff run signoff/$(1).toml --only $(CI_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)/ci_$(1)
+	signoff run signoff/$(1).toml --only $(CI_CHECKS) -j $$(or $$(ci_$(1)_threads),$(THREADS)) --out $(SIGNOFF_OUT)/ci_$(1)
 
 ci-early-$(1): $(BUILD)/$(1)/place/place.odb
 	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/place/place.def -j $(THREADS) --out $(SIGNOFF_OUT)/early_$(1)
@@ -327,16 +333,37 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call ci_rules,$(level))))
 
-ci-function: $(addprefix ci-function-,$(LEVELS))
+ci-function: $(addprefix ci-function-,$(LEVELS)) ci-function-eco1
 ci-early:    $(addprefix ci-early-,$(LEVELS))
 ci-slack:    $(addprefix ci-slack-,$(LEVELS))
 
-# The flow runs at full size through its last stage at every level.
-ci: ci-function
+# ECO 1: its sources' checks, then the ECO script on the routed top, its
+# slack and its equivalence with the patched RTL
+CI_ECO1_CHECKS ?= lock,design,bench
+
+ci-function-eco1: $(ECO1_SOURCE)/design.json
+	signoff run signoff/timing_unit_eco1.toml --only $(CI_ECO1_CHECKS) -j $(CI_SIDE_THREADS) --out $(SIGNOFF_OUT)/ci_eco1
+
+ci-eco1: eco1
+	scripts/check_stage_slack.sh timing_unit_eco1 $(ECO1)/final/final.rpt
+	$(MAKE) equiv-timing_unit $(ECO1_LEVEL)
+
+# The flow runs at full size through its last stage at every level, beside
+# the checks that need only the sources. The top's function checks take
+# longest, so they keep most threads; the flow keeps THREADS.
+CI_TOP_THREADS  ?= 6
+CI_SIDE_THREADS ?= 2
+
+ci-layout:
 	$(MAKE) $(LAST_STAGE) abstract
 	$(MAKE) ci-slack check-floorplan ci-early equiv measure
+	$(MAKE) ci-eco1
 
-.PHONY: ci ci-function ci-early ci-slack
+ci:
+	$(MAKE) -j 4 ci-layout ci-function-timing_unit ci-function-compare_partition ci-function-eco1 \
+	  ci_timing_unit_threads=$(CI_TOP_THREADS) ci_compare_partition_threads=$(CI_SIDE_THREADS)
+
+.PHONY: ci ci-function ci-early ci-slack ci-layout ci-eco1 ci-function-eco1
 
 # -----------------------------------------------------------------------------
 # Picture for the README
@@ -403,7 +430,7 @@ MEASURE_CORNERS := ss_100C_1v60 ff_n40C_1v95
 MEASURE_MODES   := func shift
 MEASURE_DIR     := $(BUILD)/measure/$(MEASURE_STAGE)
 
-routed_spef = $(if $(filter route final,$(MEASURE_STAGE)),$(BUILD)/$(1)/$(MEASURE_STAGE)/$(MEASURE_STAGE)_%.spef)
+routed_spef = $(if $(filter route final,$(MEASURE_STAGE)),$(call level_dir,$(1))/$(MEASURE_STAGE)/$(MEASURE_STAGE)_%.spef)
 
 compare_partition_NETLIST ?=
 timing_unit_NETLIST       ?=
@@ -412,7 +439,7 @@ timing_unit_SPEF          ?= $(call routed_spef,timing_unit)
 
 SRAM_MODEL := $(SRAM_KIT)/verilog/$(SRAM).v
 
-measure_db         = $(BUILD)/$(1)/$(MEASURE_STAGE)/$(MEASURE_STAGE).odb
+measure_db         = $(call level_dir,$(1))/$(MEASURE_STAGE)/$(MEASURE_STAGE).odb
 measure_netlist    = $(or $($(1)_NETLIST),$(MEASURE_DIR)/$(1)/netlist.v)
 measure_estimate   = $(MEASURE_DIR)/$(1)/estimated_$(2).spef
 measure_spef       = $(if $($(1)_SPEF),$(subst %,$(2),$($(1)_SPEF)),$(call measure_estimate,$(1),$(2)))
@@ -437,20 +464,20 @@ $(MEASURE_DIR)/$(1)/netlist.v: $(call measure_db,$(1)) scripts/write_netlist.tcl
 $(foreach corner,$(MEASURE_CORNERS),$(call measure_estimate,$(1),$(corner))) &: \
     $(call measure_db,$(1)) scripts/write_parasitics.tcl $(call level_scripts,$(1))
 	@mkdir -p $(MEASURE_DIR)/$(1)
-	LEVEL=$(1) STAGE=$(MEASURE_STAGE) SPEF_PREFIX=$(MEASURE_DIR)/$(1)/estimated BUILD_DIR=$(BUILD)/$(1) \
+	LEVEL=$(1) STAGE=$(MEASURE_STAGE) SPEF_PREFIX=$(MEASURE_DIR)/$(1)/estimated BUILD_DIR=$(call level_dir,$(1)) \
 	  $$(call pnr_recipe,scripts/write_parasitics.tcl,$(MEASURE_DIR)/$(1)/parasitics.log)
 
-$(MEASURE_DIR)/hold/$(1).txt: $(call measure_db,$(1)) $(BUILD)/$(1)/synth/netlist.v scripts/hold_share.tcl signoff/pending
+$(MEASURE_DIR)/hold/$(1).txt: $(call measure_db,$(1)) $(call level_dir,$(1))/synth/netlist.v scripts/hold_share.tcl signoff/pending
 	@mkdir -p $$(@D)
 	@rm -f $$@
-	@LEVEL=$(1) DB=$$< SYNTH_NETLIST=$(BUILD)/$(1)/synth/netlist.v SUMMARY=$$@ \
+	@LEVEL=$(1) DB=$$< SYNTH_NETLIST=$(call level_dir,$(1))/synth/netlist.v SUMMARY=$$@ \
 	  $$(call measure_command,scripts/hold_share.tcl,$$(@:.txt=.log)) || true
 
 # Utilization by the floorplan check, which reads the stage's DEF
 $(MEASURE_DIR)/utilization/$(1).txt: $(call measure_db,$(1)) scripts/check_floorplan.tcl
 	@mkdir -p $$(@D)
 	@rm -f $$@
-	@LEVEL=$(1) DEF=$(BUILD)/$(1)/$(MEASURE_STAGE)/$(MEASURE_STAGE).def LEFS="$$($(1)_lefs)" \
+	@LEVEL=$(1) DEF=$(call level_dir,$(1))/$(MEASURE_STAGE)/$(MEASURE_STAGE).def LEFS="$$($(1)_lefs)" \
 	  $(FLOORPLAN_CHECKER) -no_splash -exit scripts/check_floorplan.tcl > $$(@:.txt=.log) 2>&1 || true
 	@grep '^\(PASS\|FAIL\) *utilization ' $$(@:.txt=.log) | sed 's/^\([A-Z]*\) *utilization */\1  utilization      $(1): /' > $$@.new || true
 	@if [ -s $$@.new ]; then mv $$@.new $$@; else rm -f $$@.new; fi
@@ -481,6 +508,34 @@ $(foreach kind,timing clock,$(foreach corner,$(MEASURE_CORNERS),$(foreach mode,$
 
 flat_summaries = $(foreach corner,$(MEASURE_CORNERS),$(foreach mode,$(MEASURE_MODES),$(MEASURE_DIR)/flat/$(1)_$(corner)_$(mode).txt))
 
+# The top's Liberty view as a chip times it, in a wrapper netlist, against
+# flat timing of the same layout, port by port. The views, netlist and SPEF
+# are those of the measured top, so an ECO's run compares its own.
+LIBERTY_VIEWS      ?= $(call level_dir,timing_unit)/abstract
+LIBERTY_SDC        ?= constraints/timing_unit.sdc
+LIBERTY_DIR        ?= $(MEASURE_DIR)/liberty
+LIBERTY_NETLIST    ?= $(call measure_netlist,timing_unit)
+LIBERTY_SPEF       ?= $(call measure_spef,timing_unit,%)
+LIBERTY_PARASITICS ?= $(call measure_parasitics,timing_unit)
+TECH_LEF           := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef
+
+# $(1) corner, $(2) mode
+define liberty_rules
+$(LIBERTY_DIR)/$(1)_$(2).txt: $(LIBERTY_VIEWS)/timing_unit_$(1).lib $(LIBERTY_VIEWS)/timing_unit.lef \
+    $(LIBERTY_NETLIST) $(subst %,$(1),$(LIBERTY_SPEF)) $(call measure_netlist,compare_partition) \
+    $(call measure_spef,compare_partition,$(1)) $(SRAM_LIB) $(LIBERTY_SDC) scripts/compare_liberty.tcl
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	@CORNER=$(1) MODE=$(2) SUMMARY=$$@ SDC=$(LIBERTY_SDC) SRAM_LIB=$(SRAM_LIB) TECH_LEF=$(TECH_LEF) \
+	  VIEW_LIB=$(LIBERTY_VIEWS)/timing_unit_$(1).lib VIEW_LEF=$(LIBERTY_VIEWS)/timing_unit.lef \
+	  TOP_NETLIST=$(LIBERTY_NETLIST) PARTITION_NETLIST=$(call measure_netlist,compare_partition) \
+	  TOP_SPEF=$(subst %,$(1),$(LIBERTY_SPEF)) PARTITION_SPEF=$(call measure_spef,compare_partition,$(1)) \
+	  PARASITICS="top $(LIBERTY_PARASITICS); partition $(call measure_parasitics,compare_partition)" \
+	  $$(call measure_command,scripts/compare_liberty.tcl,$$(@:.txt=.log)) || true
+endef
+
+$(foreach corner,$(MEASURE_CORNERS),$(foreach mode,$(MEASURE_MODES),$(eval $(call liberty_rules,$(corner),$(mode)))))
+
 # Bus plan and budgets against the partition's pins, stations and SDC
 $(MEASURE_DIR)/budgets/compare_partition.txt: $(call measure_db,compare_partition) doc/budgets.rst \
     constraints/compare_partition.sdc scripts/check_budgets.tcl
@@ -499,16 +554,18 @@ $(MEASURE_DIR)/gate/summary.txt: $(MEASURE_DIR)/gate/probes.svh $(MEASURE_NETLIS
 	$(call sim_recipe,$(@D),gate_latency_tb,$(SRAM_MODEL) $(MEASURE_NETLISTS) tests/gate_latency_tb.sv,$(@D) tests)
 
 # Four-state simulation of the RTL
-$(BUILD)/xcheck/summary.txt: $(RTL) $(SRAM_MODEL) tests/xcheck_tb.sv tests/host_commands.svh
-	$(call sim_recipe,$(@D),xcheck_tb,$(SRAM_MODEL) $(filter %_pkg.sv,$(RTL)) $(filter-out %_pkg.sv,$(RTL)) tests/xcheck_tb.sv,tests)
+$(XCHECK_DIR)/summary.txt: $(call level_rtl,timing_unit) $(SRAM_MODEL) tests/xcheck_tb.sv tests/host_commands.svh
+	$(call sim_recipe,$(@D),xcheck_tb,$(SRAM_MODEL) $(filter %_pkg.sv,$(call level_rtl,timing_unit)) \
+	  $(filter-out %_pkg.sv,$(call level_rtl,timing_unit)) tests/xcheck_tb.sv,tests)
 
-FLAT_SUMMARIES   := $(call flat_summaries,timing)
-CLOCK_SUMMARIES  := $(call flat_summaries,clock)
-HOLD_SUMMARIES   := $(foreach level,$(LEVELS),$(MEASURE_DIR)/hold/$(level).txt)
-USAGE_SUMMARIES  := $(foreach level,$(LEVELS),$(MEASURE_DIR)/utilization/$(level).txt)
-BUDGET_SUMMARIES := $(MEASURE_DIR)/budgets/compare_partition.txt
-GATE_SUMMARIES   := $(MEASURE_DIR)/gate/summary.txt
-X_SUMMARIES      := $(BUILD)/xcheck/summary.txt
+FLAT_SUMMARIES    := $(call flat_summaries,timing)
+CLOCK_SUMMARIES   := $(call flat_summaries,clock)
+HOLD_SUMMARIES    := $(foreach level,$(LEVELS),$(MEASURE_DIR)/hold/$(level).txt)
+USAGE_SUMMARIES   := $(foreach level,$(LEVELS),$(MEASURE_DIR)/utilization/$(level).txt)
+BUDGET_SUMMARIES  := $(MEASURE_DIR)/budgets/compare_partition.txt
+GATE_SUMMARIES    := $(MEASURE_DIR)/gate/summary.txt
+X_SUMMARIES       := $(XCHECK_DIR)/summary.txt
+LIBERTY_SUMMARIES := $(foreach corner,$(MEASURE_CORNERS),$(foreach mode,$(MEASURE_MODES),$(LIBERTY_DIR)/$(corner)_$(mode).txt))
 
 flat-timing: $(FLAT_SUMMARIES)
 	$(call judge_summaries,$^)
@@ -531,14 +588,18 @@ gate-latency: $(GATE_SUMMARIES)
 xcheck: $(X_SUMMARIES)
 	$(call judge_summaries,$^)
 
+liberty-check: $(LIBERTY_SUMMARIES)
+	$(call judge_summaries,$^)
+
 measure: $(FLAT_SUMMARIES) $(CLOCK_SUMMARIES) $(HOLD_SUMMARIES) $(USAGE_SUMMARIES) $(BUDGET_SUMMARIES) \
-         $(GATE_SUMMARIES) $(X_SUMMARIES)
+         $(GATE_SUMMARIES) $(X_SUMMARIES) $(LIBERTY_SUMMARIES)
 	$(call judge_summaries,$^)
 
 clean-measure:
 	rm -rf $(BUILD)/measure $(BUILD)/xcheck
 
-.PHONY: flat-timing clock-skew hold-share utilization check-budgets gate-latency xcheck measure clean-measure
+.PHONY: flat-timing clock-skew hold-share utilization check-budgets gate-latency xcheck liberty-check measure \
+        clean-measure
 
 # -----------------------------------------------------------------------------
 # Bus plan figures
@@ -574,16 +635,19 @@ feeds: $(BUILD)/timing_unit/$(LAST_STAGE)/$(LAST_STAGE).odb
 signoff:
 	$(MAKE) clean
 	$(MAKE) $(LAST_STAGE) abstract handoff feeds
+	$(MAKE) eco1 eco1-views handoff-eco1
 	status=0; \
 	signoff run signoff/compare_partition.toml -j $(THREADS) --record || status=1; \
 	signoff run signoff/timing_unit.toml -j $(THREADS) --record || status=1; \
+	signoff run signoff/timing_unit_eco1.toml -j $(THREADS) --record || status=1; \
 	$(MAKE) -k measure scan-sim equiv check-floorplan || status=1; \
+	$(MAKE) measure-eco1 || status=1; \
 	exit $$status
 
 .PHONY: signoff
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) timing_unit_eco1 handoff handoff_eco1 measure measure_eco1 xcheck)
 
 # -----------------------------------------------------------------------------
 # Scan
@@ -601,7 +665,7 @@ SCAN_SIM_STAGE ?= $(lastword $(STAGES))
 SCAN_SIM_FILES := scripts/scan_sim.sh tests/cases/scan_shift_tb.sv
 
 define scan_sim_netlist_rules
-$(BUILD)/$(1)/scan_sim/netlist.v: $(BUILD)/$(1)/$(SCAN_SIM_STAGE)/$(SCAN_SIM_STAGE).odb scripts/write_netlist.tcl
+$(call level_dir,$(1))/scan_sim/netlist.v: $(call level_dir,$(1))/$(SCAN_SIM_STAGE)/$(SCAN_SIM_STAGE).odb scripts/write_netlist.tcl
 	@mkdir -p $$(@D)
 	NETLIST_DB=$$< NETLIST_OUT=$$@ $$(call pnr_recipe,scripts/write_netlist.tcl,$$(@D)/netlist.log)
 endef
@@ -611,12 +675,13 @@ $(BUILD)/compare_partition/scan_sim/verdict.txt: $(BUILD)/compare_partition/scan
                                                  $(BUILD)/compare_partition/place/scan_chains.csv $(SCAN_SIM_FILES)
 	scripts/scan_sim.sh $(@D) $(wordlist 1,2,$^)
 
-$(BUILD)/timing_unit/scan_sim/verdict.txt: $(BUILD)/timing_unit/scan_sim/netlist.v $(BUILD)/timing_unit/place/scan_chains.csv \
+$(call level_dir,timing_unit)/scan_sim/verdict.txt: $(call level_dir,timing_unit)/scan_sim/netlist.v \
+                                           $(BUILD)/timing_unit/place/scan_chains.csv \
                                            $(BUILD)/compare_partition/scan_sim/netlist.v \
                                            $(BUILD)/compare_partition/place/scan_chains.csv $(SCAN_SIM_FILES)
 	scripts/scan_sim.sh $(@D) $(wordlist 1,4,$^)
 
-$(foreach level,$(LEVELS),$(eval scan-sim-$(level): $(BUILD)/$(level)/scan_sim/verdict.txt))
+$(foreach level,$(LEVELS),$(eval scan-sim-$(level): $(call level_dir,$(level))/scan_sim/verdict.txt))
 scan-sim: $(addprefix scan-sim-,$(LEVELS))
 .PHONY: scan-sim $(addprefix scan-sim-,$(LEVELS))
 
@@ -672,6 +737,107 @@ $(ECO1)/synth/netlist.v: $(ECO1_SOURCE)/design.json tools/synth.tcl $(SRAM_LIB) 
 
 eco1-synth: $(ECO1)/synth/netlist.v
 .PHONY: eco1-synth
+
+# The ECO script works on release 1.0's routed top and writes its own eco
+# stage, which the top's final script then fills, checks and extracts.
+timing_unit_eco1_lefs := $(timing_unit_lefs)
+timing_unit_eco1_gds  := $(timing_unit_gds)
+
+$(ECO1)/eco/inputs.sha: $(call level_scripts,timing_unit) flow/timing_unit/eco1.tcl flow/common/eco.tcl \
+                        $(BUILD)/timing_unit/final/final.odb $(timing_unit_views) FORCE
+	$(hash_inputs)
+
+$(ECO1)/eco/eco.odb: $(ECO1)/eco/inputs.sha
+	BUILD_DIR=$(ECO1) $(call pnr_recipe,flow/timing_unit/eco1.tcl,$(ECO1)/eco/eco.log)
+
+$(ECO1)/final/inputs.sha: $(call level_scripts,timing_unit) flow/timing_unit/final.tcl $(ECO1)/eco/eco.odb \
+                          $(timing_unit_views) FORCE
+	$(hash_inputs)
+
+$(ECO1)/final/final.odb: $(ECO1)/final/inputs.sha
+	BUILD_DIR=$(ECO1) $(call pnr_recipe,flow/timing_unit/final.tcl,$(ECO1)/final/final.log)
+
+$(ECO1)/final/final.png: $(ECO1)/final/final.odb flow/common/picture.tcl
+	BUILD_DIR=$(ECO1) STAGE=final LEFS="$(timing_unit_lefs)" QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) -no_splash -exit flow/common/picture.tcl > $(ECO1)/final/picture.log 2>&1
+
+$(eval $(call gds_rules,timing_unit_eco1))
+
+eco1: $(ECO1)/final/final.gds $(ECO1)/synth/netlist.v
+.PHONY: eco1
+
+# Views of the ECO's top, as for release 1.0
+ECO1_VIEWS := $(ECO1)/abstract
+ECO1_LEF   := $(ECO1_VIEWS)/timing_unit.lef
+ECO1_LIBS  := $(foreach corner,$(CORNERS),$(ECO1_VIEWS)/timing_unit_$(corner).lib)
+
+$(ECO1_VIEWS)/inputs.sha: $(call level_scripts,timing_unit) flow/timing_unit/abstract.tcl \
+                          $(ECO1)/final/final.odb $(timing_unit_views) FORCE
+	$(hash_inputs)
+
+$(ECO1_LEF): $(ECO1_VIEWS)/inputs.sha
+	BUILD_DIR=$(ECO1) VIEW=lef ABSTRACT_STAGE=final \
+	  $(call pnr_recipe,flow/timing_unit/abstract.tcl,$(@D)/lef.log)
+
+$(ECO1_VIEWS)/timing_unit_%.lib: $(ECO1_VIEWS)/inputs.sha
+	grep -v set_driving_cell constraints/timing_unit.sdc > $(@D)/views_$*.sdc
+	BUILD_DIR=$(ECO1) VIEW=$* VIEW_SDC=$(abspath $(@D)/views_$*.sdc) ABSTRACT_STAGE=final \
+	  $(call pnr_recipe,flow/timing_unit/abstract.tcl,$(@D)/lib_$*.log)
+
+eco1-views: $(ECO1_LEF) $(ECO1_LIBS)
+.PHONY: eco1-views
+
+# Hand-off of the ECO's top under the top's own names. The partition's views
+# are release 1.0's.
+ECO1_HANDOFF := $(BUILD)/handoff_eco1/timing_unit
+
+$(ECO1_HANDOFF)/timing_unit.gds: $(ECO1)/final/final.gds
+$(ECO1_HANDOFF)/timing_unit.lef: $(ECO1_LEF)
+$(ECO1_HANDOFF)/timing_unit.gds $(ECO1_HANDOFF)/timing_unit.lef:
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO1_HANDOFF)/timing_unit.v: $(ECO1)/final/final.odb
+	@mkdir -p $(@D)
+	cp $(ECO1)/final/final.v $@
+
+$(ECO1_HANDOFF)/timing_unit_%.lib: $(ECO1_VIEWS)/timing_unit_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO1_HANDOFF)/timing_unit_%.spef: $(ECO1)/final/final.odb
+	@mkdir -p $(@D)
+	cp $(ECO1)/final/final_$*.spef $@
+
+$(ECO1_HANDOFF)/timing_unit_%.sdc: $(ECO1)/final/final.odb flow/common/mode_sdc.tcl constraints/timing_unit.sdc
+	@mkdir -p $(@D)
+	LEVEL=timing_unit BUILD_DIR=$(ECO1) SIGNOFF_MODE=$* SDC_OUT=$(abspath $@) \
+	  $(call pnr_recipe,flow/common/mode_sdc.tcl,$(ECO1)/final/mode_$*_sdc.log)
+
+handoff-eco1: $(addprefix $(ECO1_HANDOFF)/timing_unit,.gds .lef .v _func.sdc _shift.sdc) \
+              $(foreach corner,$(CORNERS),$(ECO1_HANDOFF)/timing_unit_$(corner).lib $(ECO1_HANDOFF)/timing_unit_$(corner).spef)
+.PHONY: handoff-eco1
+
+# ECO 1's gates, marked beside the queue table's registers in the east logic
+# strip
+ECO1_PICTURE_AREA ?= 1700 520 2260 1080
+
+doc-picture-eco1: $(ECO1)/final/final.odb
+	BUILD_DIR=$(ECO1) STAGE=final PIXELS=450 PICTURE=$(abspath doc/images/timing_unit_eco1.png) \
+	  AREA="$(ECO1_PICTURE_AREA)" HIGHLIGHT="eco1_*" LEFS="$(timing_unit_lefs)" QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) -gui -no_splash -exit flow/common/picture.tcl > $(ECO1)/doc_picture.log 2>&1
+
+.PHONY: doc-picture-eco1
+
+# The project's own measurements, equivalence and scan simulation on the
+# ECO's top, with release 1.0's partition
+ECO1_LEVEL = timing_unit_DIR=$(ECO1) timing_unit_RTL="$(ECO1_RTL)" \
+             MEASURE_DIR=$(BUILD)/measure_eco1/$(MEASURE_STAGE) XCHECK_DIR=$(ECO1)/xcheck
+
+measure-eco1: eco1
+	$(MAKE) -k measure scan-sim-timing_unit equiv-timing_unit check-floorplan-timing_unit $(ECO1_LEVEL)
+
+.PHONY: measure-eco1
 
 # Each mutant of the restart logic in eco/eco1/mutants must fail one of the
 # corner testbench's restart runs. ECO1_MUTANTS names other patches to try.

@@ -128,7 +128,7 @@ Rumur through apt when it is missing, generates the C checker with 4 threads,
 compiles it with ``cc -std=gnu11 -O2 -mcx16``, and runs each model under a
 limit of 300 s. A run fails when the checker reports an error or an unreached
 cover, or when it passes the limit. The checkers and their logs are kept in
-``/var/cache/timing_unit/model_build``. The target can also be run alone.
+``build/model``. The target can also be run alone.
 
 .. code-block:: sh
 
@@ -144,6 +144,24 @@ while other jobs shared it.
 +-----------------+-------------+-------------+--------+
 | Pipeline        | 2,701,200   | 8,618,529   | 73 s   |
 +-----------------+-------------+-------------+--------+
+
+Both models were run again, unchanged, on the documents of release 1.1
+(ECO 1), because they already follow the restart rule that ECO 1 gives the
+RTL (decision 11). ``make model`` passed twice, with every cover reached,
+on 4 threads of the same machine, once while it was nearly idle and once
+while other jobs shared it. Both runs gave the results below.
+
++-----------------+-------------+-------------+----------------+------------------+
+| Model           | States      | Rules fired | Checker time   | Verdict          |
++=================+=============+=============+================+==================+
+| Messages        | 17,780      | 69,806      | < 1 s          | No error found   |
++-----------------+-------------+-------------+----------------+------------------+
+| Pipeline        | 2,701,200   | 8,618,529   | 65 s           | No error found   |
++-----------------+-------------+-------------+----------------+------------------+
+
+The whole target took 82 s and 84 s of wall time, including the generation
+and compilation of both checkers. The state counts are those of the earlier
+runs, as expected of unchanged models.
 
 The messages model was also run once with two partitions, which is not part of
 the target, before the run set cleared the read index. It explored 77.4
@@ -189,19 +207,18 @@ and the models implement it.
    loses its bank keeps its turn.
 #. The partition's request register takes a request that waited in an earlier
    cycle first, then new requests in cell order, then the other cells.
-#. Setting the run bit also sets the read index to 0 and clears the wrapped
-   bit, as the queue section of the specification then stated, so the
-   refills that a run clear discards leave no trace in the next run. The
-   RTL leaves the index where the last issued refill put it, which the
-   corner testbench found, and the specification was corrected to the RTL:
-   the host writes the queue entry before a restart. The models keep the
-   earlier rule, so they do not cover a restart without that write.
+#. Setting the run bit of a stopped queue also sets the read index to 0 and
+   clears the wrapped bit, so the refills that a run clear discards leave no
+   trace in the next run. Release 1.0's RTL left the index where the last
+   issued refill put it, which its corner testbench found. Release 1.1
+   (ECO 1) gives the RTL this rule, which the queue section of the
+   specification states again, so the models and the RTL agree on a restart
+   without a queue write before it.
 #. A refill that has passed the crossbar register when the run bit is cleared
    still reaches the cell, ahead of the flush, and the flush then empties the
    cell. While the flush waits in the holding register, such a descriptor can
    become active and start its pulse, which the flush ends. The collision
-   table of the specification says instead that such a refill never reaches
-   the cell, and one of the two must change.
+   table of the specification states this outcome.
 #. A queue write in the cycle of a refill issue of the same queue gives the
    same result as the refill followed by the write, because the write wins.
 #. Queue entries of different queues may share descriptor words.
@@ -378,6 +395,12 @@ to show that it fails. The table gives the change and the first error.
 | Pipeline     | A held write does not stall refills of its     | SRAM reads and writes one word in one cycle                  |
 |              | word                                           |                                                              |
 +--------------+------------------------------------------------+--------------------------------------------------------------+
+| Messages     | A run set on a stopped queue keeps the index   | refill wrap mark differs from the queue position             |
+|              | and the wrapped bit, as in release 1.0         |                                                              |
++--------------+------------------------------------------------+--------------------------------------------------------------+
+| Pipeline     | A run set on a stopped queue keeps the index   | refill reads another entry than the queue's read index       |
+|              | and the wrapped bit, as in release 1.0         |                                                              |
++--------------+------------------------------------------------+--------------------------------------------------------------+
 
 7 What the Models Leave Out
 ===========================
@@ -416,7 +439,7 @@ finished. The cuts are the following.
 * Host reads, partition reads and the event bus are not modeled, nor is a
   reset during traffic.
 
-6 The RTL Against the Models' Fixes
+8 The RTL Against the Models' Fixes
 ===================================
 
 The RTL was written alongside the models. Its refill issue and host
@@ -426,20 +449,24 @@ run on the RTL itself.
 +----------------------------------------+------------------------------------------------------------+
 | Fix from a counterexample              | RTL                                                        |
 +========================================+============================================================+
-| Only a 0 to 1 change of the run bit    | The queue table sets the pending bit only when the run    |
+| Only a 0 to 1 change of the run bit    | The queue table sets the pending bit only when the run     |
 | sets the pending bit                   | bit changes from 0 to 1.                                   |
 +----------------------------------------+------------------------------------------------------------+
-| A run clear completes after the flush  | The command completes when the flush word is on the       |
-| has emptied the cell                   | return bus, and the host interface's decode, start and    |
-|                                        | completion states put the next command's effect at least  |
-|                                        | 5 cycles later, after the 2 cycles that the flush needs.  |
-|                                        | The queue table asserts one request outstanding a cell,   |
+| A run clear completes after the flush  | The command completes when the flush word is on the        |
+| has emptied the cell                   | return bus, and the host interface's decode, start and     |
+|                                        | completion states put the next command's effect at least   |
+|                                        | 5 cycles later, after the 2 cycles that the flush needs.   |
+|                                        | The queue table asserts one request outstanding a cell,    |
 |                                        | and no testbench run has fired it.                         |
 +----------------------------------------+------------------------------------------------------------+
-| No refill of a held host write's word  | A held write closes its bank to refills in the next       |
+| No refill of a held host write's word  | A held write closes its bank to refills in the next        |
 | in the cycle the write is performed    | cycle.                                                     |
 +----------------------------------------+------------------------------------------------------------+
-| The skip for a configuration word      | The skip comes once the word has waited 3 cycles with a   |
-| comes early enough for a 4-cycle wait  | refill in the SRAM read stage, and the queue table        |
+| The skip for a configuration word      | The skip comes once the word has waited 3 cycles with a    |
+| comes early enough for a 4-cycle wait  | refill in the SRAM read stage, and the queue table         |
 |                                        | asserts the 4-cycle bound.                                 |
++----------------------------------------+------------------------------------------------------------+
+| A run set on a stopped queue sets the  | Release 1.0 writes the run bit alone. From release 1.1     |
+| read index to 0 and clears the wrapped | (ECO 1) the queue table loads the read address with the    |
+| bit                                    | base and clears the wrapped bit at the run set's edge.     |
 +----------------------------------------+------------------------------------------------------------+
