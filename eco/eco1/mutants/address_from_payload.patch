@@ -4,7 +4,7 @@
 # -----------------------------------------------------------------------------
 --- a/rtl/queue_table.sv
 +++ b/rtl/queue_table.sv
-@@ -84,7 +84,7 @@
+@@ -94,7 +94,7 @@
            address_field      <= 8'd0;
            wrapped_bit        <= 1'b0;
          end else if (restart) begin
@@ -12,4 +12,4 @@
 +          address_field      <= host_base;
            wrapped_bit        <= 1'b0;
          end else if (host_queue_write && host_selected) begin
-           bank_field         <= host_bank;
+           address_field      <= host_base;

@@ -12,4 +12,4 @@
 +      assign restart       = host_run_write && host_selected && host_run && run_bit;
  
        // Table fields
-       // A host write wins over the advance of a refill issued at its edge. A
+       always_ff @(posedge clk or negedge rst_n) begin

@@ -4,12 +4,12 @@
 # -----------------------------------------------------------------------------
 --- a/rtl/queue_table.sv
 +++ b/rtl/queue_table.sv
-@@ -85,7 +85,7 @@
+@@ -95,7 +95,7 @@
            wrapped_bit        <= 1'b0;
          end else if (restart) begin
            address_field      <= base_field;
 -          wrapped_bit        <= 1'b0;
 +          wrapped_bit        <= 1'b1;
          end else if (host_queue_write && host_selected) begin
-           bank_field         <= host_bank;
-           base_field         <= host_base;
+           address_field      <= host_base;
+           wrapped_bit        <= 1'b0;
