@@ -499,23 +499,21 @@
    function automatic string row_of(point_t point);
      case (point)
        BANK_SHARED:       return "1";
-@@ -37,7 +79,14 @@
+@@ -37,7 +79,12 @@
        READ_FIRST:        return "8";
        RESPONSE_FIRST:    return "9";
        READ_AFTER_WRITE:  return "10a";
 -      default:           return "10b";
 +      ISSUE_AFTER_WRITE: return "10b";
-+      RESTARTED:         return "11";
-+      RESTARTED_WRAPPED: return "11";
-+      ADVANCE_AT_RESTART, ADVANCE_NEAR:         return "11a";
-+      DISCARD_AT_RESTART, DISCARD_NEAR:         return "11b";
-+      READ_AT_RESTART, READ_BEFORE, READ_AFTER: return "11c";
-+      REQUEST_AT_RESTART, REQUEST_NEAR:         return "11d";
-+      default:                                  return "11e";
++      ADVANCE_AT_RESTART, ADVANCE_NEAR:         return "11";
++      DISCARD_AT_RESTART, DISCARD_NEAR:         return "12";
++      READ_AT_RESTART, READ_BEFORE, READ_AFTER: return "13";
++      REQUEST_AT_RESTART, REQUEST_NEAR:         return "14";
++      default:                                  return "-";
      endcase
    endfunction
  
-@@ -54,7 +103,29 @@
+@@ -54,7 +101,29 @@
        READ_FIRST:        return "read data ahead of a full slot";
        RESPONSE_FIRST:    return "response ahead of waiting events";
        READ_AFTER_WRITE:  return "refill reads the word just written";
@@ -546,7 +544,7 @@
      endcase
    endfunction
  
-@@ -110,12 +181,15 @@
+@@ -110,12 +179,15 @@
    input logic [3:0]                               refill_enable,
    input logic [3:0][7:0]                          refill_address,
    input logic                                     queue_write,
@@ -562,7 +560,7 @@
    input logic [PARTITIONS-1:0]                    skip,
    input logic [PARTITIONS*REQUEST_BITS-1:0]       request_bus,
    input logic [PARTITIONS*RETURN_BITS-1:0]        return_bus
-@@ -135,6 +209,11 @@
+@@ -135,6 +207,11 @@
    logic [1:0]                           entry_partition;
    logic [CELL_BITS-1:0]                 entry_cell;
  
@@ -574,7 +572,7 @@
    function automatic logic running(logic [PARTITIONS-1:0][COMPARE_CELLS-1:0] bits, int p,
                                     logic [CELL_BITS-1:0] cell_number);
      return cell_number < COMPARE_CELLS && bits[p][cell_number];
-@@ -165,6 +244,42 @@
+@@ -165,6 +242,42 @@
          hits[READ_AFTER_WRITE]++;
        if (entry_written && entry_cell < COMPARE_CELLS && advance[entry_partition][entry_cell])
          hits[ISSUE_AFTER_WRITE]++;
@@ -617,7 +615,7 @@
      end
    end
  
-@@ -219,13 +334,27 @@
+@@ -219,13 +332,27 @@
    input logic                  clk,
    input logic                  rst_n,
    input logic                  response_taken,
@@ -646,7 +644,7 @@
    end
  
  endmodule
-@@ -248,6 +377,8 @@
+@@ -248,6 +375,8 @@
    bit    running;
    int    required [$];
  
@@ -655,7 +653,7 @@
    initial begin
      if (!$value$plusargs("test=%s", test_name)) test_name = "";
      case (test_name)
-@@ -257,6 +388,9 @@
+@@ -257,6 +386,9 @@
        "run_clear":   required = '{DISCARDED, ON_RETURN_BUS, REQUEST_DROPPED};
        "return_bus":  required = '{CONFIG_SKIP};
        "event_bus":   required = '{READ_FIRST, RESPONSE_FIRST};
@@ -665,7 +663,7 @@
        default:       required = '{};
      endcase
    end
-@@ -272,6 +406,10 @@
+@@ -272,6 +404,10 @@
              $display("collision row %-3s  %-38s  %0d hits", row_of(point_t'(point)), text_of(point_t'(point)),
                       hits[point]);
            end
@@ -676,7 +674,7 @@
            foreach (required[i]) begin
              if (hits[required[i]] == 0) begin
                $display("BENCH FAIL: collision row %s (%s) never hit", row_of(point_t'(required[i])),
-@@ -314,12 +452,15 @@
+@@ -314,12 +450,15 @@
    .refill_enable   (refill_enable),
    .refill_address  (refill_address),
    .queue_write     (queue_write),
@@ -692,7 +690,7 @@
    .skip            (skip),
    .request_bus     (request_bus),
    .return_bus      (return_bus)
-@@ -333,10 +474,13 @@
+@@ -333,10 +472,13 @@
  );
  
  bind host_interface host_interface_cover u_collision_cover (
