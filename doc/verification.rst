@@ -344,9 +344,13 @@ Run               First error on release 1.0
 6.3 Restart collisions
 ----------------------
 
-A restart can meet five events on the same entry. The checker stamps each
-event with the rising edge at which it takes effect and counts the restarts
-that follow it within the nearest distance that the host interface allows.
+Rows 11 to 14 of the collision table (Timing Unit Interface Specification,
+section 10) pair a restart with an event on the same entry. None of them can
+occur at one edge, so the checker stamps each event with the rising edge at
+which it takes effect and counts the restarts that follow it within the
+nearest distance that the host interface allows. A fifth case, ``QUEUE_RUN``
+1 on a running queue at its index advance, can occur and is counted at its
+edge.
 
 The distances follow from the command sequence. A ``QUEUE_RUN`` 0 header
 taken at edge h writes the run bit at C = h + 3. Its flush word is on the
@@ -369,7 +373,7 @@ coverage check and the outcome at the ports.
      - Run
      - Hits
      - Outcome at the ports
-   * - 11a
+   * - 11
      - Refill issue and index advance
      - 6 edges before. An issue needs the run bit set and a restart needs it
        clear, so the last advance is at C, by a refill issued in the cycle
@@ -377,7 +381,7 @@ coverage check and the outcome at the ports.
      - ``restart``
      - 2
      - Entry 0 pulses first, then entries 1 to 3.
-   * - 11b
+   * - 12
      - Discarded refill, between issue and the crossbar register
      - 5 edges before. The refill issued before C is in the SRAM read stage
        after C and is dropped at C + 1, so no restart can reach it.
@@ -385,7 +389,7 @@ coverage check and the outcome at the ports.
      - 2
      - The discarded descriptor never reaches the cell, and entry 0 pulses
        first.
-   * - 11c
+   * - 13
      - ``QUEUE_READ``
      - Header 7 edges before or 1 edge after. Commands run one at a time,
        and a read samples the table as it stands after its header edge.
@@ -394,7 +398,7 @@ coverage check and the outcome at the ports.
      - Before, the stopped entry with run 0. At R + 1, index 0, wrapped 0
        and run 1. From R + 2, index 1 and wrapped 0, because the first
        refill of an idle partition is issued in the cycle after R.
-   * - 11d
+   * - 14
      - The cell's own refill request
      - 2 edges before. The flush word is in the partition's return
        register after C + 2, and the cell's request can still be granted in
@@ -404,7 +408,7 @@ coverage check and the outcome at the ports.
      - 2
      - The request is dropped, the restart issues one refill, and entry 0
        pulses once.
-   * - 11e
+   * - (none)
      - ``QUEUE_RUN`` 1 on a running queue and its index advance
      - The same edge.
      - ``run_set``
@@ -412,8 +416,8 @@ coverage check and the outcome at the ports.
      - Nothing changes. The entries pulse at 10, 16, 39 and 47 cycles after
        the start, as without the command.
 
-No restart met an event of rows 11a to 11d at the same edge, and the
-closest distances seen are the ones above.
+No restart met an event of rows 11 to 14 at the same edge, and the closest
+distances seen are the ones above.
 
 6.4 Mutants
 -----------
@@ -524,7 +528,7 @@ each mutant that the other runs leave (five), side by side.
   refill. ECO 1 restores the rule, which section 6 checks. The runs that
   predate it still write the queue entry before each restart, so they pass
   on both releases.
-- The restart collisions of section 6.3 are stamped by the checker, which
+- The restart rows of section 6.3 are stamped by the checker, which
   the mutant netlists do not carry, and the mutant script runs the
   simulator on RTL copies. A mutant of the restart logic in one cell is
   caught only through the every-queue part of ``run_set``.
