@@ -841,6 +841,14 @@ measure-eco1: eco1
 
 .PHONY: measure-eco1
 
+# Each mutant of the restart logic in eco/eco1/mutants must fail one of the
+# corner testbench's restart runs. ECO1_MUTANTS names other patches to try.
+ECO1_MUTANTS ?=
+
+eco1-mutants: $(ECO1_SOURCE)/design.json
+	eco/eco1/mutants/run.sh $(ECO1_MUTANTS)
+.PHONY: eco1-mutants
+
 # -----------------------------------------------------------------------------
 # Protocol models
 # -----------------------------------------------------------------------------
