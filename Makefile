@@ -340,12 +340,14 @@ ci-function: $(addprefix ci-function-,$(LEVELS)) ci-function-eco1
 ci-early:    $(addprefix ci-early-,$(LEVELS))
 ci-slack:    $(addprefix ci-slack-,$(LEVELS))
 
-# ECO 1: its sources' checks, then the ECO script on the routed top, its
-# slack and its equivalence with the patched RTL
+# ECO 1: its sources' checks and the mutants of its restart logic, then the
+# ECO script on the routed top, its slack and its equivalence with the
+# patched RTL
 CI_ECO1_CHECKS ?= lock,design,bench
 
 ci-function-eco1: $(ECO1_SOURCE)/design.json
 	signoff run signoff/timing_unit_eco1.toml --only $(CI_ECO1_CHECKS) -j $(CI_SIDE_THREADS) --out $(SIGNOFF_OUT)/ci_eco1
+	$(MAKE) eco1-mutants THREADS=$(CI_SIDE_THREADS)
 
 ci-eco1: eco1
 	scripts/check_stage_slack.sh timing_unit_eco1 $(ECO1)/final/final.rpt
@@ -644,6 +646,7 @@ signoff:
 	signoff run signoff/timing_unit_eco1.toml -j $(THREADS) --record || status=1; \
 	$(MAKE) -k measure scan-sim equiv check-floorplan || status=1; \
 	$(MAKE) measure-eco1 || status=1; \
+	$(MAKE) eco1-mutants || status=1; \
 	exit $$status
 
 .PHONY: signoff
