@@ -40,3 +40,5 @@ The runs that decided something have a record each.
   routed parasitics.
 - ``release.rst`` (runs 14 and 15): release 1.0, from ``make signoff`` on a
   clean checkout, with the release runs of the sign-off command.
+- ``eco1.rst`` (run 16): ECO 1 on release 1.0's routed top, the restart
+  tests that fail on release 1.0, and the figures before and after.

@@ -111,7 +111,38 @@ Figure              Run 16     Goal
 More nets were rerouted than the script touched (1,624), because the router
 also moves the wires of neighbouring nets where it makes room.
 
-4 What Was Not Run
+4 Tests of the Change
+=====================
+
+The patched corner testbench adds three runs (``restart``, ``restart_wrap``
+and ``run_set``), described in the Timing Unit Verification Plan, section 6.
+Each was run on release 1.0's RTL and on the patched RTL. On release 1.0
+every one failed, as the lines below show (first lines of each):
+
+.. code-block:: text
+
+   === +test=restart on release 1.0 RTL: FAIL
+   ERROR edge 706: offset -6 gap 0: pulses 10+5 18+7 after the restart, widths 4 20 5 7 of entries 0 to 3 expected
+   BENCH FAIL: 78 errors, first shown above
+   === +test=restart_wrap on release 1.0 RTL: FAIL
+   ERROR edge 3658: round 0: index 0 wrapped 1 run 1 after the restart, index 0 wrapped 0 run 1 expected
+   BENCH FAIL: 9 errors, first shown above
+   === +test=run_set on release 1.0 RTL: FAIL
+   ERROR edge 338: read 4 edges after the restart header: index 1 wrapped 1 run 1, index 0 wrapped 0 run 1 expected
+   BENCH FAIL: 61 errors, first shown above
+
+On the patched RTL all three ended with BENCH PASS. In ``restart`` the
+queue's entries pulsed for 4, 20, 5 and 7 cycles after each restart, entry
+0 first (``10+4 17+20 40+5 48+7``), where release 1.0 began at entry 2
+(``10+5 18+7``). The main testbench's collision run now restarts its queue
+without a queue write and fails on release 1.0 in the same way.
+
+``make eco1-mutants`` applied each of 14 one-point mutants of the restart
+logic to the patched RTL and ran the restart runs on it. All 14 were caught
+(``14 mutants: 14 caught, 0 survived, 0 not built``, 34 s on 8 threads), and
+an empty mutant was reported as a survivor, which fails the target.
+
+5 What Was Not Run
 ==================
 
 The sign-off run of the ECO left out coverage and mutants, and its LVS and

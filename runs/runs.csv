@@ -43,3 +43,6 @@ run,commit,level,stage,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 15,7304f22,compare_partition,final,19033,+0.078,0.000,+0.049,0,0,239688.6,release commit; make signoff from a clean checkout; same figures as run 14
 15,7304f22,timing_unit,final,13386,+0.218,0.000,+0.129,0,0,261731.0,release commit; SIGNOFF PASS
 15,7304f22,flat,final,,+0.215,0.000,+0.100,,,,flat; skew 0.543 ns; insertion 6.732 ns; hold buffers 1.34% and 0.94%
+16,8078844,timing_unit_eco1,eco,13386,+0.092,0.000,+0.132,n/a,0,,ECO 1 script on release 1.0's routed top; 560 gates and 92 repair buffers; 0 release cells moved
+16,8078844,timing_unit_eco1,final,13386,+0.092,0.000,+0.132,n/a,0,268715.2,ECO 1 after fill; frozen check passed; 652 cells added
+16,8078844,flat,final,,+0.092,0.000,+0.100,,,,flat with ECO 1's top; skew 0.516 ns; insertion 6.749 ns; top hold buffers 0.91%

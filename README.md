@@ -15,6 +15,40 @@ The picture shows the routed top level of release 1.0: the SRAM block at the
 west end and the four partitions in a row to the east (drawn by
 `make doc-picture` from run 14).
 
+## Releases
+
+Two releases stand, and release 1.1 differs from release 1.0 by ECO 1
+alone.
+
+| Release | Change | Commit | Figures from |
+|---|---|---|---|
+| 1.0 | first release | 7304f22 | run 14, repeated by run 15 |
+| 1.1 | ECO 1: a restarted queue begins at its first entry | see below | run 16 |
+
+Release 1.1 changes the queue table of the top: setting the run bit of a
+stopped queue returns its read index to the queue's first entry and clears
+its wrapped bit (Timing Unit Interface Specification, section 5.2). Release
+1.0's RTL, constraints and scripts are unchanged, and make still rebuilds
+release 1.0 with its figures. The change is kept as patches in
+[eco/eco1/](eco/eco1) of the RTL, the reference model and both testbenches,
+which make applies to a copy under build/timing_unit_eco1/. The ECO itself is
+a script, [flow/timing_unit/eco1.tcl](flow/timing_unit/eco1.tcl), on release
+1.0's routed top: it finds the 56 queue entries' registers, adds ten gates to
+each beside them (Timing Unit Specification, section 12), locks every placed
+cell while they are legalized, reroutes the touched nets and repairs timing
+on sign-off's parasitics. The partition's database and views are release
+1.0's. Its sign-off configuration is
+[signoff/timing_unit_eco1.toml](signoff/timing_unit_eco1.toml), with the
+top's limits, a frozen table on release 1.0's routed top, and goals on the
+cells added, moved and removed.
+
+In run 16, a fresh build of release 1.0 followed by the ECO, the ECO's
+layout passed every check of the sign-off command that was run on it
+(frozen, equivalence, slack, DRC and the others), with 652 cells added and
+none moved, resized or removed, and every measurement of the project's own
+passed on it. Its record is [runs/eco1.rst](runs/eco1.rst), with a picture
+of the new gates ([doc/images/timing_unit_eco1.png](doc/images/timing_unit_eco1.png)).
+
 ## Release 1.0
 
 Release 1.0 is signed off. Its figures come from run 14, a `make signoff`
@@ -34,84 +68,110 @@ the records of each run that decided something are in
 [runs/](runs/README.rst), and the sign-off command's own figures in
 [runs/signoff.csv](runs/signoff.csv).
 
-The targets of the specification against what was measured in run 14 are
-listed below.
+## Targets
 
-| Target | Specification | Measured (run 14) | By |
-|---|---|---|---|
-| Setup, flat across both levels | met at ss, func and shift | +0.215 ns at ss in func, +1.613 ns in shift | `make flat-timing`, extracted |
-| Hold, flat across both levels | met at ss and ff | +0.100 ns at ff in func and in shift | `make flat-timing`, extracted |
-| Setup and hold at each level | met at every corner and mode | partition setup +0.207 ns, hold +0.084 ns; top setup +0.219 ns, hold +0.129 ns | sign-off `slack` |
-| Clock insertion delay | at most 7.5 ns | 6.732 ns at ss, 2.457 ns at ff | `make clock-skew`, flat |
-| Clock skew, SRAM pins included | at most 0.7 ns | 0.543 ns at ss, 0.194 ns at ff | `make clock-skew`, flat |
-| Utilization | 60% partition, 54% top | 60.8% partition, 54.4% top | `make utilization` |
-| Outline | 2.5:1, under 7 mm2 | 4032.36 x 1599.36 um, 2.52:1, 6.45 mm2 | floorplan check |
-| Hold buffers | under 2% of cell area | 1.34% partition, 0.94% top | `make hold-share` |
-| Static IR drop | 1% partition, 2% top | 0.06% partition, 0.58% top | sign-off `ir` |
-| Base-bus latency | equal at every compare register, at most 7 | 6 cycles at all 56 compare registers | `make gate-latency` |
-| Refill latency | at most 14 cycles | 7 cycles in every partition | `make gate-latency` |
-| Refill rate | one a cycle per partition | 1.000 (FIGURE refill_rate) | testbench workload run |
-| Partition size | about 19,000 cells | 19,033 at `COMPARE_CELLS` = 14 | synthesis |
-| Top size | about 19,000 cells | 13,386 | synthesis |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF PASS | `signoff run` |
+The targets of the specification against what was measured are listed
+below, for release 1.0 in run 14 and for release 1.1 in run 16. Where release
+1.1 has no figure of its own, the partition's is release 1.0's.
+
+| Target | Specification | Release 1.0 (run 14) | Release 1.1 (run 16) | By |
+|---|---|---|---|---|
+| Setup, flat across both levels | met at ss, func and shift | +0.215 ns at ss in func, +1.613 ns in shift | +0.092 ns in func, +1.613 ns in shift | `make flat-timing`, extracted |
+| Hold, flat across both levels | met at ss and ff | +0.100 ns at ff in func and in shift | +0.100 ns | `make flat-timing`, extracted |
+| Setup and hold at each level | met at every corner and mode | partition setup +0.207 ns, hold +0.084 ns; top setup +0.219 ns, hold +0.129 ns | top setup +0.092 ns, hold +0.132 ns | sign-off `slack` |
+| Clock insertion delay | at most 7.5 ns | 6.732 ns at ss, 2.457 ns at ff | 6.749 ns at ss, 2.462 ns at ff | `make clock-skew`, flat |
+| Clock skew, SRAM pins included | at most 0.7 ns | 0.543 ns at ss, 0.194 ns at ff | 0.516 ns at ss, 0.187 ns at ff | `make clock-skew`, flat |
+| Utilization | 60% partition, 54% top | 60.8% partition, 54.4% top | 54.5% top | `make utilization` |
+| Outline | 2.5:1, under 7 mm2 | 4032.36 x 1599.36 um, 2.52:1, 6.45 mm2 | unchanged | floorplan check |
+| Hold buffers | under 2% of cell area | 1.34% partition, 0.94% top | 0.91% top | `make hold-share` |
+| Static IR drop | 1% partition, 2% top | 0.06% partition, 0.58% top | not comparable in run 16 | sign-off `ir` |
+| Base-bus latency | equal at every compare register, at most 7 | 6 cycles at all 56 compare registers | 6 cycles | `make gate-latency` |
+| Refill latency | at most 14 cycles | 7 cycles in every partition | 7 cycles | `make gate-latency` |
+| Refill rate | one a cycle per partition | 1.000 (FIGURE refill_rate) | 1.000 | testbench workload run |
+| Partition size | about 19,000 cells | 19,033 at `COMPARE_CELLS` = 14 | unchanged | synthesis |
+| Top size | about 19,000 cells | 13,386 | 13,386 and 652 ECO cells | synthesis, ECO |
+| Sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top SIGNOFF PASS | see the status below | `signoff run` |
 
 The partition is 276.46 x 1496.00 um and the die 4032.36 x 1599.36 um. The
 partition's core is its synthesized cell area with scan, grown by 1.14 for
 what the clock tree, repair and routing add, over 0.60, and the top's core
 holds its own cells, the SRAMs and the partitions at 0.54.
 
+## Status
+
 What is closed: the specification, interface, budgets, design review and
 verification documents; the RTL at full size; the reference model and the
 main testbench (twelve runs); the corner testbench, which waits out the stall
-timeout and forces every collision case of the interface to its exact cycle
-(seven runs); coverage at 99.5% of lines and 99.2% of branches at the top,
-with 30 of 30 and 20 of 20 mutants caught at both levels; the refill protocol
-models; scan with ten chains and their shift simulation; the matched clock
-trunk, with the branches matched again on the routed parasitics; routing
-with no router DRC; the eco stage, which repairs on the parasitics that
-sign-off extracts; GDS and the hand-off views; the project's own
-measurements above.
+timeout and forces every collision case of the interface to its exact cycle;
+coverage at 99.5% of lines and 99.2% of branches at the top, with 30 of 30
+and 20 of 20 mutants caught at both levels; the refill protocol models; scan
+with ten chains and their shift simulation; the matched clock trunk, with
+the branches matched again on the routed parasitics; routing with no router
+DRC; the eco stage, which repairs on the parasitics that sign-off extracts;
+GDS and the hand-off views; the project's own measurements above; release
+1.0. For release 1.1: ECO 1's patches, script, sign-off configuration, its
+three restart runs and their collision counts, 14 of 14 mutants of the
+restart logic caught, the hand-off views of its top, and the check of the
+top's Liberty view against flat timing on both releases.
+
+Release 1.1 is signed off once `make signoff` from a clean checkout gives
+SIGNOFF PASS on `compare_partition`, `timing_unit` and `timing_unit_eco1`
+with every measurement met, and `signoff run --release` passes on the ECO.
+Run 16 ran the ECO's sign-off without coverage and mutants and without the
+partition's own run, so its verdict there was not a pass (LVS and the level
+check wanted the partition's run, and the record check a row).
 
 Nothing is open in [signoff/pending](signoff/pending). Known weaknesses:
 
 - The stall run waits the full 2^24 - 1 cycles, because a testbench may not
   load the period counter. It takes 6 to 12 minutes in Verilator, and the
-  top's sign-off bench, coverage and mutant checks take about 22 minutes
-  where they took 4. The release runs of the sign-off command leave the
-  corner testbench out, so two stall counter mutants survive there.
-- `QUEUE_RUN` with run 1 leaves a stopped queue's index where its last
-  issued refill put it. The Timing Unit Interface Specification (section
-  5.2) said that it returned to 0; the RTL is frozen, so the specification
-  now states the RTL's behaviour and has the host write the queue entry
-  before a restart. The protocol models still follow the earlier rule.
+  top's sign-off coverage and mutant checks take about 22 minutes where they
+  took 4, now twice in `make signoff` (release 1.0's top and the ECO). The
+  release runs of the sign-off command leave the corner testbench out, so
+  two stall counter mutants survive there.
+- The ECO's index multiplexer lengthens the top's longest path, the refill
+  advance from the pick register to the read index, so the flat setup slack
+  at the slow corner fell from +0.215 ns to +0.092 ns, after repair added 92
+  buffers.
 - The collision counts are judged in the coverage check's runs. The mutant
-  netlists are flat, so the cover points are not attached there.
+  netlists are flat, so the cover points are not attached there. The
+  restart rows 11 to 14 of the collision table cannot occur at one edge;
+  the runs count their nearest reachable spacing instead.
+- The patched RTL, synthesized on its own as the reference of equivalence,
+  has 14,716 cells against release 1.0's 13,386, because synthesis does not
+  repeat its earlier structure. The layout keeps release 1.0's cells.
 - Most of the partition's hold buffers sit on its bus inputs, whose minimum
   input delay is budgeted at 0 ns from the mean clock arrival. Flat timing
   shows those paths, with the buffers in, holding by 0.17 ns or more at the
   fast corner.
 - The protocol models leave out parts of the environment, as the model
   record says (one partition in the messages model, no descriptor values).
+- The typical corner's Liberty view of the top is not compared with flat
+  timing.
 - Figures that rest on the SRAM's typical-only timing view are estimates.
 
 ## Building and testing
 
 The test command is `make ci`. It runs the sign-off command's lock, design,
-bench, coverage and mutant checks at both levels, the flow at full size
-through routing, the eco stage and fill, the stage slack and floorplan checks, the sign-off
-command's early constraint checks on the placed layouts, equivalence checking
-of the final netlists against the RTL, and the project's own measurements.
-`.ci/run` installs what it needs and calls it.
+bench, coverage and mutant checks at both levels, beside the flow at full
+size through routing, the eco stage and fill, the stage slack and floorplan
+checks, the sign-off command's early constraint checks on the placed
+layouts, equivalence checking of the final netlists against the RTL, and the
+project's own measurements. For ECO 1 it runs the sign-off command's lock,
+design and bench checks on the patched sources, the mutants of the restart
+logic, the ECO script on the routed top, its slack and its equivalence with
+the patched RTL. `.ci/run` installs what it needs and calls it.
 
 | Target | What it builds or runs |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `final` | one stage at both levels, in build/LEVEL/STAGE; `eco` repairs timing, clock slew and, at the top, the clock branches on the parasitics that sign-off extracts |
-| `make abstract`, `handoff` | the partition's LEF and Liberty for the top; GDS, LEF, Liberty and SPEF per corner, netlist, and SDC per mode of both levels in build/handoff |
+| `make abstract`, `handoff` | the partition's LEF and Liberty for the top; GDS, LEF, Liberty and SPEF per corner, netlist, and SDC per mode of both levels in build/handoff, and of release 1.1's top in build/handoff_eco1 |
 | `make equiv` | equivalence of the last stage's netlist with the RTL |
 | `make check-floorplan` | floorplan, pin, macro, layer and scan chain targets |
 | `make measure` | flat timing, clock insertion and skew, hold buffers, utilization, budgets and bus plan, gate-level latency, four-state reset check, the top's Liberty view against flat timing (`make liberty-check`) |
 | `make scan-sim` | a shift through every scan chain of the final netlists |
-| `make signoff` | every level from clean to GDS, the sign-off command at both levels, and the measurements |
+| `make eco1`, `eco1-views`, `measure-eco1`, `eco1-mutants` | ECO 1's layout in build/timing_unit_eco1, its top's views, the project's measurements, equivalence and scan simulation on it, and the mutants of its restart logic |
+| `make signoff` | every level from clean to GDS, ECO 1 included, the sign-off command on `compare_partition`, `timing_unit` and `timing_unit_eco1`, and the measurements of both releases |
 | `make model` | the refill protocol models, outside CI |
 | `make bus-plan`, `feeds`, `doc-picture` | the generated figures of the budget document, the partition's supply feeds, the README picture |
 
