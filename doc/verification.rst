@@ -289,7 +289,7 @@ design,bench,coverage,mutants``).
 ================  ===========================================  ======  ========  ========
 Run               Checks                                       Cycles  Coverage  Mutants
 ================  ===========================================  ======  ========  ========
-``restart``       A queue of four entries, stopped over its    23,812  1.1 s     0.5 s
+``restart``       A queue of four entries, stopped over its    23,812  1.2 s     0.5 s
                   third refill and restarted 0 to 3 edges
                   after the stream is ready, while four cells
                   of the partition stream from the same bank
@@ -456,7 +456,7 @@ Mutant                         Change                                     First 
 ``wrapped_set``                Wrapped bit set                            ``restart_wrap`` read
 =============================  =========================================  ==============================
 
-All 14 are caught, in 37 s of wall time. A swap of the restart branch with
+All 14 are caught, in 40 s of wall time. A swap of the restart branch with
 the queue write or the index advance is not in the list, because the three
 conditions never hold together (the assertion beside them in the queue
 table) and the swap changes no output.
@@ -470,20 +470,22 @@ running, and ``restart_running_cell`` repeats that mutant.
 --------------------
 
 The function checks of the ECO's sign-off configuration give the figures
-below, in the first run with the restart runs and in the run after
-``run_set`` took every queue.
+below, in the first run with the restart runs and in the last, after
+``run_set`` took every queue. The last run has the RTL patch in which the
+index and the wrapped bit have a register process of their own, which adds
+three lines and three branches.
 
 =================================  ======================  ======================
-Figure                             First run               With every queue
+Figure                             First run               Last run
 =================================  ======================  ======================
-Lines covered                      828 of 832, 99.5%       828 of 832, 99.5%
-Branches covered                   380 of 383, 99.2%       380 of 383, 99.2%
+Lines covered                      828 of 832, 99.5%       831 of 835, 99.5%
+Branches covered                   380 of 383, 99.2%       383 of 386, 99.2%
 Mutants caught, all modules        29 of 30                30 of 30
 Mutants caught, control logic      20 of 20                20 of 20
-Bench check                        64 s                    49 s
-Coverage check                     722 s                   722 s
-Mutant check                       1,298 s                 1,372 s
-Wall time of the four checks       21 min 39 s             22 min 53 s
+Bench check                        64 s                    37 s
+Coverage check                     722 s                   743 s
+Mutant check                       1,298 s                 1,230 s
+Wall time of the four checks       21 min 39 s             20 min 31 s
 =================================  ======================  ======================
 
 The four lines and three branches not covered are the saturation of the
