@@ -137,6 +137,11 @@ Nothing is open in [signoff/pending](signoff/pending). Known weaknesses:
   netlists are flat, so the cover points are not attached there. The
   restart rows 11 to 14 of the collision table cannot occur at one edge;
   the runs count their nearest reachable spacing instead.
+- The release runs of the sign-off command count the main testbench alone,
+  which catches 93.3% of the ECO's drawn mutants and 95.0% of its control
+  mutants there. The mutants of the restart logic were run in the project's
+  simulator only, and rows 11, 12 and 14 of the collision table are reached
+  twice each, at the phase of the streams that the `restart` run sets up.
 - The patched RTL, synthesized on its own as the reference of equivalence,
   has 14,716 cells against release 1.0's 13,386, because synthesis does not
   repeat its earlier structure. The layout keeps release 1.0's cells.
