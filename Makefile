@@ -345,7 +345,7 @@ ci-slack:    $(addprefix ci-slack-,$(LEVELS))
 # patched RTL
 CI_ECO1_CHECKS ?= lock,design,bench
 
-ci-function-eco1: $(ECO1_SOURCE)/design.json
+ci-function-eco1: eco1-source
 	signoff run signoff/timing_unit_eco1.toml --only $(CI_ECO1_CHECKS) -j $(CI_SIDE_THREADS) --out $(SIGNOFF_OUT)/ci_eco1
 	$(MAKE) eco1-mutants THREADS=$(CI_SIDE_THREADS)
 
