@@ -234,8 +234,8 @@ partition's views are release 1.0's.
 build/handoff_eco1/timing_unit/, under the same file names as in section 1,
 from the ECO's final layout in build/timing_unit_eco1/. Those of the
 partition stay in build/handoff/compare_partition/. The figures that moved
-are listed below (release 1.0 from run 14, release 1.1 from run 16, flat
-timing with extracted parasitics unless marked).
+are listed below (release 1.0 from run 14, release 1.1 from run 16, both
+repeated by run 17, flat timing with extracted parasitics unless marked).
 
 ==================================  ==================  ==================
 Figure                              Release 1.0         Release 1.1
@@ -247,6 +247,7 @@ Insertion delay, slow corner        6.732 ns            6.749 ns
 Skew, slow and fast corner          0.543, 0.194 ns     0.516, 0.187 ns
 Top's cell area, sign-off           212,653 um2         219,637 um2
 Top's utilization                   54.4%               54.5%
+Power, workload run (run 17)        195.12 mW           195.25 mW
 ==================================  ==================  ==================
 
 The setup slack at the slow corner is the top's own, on the path from the
@@ -259,7 +260,10 @@ across both levels (+0.100 ns) did not move. The Liberty check of section
 7 Open Items
 ============
 
-Nothing of the block is open: run 14 passed the sign-off command at both
-levels and every measurement of the project's own. The SRAM has a typical
-timing view only, so every figure on a path through
-an SRAM is an estimate, with a 10% derate on the macro.
+Nothing of the block is open. Run 14 passed the sign-off command at both
+levels of release 1.0 and every measurement of the project's own, and run
+17 passed it on the partition, release 1.0's top and release 1.1's top,
+with every measurement on both releases. The SRAM has a typical timing view
+only, so every figure on a path through an SRAM is an estimate, with a 10%
+derate on the macro. The typical corner's Liberty view of the top is not
+compared with flat timing.

@@ -1,11 +1,11 @@
 .. ============================================================================
 .. eco1.rst
-.. Run 16: ECO 1 on release 1.0's routed top
+.. Runs 16 and 17: ECO 1 and release 1.1
 .. ============================================================================
 
-==========================================
-Run 16: ECO 1, Restart at the First Entry
-==========================================
+=================================================
+Runs 16 and 17: ECO 1, Restart at the First Entry
+=================================================
 
 1 Cause
 =======
@@ -85,13 +85,15 @@ Clock insertion delay, ss           6.732 ns            6.749 ns
 Clock skew, flat, ss / ff           0.543 / 0.194 ns    0.516 / 0.187 ns
 Wire length, sign-off               2,247,748 um        2,310,989 um
 Vias                                202,716             216,532
+Power, workload run (run 17)        195.12 mW           195.25 mW
+Static IR drop, top (run 17)        0.58%               0.58%
 ==================================  ==================  ==================
 
 The clock tree is unchanged, and the small moves of skew and insertion delay
-come from the coupling of the rerouted wires beside it. Run 16 judged
-power and static IR drop without the partitions' own runs, whose power the
-top's figures take in a whole ``make signoff``, so those two figures are not
-comparable with run 14's and are left out here.
+come from the coupling of the rerouted wires beside it. Run 16 judged power
+and static IR drop without the partitions' own runs, whose power the top's
+figures take in a whole ``make signoff``, so those two rows come from run
+17, where release 1.0's top read the same 195.12 mW and 0.58% as in run 14.
 
 Sign-off's frozen check compared the ECO's final layout with release 1.0's
 routed top and passed all six items it keeps (ports, pins, pin order,
@@ -142,11 +144,39 @@ logic to the patched RTL and ran the restart runs on it. All 14 were caught
 (``14 mutants: 14 caught, 0 survived, 0 not built``, 34 s on 8 threads), and
 an empty mutant was reported as a survivor, which fails the target.
 
-5 What Was Not Run
+5 Run 17
+========
+
+Run 17 was ``make signoff`` from a clean checkout of commit 21dce02, with
+``build/`` linked to an empty folder. It rebuilt release 1.0 and ECO 1 from
+synthesis to GDS with their hand-off views, ran the sign-off command on the
+three configurations in order with ``--record``, and then every measurement
+of the project's own on release 1.0's layout and again on the ECO's, with
+the scan shift simulation, equivalence checking, the floorplan check and
+``make eco1-mutants``. It ended with exit code 0 after 64 minutes. The
+verdicts are listed below.
+
+======================  ==============================
+Configuration           ``make signoff`` (run 17)
+======================  ==============================
+``compare_partition``   SIGNOFF PASS, 28 checks
+``timing_unit``         SIGNOFF PASS, 30 checks
+``timing_unit_eco1``    SIGNOFF PASS, 31 checks
+======================  ==============================
+
+Release 1.0's figures repeated run 14's (flat setup +0.215 ns, hold +0.100
+ns, skew 0.543 ns, top cell area 212,653 um2), and the ECO's repeated run
+16's in every row of the table in section 3. The ECO's coverage reached 99.5%
+of lines and 99.2% of branches (99.0% with the main testbench alone), and
+its mutant check caught 30 of 30 and 20 of 20. ``make eco1-mutants`` caught 14
+of 14. The continuous integration command (``bash .ci/run``) passed on a
+clean clone of the same commit with an empty home folder in 22.5 minutes.
+
+6 What Was Not Run
 ==================
 
-The sign-off run of the ECO left out coverage and mutants, and its LVS and
-levels checks failed because the partition had no sign-off run of its own
-in that build folder. Its record check failed for want of a row. ``make
-signoff`` runs all three configurations in order with ``--record``, which
-settles these.
+Run 16's own sign-off of the ECO left out coverage and mutants, and its LVS
+and level checks failed there because the partition had no run of its own
+in that build folder; run 17 ran all of them. The typical corner's Liberty
+view of the ECO's top is not compared with flat timing, as for release 1.0.
+The mutants of the restart logic were run in the project's simulator only.

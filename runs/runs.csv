@@ -46,3 +46,7 @@ run,commit,level,stage,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 16,8078844,timing_unit_eco1,eco,13386,+0.092,0.000,+0.132,n/a,0,,ECO 1 script on release 1.0's routed top; 560 gates and 92 repair buffers; 0 release cells moved
 16,8078844,timing_unit_eco1,final,13386,+0.092,0.000,+0.132,n/a,0,268715.2,ECO 1 after fill; frozen check passed; 652 cells added
 16,8078844,flat,final,,+0.092,0.000,+0.100,,,,flat with ECO 1's top; skew 0.516 ns; insertion 6.749 ns; top hold buffers 0.91%
+17,21dce02,compare_partition,final,19033,+0.078,0.000,+0.049,0,0,239688.6,make signoff from a clean checkout; SIGNOFF PASS; same figures as run 14
+17,21dce02,timing_unit,final,13386,+0.218,0.000,+0.129,0,0,261731.0,release 1.0 rebuilt; SIGNOFF PASS; same figures as run 14
+17,21dce02,timing_unit_eco1,final,13386,+0.092,0.000,+0.132,n/a,0,268715.2,ECO 1; SIGNOFF PASS; same figures as run 16
+17,21dce02,flat,final,,+0.092,0.000,+0.100,,,,flat with ECO 1's top; release 1.0's flat figures repeated run 14's

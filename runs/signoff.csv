@@ -28,3 +28,18 @@ timing_unit,setup_slack_ns,0.218698
 timing_unit,synth_cells,13386
 timing_unit,timed_endpoints,19631
 timing_unit,wire_length_um,2.24775e+06
+timing_unit_eco1,bench_cycles,4296
+timing_unit_eco1,bench_refill_rate,1
+timing_unit_eco1,cell_area_um2,219637
+timing_unit_eco1,core_area_um2,6.32952e+06
+timing_unit_eco1,die_area_um2,6.4492e+06
+timing_unit_eco1,excepted_endpoints,32
+timing_unit_eco1,exceptions,5
+timing_unit_eco1,hold_slack_ns,0.132127
+timing_unit_eco1,max_delays_ns,28
+timing_unit_eco1,period_ns,10
+timing_unit_eco1,power_mw,195.248
+timing_unit_eco1,setup_slack_ns,0.092102
+timing_unit_eco1,synth_cells,14716
+timing_unit_eco1,timed_endpoints,19631
+timing_unit_eco1,wire_length_um,2.31099e+06
