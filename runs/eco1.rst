@@ -172,6 +172,18 @@ its mutant check caught 30 of 30 and 20 of 20. ``make eco1-mutants`` caught 14
 of 14. The continuous integration command (``bash .ci/run``) passed on a
 clean clone of the same commit with an empty home folder in 22.5 minutes.
 
+The sign-off command's release run on run 17's database (``signoff run
+signoff/timing_unit_eco1.toml --release``) gave SIGNOFF PASS with 32 checks
+in 15 minutes. It counts the main testbench alone, which caught 28 of 30
+drawn mutants and 19 of 20 control mutants. The survivors are the two stall
+counter mutants, as in release 1.0, and one cell's restart condition with
+the run bit stuck at 0, which the corner testbench's ``run_set`` catches:
+
+.. code-block:: text
+
+   survivor 3 (all): queue_table.sv:72: u_descriptor_store.u_queue_table.g_partition[2].g_cell[13].run_bit
+   stuck at 0 in '!run_bit', in the logic of u_descriptor_store.u_queue_table.g_partition[2].g_cell[13].restart
+
 6 What Was Not Run
 ==================
 

@@ -23,7 +23,7 @@ alone.
 | Release | Change | Commit | Figures from |
 |---|---|---|---|
 | 1.0 | first release | 7304f22 | run 14, repeated by run 15 |
-| 1.1 | ECO 1: a restarted queue begins at its first entry | see below | run 16 |
+| 1.1 | ECO 1: a restarted queue begins at its first entry | 21dce02 | run 16, repeated by run 17 |
 
 Release 1.1 changes the queue table of the top: setting the run bit of a
 stopped queue returns its read index to the queue's first entry and clears
@@ -42,12 +42,20 @@ on sign-off's parasitics. The partition's database and views are release
 top's limits, a frozen table on release 1.0's routed top, and goals on the
 cells added, moved and removed.
 
-In run 16, a fresh build of release 1.0 followed by the ECO, the ECO's
-layout passed every check of the sign-off command that was run on it
-(frozen, equivalence, slack, DRC and the others), with 652 cells added and
-none moved, resized or removed, and every measurement of the project's own
-passed on it. Its record is [runs/eco1.rst](runs/eco1.rst), with a picture
-of the new gates ([doc/images/timing_unit_eco1.png](doc/images/timing_unit_eco1.png)).
+Release 1.1 is signed off. It is commit 21dce02. Run 17, `make signoff`
+from a clean checkout of that commit with `build/` linked to an empty
+folder, rebuilt release 1.0 and then the ECO, and gave SIGNOFF PASS for
+`compare_partition` (28 checks), `timing_unit` (30 checks) and
+`timing_unit_eco1` (31 checks), with every measurement of the project's own
+passed on both releases' layouts; release 1.0's figures repeated run 14's.
+The ECO's frozen check kept ports, pins, pin order, outline, clock tree and
+placement, with 652 cells added and none moved, resized or removed.
+The sign-off command's release run on the same database
+(`signoff run signoff/timing_unit_eco1.toml --release`) gave SIGNOFF PASS,
+32 checks, with nothing open. Its figures come from run 16, the ECO's development
+build, which run 17 repeated. The record is [runs/eco1.rst](runs/eco1.rst),
+with a picture of the new gates
+([doc/images/timing_unit_eco1.png](doc/images/timing_unit_eco1.png)).
 
 ## Release 1.0
 
@@ -71,7 +79,8 @@ the records of each run that decided something are in
 ## Targets
 
 The targets of the specification against what was measured are listed
-below, for release 1.0 in run 14 and for release 1.1 in run 16. Where release
+below, for release 1.0 in run 14 and for release 1.1 in run 16 (both
+repeated by run 17). Where release
 1.1 has no figure of its own, the partition's is release 1.0's.
 
 | Target | Specification | Release 1.0 (run 14) | Release 1.1 (run 16) | By |
@@ -84,13 +93,13 @@ below, for release 1.0 in run 14 and for release 1.1 in run 16. Where release
 | Utilization | 60% partition, 54% top | 60.8% partition, 54.4% top | 54.5% top | `make utilization` |
 | Outline | 2.5:1, under 7 mm2 | 4032.36 x 1599.36 um, 2.52:1, 6.45 mm2 | unchanged | floorplan check |
 | Hold buffers | under 2% of cell area | 1.34% partition, 0.94% top | 0.91% top | `make hold-share` |
-| Static IR drop | 1% partition, 2% top | 0.06% partition, 0.58% top | not comparable in run 16 | sign-off `ir` |
+| Static IR drop | 1% partition, 2% top | 0.06% partition, 0.58% top | 0.58% top (run 17) | sign-off `ir` |
 | Base-bus latency | equal at every compare register, at most 7 | 6 cycles at all 56 compare registers | 6 cycles | `make gate-latency` |
 | Refill latency | at most 14 cycles | 7 cycles in every partition | 7 cycles | `make gate-latency` |
 | Refill rate | one a cycle per partition | 1.000 (FIGURE refill_rate) | 1.000 | testbench workload run |
 | Partition size | about 19,000 cells | 19,033 at `COMPARE_CELLS` = 14 | unchanged | synthesis |
 | Top size | about 19,000 cells | 13,386 | 13,386 and 652 ECO cells | synthesis, ECO |
-| Sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top SIGNOFF PASS | see the status below | `signoff run` |
+| Sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top SIGNOFF PASS | `timing_unit_eco1` SIGNOFF PASS (run 17) | `signoff run` |
 
 The partition is 276.46 x 1496.00 um and the die 4032.36 x 1599.36 um. The
 partition's core is its synthesized cell area with scan, grown by 1.14 for
@@ -114,13 +123,6 @@ three restart runs and their collision counts, 14 of 14 mutants of the
 restart logic caught, the hand-off views of its top, and the check of the
 top's Liberty view against flat timing on both releases.
 
-Release 1.1 is signed off once `make signoff` from a clean checkout gives
-SIGNOFF PASS on `compare_partition`, `timing_unit` and `timing_unit_eco1`
-with every measurement met, and `signoff run --release` passes on the ECO.
-Run 16 ran the ECO's sign-off without coverage and mutants and without the
-partition's own run, so its verdict there was not a pass (LVS and the level
-check wanted the partition's run, and the record check a row).
-
 Nothing is open in [signoff/pending](signoff/pending). Known weaknesses:
 
 - The stall run waits the full 2^24 - 1 cycles, because a testbench may not
@@ -138,8 +140,11 @@ Nothing is open in [signoff/pending](signoff/pending). Known weaknesses:
   restart rows 11 to 14 of the collision table cannot occur at one edge;
   the runs count their nearest reachable spacing instead.
 - The release runs of the sign-off command count the main testbench alone,
-  which catches 93.3% of the ECO's drawn mutants and 95.0% of its control
-  mutants there. The mutants of the restart logic were run in the project's
+  which caught 28 of 30 drawn mutants and 19 of 20 control mutants of the
+  ECO there. Besides the two stall counter mutants, one cell's restart
+  condition with the run bit stuck at 0 (a restart of that running queue)
+  survives there; the corner testbench's `run_set` run catches it in the
+  whole sign-off. The mutants of the restart logic were run in the project's
   simulator only, and rows 11, 12 and 14 of the collision table are reached
   twice each, at the phase of the streams that the `restart` run sets up.
 - The patched RTL, synthesized on its own as the reference of equivalence,
