@@ -14,6 +14,7 @@ Release  Change
 =======  =====================================================
 1.0      First release
 1.1      ECO 1: a restarted queue begins at its first entry
+1.2      ECO 2: spare cells at both levels
 =======  =====================================================
 
 1 Design
@@ -392,9 +393,10 @@ Uncertainty, hold                             50 ps
 
 The partitions have identical trees, so the skew between the stations of
 neighbouring partitions is the difference of the top's arrivals at their
-clock pins. Each base-bus station path crosses a whole partition width, which
-gives it hold margin. The test enable of every ``clock_gate`` is
-``scan_en``.
+clock pins. The base-bus station paths of P1 to P3 cross a whole partition
+width, which gives them hold margin. P0's station is fed by the generator
+register beside its west edge and has little. The test enable of every
+``clock_gate`` is ``scan_en``.
 
 7 Power Grid
 ============
@@ -568,3 +570,125 @@ found. The table holds the read address rather than the index, so each of
 the 8 address bits needs a gate that can load the base, and the cells that
 are already placed are not changed. A form that adds a register to each
 entry is excluded by the frozen clock tree and scan chains.
+
+13 ECO 2: Spare Cells
+=====================
+
+13.1 Change
+-----------
+
+Release 1.2 adds groups of spare cells to both levels by ECO 2, so that a
+later fix can be made in the metal layers alone. It changes no function and
+no RTL. ECO 2 starts from the released routed databases, release 1.0's
+partition and release 1.1's top. The script of each level places the new
+cells on free sites with every release cell locked and reroutes only the
+nets that it touched, and the router reported no violation at either level.
+
+The partition had too little room for its groups. ECO 2 therefore also
+removes hold buffers behind the partition's registered bus inputs, whose
+minimum input delay it raises to 0.25 ns, and the top gives the P0 inputs
+that need it a delay cell (Partition Budgets and Bus Plan, section 2.5).
+
+13.2 Goal and Grid
+------------------
+
+Every register of a level should lie within 150 um, measured as Manhattan
+distance, of a spare group. The groups are placed at the centres of the
+cells of a regular grid over the core. No point of a grid cell of width w
+and height h is farther than w/2 + h/2 from its centre, so the smallest grid
+with w/2 + h/2 <= 150 um is taken. The grids of the two levels are listed
+below.
+
+=====================  ===================  =======  ======================  ======
+Level                  Core (um)            Grid     w/2 + h/2 (um)          Points
+=====================  ===================  =======  ======================  ======
+``compare_partition``  265.42 x 1,485.12    2 x 9    66.4 + 82.5 = 148.9     18
+``timing_unit``        4,012.12 x 1,577.60  26 x 11  77.2 + 71.7 = 148.9     286
+=====================  ===================  =======  ======================  ======
+
+The grid is given as columns x rows. At the top, a point that falls on an
+SRAM or a partition, or within 10 um of one, holds no group, which leaves
+128 of the 286 points. Each copy of the partition carries its own 18 groups.
+
+13.3 Group
+----------
+
+The mix of a group follows from ECO 1 and from the logic that a likely fix
+needs. ECO 1 used an AND with one inverted input
+(``sky130_fd_sc_hd__and2b_1``) and a 2:1 multiplexer
+(``sky130_fd_sc_hd__mux2_1``) for the gates of section 12.2. A group can
+make both, the AND as a NOR2 with one input inverted. A new state bit needs
+a flip-flop with reset, a select needs a multiplexer, and a gate with its
+complement needs the inverters, a NAND2 and a NOR2. A set or clear term
+needs an AND-OR, and a compare needs an XOR. The cells of a full group, all
+of drive strength 1, are listed below.
+
+====  ============================  =====  ==========
+Kind  Cell                          Count  Area (um2)
+====  ============================  =====  ==========
+tie   ``sky130_fd_sc_hd__conb_1``   1      3.75
+dff   ``sky130_fd_sc_hd__dfrtp_1``  1      25.02
+mux   ``sky130_fd_sc_hd__mux2_1``   1      11.26
+inv   ``sky130_fd_sc_hd__inv_1``    2      7.50
+nand  ``sky130_fd_sc_hd__nand2_1``  1      3.75
+nor   ``sky130_fd_sc_hd__nor2_1``   1      3.75
+ao    ``sky130_fd_sc_hd__a21o_1``   1      7.51
+xor   ``sky130_fd_sc_hd__xor2_1``   1      8.76
+All                                 9      71.3
+====  ============================  =====  ==========
+
+A full group takes 57 sites.
+
+13.4 Ties
+---------
+
+Every input of a spare is tied low through its group's own tie cell, and
+every output is left open. The flip-flop's clock is therefore held low and
+its reset asserted, so its output is 0 in both modes and it adds no sink to
+the clock tree. The tie cell is placed with a padding of one site on each
+side, which the kit's cell needs beside some neighbours. The spares are
+marked dont-touch and are on no scan chain.
+
+13.5 Names
+----------
+
+A spare is named ``spare_r<row>_c<column>_<kind>_<index>``. Rows are counted
+from the south and columns from the west, both from 0. The kind is one of
+``tie``, ``dff``, ``mux``, ``inv``, ``nand``, ``nor``, ``ao`` and ``xor``,
+and the index counts from 0 within the group, so the inverters of the group
+in row 3, column 1 are ``spare_r3_c1_inv_0`` and ``spare_r3_c1_inv_1``. The
+tie net of a group is ``spare_rR_cC_tie_low``.
+
+13.6 Count and Area
+-------------------
+
+Spares count in utilization like any other cell, and the floorplan check
+keeps its tolerance, so the partition may reach 61.0%. The groups of each
+level and the utilization before and after ECO 2 are listed below.
+
+=====================  ======  =====  ==========  ======  =====  ==============
+Level                  Groups  Cells  Area (um2)  Before  After  Allowed
+=====================  ======  =====  ==========  ======  =====  ==============
+``compare_partition``  18      162    1,283.7     60.8%   60.7%  57.0 to 61.0%
+``timing_unit``        128     1,152  9,128.8     54.5%   54.6%  51.0 to 55.0%
+=====================  ======  =====  ==========  ======  =====  ==============
+
+At 60.8%, the partition had about 790 um2 of room below 61.0% before ECO 2,
+less than its 18 groups need. The hold buffers that ECO 2 removes
+(1,751.7 um2, Partition Budgets and Bus Plan, section 2.5) made the rest,
+and the room measured after their removal was 2,513.2 um2. Had it still
+fallen short, a flip-flop would have been left out of every other group
+first, and the distance goal would have been loosened only after that.
+Neither was needed.
+
+13.7 Distance Report
+--------------------
+
+The project's spare report gives, for each level, the Manhattan distance
+from every register to its nearest group, as the largest distance and the
+number of registers beyond the goal. It fails on any register beyond the
+goal unless the project's pending list, signoff/pending, holds a row under
+the key ``spare_distance_<level>`` (for example
+``spare_distance_timing_unit``). The key has no colon, so the sign-off
+command leaves it to the project. The spare list of each level is written
+with the hand-off views (Timing Unit Integration Notes, section 7).
