@@ -31,7 +31,9 @@ bit, so every wire crosses a channel straight.
 Every budget counts from the mean clock arrival at the partition's registers,
 at the slow corner (ss_100C_1v60), with 0.3 ns of setup uncertainty. Budgets
 are shares of the period, so the shift mode (40 ns) gets four times the
-figures of the func mode (10 ns). Every ``-min`` delay is 0 ns.
+figures of the func mode (10 ns). In releases 1.0 and 1.1 every ``-min``
+delay is 0 ns. Release 1.2 gives the registered bus inputs a minimum delay
+(section 2.5).
 
 2.2 Derivation
 --------------
@@ -76,41 +78,43 @@ Keeping 1.0 ns for that wiring gives the partition an output delay of 4.5 ns.
 
 The port budgets of ``compare_partition`` are listed below by bus and slot.
 Bits of a slot are numbered from 0, so slot s of a 72-bit bus is
-``[72s + 71:72s]``.
+``[72s + 71:72s]``. The ``-min`` column holds release 1.2's minimum delays,
+which are the same in both modes. Releases 1.0 and 1.1 have 0 ns on every
+row.
 
 .. csv-table::
-   :header: "Port", "Direction", "Slot", "Bits a slot", "Func -max (ns)", "Shift -max (ns)"
-   :widths: 18, 10, 6, 10, 14, 14
+   :header: "Port", "Direction", "Slot", "Bits a slot", "Func -max (ns)", "Shift -max (ns)", "-min (ns)"
+   :widths: 18, 10, 6, 10, 14, 14, 10
 
-   "base_in", "in", 0, 100, 4.0, 16.0
-   "base_out", "out", 0, 100, 6.0, 24.0
-   "return_in", "in", 0, 72, 6.0, 24.0
-   "return_in", "in", 1, 72, 4.5, 18.0
-   "return_in", "in", 2, 72, 3.0, 12.0
-   "return_in", "in", 3, 72, 1.5, 6.0
-   "return_out", "out", 0, 72, 3.7, 14.8
-   "return_out", "out", 1, 72, 5.2, 20.8
-   "return_out", "out", 2, 72, 6.7, 26.8
-   "request_in", "in", 0, 8, 2.0, 8.0
-   "request_in", "in", 1, 8, 3.5, 14.0
-   "request_in", "in", 2, 8, 5.0, 20.0
-   "request_out", "out", 0, 8, 7.7, 30.8
-   "request_out", "out", 1, 8, 6.2, 24.8
-   "request_out", "out", 2, 8, 4.7, 18.8
-   "request_out", "out", 3, 8, 3.2, 12.8
-   "event_in", "in", 0, 24, 2.0, 8.0
-   "event_in", "in", 1, 24, 3.5, 14.0
-   "event_in", "in", 2, 24, 5.0, 20.0
-   "event_out", "out", 0, 24, 7.7, 30.8
-   "event_out", "out", 1, 24, 6.2, 24.8
-   "event_out", "out", 2, 24, 4.7, 18.8
-   "event_out", "out", 3, 24, 3.2, 12.8
-   "channel_out", "out", 0, 16, 4.5, 18.0
-   "partition_index", "in", 0, 2, 2.0, 8.0
-   "scan_en", "in", 0, 1, 5.0, 20.0
-   "scan_in", "in", 0, 2, 5.0, 20.0
-   "scan_out", "out", 0, 2, 5.0, 20.0
-   "rst_n", "in", 0, 1, 4.0, 16.0
+   "base_in", "in", 0, 100, 4.0, 16.0, 0.25
+   "base_out", "out", 0, 100, 6.0, 24.0, 0.0
+   "return_in", "in", 0, 72, 6.0, 24.0, 0.25
+   "return_in", "in", 1, 72, 4.5, 18.0, 0.0
+   "return_in", "in", 2, 72, 3.0, 12.0, 0.0
+   "return_in", "in", 3, 72, 1.5, 6.0, 0.0
+   "return_out", "out", 0, 72, 3.7, 14.8, 0.0
+   "return_out", "out", 1, 72, 5.2, 20.8, 0.0
+   "return_out", "out", 2, 72, 6.7, 26.8, 0.0
+   "request_in", "in", 0, 8, 2.0, 8.0, 0.0
+   "request_in", "in", 1, 8, 3.5, 14.0, 0.0
+   "request_in", "in", 2, 8, 5.0, 20.0, 0.0
+   "request_out", "out", 0, 8, 7.7, 30.8, 0.0
+   "request_out", "out", 1, 8, 6.2, 24.8, 0.0
+   "request_out", "out", 2, 8, 4.7, 18.8, 0.0
+   "request_out", "out", 3, 8, 3.2, 12.8, 0.0
+   "event_in", "in", 0, 24, 2.0, 8.0, 0.0
+   "event_in", "in", 1, 24, 3.5, 14.0, 0.0
+   "event_in", "in", 2, 24, 5.0, 20.0, 0.0
+   "event_out", "out", 0, 24, 7.7, 30.8, 0.0
+   "event_out", "out", 1, 24, 6.2, 24.8, 0.0
+   "event_out", "out", 2, 24, 4.7, 18.8, 0.0
+   "event_out", "out", 3, 24, 3.2, 12.8, 0.0
+   "channel_out", "out", 0, 16, 4.5, 18.0, 0.0
+   "partition_index", "in", 0, 2, 2.0, 8.0, 0.0
+   "scan_en", "in", 0, 1, 5.0, 20.0, 0.0
+   "scan_in", "in", 0, 2, 5.0, 20.0, 0.0
+   "scan_out", "out", 0, 2, 5.0, 20.0, 0.0
+   "rst_n", "in", 0, 1, 4.0, 16.0, 0.0
 
 2.4 Reset, scan and static inputs
 ---------------------------------
@@ -125,6 +129,77 @@ an ordinary budget.
 
 All inputs but the clock are driven by ``sky130_fd_sc_hd__buf_4`` and the
 clock by ``sky130_fd_sc_hd__clkbuf_8``. Every output drives 10 fF.
+
+2.5 Minimum Input Delay of the Registered Bus Inputs
+----------------------------------------------------
+
+Two bus inputs end at registers in the partition: ``base_in`` at the base
+station and slot 0 of ``return_in`` at the return input register. Release
+1.2 gives both a minimum input delay of 0.25 ns. Slots 1 to 3 of
+``return_in`` and the request and event inputs pass through as buffered
+wire to registers outside the partition, and they keep 0 ns.
+
+At 0 ns the partition's own hold repair must assume that new data reaches
+these pins at the clock edge. Release 1.0's partition has 401 hold buffers
+(3,124.2 um2, 1.34% of its cell area), and 355 of them are on paths from
+``base_in`` (210) and ``return_in`` (145). In the block, each of these
+inputs is launched by a register in the copy to the west or at the top.
+
+The input hold script gives the hold slack at the first loads of each
+partition input in two ways. Flat timing takes release 1.1's top with
+release 1.0's partition, extracted parasitics and 5% OCV derates early and
+late. The partition alone is timed against its release budgets, with every
+``-min`` at 0 ns. Both run in ``func``, one corner a session. At the same
+pin of the same copy, the flat slack less the slack alone is the minimum
+input delay that the partition's own analysis could have assumed there. It
+contains the launching register's clock-to-output delay, the crossing, the
+difference in clock arrival between the copies and the common-path credit.
+
+The four copies are identical, with one netlist and one set of constraints,
+so one budget serves all of them. It is derived from P1 to P3, whose inputs
+are launched in the copy to the west and cross a partition width. P0's
+inputs come from top registers about 20 um from its west edge, and a budget
+small enough for P0 would keep the buffers in all four copies. P0 is
+therefore left out, and the delay that P0 needs is added once at the top, on
+the top's side of the nets. The lowest figures over P1 to P3 are listed
+below, with P0's for comparison.
+
+====================  ================  ==========  ===================  =====================
+Input                 Corner            P1 to P3    Pin                  P0
+====================  ================  ==========  ===================  =====================
+``base_in``           ``ff_n40C_1v95``  0.264 ns    P2, ``base_in[98]``  0.063 ns
+                                                                         (``base_in[93]``)
+``return_in`` slot 0  ``ff_n40C_1v95``  0.303 ns    P1,                  0.083 ns
+                                                    ``return_in[68]``    (``return_in[70]``)
+``base_in``           ``ss_100C_1v60``  0.837 ns    P2, ``base_in[98]``  0.477 ns
+``return_in`` slot 0  ``ss_100C_1v60``  1.244 ns    P1,                  0.549 ns
+                                                    ``return_in[68]``
+====================  ================  ==========  ===================  =====================
+
+The fast corner gives the lower figures. The budget is its 0.264 ns rounded
+down to 0.25 ns.
+
+The figure goes into the constraints of both modes. Hold in ``shift`` checks
+the same D pins, because the kit's scan flip-flop checks D hold without a
+condition, and hold does not depend on the period. A ``-min`` of 0 ns left
+in the ``shift`` constraints would keep every buffer. Release 1.0's
+constraints are unchanged, and the new figure is a patch that ``make``
+applies to a copy of them.
+
+Of the 401 hold buffers, 353 are candidates for removal, since every path
+through them starts at a registered bus input and ends at a register. ECO 2
+removed 228 of them (1,751.7 um2), each only where every register that it
+feeds keeps at least 0.05 ns of hold slack at both corners once its delay is
+taken off. The margin is the repair margin of 0.02 ns plus 0.03 ns for the
+wire that the merged net gains or loses. Hold in ``shift`` checks the same
+pins against the same minimum delay, so the check in ``func`` covers both
+modes. The partition keeps 173 hold buffers.
+
+At the top, timed with the partition's new views, two P0 inputs missed hold
+by the margin. Each was given a delay cell (``sky130_fd_sc_hd__dlygate4sd1_1``)
+a few microns west of its pin, named ``eco2_p0_delay_<bus>_<bit>``. The other
+P0 inputs kept more internal delay than the budget asks, because buffers
+were removed only where they were not needed.
 
 3 Bus Plan
 ==========
