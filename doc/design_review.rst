@@ -22,7 +22,10 @@ now settled in the Timing Unit Interface Specification. A later change to the
 architecture is reviewed in the same way. ECO 1, which makes a restarted
 queue begin at its first entry in release 1.1, was reviewed after its RTL
 change was written, by concrete cases worked through the changed queue table
-and the release 1.0 RTL around it (R14).
+and the release 1.0 RTL around it (R14). ECO 2, which adds spare cells in
+release 1.2, went to reviewers who had only the requirements and the ECO 2
+plan, and the plan was fixed for the five faults that they showed (S1 to
+S5).
 
 2 Faults
 ========
@@ -232,3 +235,59 @@ argument.
        Timing Unit Interface Specification, section 10.
      - ``+test=restart`` and ``+test=restart_wrap`` of the corner
        testbench, and the scan shift simulation of the changed top
+   * - S1
+     - The spares do not fit in the partition. Twenty full groups at drive
+       1 take 1,430 to 1,600 um2, and the partition had about 790 um2 of room.
+       Unless 640 to 810 um2 of hold buffers come out, it ends at 61.16 to
+       61.2%, above the 61.0% that the floorplan check allows, and the first
+       draft had no fallback.
+     - high
+     - The area that the removal of hold buffers recovers is measured first
+       on a copy of the release database. If it falls short, the group mix
+       is thinned before the 150 um goal is loosened, and the distance
+       reached is recorded (Timing Unit Specification, section 13.6).
+     - the floorplan check's utilization of the ECO 2 partition (60.7%),
+       and the spare distance report
+   * - S2
+     - The hold buffers stay in ``shift``. The D hold arcs of the scan
+       flip-flop carry no condition, so they are checked in ``shift`` as in
+       ``func``, and a minimum input delay of 0 ns kept in the ``shift``
+       constraints keeps every buffer.
+     - high
+     - The derived minimum delay goes into the constraints of both modes
+       (Partition Budgets and Bus Plan, section 2.5).
+     - hold in each mode at ``ff_n40C_1v95`` and ``ss_100C_1v60``, before
+       and after ECO 2, in the run record (input hold report, both modes)
+   * - S3
+     - A budget taken from P0 keeps the buffers in every copy. One budget
+       serves all four copies, and P0's inputs come from top registers
+       beside its west edge (about 20 um), so P0 allows almost no minimum
+       delay. The plan also said that every station path crosses a
+       partition width.
+     - high
+     - The budget is derived from P1 to P3 with OCV at the fast and slow
+       corners (Partition Budgets and Bus Plan, section 2.5), and the delay
+       that P0 then needs is added once at the top, on its side of the nets.
+       The plan's section on the buses was corrected, and so was the Timing
+       Unit Specification, section 6.
+     - flat hold at ``ff_n40C_1v95`` and ``ss_100C_1v60`` on every
+       partition input of all four copies, before and after ECO 2
+   * - S4
+     - Hold repair moves release cells. Keeping only the needed buffers by
+       hold repair inserts buffers again, and legalizing them moves release
+       cells, so the frozen placement check fails. The cells to list under
+       ``except`` cannot be known in advance.
+     - medium
+     - Buffers are only removed, each where hold in both modes at the fast
+       and slow corners stays at or above the margin. New cells go only on
+       free sites, with the release cells locked, and ``except`` names the
+       removed buffers by the hold buffers' name pattern.
+     - the sign-off command's frozen check (``cells_moved`` 0)
+   * - S5
+     - Two spares share a name. A name of the form
+       ``spare_<group>_<kind>`` gives both inverters of a group the same
+       name.
+     - medium
+     - Spares are named ``spare_r<row>_c<column>_<kind>_<index>`` (Timing
+       Unit Specification, section 13.5).
+     - the spare list in the hand-off views
