@@ -257,12 +257,97 @@ across both levels (+0.100 ns) did not move. The Liberty check of section
 1.1 on release 1.1's views gave the same worst differences as on release
 1.0's, within the same tolerance, in both modes at both corners.
 
-7 Open Items
+7 Release 1.2
+=============
+
+Release 1.2 is release 1.1 with ECO 2, which adds groups of spare cells at
+both levels for later metal-only fixes (Timing Unit Specification, section
+13). No function changes, and neither do the block's pins, outline, supply
+pins, clock pin or port budgets. Inside the block, the partition's
+registered bus inputs (``base_in`` and slot 0 of ``return_in``) now require
+a minimum input delay of 0.25 ns, and the top gives P0 the delay that it
+needs (Partition Budgets and Bus Plan, section 2.5). A chip that
+instantiates ``timing_unit`` does not see this figure. An integrator who
+re-times the partition by its own views sees it there.
+
+``make handoff`` writes release 1.2's views of both levels into
+build/handoff_eco2/compare_partition/ and build/handoff_eco2/timing_unit/,
+under the file names of section 1. Each level also gets
+``LEVEL_spares.csv``, the list of its spares, with the columns below.
+
+==========  ==================================================================
+Column      Content
+==========  ==================================================================
+instance    instance name (Timing Unit Specification, section 13.5)
+master      cell, for example ``sky130_fd_sc_hd__nand2_1``
+x_um, y_um  location of the cell in the level, in um
+group       the group, as ``rR_cC``
+==========  ==================================================================
+
+The figures of ECO 2's runs on the released databases are listed below.
+
+=================================  ===========  ===========
+Figure                             Release 1.1  Release 1.2
+=================================  ===========  ===========
+Partition hold buffers             401          173
+Partition utilization              60.8%        60.7%
+Top utilization                    54.5%        54.6%
+Spare groups in each partition     none         18
+Spare groups at the top            none         128
+=================================  ===========  ===========
+
+7.1 How a Metal-Only Fix Is Made
+--------------------------------
+
+A fix takes its gates from the spares, which are found by query on the
+routed database. The name pattern selects a kind or a group, for example
+``spare_*_nand_*`` for every NAND2 of a level or ``spare_r4_c1_*`` for the
+group in row 4, column 1. The group nearest a register is found from the
+register's location and the locations in the spare list.
+
+A spare input is disconnected from its group's tie net
+(``spare_rR_cC_tie_low``) and connected to the logic. The pins that the
+spare must drive are taken off their old driver and connected to its output.
+Inputs that the fix does not use stay on the tie net. The base layers
+(every cell and its place) stay as released, and the layers that may change
+at each level are listed below.
+
+=====================  ===================  ===========================
+Level                  May change           Must not change
+=====================  ===================  ===========================
+``compare_partition``  met1 to met4         base layers
+``timing_unit``        met1 to met4         base layers, met5 (power
+                                            only)
+=====================  ===================  ===========================
+
+The sign-off settings of a metal-only fix keep ``base_layers`` in the
+``[frozen]`` table, which holds the same cells in the same places, fill
+included, besides the ports, pins, pin order and outline. The table starts
+from the level's routed database of release 1.2 and lists the layers that
+may change. A wire reaches a cell pin, which is on li1, through an mcon
+contact, so ``mcon`` is listed with the metal layers and their vias, as in
+the example below.
+
+.. code-block:: toml
+
+   [frozen]
+   keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+   layers = ["mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4"]
+   reason = "metal-only fix on the spares of release 1.2"
+
+A spare flip-flop connected to the clock adds a sink to the frozen clock
+tree, so it must be listed under ``except`` with a reason. Its clock pin
+(about 2 fF) loads the nearest leaf net of the tree and delays that leaf's
+other sinks by a few picoseconds, so skew and hold near it must be timed
+again. Its reset must be released through the design's reset net, since the
+tie net holds it in reset.
+
+8 Open Items
 ============
 
-Nothing of the block is open. Run 14 passed the sign-off command at both
-levels of release 1.0 and every measurement of the project's own, and run
-17 passed it on the partition, release 1.0's top and release 1.1's top,
+Nothing of releases 1.0 and 1.1 is open. Run 14 passed the sign-off command
+at both levels of release 1.0 and every measurement of the project's own,
+and run 17 passed it on the partition, release 1.0's top and release 1.1's top,
 with every measurement on both releases. The SRAM has a typical timing view
 only, so every figure on a path through an SRAM is an estimate, with a 10%
 derate on the macro. The typical corner's Liberty view of the top is not
