@@ -73,7 +73,7 @@ proc add_spare_group {row column x y with_flop} {
             set inst [odb::dbInst_create $block $master ${prefix}_${kind}_$index]
             foreach iterm [$inst getITerms] {
                 set mterm [$iterm getMTerm]
-                if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+                if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
                     $iterm connect $low
                 }
             }

@@ -91,6 +91,11 @@ foreach inst [[block] getInsts] {
     set input  [get_pins $name/A]
     set output [get_pins $name/X]
 
+    # A buffer that a port drives stands between that port and its logic,
+    # which sign-off asks of every switching port, so it stays.
+    set source [[$inst findITerm A] getNet]
+    if {$source ne "NULL" && [llength [$source getBTerms]]} continue
+
     set starts [lmap pin [get_fanin -to $input -startpoints_only] { get_full_name $pin }]
     set ends {}
     foreach pin [get_fanout -from $output -endpoints_only] {

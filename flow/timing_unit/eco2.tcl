@@ -137,7 +137,9 @@ foreach master_name $delay_cells {
 # -----------------------------------------------------------------------------
 
 # The grid covers the core. A point that falls on an SRAM or a partition,
-# with a channel's width around it, holds no group.
+# with a channel's width around it, moves to the nearest place beside it that
+# is still in its own grid cell, so that the strips along the SRAMs' edges
+# keep their groups. A point with no such place holds no group.
 set core [[block] getCoreArea]
 set core_box [list [expr {[$core xMin] / double($units)}] [expr {[$core yMin] / double($units)}] \
                    [expr {[$core xMax] / double($units)}] [expr {[$core yMax] / double($units)}]]
@@ -159,21 +161,55 @@ foreach inst [[block] getInsts] {
 proc on_macro {x y boxes} {
     foreach box $boxes {
         lassign $box x0 y0 x1 y1
-        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
             return 1
         }
     }
     return 0
 }
 
+# The place for a group within the cell {x0 y0 x1 y1}, or an empty list
+proc free_place {x y cell boxes} {
+    if {![on_macro $x $y $boxes]} {
+        return [list $x $y]
+    }
+    lassign $cell cell_x0 cell_y0 cell_x1 cell_y1
+    set best {}
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {!($x > $x0 && $x < $x1 && $y > $y0 && $y < $y1)} continue
+        foreach place [list [list $x0 $y] [list $x1 $y] [list $x $y0] [list $x $y1]] {
+            lassign $place px py
+            if {$px < $cell_x0 || $px > $cell_x1 || $py < $cell_y0 || $py > $cell_y1} continue
+            if {[on_macro $px $py $boxes]} continue
+            set distance [expr {abs($px - $x) + abs($py - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $px $py]
+            }
+        }
+    }
+    lrange $best 1 2
+}
+
+lassign $core_box core_x0 core_y0 core_x1 core_y1
+set cell_width  [expr {($core_x1 - $core_x0) / $columns}]
+set cell_height [expr {($core_y1 - $core_y0) / $rows}]
 set spares {}
 set group_count 0
+set moved_points 0
 foreach point [spare_points $core_box $columns $rows] {
     lassign $point row column x y
-    if {[on_macro $x $y $macro_boxes]} continue
-    lappend spares {*}[add_spare_group $row $column $x $y 1]
+    set cell [list [expr {$core_x0 + $column * $cell_width}] [expr {$core_y0 + $row * $cell_height}] \
+                   [expr {$core_x0 + ($column + 1) * $cell_width}] [expr {$core_y0 + ($row + 1) * $cell_height}]]
+    set place [free_place $x $y $cell $macro_boxes]
+    if {![llength $place]} continue
+    if {$place ne [list $x $y]} {
+        incr moved_points
+    }
+    lappend spares {*}[add_spare_group $row $column {*}$place 1]
     incr group_count
 }
+puts $log "grid points moved off macros $moved_points"
 puts $log [format "spare groups                %d, %d cells, %.1f um2" $group_count [llength $spares] [spare_area $spares]]
 
 global_connect
