@@ -81,6 +81,11 @@ foreach variable {DB DOC SDC PDK_ROOT} {
 set database $::env(DB)
 set document $::env(DOC)
 set sdc      $::env(SDC)
+
+# The releases give every input and output a minimum delay of 0 ns. A build
+# whose constraints give some inputs another names the budget table's column
+# that holds it.
+set min_column [expr {[info exists ::env(MIN_COLUMN)] ? $::env(MIN_COLUMN) : ""}]
 set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
 foreach file [list $database $document $sdc $cell_lib] {
@@ -630,9 +635,16 @@ foreach mode $modes {
                     set value [expr {[dict exists $delays $name max] ? [dict get $delays $name max] : "none"}]
                     mismatch "-max delays off the budget" "$name $value ns, budget $limit ns"
                 }
-                if {![dict exists $delays $name min] || abs([dict get $delays $name min]) > 0.0005} {
+                set least 0.0
+                if {$min_column ne ""} {
+                    if {![dict exists $row $min_column]} {
+                        error "the budget table has no column '$min_column'"
+                    }
+                    set least [dict get $row $min_column]
+                }
+                if {![dict exists $delays $name min] || abs([dict get $delays $name min] - $least) > 0.0005} {
                     set value [expr {[dict exists $delays $name min] ? [dict get $delays $name min] : "none"}]
-                    mismatch "-min delays other than 0" "$name $value ns"
+                    mismatch "-min delays off the budget" "$name $value ns, budget $least ns"
                 }
             }
         }

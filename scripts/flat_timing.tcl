@@ -203,11 +203,21 @@ if {$measure eq "timing"} {
 if {[catch {
     set sram_name [file rootname [file tail $sram_lib]]
     set srams [get_cells -hierarchical -filter "ref_name == $sram_name" *]
+    # The spare flip-flops of release 1.2 have their clock pins tied low by
+    # design, so they are no sinks of the tree.
     set sinks {}
+    set spares 0
     foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {[regexp {(^|/)spare_r\d+_c\d+_dff_\d+/} [get_full_name $pin]]} {
+            incr spares
+            continue
+        }
         if {[get_property [get_cells -of_objects $pin] ref_name] ne $sram_name} {
             lappend sinks $pin
         }
+    }
+    if {$spares} {
+        note "$spares spare flip-flops left out, their clock pins tied low"
     }
     set register_count [llength $sinks]
     set sram_count 0
