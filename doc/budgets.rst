@@ -186,14 +186,16 @@ in the ``shift`` constraints would keep every buffer. Release 1.0's
 constraints are unchanged, and the new figure is a patch that ``make``
 applies to a copy of them.
 
-Of the 401 hold buffers, 353 are candidates for removal, since every path
-through them starts at a registered bus input and ends at a register. ECO 2
-removed 228 of them (1,751.7 um2), each only where every register that it
-feeds keeps at least 0.05 ns of hold slack at both corners once its delay is
-taken off. The margin is the repair margin of 0.02 ns plus 0.03 ns for the
+Of the 401 hold buffers, 353 lie where every path through them starts at a
+registered bus input and ends at a register. The first of them behind each
+of the 172 registered inputs is driven by the port itself and stands as that
+port's buffer, which the sign-off command asks of every switching port, so
+it stays. That leaves 181 candidates, and ECO 2 removed all of them
+(1,591.5 um2), each only where every register that it feeds keeps at least
+0.05 ns of hold slack at both corners once its delay is taken off. The margin is the repair margin of 0.02 ns plus 0.03 ns for the
 wire that the merged net gains or loses. Hold in ``shift`` checks the same
 pins against the same minimum delay, so the check in ``func`` covers both
-modes. The partition keeps 173 hold buffers.
+modes. The partition keeps 220 hold buffers.
 
 At the top, timed with the partition's new views, two P0 inputs missed hold
 by the margin. Each was given a delay cell (``sky130_fd_sc_hd__dlygate4sd1_1``)

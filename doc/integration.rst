@@ -289,11 +289,11 @@ The figures of ECO 2's runs on the released databases are listed below.
 =================================  ===========  ===========
 Figure                             Release 1.1  Release 1.2
 =================================  ===========  ===========
-Partition hold buffers             401          173
+Partition hold buffers             401          220
 Partition utilization              60.8%        60.7%
-Top utilization                    54.5%        54.6%
+Top utilization                    54.5%        54.7%
 Spare groups in each partition     none         18
-Spare groups at the top            none         128
+Spare groups at the top            none         192
 =================================  ===========  ===========
 
 7.1 How a Metal-Only Fix Is Made

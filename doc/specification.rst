@@ -607,8 +607,11 @@ Level                  Core (um)            Grid     w/2 + h/2 (um)          Poi
 =====================  ===================  =======  ======================  ======
 
 The grid is given as columns x rows. At the top, a point that falls on an
-SRAM or a partition, or within 10 um of one, holds no group, which leaves
-128 of the 286 points. Each copy of the partition carries its own 18 groups.
+SRAM or a partition, or within 10 um of one, moves to the nearest place
+beside that macro that lies in its own grid cell, so that the strips along
+the SRAMs' edges keep their groups. A point with no such place holds no
+group. Of the 286 points, 128 are free, 64 move and 94 hold no group, which
+leaves 192 groups. Each copy of the partition carries its own 18 groups.
 
 13.3 Group
 ----------
@@ -670,13 +673,13 @@ level and the utilization before and after ECO 2 are listed below.
 Level                  Groups  Cells  Area (um2)  Before  After  Allowed
 =====================  ======  =====  ==========  ======  =====  ==============
 ``compare_partition``  18      162    1,283.7     60.8%   60.7%  57.0 to 61.0%
-``timing_unit``        128     1,152  9,128.8     54.5%   54.6%  51.0 to 55.0%
+``timing_unit``        192     1,728  13,693.1    54.5%   54.7%  51.0 to 55.0%
 =====================  ======  =====  ==========  ======  =====  ==============
 
 At 60.8%, the partition had about 790 um2 of room below 61.0% before ECO 2,
 less than its 18 groups need. The hold buffers that ECO 2 removes
-(1,751.7 um2, Partition Budgets and Bus Plan, section 2.5) made the rest,
-and the room measured after their removal was 2,513.2 um2. Had it still
+(1,591.5 um2, Partition Budgets and Bus Plan, section 2.5) made the rest,
+and the room measured after their removal was 2,353.0 um2. Had it still
 fallen short, a flip-flop would have been left out of every other group
 first, and the distance goal would have been loosened only after that.
 Neither was needed.
