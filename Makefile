@@ -260,8 +260,8 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
 # Release 1.1 takes ECO 1's top, in build/handoff_eco1, with these partition
-# views.
-handoff: $(addprefix handoff-,$(LEVELS)) handoff-eco1
+# views. Release 1.2 has both levels of ECO 2 in build/handoff_eco2.
+handoff: $(addprefix handoff-,$(LEVELS)) handoff-eco1 handoff-eco2
 gds: $(addprefix gds-,$(LEVELS))
 
 # -----------------------------------------------------------------------------
@@ -336,7 +336,7 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call ci_rules,$(level))))
 
-ci-function: $(addprefix ci-function-,$(LEVELS)) ci-function-eco1
+ci-function: $(addprefix ci-function-,$(LEVELS)) ci-function-eco1 ci-function-eco2
 ci-early:    $(addprefix ci-early-,$(LEVELS))
 ci-slack:    $(addprefix ci-slack-,$(LEVELS))
 
@@ -353,22 +353,45 @@ ci-eco1: eco1
 	scripts/check_stage_slack.sh timing_unit_eco1 $(ECO1)/final/final.rpt
 	$(MAKE) equiv-timing_unit $(ECO1_LEVEL)
 
+# ECO 2: the sources' checks of both configurations, then both levels of the
+# ECO through routing and fill, their slack, the early checks on the ECO
+# databases and the equivalence of both netlists with their RTL
+CI_ECO2_CHECKS ?= lock,design,bench
+
+ci-function-eco2: eco1-source eco2-source
+	signoff run signoff/compare_partition_eco2.toml --only $(CI_ECO2_CHECKS) -j $(CI_SIDE_THREADS) --out $(SIGNOFF_OUT)/ci_eco2_partition
+	signoff run signoff/timing_unit_eco2.toml --only $(CI_ECO2_CHECKS) -j $(CI_SIDE_THREADS) --out $(SIGNOFF_OUT)/ci_eco2_top
+
+ci-eco2: eco2
+	scripts/check_stage_slack.sh compare_partition_eco2 $(ECO2_PARTITION)/final/final.rpt
+	scripts/check_stage_slack.sh timing_unit_eco2 $(ECO2_TOP)/final/final.rpt
+	signoff run signoff/compare_partition_eco2.toml --early $(ECO2_PARTITION)/eco/eco.def -j $(THREADS) \
+	  --out $(SIGNOFF_OUT)/early_eco2_partition
+	signoff run signoff/timing_unit_eco2.toml --early $(ECO2_TOP)/eco/eco.def -j $(THREADS) --out $(SIGNOFF_OUT)/early_eco2_top
+	$(MAKE) equiv $(ECO2_LEVEL)
+
 # The flow runs at full size through its last stage at every level, beside
 # the checks that need only the sources. The top's function checks take
 # longest, so they keep most threads; the flow keeps THREADS.
 CI_TOP_THREADS  ?= 6
 CI_SIDE_THREADS ?= 2
 
+# Once the releases' layouts are routed, their checks, ECO 1 and ECO 2 run
+# side by side, and ECO 2's partition starts beside ECO 1's top.
+CI_ECO_THREADS ?= 4
+
+ci-release-checks:
+	$(MAKE) ci-slack check-floorplan ci-early equiv measure
+
 ci-layout:
 	$(MAKE) $(LAST_STAGE) abstract
-	$(MAKE) ci-slack check-floorplan ci-early equiv measure
-	$(MAKE) ci-eco1
+	$(MAKE) -j 3 ci-release-checks ci-eco1 ci-eco2 THREADS=$(CI_ECO_THREADS)
 
 ci:
-	$(MAKE) -j 4 ci-layout ci-function-timing_unit ci-function-compare_partition ci-function-eco1 \
+	$(MAKE) -j 5 ci-layout ci-function-timing_unit ci-function-compare_partition ci-function-eco1 ci-function-eco2 \
 	  ci_timing_unit_threads=$(CI_TOP_THREADS) ci_compare_partition_threads=$(CI_SIDE_THREADS)
 
-.PHONY: ci ci-function ci-early ci-slack ci-layout ci-eco1 ci-function-eco1
+.PHONY: ci ci-function ci-early ci-slack ci-layout ci-release-checks ci-eco1 ci-function-eco1 ci-eco2 ci-function-eco2
 
 # -----------------------------------------------------------------------------
 # Picture for the README
@@ -541,13 +564,48 @@ endef
 
 $(foreach corner,$(MEASURE_CORNERS),$(foreach mode,$(MEASURE_MODES),$(eval $(call liberty_rules,$(corner),$(mode)))))
 
-# Bus plan and budgets against the partition's pins, stations and SDC
+# Bus plan and budgets against the partition's pins, stations and SDC. The
+# releases give every input a minimum delay of 0 ns, and ECO 2 gives the
+# registered bus inputs the one in the budget table's minimum column.
+PARTITION_SDC     ?= constraints/compare_partition.sdc
+BUDGET_MIN_COLUMN ?=
+
 $(MEASURE_DIR)/budgets/compare_partition.txt: $(call measure_db,compare_partition) doc/budgets.rst \
-    constraints/compare_partition.sdc scripts/check_budgets.tcl
+    $(PARTITION_SDC) scripts/check_budgets.tcl
 	@mkdir -p $(@D)
 	@rm -f $@
-	@DB=$< DOC=doc/budgets.rst SDC=constraints/compare_partition.sdc SUMMARY=$@ \
+	@DB=$< DOC=doc/budgets.rst SDC=$(PARTITION_SDC) MIN_COLUMN="$(BUDGET_MIN_COLUMN)" SUMMARY=$@ \
 	  $(call measure_command,scripts/check_budgets.tcl,$(@:.txt=.log)) || true
+
+# Hold at every partition input: flat, at each of the four copies, and for
+# the partition alone against its budgets
+# $(1) flat or alone, $(2) corner, $(3) mode
+define input_hold_rules
+$(MEASURE_DIR)/inputs/$(1)_$(2)_$(3).txt: $(MEASURE_NETLISTS) $(MEASURE_SPEFS) $(SRAM_LIB) constraints/timing_unit.sdc \
+    $(PARTITION_SDC) scripts/input_hold.tcl
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	@SCOPE=$(subst alone,partition,$(1)) CORNER=$(2) MODE=$(3) SUMMARY=$$@ TABLE=$$(@:.txt=.csv) SRAM_LIB=$(SRAM_LIB) \
+	  SDC=$(if $(filter flat,$(1)),constraints/timing_unit.sdc,$(PARTITION_SDC)) \
+	  TOP_NETLIST=$(call measure_netlist,timing_unit) PARTITION_NETLIST=$(call measure_netlist,compare_partition) \
+	  TOP_SPEF=$(call measure_spef,timing_unit,$(2)) PARTITION_SPEF=$(call measure_spef,compare_partition,$(2)) \
+	  $$(call measure_command,scripts/input_hold.tcl,$$(@:.txt=.log)) || true
+endef
+
+$(foreach scope,flat alone,$(foreach corner,$(MEASURE_CORNERS),$(foreach mode,$(MEASURE_MODES), \
+  $(eval $(call input_hold_rules,$(scope),$(corner),$(mode))))))
+
+# Distance from every register to its nearest spare group, and the spare list
+# $(1) level
+define spare_rules
+$(MEASURE_DIR)/spares/$(1).txt: $(call measure_db,$(1)) scripts/spare_report.tcl signoff/pending
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	@LEVEL=$(1) DB=$$< PENDING=signoff/pending SUMMARY=$$@ LIST=$$(@:.txt=.csv) \
+	  $$(call measure_command,scripts/spare_report.tcl,$$(@:.txt=.log)) || true
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call spare_rules,$(level))))
 
 # Gate-level simulation of both levels' netlists
 $(MEASURE_DIR)/gate/probes.svh: $(MEASURE_NETLISTS) scripts/gate_probes.tcl
@@ -571,6 +629,9 @@ BUDGET_SUMMARIES  := $(MEASURE_DIR)/budgets/compare_partition.txt
 GATE_SUMMARIES    := $(MEASURE_DIR)/gate/summary.txt
 X_SUMMARIES       := $(XCHECK_DIR)/summary.txt
 LIBERTY_SUMMARIES := $(foreach corner,$(MEASURE_CORNERS),$(foreach mode,$(MEASURE_MODES),$(LIBERTY_DIR)/$(corner)_$(mode).txt))
+INPUT_SUMMARIES   := $(foreach scope,flat alone,$(foreach corner,$(MEASURE_CORNERS),$(foreach mode,$(MEASURE_MODES),\
+                       $(MEASURE_DIR)/inputs/$(scope)_$(corner)_$(mode).txt)))
+SPARE_SUMMARIES   := $(foreach level,$(LEVELS),$(MEASURE_DIR)/spares/$(level).txt)
 
 flat-timing: $(FLAT_SUMMARIES)
 	$(call judge_summaries,$^)
@@ -596,15 +657,21 @@ xcheck: $(X_SUMMARIES)
 liberty-check: $(LIBERTY_SUMMARIES)
 	$(call judge_summaries,$^)
 
+input-hold: $(INPUT_SUMMARIES)
+	$(call judge_summaries,$^)
+
+spare-report: $(SPARE_SUMMARIES)
+	$(call judge_summaries,$^)
+
 measure: $(FLAT_SUMMARIES) $(CLOCK_SUMMARIES) $(HOLD_SUMMARIES) $(USAGE_SUMMARIES) $(BUDGET_SUMMARIES) \
-         $(GATE_SUMMARIES) $(X_SUMMARIES) $(LIBERTY_SUMMARIES)
+         $(GATE_SUMMARIES) $(X_SUMMARIES) $(LIBERTY_SUMMARIES) $(INPUT_SUMMARIES)
 	$(call judge_summaries,$^)
 
 clean-measure:
 	rm -rf $(BUILD)/measure $(BUILD)/xcheck
 
 .PHONY: flat-timing clock-skew hold-share utilization check-budgets gate-latency xcheck liberty-check measure \
-        clean-measure
+        input-hold spare-report clean-measure
 
 # -----------------------------------------------------------------------------
 # Bus plan figures
@@ -633,26 +700,51 @@ feeds: $(BUILD)/timing_unit/$(LAST_STAGE)/$(LAST_STAGE).odb
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# Every level from a clean build to GDS, then the sign-off command at each
-# level, the partition first because the top's levels check reads its run,
-# then the project's own measurements. Every step runs, and the target fails
-# at the end if any of them failed.
-signoff:
-	$(MAKE) clean
-	$(MAKE) $(LAST_STAGE) abstract handoff feeds eco1
+# Every level of every release from a clean build to GDS, then the sign-off
+# command on each configuration and the project's own measurements. The two
+# partitions run first, side by side, because each top's levels check reads
+# its partition's run, and then the three tops beside the measurements of
+# release 1.2 and the checks of the earlier releases. Every step runs, and
+# the target fails at the end if any of them failed.
+#
+# Two runs that record at once could each rewrite runs/signoff.csv over the
+# other, so only ECO 2's configurations record here, one in each phase. The
+# earlier releases' runs compare their figures with those recorded.
+SIGNOFF_PARTITION_THREADS ?= 7
+SIGNOFF_TOP_THREADS       ?= 3
+SIGNOFF_LOG               := $(BUILD)/signoff_logs
+
+signoff-run-%:
+	@mkdir -p $(SIGNOFF_LOG)
+	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(if $(filter %_eco2,$*),--record) \
+	  > $(SIGNOFF_LOG)/$*.log 2>&1; status=$$?; tail -3 $(SIGNOFF_LOG)/$*.log; exit $$status
+
+signoff-partitions: signoff-run-compare_partition signoff-run-compare_partition_eco2
+signoff-tops:       signoff-run-timing_unit signoff-run-timing_unit_eco1 signoff-run-timing_unit_eco2
+
+# The measurements of releases 1.0 and 1.1 and the restart mutants, as in
+# their own sign-off
+signoff-earlier:
 	status=0; \
-	signoff run signoff/compare_partition.toml -j $(THREADS) --record || status=1; \
-	signoff run signoff/timing_unit.toml -j $(THREADS) --record || status=1; \
-	signoff run signoff/timing_unit_eco1.toml -j $(THREADS) --record || status=1; \
-	$(MAKE) -k measure scan-sim equiv check-floorplan || status=1; \
-	$(MAKE) measure-eco1 || status=1; \
-	$(MAKE) eco1-mutants || status=1; \
+	$(MAKE) -k measure scan-sim equiv check-floorplan THREADS=1 || status=1; \
+	$(MAKE) measure-eco1 THREADS=1 || status=1; \
+	$(MAKE) eco1-mutants THREADS=1 || status=1; \
 	exit $$status
 
-.PHONY: signoff
+signoff:
+	$(MAKE) clean
+	$(MAKE) $(LAST_STAGE) abstract handoff feeds eco1 eco2
+	status=0; \
+	$(MAKE) -k -j 2 signoff-partitions SIGNOFF_THREADS=$(SIGNOFF_PARTITION_THREADS) || status=1; \
+	$(MAKE) -k -j 5 signoff-tops measure-eco2 signoff-earlier SIGNOFF_THREADS=$(SIGNOFF_TOP_THREADS) THREADS=1 \
+	  MEASURE_JOBS=3 || status=1; \
+	exit $$status
+
+.PHONY: signoff signoff-partitions signoff-tops signoff-earlier
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS) timing_unit_eco1 handoff handoff_eco1 measure measure_eco1 xcheck)
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) timing_unit_eco1 eco2 handoff handoff_eco1 handoff_eco2 measure measure_eco1 \
+	  measure_eco2 xcheck)
 
 # -----------------------------------------------------------------------------
 # Scan
@@ -676,13 +768,14 @@ $(call level_dir,$(1))/scan_sim/netlist.v: $(call level_dir,$(1))/$(SCAN_SIM_STA
 endef
 $(foreach level,$(LEVELS),$(eval $(call scan_sim_netlist_rules,$(level))))
 
-$(BUILD)/compare_partition/scan_sim/verdict.txt: $(BUILD)/compare_partition/scan_sim/netlist.v \
-                                                 $(BUILD)/compare_partition/place/scan_chains.csv $(SCAN_SIM_FILES)
+# An ECO keeps the chains, so every level folder takes its release's chains.
+$(call level_dir,compare_partition)/scan_sim/verdict.txt: $(call level_dir,compare_partition)/scan_sim/netlist.v \
+                                           $(BUILD)/compare_partition/place/scan_chains.csv $(SCAN_SIM_FILES)
 	scripts/scan_sim.sh $(@D) $(wordlist 1,2,$^)
 
 $(call level_dir,timing_unit)/scan_sim/verdict.txt: $(call level_dir,timing_unit)/scan_sim/netlist.v \
                                            $(BUILD)/timing_unit/place/scan_chains.csv \
-                                           $(BUILD)/compare_partition/scan_sim/netlist.v \
+                                           $(call level_dir,compare_partition)/scan_sim/netlist.v \
                                            $(BUILD)/compare_partition/place/scan_chains.csv $(SCAN_SIM_FILES)
 	scripts/scan_sim.sh $(@D) $(wordlist 1,4,$^)
 
@@ -851,6 +944,217 @@ ECO1_MUTANTS ?=
 eco1-mutants: $(ECO1_SOURCE)/design.json
 	eco/eco1/mutants/run.sh $(ECO1_MUTANTS)
 .PHONY: eco1-mutants
+
+# -----------------------------------------------------------------------------
+# ECO 2
+# -----------------------------------------------------------------------------
+
+# Spare groups at both levels of release 1.1, with room in the partition from
+# the hold buffers of its registered bus inputs, whose minimum delay the
+# patches of eco/eco2 raise. Both ECO levels sit side by side in build/eco2,
+# so that the top's scripts find the ECO's partition views where they look
+# for a partition's views. The constraints and scripts are copied with the
+# patches applied, and the partition's final stage runs from that copy.
+ECO2           := $(BUILD)/eco2
+ECO2_SOURCE    := $(ECO2)/source
+ECO2_PATCHES   := $(sort $(wildcard eco/eco2/*.patch))
+ECO2_PARTITION := $(ECO2)/compare_partition
+ECO2_TOP       := $(ECO2)/timing_unit
+ECO2_SDC       := $(ECO2_SOURCE)/constraints/compare_partition.sdc
+ECO2_SCRIPTS   := flow/common/eco.tcl flow/common/spares.tcl
+
+$(ECO2_SOURCE)/inputs.sha: $(wildcard constraints/* flow/*/*) $(ECO2_PATCHES) FORCE
+	$(hash_inputs)
+
+$(ECO2_SDC): $(ECO2_SOURCE)/inputs.sha
+	rm -rf $(ECO2_SOURCE)/constraints $(ECO2_SOURCE)/flow
+	cp -r constraints flow $(ECO2_SOURCE)/
+	for patch in $(ECO2_PATCHES); do patch -s -p1 -d $(ECO2_SOURCE) < $$patch || exit 1; done
+
+eco2-source: $(ECO2_SDC)
+.PHONY: eco2-source
+
+# The ECO changes no function, so each level's synthesized netlist is that of
+# the release it starts from.
+$(ECO2_PARTITION)/synth/netlist.v: $(BUILD)/compare_partition/synth/netlist.v
+$(ECO2_TOP)/synth/netlist.v: $(ECO1)/synth/netlist.v
+$(ECO2_PARTITION)/synth/netlist.v $(ECO2_TOP)/synth/netlist.v:
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Partition: release 1.0's routed database, hold buffers out and spares in
+$(ECO2_PARTITION)/eco/inputs.sha: $(call level_scripts,compare_partition) flow/compare_partition/eco2.tcl $(ECO2_SCRIPTS) \
+                                  $(BUILD)/compare_partition/final/final.odb $(ECO2_SDC) FORCE
+	$(hash_inputs)
+
+$(ECO2_PARTITION)/eco/eco.odb: $(ECO2_PARTITION)/eco/inputs.sha
+	BUILD_DIR=$(ECO2_PARTITION) ECO_SDC=$(abspath $(ECO2_SDC)) \
+	  $(call pnr_recipe,flow/compare_partition/eco2.tcl,$(ECO2_PARTITION)/eco/eco.log)
+
+$(ECO2_PARTITION)/final/inputs.sha: $(call level_scripts,compare_partition) flow/compare_partition/final.tcl $(ECO2_SDC) \
+                                    $(ECO2_PARTITION)/eco/eco.odb FORCE
+	$(hash_inputs)
+
+$(ECO2_PARTITION)/final/final.odb: $(ECO2_PARTITION)/final/inputs.sha
+	BUILD_DIR=$(ECO2_PARTITION) \
+	  $(call pnr_recipe,$(ECO2_SOURCE)/flow/compare_partition/final.tcl,$(ECO2_PARTITION)/final/final.log)
+
+eco2/compare_partition_lefs := $(compare_partition_lefs)
+eco2/compare_partition_gds  := $(compare_partition_gds)
+$(eval $(call gds_rules,eco2/compare_partition))
+
+# The partition's views, from its ECO 2 database and constraints
+ECO2_PARTITION_VIEWS := $(ECO2_PARTITION)/abstract
+ECO2_PARTITION_LEF   := $(ECO2_PARTITION_VIEWS)/compare_partition.lef
+ECO2_PARTITION_LIBS  := $(foreach corner,$(CORNERS),$(ECO2_PARTITION_VIEWS)/compare_partition_$(corner).lib)
+
+$(ECO2_PARTITION_VIEWS)/inputs.sha: $(call level_scripts,compare_partition) flow/compare_partition/abstract.tcl \
+                                    $(ECO2_PARTITION)/final/final.odb $(ECO2_SDC) FORCE
+	$(hash_inputs)
+
+$(ECO2_PARTITION_LEF): $(ECO2_PARTITION_VIEWS)/inputs.sha
+	BUILD_DIR=$(ECO2_PARTITION) VIEW=lef ABSTRACT_STAGE=final \
+	  $(call pnr_recipe,flow/compare_partition/abstract.tcl,$(@D)/lef.log)
+
+$(ECO2_PARTITION_VIEWS)/compare_partition_%.lib: $(ECO2_PARTITION_VIEWS)/inputs.sha
+	grep -v set_driving_cell $(ECO2_SDC) > $(@D)/views_$*.sdc
+	BUILD_DIR=$(ECO2_PARTITION) VIEW=$* VIEW_SDC=$(abspath $(@D)/views_$*.sdc) ABSTRACT_STAGE=final \
+	  $(call pnr_recipe,flow/compare_partition/abstract.tcl,$(@D)/lib_$*.log)
+
+eco2-partition: $(ECO2_PARTITION)/final/final.gds $(ECO2_PARTITION_LEF) $(ECO2_PARTITION_LIBS) \
+                $(ECO2_PARTITION)/synth/netlist.v
+.PHONY: eco2-partition
+
+# Top: release 1.1's routed database, P0's delay cells and spares in, timed
+# with the ECO's partition views
+ECO2_TOP_VIEWS := $(ECO2_PARTITION_LEF) $(ECO2_PARTITION_LIBS)
+
+$(ECO2_TOP)/eco/inputs.sha: $(call level_scripts,timing_unit) flow/timing_unit/eco2.tcl $(ECO2_SCRIPTS) \
+                            $(ECO1)/final/final.odb $(ECO2_TOP_VIEWS) FORCE
+	$(hash_inputs)
+
+$(ECO2_TOP)/eco/eco.odb: $(ECO2_TOP)/eco/inputs.sha
+	BUILD_DIR=$(ECO2_TOP) $(call pnr_recipe,flow/timing_unit/eco2.tcl,$(ECO2_TOP)/eco/eco.log)
+
+$(ECO2_TOP)/final/inputs.sha: $(call level_scripts,timing_unit) flow/timing_unit/final.tcl $(ECO2_TOP)/eco/eco.odb \
+                              $(ECO2_TOP_VIEWS) FORCE
+	$(hash_inputs)
+
+$(ECO2_TOP)/final/final.odb: $(ECO2_TOP)/final/inputs.sha
+	BUILD_DIR=$(ECO2_TOP) $(call pnr_recipe,flow/timing_unit/final.tcl,$(ECO2_TOP)/final/final.log)
+
+eco2/timing_unit_lefs := $(abspath $(SRAM_LEF) $(ECO2_PARTITION_LEF))
+eco2/timing_unit_gds  := $(SRAM_GDS) $(ECO2_PARTITION)/final/final.gds
+$(eval $(call gds_rules,eco2/timing_unit))
+
+# Views of the ECO's top, as for the releases
+ECO2_TOP_ABSTRACT := $(ECO2_TOP)/abstract
+ECO2_TOP_LEF      := $(ECO2_TOP_ABSTRACT)/timing_unit.lef
+ECO2_TOP_LIBS     := $(foreach corner,$(CORNERS),$(ECO2_TOP_ABSTRACT)/timing_unit_$(corner).lib)
+
+$(ECO2_TOP_ABSTRACT)/inputs.sha: $(call level_scripts,timing_unit) flow/timing_unit/abstract.tcl \
+                                 $(ECO2_TOP)/final/final.odb $(ECO2_TOP_VIEWS) FORCE
+	$(hash_inputs)
+
+$(ECO2_TOP_LEF): $(ECO2_TOP_ABSTRACT)/inputs.sha
+	BUILD_DIR=$(ECO2_TOP) VIEW=lef ABSTRACT_STAGE=final \
+	  $(call pnr_recipe,flow/timing_unit/abstract.tcl,$(@D)/lef.log)
+
+$(ECO2_TOP_ABSTRACT)/timing_unit_%.lib: $(ECO2_TOP_ABSTRACT)/inputs.sha
+	grep -v set_driving_cell constraints/timing_unit.sdc > $(@D)/views_$*.sdc
+	BUILD_DIR=$(ECO2_TOP) VIEW=$* VIEW_SDC=$(abspath $(@D)/views_$*.sdc) ABSTRACT_STAGE=final \
+	  $(call pnr_recipe,flow/timing_unit/abstract.tcl,$(@D)/lib_$*.log)
+
+eco2: eco2-partition $(ECO2_TOP)/final/final.gds $(ECO2_TOP)/synth/netlist.v
+.PHONY: eco2
+
+# -----------------------------------------------------------------------------
+# ECO 2 hand-off
+# -----------------------------------------------------------------------------
+
+# Release 1.2's views at both levels under plain names, with the list of
+# spare cells of each level
+ECO2_HANDOFF := $(BUILD)/handoff_eco2
+
+eco2_compare_partition_dir  := $(ECO2_PARTITION)
+eco2_compare_partition_lef  := $(ECO2_PARTITION_LEF)
+eco2_compare_partition_libs := $(ECO2_PARTITION_VIEWS)
+eco2_compare_partition_flow := $(ECO2_SOURCE)/flow
+eco2_timing_unit_dir        := $(ECO2_TOP)
+eco2_timing_unit_lef        := $(ECO2_TOP_LEF)
+eco2_timing_unit_libs       := $(ECO2_TOP_ABSTRACT)
+eco2_timing_unit_flow       := flow
+
+# $(1) level
+define eco2_handoff_rules
+$(ECO2_HANDOFF)/$(1)/$(1).gds: $(eco2_$(1)_dir)/final/final.gds
+$(ECO2_HANDOFF)/$(1)/$(1).lef: $(eco2_$(1)_lef)
+$(ECO2_HANDOFF)/$(1)/$(1).gds $(ECO2_HANDOFF)/$(1)/$(1).lef:
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(ECO2_HANDOFF)/$(1)/$(1).v: $(eco2_$(1)_dir)/final/final.odb
+	@mkdir -p $$(@D)
+	cp $(eco2_$(1)_dir)/final/final.v $$@
+
+$(ECO2_HANDOFF)/$(1)/$(1)_%.lib: $(eco2_$(1)_libs)/$(1)_%.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(ECO2_HANDOFF)/$(1)/$(1)_%.spef: $(eco2_$(1)_dir)/final/final.odb
+	@mkdir -p $$(@D)
+	cp $(eco2_$(1)_dir)/final/final_$$*.spef $$@
+
+# The partition's constraints are the patched copy's, which the copy of its
+# scripts reads.
+$(ECO2_HANDOFF)/$(1)/$(1)_%.sdc: $(eco2_$(1)_dir)/final/final.odb flow/common/mode_sdc.tcl $(ECO2_SDC)
+	@mkdir -p $$(@D)
+	LEVEL=$(1) BUILD_DIR=$(eco2_$(1)_dir) SIGNOFF_MODE=$$* SDC_OUT=$$(abspath $$@) \
+	  $$(call pnr_recipe,$(eco2_$(1)_flow)/common/mode_sdc.tcl,$(eco2_$(1)_dir)/final/mode_$$*_sdc.log)
+
+$(ECO2_HANDOFF)/$(1)/$(1)_spares.csv: $(eco2_$(1)_dir)/final/final.odb scripts/spare_report.tcl signoff/pending
+	@mkdir -p $$(@D)
+	LEVEL=$(1) DB=$(eco2_$(1)_dir)/final/final.odb PENDING=signoff/pending LIST=$$(abspath $$@) \
+	  SUMMARY=$(eco2_$(1)_dir)/final/spares.txt \
+	  $$(call measure_command,scripts/spare_report.tcl,$(eco2_$(1)_dir)/final/spares.log)
+
+handoff-eco2-$(1): $(addprefix $(ECO2_HANDOFF)/$(1)/$(1),.gds .lef .v _func.sdc _shift.sdc _spares.csv) \
+                   $(foreach corner,$(CORNERS),$(ECO2_HANDOFF)/$(1)/$(1)_$(corner).lib $(ECO2_HANDOFF)/$(1)/$(1)_$(corner).spef)
+.PHONY: handoff-eco2-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call eco2_handoff_rules,$(level))))
+handoff-eco2: $(addprefix handoff-eco2-,$(LEVELS))
+.PHONY: handoff-eco2
+
+# Both levels of release 1.2 with their spare groups marked
+doc-picture-eco2: $(ECO2_TOP)/final/final.odb $(ECO2_PARTITION)/final/final.odb
+	BUILD_DIR=$(ECO2_TOP) STAGE=final PIXELS=1000 PICTURE=$(abspath doc/images/timing_unit_eco2.png) \
+	  HIGHLIGHT="spare_*" LEFS="$(eco2/timing_unit_lefs)" QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) -gui -no_splash -exit flow/common/picture.tcl > $(ECO2_TOP)/doc_picture.log 2>&1
+	BUILD_DIR=$(ECO2_PARTITION) STAGE=final PIXELS=450 PICTURE=$(abspath doc/images/compare_partition_eco2.png) \
+	  HIGHLIGHT="spare_*" LEFS="$(compare_partition_lefs)" QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) -gui -no_splash -exit flow/common/picture.tcl > $(ECO2_PARTITION)/doc_picture.log 2>&1
+
+.PHONY: doc-picture-eco2
+
+# -----------------------------------------------------------------------------
+# ECO 2 measurements
+# -----------------------------------------------------------------------------
+
+# The project's own measurements, equivalence and scan simulation on both ECO
+# levels, the spare distance report at each level, and the hold at every
+# partition input. The partition's budgets are read from the patched copy.
+ECO2_LEVEL = compare_partition_DIR=$(ECO2_PARTITION) timing_unit_DIR=$(ECO2_TOP) timing_unit_RTL="$(ECO1_RTL)" \
+             MEASURE_DIR=$(BUILD)/measure_eco2/$(MEASURE_STAGE) XCHECK_DIR=$(ECO2_TOP)/xcheck \
+             PARTITION_SDC=$(ECO2_SDC) BUDGET_MIN_COLUMN="-min (ns)"
+
+MEASURE_JOBS ?= 1
+
+measure-eco2: eco2
+	$(MAKE) -k -j $(MEASURE_JOBS) measure spare-report scan-sim equiv check-floorplan $(ECO2_LEVEL)
+
+.PHONY: measure-eco2
 
 # -----------------------------------------------------------------------------
 # Protocol models
