@@ -618,6 +618,7 @@ check "scan chains" {
     set scan_flops {}
     set problems   {}
     set kept       0
+    set spares     0
     foreach inst $cells {
         set name [$inst getName]
         switch [flop_kind [$inst getMaster]] {
@@ -628,6 +629,11 @@ check "scan chains" {
                 }
             }
             plain {
+                # Spare flip-flops are on no chain by design.
+                if {[regexp {^spare_r\d+_c\d+_dff_\d+$} $name]} {
+                    incr spares
+                    continue
+                }
                 incr kept
                 if {![matches_kept $name]} {
                     lappend problems "$name is a plain flop off the chains"
@@ -735,6 +741,9 @@ check "scan chains" {
 
     set figure [format "%d chains (%s), %d of %d scan flops stitched, %d kept plain, at most %d a chain" \
         [llength $ports] [join $lengths {; }] $stitched [dict size $scan_flops] $kept $chain_length_limit]
+    if {$spares} {
+        append figure ", $spares spare flip-flops off the chains"
+    }
     if {[llength $ports] == 0} {
         lappend problems "no scan_in port"
     }
