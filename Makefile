@@ -1130,10 +1130,10 @@ handoff-eco2: $(addprefix handoff-eco2-,$(LEVELS))
 # Both levels of release 1.2 with their spare groups marked
 doc-picture-eco2: $(ECO2_TOP)/final/final.odb $(ECO2_PARTITION)/final/final.odb
 	BUILD_DIR=$(ECO2_TOP) STAGE=final PIXELS=1000 PICTURE=$(abspath doc/images/timing_unit_eco2.png) \
-	  HIGHLIGHT="spare_*" LEFS="$(eco2/timing_unit_lefs)" QT_QPA_PLATFORM=offscreen \
+	  AREA="0 0 4032.36 1599.36" HIGHLIGHT="spare_*" LEFS="$(eco2/timing_unit_lefs)" QT_QPA_PLATFORM=offscreen \
 	  $(VIEWER) -gui -no_splash -exit flow/common/picture.tcl > $(ECO2_TOP)/doc_picture.log 2>&1
 	BUILD_DIR=$(ECO2_PARTITION) STAGE=final PIXELS=450 PICTURE=$(abspath doc/images/compare_partition_eco2.png) \
-	  HIGHLIGHT="spare_*" LEFS="$(compare_partition_lefs)" QT_QPA_PLATFORM=offscreen \
+	  AREA="0 0 276.46 1496.00" HIGHLIGHT="spare_*" LEFS="$(compare_partition_lefs)" QT_QPA_PLATFORM=offscreen \
 	  $(VIEWER) -gui -no_splash -exit flow/common/picture.tcl > $(ECO2_PARTITION)/doc_picture.log 2>&1
 
 .PHONY: doc-picture-eco2
