@@ -67,11 +67,12 @@ views: $(SRAM_LEF) $(SRAM_LIB)
 # -----------------------------------------------------------------------------
 
 # A stamp is rewritten only when the hash of its inputs changes, so a stage
-# reruns on new content, not on new file dates.
+# reruns on new content, not on new file dates. Each shell hashes into a file
+# of its own, because makes that run side by side check the same stamps.
 define hash_inputs
 	@mkdir -p $(@D)
-	@{ echo '$(TOOL_VERSIONS) $(SIGNOFF_MODE)'; cat $(filter-out FORCE,$^); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ echo '$(TOOL_VERSIONS) $(SIGNOFF_MODE)'; cat $(filter-out FORCE,$^); } | sha256sum > $@.new.$$$$; \
+	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 FORCE:
