@@ -13,6 +13,20 @@ compare_partition,setup_slack_ns,0.206727
 compare_partition,synth_cells,18794
 compare_partition,timed_endpoints,17688
 compare_partition,wire_length_um,1.2379e+06
+compare_partition_eco2,bench_cycles,4296
+compare_partition_eco2,bench_refill_rate,1
+compare_partition_eco2,cell_area_um2,232870
+compare_partition_eco2,core_area_um2,394181
+compare_partition_eco2,die_area_um2,413584
+compare_partition_eco2,excepted_endpoints,0
+compare_partition_eco2,exceptions,1
+compare_partition_eco2,hold_slack_ns,0.099532
+compare_partition_eco2,period_ns,10
+compare_partition_eco2,power_mw,20.3367
+compare_partition_eco2,setup_slack_ns,0.209301
+compare_partition_eco2,synth_cells,18794
+compare_partition_eco2,timed_endpoints,17688
+compare_partition_eco2,wire_length_um,1.23751e+06
 timing_unit,bench_cycles,4296
 timing_unit,bench_refill_rate,1
 timing_unit,cell_area_um2,212653
