@@ -284,7 +284,8 @@ x_um, y_um  location of the cell in the level, in um
 group       the group, as ``rR_cC``
 ==========  ==================================================================
 
-The figures of ECO 2's runs on the released databases are listed below.
+The figures that moved are listed below (release 1.1 from run 16, release
+1.2 from run 18, flat timing with extracted parasitics unless marked).
 
 =================================  ===========  ===========
 Figure                             Release 1.1  Release 1.2
@@ -294,7 +295,16 @@ Partition utilization              60.8%        60.7%
 Top utilization                    54.5%        54.7%
 Spare groups in each partition     none         18
 Spare groups at the top            none         192
+Hold, fast corner, both modes      +0.100 ns    +0.052 ns
+Hold, top's own sign-off           +0.132 ns    +0.049 ns
+Top's cell area, sign-off          219,637 um2  233,348 um2
+Power, workload run                195.25 mW    195.18 mW
 =================================  ===========  ===========
+
+Setup did not move (+0.091 ns at the slow corner in ``func``), nor did the
+insertion delay, skew or IR drop beyond a few picoseconds or hundredths of
+a percent. The Liberty check of section 1.1 on release 1.2's views gave the
+same worst differences as on the earlier releases.
 
 7.1 How a Metal-Only Fix Is Made
 --------------------------------
@@ -348,7 +358,10 @@ tie net holds it in reset.
 Nothing of releases 1.0 and 1.1 is open. Run 14 passed the sign-off command
 at both levels of release 1.0 and every measurement of the project's own,
 and run 17 passed it on the partition, release 1.0's top and release 1.1's top,
-with every measurement on both releases. The SRAM has a typical timing view
+with every measurement on both releases. Run 18 passed the sign-off command
+on both levels of release 1.2 and every measurement on its layout, on a
+development build; a whole sign-off from a clean checkout of release 1.2
+is still to run. The SRAM has a typical timing view
 only, so every figure on a path through an SRAM is an estimate, with a 10%
 derate on the macro. The typical corner's Liberty view of the top is not
 compared with flat timing.

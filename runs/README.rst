@@ -42,3 +42,6 @@ The runs that decided something have a record each.
   clean checkout, with the release runs of the sign-off command.
 - ``eco1.rst`` (run 16): ECO 1 on release 1.0's routed top, the restart
   tests that fail on release 1.0, and the figures before and after.
+- ``eco2.rst`` (runs 18 and 19): ECO 2's spare groups at both levels, the
+  partition's hold buffers and input budget, what the first builds and
+  sign-off runs found, and release 1.2's figures against release 1.1.

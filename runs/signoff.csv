@@ -57,3 +57,18 @@ timing_unit_eco1,setup_slack_ns,0.092102
 timing_unit_eco1,synth_cells,14716
 timing_unit_eco1,timed_endpoints,19631
 timing_unit_eco1,wire_length_um,2.31099e+06
+timing_unit_eco2,bench_cycles,4296
+timing_unit_eco2,bench_refill_rate,1
+timing_unit_eco2,cell_area_um2,233348
+timing_unit_eco2,core_area_um2,6.32952e+06
+timing_unit_eco2,die_area_um2,6.4492e+06
+timing_unit_eco2,excepted_endpoints,32
+timing_unit_eco2,exceptions,5
+timing_unit_eco2,hold_slack_ns,0.048593
+timing_unit_eco2,max_delays_ns,28
+timing_unit_eco2,period_ns,10
+timing_unit_eco2,power_mw,195.179
+timing_unit_eco2,setup_slack_ns,0.091966
+timing_unit_eco2,synth_cells,14716
+timing_unit_eco2,timed_endpoints,19631
+timing_unit_eco2,wire_length_um,2.31688e+06

@@ -17,13 +17,49 @@ west end and the four partitions in a row to the east (drawn by
 
 ## Releases
 
-Two releases stand, and release 1.1 differs from release 1.0 by ECO 1
-alone.
+Three releases stand. Release 1.1 differs from release 1.0 by ECO 1 alone,
+and release 1.2 from release 1.1 by ECO 2 alone.
 
 | Release | Change | Commit | Figures from |
 |---|---|---|---|
 | 1.0 | first release | 7304f22 | run 14, repeated by run 15 |
 | 1.1 | ECO 1: a restarted queue begins at its first entry | 21dce02 | run 16, repeated by run 17 |
+| 1.2 | ECO 2: spare cells at both levels | named once run 19 passes | run 18 |
+
+Release 1.2 adds groups of spare cells at both levels, so that a later fix
+can be made in the metal layers alone, and changes no function (Timing
+Unit Specification, section 13). Each group holds a tie cell, a flip-flop
+with reset, a multiplexer, two inverters, NAND2, NOR2, an AND-OR and an
+XOR (71.3 um2), every input tied low and every output open. The groups sit
+on a grid that puts every register within 150 um of one: 18 in the
+partition (worst register 145.9 um from its group) and 192 at the top
+(149.0 um). The partition's room came from 181 of its hold buffers behind
+the registered bus inputs, whose minimum input delay rises from 0 to
+0.25 ns (Partition Budgets and Bus Plan, section 2.5); the top gives two
+P0 inputs a delay cell. The ECO is two scripts on the released databases,
+[flow/compare_partition/eco2.tcl](flow/compare_partition/eco2.tcl) and
+[flow/timing_unit/eco2.tcl](flow/timing_unit/eco2.tcl), with the
+constraint patch in [eco/eco2/](eco/eco2), and is built by `make eco2` in
+build/eco2. Its sign-off configurations
+[signoff/compare_partition_eco2.toml](signoff/compare_partition_eco2.toml)
+and [signoff/timing_unit_eco2.toml](signoff/timing_unit_eco2.toml) include
+the locked limits and keep ports, pins, pin order, outline, clock tree and
+placement of the released databases. The record is
+[runs/eco2.rst](runs/eco2.rst), and the pictures of the groups are
+[doc/images/timing_unit_eco2.png](doc/images/timing_unit_eco2.png) and
+[doc/images/compare_partition_eco2.png](doc/images/compare_partition_eco2.png).
+
+Release 1.2 is not yet signed off from a clean checkout. Its figures come
+from run 18, ECO 2's development build at commit f57fcee (scripts) on run
+17's releases, where the sign-off command gave SIGNOFF PASS for
+`compare_partition_eco2` (29 checks) and `timing_unit_eco2` (31 checks,
+the ECO partition's run included), and every measurement of the project's
+own passed on release 1.2's layout. The frozen checks kept ports, pins, pin
+order, outline, clock tree and placement at both levels: 162 cells added
+and 181 hold buffers removed in the partition, 1,730 cells added at the top,
+none moved or resized. A whole `make signoff` from a clean checkout (run
+19) and the sign-off command's release runs of both ECO 2 configurations
+have not yet run; the release commit is named here once they pass.
 
 Release 1.1 changes the queue table of the top: setting the run bit of a
 stopped queue returns its read index to the queue's first entry and clears
@@ -79,27 +115,27 @@ the records of each run that decided something are in
 ## Targets
 
 The targets of the specification against what was measured are listed
-below, for release 1.0 in run 14 and for release 1.1 in run 16 (both
-repeated by run 17). Where release
-1.1 has no figure of its own, the partition's is release 1.0's.
+below, for release 1.0 in run 14, for release 1.1 in run 16 (both repeated
+by run 17) and for release 1.2 in run 18. Where release 1.1 has no figure
+of its own, the partition's is release 1.0's.
 
-| Target | Specification | Release 1.0 (run 14) | Release 1.1 (run 16) | By |
-|---|---|---|---|---|
-| Setup, flat across both levels | met at ss, func and shift | +0.215 ns at ss in func, +1.613 ns in shift | +0.092 ns in func, +1.613 ns in shift | `make flat-timing`, extracted |
-| Hold, flat across both levels | met at ss and ff | +0.100 ns at ff in func and in shift | +0.100 ns | `make flat-timing`, extracted |
-| Setup and hold at each level | met at every corner and mode | partition setup +0.207 ns, hold +0.084 ns; top setup +0.219 ns, hold +0.129 ns | top setup +0.092 ns, hold +0.132 ns | sign-off `slack` |
-| Clock insertion delay | at most 7.5 ns | 6.732 ns at ss, 2.457 ns at ff | 6.749 ns at ss, 2.462 ns at ff | `make clock-skew`, flat |
-| Clock skew, SRAM pins included | at most 0.7 ns | 0.543 ns at ss, 0.194 ns at ff | 0.516 ns at ss, 0.187 ns at ff | `make clock-skew`, flat |
-| Utilization | 60% partition, 54% top | 60.8% partition, 54.4% top | 54.5% top | `make utilization` |
-| Outline | 2.5:1, under 7 mm2 | 4032.36 x 1599.36 um, 2.52:1, 6.45 mm2 | unchanged | floorplan check |
-| Hold buffers | under 2% of cell area | 1.34% partition, 0.94% top | 0.91% top | `make hold-share` |
-| Static IR drop | 1% partition, 2% top | 0.06% partition, 0.58% top | 0.58% top (run 17) | sign-off `ir` |
-| Base-bus latency | equal at every compare register, at most 7 | 6 cycles at all 56 compare registers | 6 cycles | `make gate-latency` |
-| Refill latency | at most 14 cycles | 7 cycles in every partition | 7 cycles | `make gate-latency` |
-| Refill rate | one a cycle per partition | 1.000 (FIGURE refill_rate) | 1.000 | testbench workload run |
-| Partition size | about 19,000 cells | 19,033 at `COMPARE_CELLS` = 14 | unchanged | synthesis |
-| Top size | about 19,000 cells | 13,386 | 13,386 and 652 ECO cells | synthesis, ECO |
-| Sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top SIGNOFF PASS | `timing_unit_eco1` SIGNOFF PASS (run 17) | `signoff run` |
+| Target | Specification | Release 1.0 (run 14) | Release 1.1 (run 16) | Release 1.2 (run 18) | By |
+|---|---|---|---|---|---|
+| Setup, flat across both levels | met at ss, func and shift | +0.215 ns at ss in func, +1.613 ns in shift | +0.092 ns in func, +1.613 ns in shift | +0.091 ns in func, +1.613 ns in shift | `make flat-timing`, extracted |
+| Hold, flat across both levels | met at ss and ff | +0.100 ns at ff in func and in shift | +0.100 ns | +0.052 ns | `make flat-timing`, extracted |
+| Setup and hold at each level | met at every corner and mode | partition setup +0.207 ns, hold +0.084 ns; top setup +0.219 ns, hold +0.129 ns | top setup +0.092 ns, hold +0.132 ns | partition setup +0.209 ns, hold +0.100 ns; top setup +0.092 ns, hold +0.049 ns | sign-off `slack` |
+| Clock insertion delay | at most 7.5 ns | 6.732 ns at ss, 2.457 ns at ff | 6.749 ns at ss, 2.462 ns at ff | 6.751 ns at ss, 2.462 ns at ff | `make clock-skew`, flat |
+| Clock skew, SRAM pins included | at most 0.7 ns | 0.543 ns at ss, 0.194 ns at ff | 0.516 ns at ss, 0.187 ns at ff | 0.518 ns at ss, 0.188 ns at ff | `make clock-skew`, flat |
+| Utilization | 60% partition, 54% top | 60.8% partition, 54.4% top | 54.5% top | 60.7% partition, 54.7% top | `make utilization` |
+| Outline | 2.5:1, under 7 mm2 | 4032.36 x 1599.36 um, 2.52:1, 6.45 mm2 | unchanged | unchanged | floorplan check |
+| Hold buffers | under 2% of cell area | 1.34% partition, 0.94% top | 0.91% top | 0.66% partition, 0.85% top | `make hold-share` |
+| Static IR drop | 1% partition, 2% top | 0.06% partition, 0.58% top | 0.58% top (run 17) | 0.06% partition, 0.58% top | sign-off `ir` |
+| Base-bus latency | equal at every compare register, at most 7 | 6 cycles at all 56 compare registers | 6 cycles | 6 cycles | `make gate-latency` |
+| Refill latency | at most 14 cycles | 7 cycles in every partition | 7 cycles | 7 cycles | `make gate-latency` |
+| Refill rate | one a cycle per partition | 1.000 (FIGURE refill_rate) | 1.000 | 1.000 | testbench workload run |
+| Partition size | about 19,000 cells | 19,033 at `COMPARE_CELLS` = 14 | unchanged | unchanged, and 162 spare cells | synthesis, ECO |
+| Top size | about 19,000 cells | 13,386 | 13,386 and 652 ECO cells | 13,386, 652 ECO 1 cells, 1,728 spare cells and 2 delay cells | synthesis, ECO |
+| Sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top SIGNOFF PASS | `timing_unit_eco1` SIGNOFF PASS (run 17) | `compare_partition_eco2` and `timing_unit_eco2` SIGNOFF PASS | `signoff run` |
 
 The partition is 276.46 x 1496.00 um and the die 4032.36 x 1599.36 um. The
 partition's core is its synthesized cell area with scan, grown by 1.14 for
@@ -121,14 +157,20 @@ GDS and the hand-off views; the project's own measurements above; release
 1.0. For release 1.1: ECO 1's patches, script, sign-off configuration, its
 three restart runs and their collision counts, 14 of 14 mutants of the
 restart logic caught, the hand-off views of its top, and the check of the
-top's Liberty view against flat timing on both releases.
+top's Liberty view against flat timing on both releases. For release 1.2:
+the spare plan in the specification, the partition's new input budget and
+its derivation, ECO 2's scripts, constraint patch and sign-off
+configurations, the spare report and spare lists, hold at every partition
+input before and after, both levels' hand-off views, and the sign-off
+command and every measurement on run 18's layout.
 
 Nothing is open in [signoff/pending](signoff/pending). Known weaknesses:
 
 - The stall run waits the full 2^24 - 1 cycles, because a testbench may not
   load the period counter. It takes 6 to 12 minutes in Verilator, and the
   top's sign-off coverage and mutant checks take about 22 minutes where they
-  took 4, now twice in `make signoff` (release 1.0's top and the ECO). The
+  took 4, now three times in `make signoff` (release 1.0's top and both
+  ECOs), which runs them side by side. The
   release runs of the sign-off command leave the corner testbench out, so
   two stall counter mutants survive there.
 - The ECO's index multiplexer lengthens the top's longest path, the refill
@@ -150,10 +192,20 @@ Nothing is open in [signoff/pending](signoff/pending). Known weaknesses:
 - The patched RTL, synthesized on its own as the reference of equivalence,
   has 14,716 cells against release 1.0's 13,386, because synthesis does not
   repeat its earlier structure. The layout keeps release 1.0's cells.
-- Most of the partition's hold buffers sit on its bus inputs, whose minimum
-  input delay is budgeted at 0 ns from the mean clock arrival. Flat timing
-  shows those paths, with the buffers in, holding by 0.17 ns or more at the
-  fast corner.
+- In releases 1.0 and 1.1 most of the partition's hold buffers sit on its
+  bus inputs, whose minimum input delay is budgeted at 0 ns. Release 1.2
+  removes 181 of them under a 0.25 ns budget and keeps the first buffer
+  behind each registered input, which is also that port's buffer. Flat hold
+  at the fast corner fell from +0.100 to +0.052 ns, at P0's `return_in`
+  inputs, and the top's own hold from +0.132 to +0.049 ns.
+- The sign-off command's clock-tree comparison counts each spare flip-flop
+  as an added clock-tree cell, though its clock pin is tied low, so both
+  ECO 2 configurations list `spare_*_dff_*` under the frozen table's
+  `except` with that reason.
+- The two P0 delay cells are not named `hold<N>`, so the hold share leaves
+  them out (0.85% at the top without them, 0.86% with them).
+- No metal-only fix has been made on the spares, and a spare flip-flop
+  joined to the clock has not been timed.
 - The protocol models leave out parts of the environment, as the model
   record says (one partition in the messages model, no descriptor values).
 - The typical corner's Liberty view of the top is not compared with flat
@@ -170,18 +222,24 @@ layouts, equivalence checking of the final netlists against the RTL, and the
 project's own measurements. For ECO 1 it runs the sign-off command's lock,
 design and bench checks on the patched sources, the mutants of the restart
 logic, the ECO script on the routed top, its slack and its equivalence with
-the patched RTL. `.ci/run` installs what it needs and calls it.
+the patched RTL. For ECO 2 it runs the sign-off command's lock, design and
+bench checks of both ECO configurations, both ECO levels through routing
+and fill, their slack, the sign-off command's early checks on the ECO
+databases, and the equivalence of both ECO netlists with their RTL. `.ci/run`
+installs what it needs and calls it.
 
 | Target | What it builds or runs |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `final` | one stage at both levels, in build/LEVEL/STAGE; `eco` repairs timing, clock slew and, at the top, the clock branches on the parasitics that sign-off extracts |
-| `make abstract`, `handoff` | the partition's LEF and Liberty for the top; GDS, LEF, Liberty and SPEF per corner, netlist, and SDC per mode of both levels in build/handoff, and of release 1.1's top in build/handoff_eco1 |
+| `make abstract`, `handoff` | the partition's LEF and Liberty for the top; GDS, LEF, Liberty and SPEF per corner, netlist, and SDC per mode of both levels in build/handoff, of release 1.1's top in build/handoff_eco1, and of both levels of release 1.2 in build/handoff_eco2 |
 | `make equiv` | equivalence of the last stage's netlist with the RTL |
 | `make check-floorplan` | floorplan, pin, macro, layer and scan chain targets |
-| `make measure` | flat timing, clock insertion and skew, hold buffers, utilization, budgets and bus plan, gate-level latency, four-state reset check, the top's Liberty view against flat timing (`make liberty-check`) |
+| `make measure` | flat timing, clock insertion and skew, hold buffers, utilization, budgets and bus plan, gate-level latency, four-state reset check, the top's Liberty view against flat timing (`make liberty-check`), hold at every partition input (`make input-hold`) |
 | `make scan-sim` | a shift through every scan chain of the final netlists |
 | `make eco1`, `eco1-views`, `measure-eco1`, `eco1-mutants` | ECO 1's layout in build/timing_unit_eco1, its top's views, the project's measurements, equivalence and scan simulation on it, and the mutants of its restart logic |
-| `make signoff` | every level from clean to GDS, ECO 1 included, the sign-off command on `compare_partition`, `timing_unit` and `timing_unit_eco1`, and the measurements of both releases |
+| `make eco2`, `handoff-eco2`, `measure-eco2`, `doc-picture-eco2` | ECO 2's layout at both levels in build/eco2 with their views, release 1.2's hand-off views and spare lists in build/handoff_eco2, the project's measurements, spare report, equivalence and scan simulation on it, and the pictures of its groups |
+| `make input-hold`, `spare-report` | hold at every partition input, flat at each copy and for the partition alone; the distance from every register to its nearest spare group |
+| `make signoff` | every level of every release from clean to GDS, the sign-off command on both partitions side by side and then on the three tops beside release 1.2's measurements and the earlier releases' checks; only ECO 2's runs record |
 | `make model` | the refill protocol models, outside CI |
 | `make bus-plan`, `feeds`, `doc-picture` | the generated figures of the budget document, the partition's supply feeds, the README picture |
 
