@@ -285,7 +285,8 @@ group       the group, as ``rR_cC``
 ==========  ==================================================================
 
 The figures that moved are listed below (release 1.1 from run 16, release
-1.2 from run 18, flat timing with extracted parasitics unless marked).
+1.2 from run 18, both repeated by run 19, flat timing with extracted
+parasitics unless marked).
 
 =================================  ===========  ===========
 Figure                             Release 1.1  Release 1.2
@@ -355,13 +356,12 @@ tie net holds it in reset.
 8 Open Items
 ============
 
-Nothing of releases 1.0 and 1.1 is open. Run 14 passed the sign-off command
-at both levels of release 1.0 and every measurement of the project's own,
-and run 17 passed it on the partition, release 1.0's top and release 1.1's top,
-with every measurement on both releases. Run 18 passed the sign-off command
-on both levels of release 1.2 and every measurement on its layout, on a
-development build; a whole sign-off from a clean checkout of release 1.2
-is still to run. The SRAM has a typical timing view
-only, so every figure on a path through an SRAM is an estimate, with a 10%
-derate on the macro. The typical corner's Liberty view of the top is not
-compared with flat timing.
+Nothing of releases 1.0, 1.1 and 1.2 is open. Run 14 passed the sign-off
+command at both levels of release 1.0 and every measurement of the
+project's own, and run 17 passed it on the partition, release 1.0's top and
+release 1.1's top, with every measurement on both releases. Run 19, a whole
+sign-off from a clean checkout of release 1.2, passed it on both
+partitions and all three tops, with every measurement on the three
+releases. The SRAM has a typical timing view only, so every figure on a
+path through an SRAM is an estimate, with a 10% derate on the macro. The
+typical corner's Liberty view of the top is not compared with flat timing.

@@ -193,15 +193,13 @@ below.
 Level                  Cells added  Cells moved  Removed    Nets rerouted  Worst distance  Beyond 150 um
 =====================  ===========  ===========  =========  =============  ==============  ====================
 ``compare_partition``  162          0            181        485            145.9 um        0 of 3,760 registers
-``timing_unit``        1,730  0            0          557     149.0 um        0 of 3,382 registers
+``timing_unit``        1,730        0            0          557            149.0 um        0 of 3,382 registers
 =====================  ===========  ===========  =========  =============  ==============  ====================
 
 4 Not Run
 =========
 
-At the commit of this record, neither the sign-off command's release runs
-(``--release``) nor a whole ``make signoff`` from a clean checkout had run
-on ECO 2. Not run: the
+Not run: the
 typical corner of the top's Liberty check, as for the earlier releases; a
 metal-only fix on the spares, which the integration notes describe but no
 run has tried; a timing check of a spare flip-flop once clocked. The P0
@@ -209,3 +207,42 @@ delay cells are named ``eco2_p0_delay_*``, not ``hold<N>``, so the hold
 share leaves them out; with them the top's share is 0.86%. The spare
 outputs have no nets, which flat timing counts among its drivers without
 parasitics (2,724, against 348 before ECO 2).
+
+5 Release
+=========
+
+Run 19 is ``make signoff`` from a clean checkout of commit 049f7b4, with
+``build/`` linked to an empty folder. It rebuilt releases 1.0 and 1.1 and
+then ECO 2 in 11 minutes, ran the sign-off command on both partitions side
+by side (7 minutes), then on the three tops beside release 1.2's
+measurements and the earlier releases' checks (52 minutes), and ended with
+exit 0 after 69.3 minutes. Its verdicts are listed below.
+
+==========================  ============  ======  ==================================
+Configuration               Verdict       Checks  Frozen figures
+==========================  ============  ======  ==================================
+``compare_partition``       SIGNOFF PASS  29
+``compare_partition_eco2``  SIGNOFF PASS  29      162 added, 0 moved, 181 removed
+``timing_unit``             SIGNOFF PASS  31
+``timing_unit_eco1``        SIGNOFF PASS  32      652 added, 0 moved, 0 removed
+``timing_unit_eco2``        SIGNOFF PASS  31      1,730 added, 0 moved, 0 removed
+==========================  ============  ======  ==================================
+
+Every measurement of the project passed on release 1.2's layout and on both
+earlier releases, and the 14 restart mutants of ECO 1 were caught. Release
+1.2's measurement summaries were the same as run 18's, those of releases
+1.0 and 1.1 the same as run 17's, and the ECO runs rewrote
+runs/signoff.csv with the figures that run 18 had recorded. The earlier
+releases' runs passed their record check against the recorded figures.
+
+The sign-off command's release runs on run 19's build gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS compare_partition_eco2: 30 passed; not applicable: macros, rebuilt, levels, faults
+   SIGNOFF PASS timing_unit_eco2: 32 passed; not applicable: rebuilt, faults
+
+As for release 1.1, the release runs count the main testbench alone. At the
+top it caught 28 of 30 drawn mutants and 19 of 20 control mutants, and the
+survivors are release 1.1's: a stall counter mutant and one cell's restart
+condition, both caught by the corner testbench in the whole sign-off.

@@ -53,3 +53,9 @@ run,commit,level,stage,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 18,f57fcee,compare_partition_eco2,final,19033,+0.077,0.000,+0.049,n/a,0,239383.3,ECO 2 on release 1.0's partition; 181 hold buffers out; 18 spare groups; SIGNOFF PASS
 18,f57fcee,timing_unit_eco2,final,13386,+0.091,0.000,+0.049,n/a,0,282425.9,ECO 2 on release 1.1's top; 192 spare groups; 2 P0 delay cells; SIGNOFF PASS
 18,f57fcee,flat,final,,+0.091,0.000,+0.052,,,,flat with both ECO 2 levels; hold at P0's return_in
+19,049f7b4,compare_partition,final,19033,+0.078,0.000,+0.049,0,0,239688.6,make signoff from a clean checkout; SIGNOFF PASS; same figures as run 14
+19,049f7b4,timing_unit,final,13386,+0.218,0.000,+0.129,0,0,261731.0,release 1.0 rebuilt; SIGNOFF PASS; same figures as run 14
+19,049f7b4,timing_unit_eco1,final,13386,+0.092,0.000,+0.132,n/a,0,268715.2,ECO 1; SIGNOFF PASS; same figures as run 16
+19,049f7b4,compare_partition_eco2,final,19033,+0.077,0.000,+0.049,n/a,0,239383.3,ECO 2; SIGNOFF PASS; same figures as run 18
+19,049f7b4,timing_unit_eco2,final,13386,+0.091,0.000,+0.049,n/a,0,282425.9,ECO 2; SIGNOFF PASS; same figures as run 18
+19,049f7b4,flat,final,,+0.091,0.000,+0.052,,,,flat with both ECO 2 levels; releases 1.0 and 1.1 repeated run 17

@@ -24,7 +24,7 @@ and release 1.2 from release 1.1 by ECO 2 alone.
 |---|---|---|---|
 | 1.0 | first release | 7304f22 | run 14, repeated by run 15 |
 | 1.1 | ECO 1: a restarted queue begins at its first entry | 21dce02 | run 16, repeated by run 17 |
-| 1.2 | ECO 2: spare cells at both levels | named once run 19 passes | run 18 |
+| 1.2 | ECO 2: spare cells at both levels | 049f7b4 | run 18, repeated by run 19 |
 
 Release 1.2 adds groups of spare cells at both levels, so that a later fix
 can be made in the metal layers alone, and changes no function (Timing
@@ -49,17 +49,21 @@ placement of the released databases. The record is
 [doc/images/timing_unit_eco2.png](doc/images/timing_unit_eco2.png) and
 [doc/images/compare_partition_eco2.png](doc/images/compare_partition_eco2.png).
 
-Release 1.2 is not yet signed off from a clean checkout. Its figures come
-from run 18, ECO 2's development build at commit f57fcee (scripts) on run
-17's releases, where the sign-off command gave SIGNOFF PASS for
-`compare_partition_eco2` (29 checks) and `timing_unit_eco2` (31 checks,
-the ECO partition's run included), and every measurement of the project's
-own passed on release 1.2's layout. The frozen checks kept ports, pins, pin
-order, outline, clock tree and placement at both levels: 162 cells added
-and 181 hold buffers removed in the partition, 1,730 cells added at the top,
-none moved or resized. A whole `make signoff` from a clean checkout (run
-19) and the sign-off command's release runs of both ECO 2 configurations
-have not yet run; the release commit is named here once they pass.
+Release 1.2 is signed off. It is commit 049f7b4. Run 19, `make signoff`
+from a clean checkout of that commit with `build/` linked to an empty
+folder, rebuilt releases 1.0 and 1.1 and then ECO 2 at both levels, and gave
+SIGNOFF PASS for `compare_partition` (29 checks), `compare_partition_eco2`
+(29), `timing_unit` (31), `timing_unit_eco1` (32) and `timing_unit_eco2`
+(31, the ECO partition's run included), with every measurement of the
+project's own passed on all three releases' layouts, exit 0 in 69.3
+minutes. Releases 1.0 and 1.1 repeated run 17's figures, and release 1.2
+repeated run 18's, ECO 2's development build. The frozen checks kept ports,
+pins, pin order, outline, clock tree and placement at both levels: 162
+cells added and 181 hold buffers removed in the partition, 1,730 cells
+added at the top, none moved or resized. The sign-off command's release
+runs on run 19's build gave SIGNOFF PASS for `compare_partition_eco2` (30
+checks) and `timing_unit_eco2` (32 checks, the main testbench alone catching 28 of 30 drawn mutants and 19 of 20 control mutants, the same survivors as release 1.1), with nothing open. Later commits add only
+documents and run records.
 
 Release 1.1 changes the queue table of the top: setting the run bit of a
 stopped queue returns its read index to the queue's first entry and clears
@@ -116,8 +120,9 @@ the records of each run that decided something are in
 
 The targets of the specification against what was measured are listed
 below, for release 1.0 in run 14, for release 1.1 in run 16 (both repeated
-by run 17) and for release 1.2 in run 18. Where release 1.1 has no figure
-of its own, the partition's is release 1.0's.
+by runs 17 and 19) and for release 1.2 in run 18 (repeated by run 19).
+Where release 1.1 has no figure of its own, the partition's is release
+1.0's.
 
 | Target | Specification | Release 1.0 (run 14) | Release 1.1 (run 16) | Release 1.2 (run 18) | By |
 |---|---|---|---|---|---|
@@ -162,7 +167,8 @@ the spare plan in the specification, the partition's new input budget and
 its derivation, ECO 2's scripts, constraint patch and sign-off
 configurations, the spare report and spare lists, hold at every partition
 input before and after, both levels' hand-off views, and the sign-off
-command and every measurement on run 18's layout.
+command and every measurement on release 1.2 (runs 18 and 19), with its
+release runs.
 
 Nothing is open in [signoff/pending](signoff/pending). Known weaknesses:
 
@@ -170,7 +176,7 @@ Nothing is open in [signoff/pending](signoff/pending). Known weaknesses:
   load the period counter. It takes 6 to 12 minutes in Verilator, and the
   top's sign-off coverage and mutant checks take about 22 minutes where they
   took 4, now three times in `make signoff` (release 1.0's top and both
-  ECOs), which runs them side by side. The
+  ECOs), which runs them side by side in 69 minutes in all. The
   release runs of the sign-off command leave the corner testbench out, so
   two stall counter mutants survive there.
 - The ECO's index multiplexer lengthens the top's longest path, the refill
