@@ -14,6 +14,8 @@ Release  Change
 =======  =====================================================
 1.0      First release
 1.1      ECO 1: a restarted queue begins at its first entry
+1.2      ECO 2: spare cells, no change at the ports
+1.3      ECO 3: ``STATUS`` bit 3 records a loss of synchronization
 =======  =====================================================
 
 1 Overview
@@ -189,7 +191,8 @@ Synchronization follows these rules.
    which reads the saturated count, 0xFFFFFF, into ``TOOTH_PERIOD``.
 
 Clearing ``GENERATOR_CONTROL.enable`` also clears synchronized, stalled and
-the measured periods.
+the measured periods. From release 1.3 every loss of synchronization is also
+held in ``STATUS.sync_lost`` until the host reads it (section 8.1).
 
 4.4 Angle interpolation
 -----------------------
@@ -498,7 +501,7 @@ Address  Register                Mode  Reset    Fields
 0x01     ``PRESCALE``            rw    0        15:0 prescale
 0x02     ``ANGLE_OFFSET``        rw    0        12:0 offset of ``angle_base_1``
 0x03     ``STATUS``              ro    0        0 synchronized, 1 stalled, 2 revolution,
-                                                13:8 tooth
+                                                3 sync_lost, 13:8 tooth
 0x04     ``TOOTH_PERIOD``        ro    0        23:0 period used for interpolation
 0x05     ``ANGLE``               ro    0        12:0 ``angle_base_0``, 28:16 ``angle_base_1``
 0x06     ``TIME_0``              ro    0        ``time_base_0``
@@ -506,6 +509,23 @@ Address  Register                Mode  Reset    Fields
 0x08     ``EVENT_DROPS``         rw    0        pulse events dropped at the top; a write
                                                 clears it
 =======  ======================  ====  =======  =========================================
+
+``STATUS`` bit 0 shows synchronization only as it is at the read, so a loss
+that rule 1 has regained by the next read leaves no trace there. Bit 3,
+``sync_lost``, holds such a loss until the host reads ``STATUS``. It is set
+at the edge at which bit 0 falls, whatever the cause (rule 4 or 5 of section
+4.3, or a write that clears ``GENERATOR_CONTROL.enable``), so bits 0 and 3
+never disagree about a loss. A ``CONTROL_READ`` of ``STATUS`` finishes at
+edge r, 3 edges after the edge that takes its header when the response buffer
+is empty, and later when it waits for the buffer. Its data word holds the
+values of the cycle before edge r, and edge r clears ``sync_lost``. A fall of
+bit 0 at edge r wins over the clear. Reset clears ``sync_lost``. Writes to
+``STATUS`` are ignored and leave it as it is, and reads of the other control
+registers neither clear it nor change their own bit 3. Releases 1.0 to 1.2
+read bit 3 of ``STATUS`` as 0.
+
+Note that every ``CONTROL_READ`` of ``STATUS`` clears ``sync_lost``, one that
+a debugger makes too, and the firmware then never sees that loss.
 
 8.2 Partition registers
 -----------------------
@@ -607,6 +627,19 @@ cell                                               the cell and cancels a reques
                                                    queue table 2 edges before the restart at the
                                                    latest and is dropped. The cell requests again
                                                    only after the restart's first refill
+``STATUS`` bit 0 falls at edge r, at which a       The read returns bit 0 = 1 and the old bit 3.
+``STATUS`` read finishes                           ``sync_lost`` is 1 after edge r, and the next
+                                                   ``STATUS`` read returns bit 3 = 1
+A ``STATUS`` read finishes at edge r, and bit 0    The read returns bit 0 = 0 and bit 3 = 1, and
+fell at edge r - 1                                 ``sync_lost`` is 0 after edge r
+A ``STATUS`` read while bit 0 is already 0         Bit 3 is 1 if bit 0 fell since the previous
+                                                   ``STATUS`` read or reset, and the read clears
+                                                   it
+Two or more losses of synchronization between      The next read returns bit 3 = 1 once. The flag
+``STATUS`` reads                                   does not count losses
+A ``STATUS`` read as the first command after       Returns bit 3 = 0. Reset clears the generator's
+reset                                              synchronized register and bit 0 together, so
+                                                   its release is not a fall
 =================================================  =============================================
 
 The restart rows follow from the host interface's spacing of commands, with
