@@ -744,8 +744,8 @@ signoff:
 .PHONY: signoff signoff-partitions signoff-tops signoff-earlier
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS) timing_unit_eco1 eco2 handoff handoff_eco1 handoff_eco2 measure measure_eco1 \
-	  measure_eco2 xcheck)
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) timing_unit_eco1 eco2 eco3 handoff handoff_eco1 handoff_eco2 measure \
+	  measure_eco1 measure_eco2 xcheck)
 
 # -----------------------------------------------------------------------------
 # Scan
@@ -1156,6 +1156,37 @@ measure-eco2: eco2
 	$(MAKE) -k -j $(MEASURE_JOBS) measure spare-report scan-sim equiv check-floorplan $(ECO2_LEVEL)
 
 .PHONY: measure-eco2
+
+# -----------------------------------------------------------------------------
+# ECO 3
+# -----------------------------------------------------------------------------
+
+# The frozen sources are copied with the patches of eco/eco1 and then those
+# of eco/eco3 applied, and the patched RTL is synthesized on its own.
+ECO3         := $(BUILD)/eco3
+ECO3_SOURCE  := $(ECO3)/source
+ECO3_PATCHES := $(sort $(wildcard eco/eco3/*.patch))
+
+$(ECO3_SOURCE)/inputs.sha: $(ECO1_COPIED) $(wildcard constraints/*) $(ECO1_PATCHES) $(ECO3_PATCHES) FORCE
+	$(hash_inputs)
+
+$(ECO3_SOURCE)/design.json: $(ECO3_SOURCE)/inputs.sha
+	rm -rf $(ECO3_SOURCE)/rtl $(ECO3_SOURCE)/tb $(ECO3_SOURCE)/tests $(ECO3_SOURCE)/constraints
+	cp -r rtl tb tests constraints $(ECO3_SOURCE)/
+	for patch in $(ECO1_PATCHES) $(ECO3_PATCHES); do patch -s -p1 -d $(ECO3_SOURCE) < $$patch || exit 1; done
+	sed 's,"\(rtl\|tb\|tests\)/,"$(ECO3_SOURCE)/\1/,' design.json > $@
+
+eco3-source: $(ECO3_SOURCE)/design.json
+.PHONY: eco3-source
+
+ECO3_RTL = $(sort $(wildcard $(ECO3_SOURCE)/rtl/*.sv))
+
+$(ECO3)/timing_unit/synth/netlist.v: $(ECO3_SOURCE)/design.json tools/synth.tcl $(SRAM_LIB) $(SRAM_LEF)
+	@mkdir -p $(@D)
+	cd $(ECO3_SOURCE) && $(call synth_recipe,timing_unit,$(abspath $(@D)))
+
+eco3-synth: $(ECO3)/timing_unit/synth/netlist.v
+.PHONY: eco3-synth
 
 # -----------------------------------------------------------------------------
 # Protocol models
