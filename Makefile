@@ -1188,6 +1188,15 @@ $(ECO3)/timing_unit/synth/netlist.v: $(ECO3_SOURCE)/design.json tools/synth.tcl 
 eco3-synth: $(ECO3)/timing_unit/synth/netlist.v
 .PHONY: eco3-synth
 
+# Each mutant of the synchronization loss logic in eco/eco3/mutants must fail
+# one of the corner testbench's sync_lost runs. ECO3_MUTANTS names other
+# patches to try.
+ECO3_MUTANTS ?=
+
+eco3-mutants: $(ECO3_SOURCE)/design.json
+	eco/eco3/mutants/run.sh $(ECO3_MUTANTS)
+.PHONY: eco3-mutants
+
 # -----------------------------------------------------------------------------
 # Protocol models
 # -----------------------------------------------------------------------------

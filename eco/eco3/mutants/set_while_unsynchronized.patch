@@ -1,0 +1,15 @@
+# -----------------------------------------------------------------------------
+# set_while_unsynchronized.patch
+# Deliberate test bug: the flag is set while bit 0 is 0
+# -----------------------------------------------------------------------------
+--- a/rtl/control_registers.sv
++++ b/rtl/control_registers.sv
+@@ -112,7 +112,7 @@
+   logic synchronized_falls;
+   logic status_read;
+ 
+-  assign synchronized_falls = base_bus[BASE_SYNCHRONIZED] && !synchronized;
++  assign synchronized_falls = !base_bus[BASE_SYNCHRONIZED];
+   assign status_read        = read && address == STATUS;
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
