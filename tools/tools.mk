@@ -53,8 +53,9 @@ export ROUTED_REPAIR := $(abspath tools/routed_repair.tcl)
 # specify blocks, from X.
 export SCAN_SIM_COMMAND := $(SIM) sim --top scan_shift_tb --seed 1 -nospecify --threads $(THREADS)
 
-# Command that eco/eco1/mutants/run.sh runs on a file list and a run's
-# plusargs: the corner testbench on a copy of the RTL with one mutant.
+# Command that the mutant scripts of eco/eco1 and eco/eco3 run on a file list
+# and a run's plusargs: the corner testbench on a copy of the RTL with one
+# mutant.
 export MUTANT_SIM_COMMAND := $(SIM) sim --top timing_unit_corner_tb --seed 1 --timescale 1ns/1ps --threads $(THREADS)
 
 # -----------------------------------------------------------------------------
