@@ -1188,6 +1188,38 @@ $(ECO3)/timing_unit/synth/netlist.v: $(ECO3_SOURCE)/design.json tools/synth.tcl 
 eco3-synth: $(ECO3)/timing_unit/synth/netlist.v
 .PHONY: eco3-synth
 
+# The ECO script works on release 1.2's routed top and writes its own eco
+# stage, which the top's final script then checks and extracts. Release 1.2's
+# partition serves release 1.3, and a link beside the ECO's top lets the top's
+# scripts find its views.
+ECO3_TOP := $(ECO3)/timing_unit
+
+$(ECO3)/compare_partition:
+	@mkdir -p $(@D)
+	ln -sfn ../eco2/compare_partition $@
+
+$(ECO3_TOP)/eco/inputs.sha: $(call level_scripts,timing_unit) flow/timing_unit/eco3.tcl flow/common/eco.tcl \
+                            flow/common/clock.tcl $(ECO2_TOP)/final/final.odb $(ECO2_TOP_VIEWS) \
+                            $(BUILD)/timing_unit/place/scan_chains.csv FORCE
+	$(hash_inputs)
+
+$(ECO3_TOP)/eco/eco.odb: $(ECO3_TOP)/eco/inputs.sha | $(ECO3)/compare_partition
+	BUILD_DIR=$(ECO3_TOP) $(call pnr_recipe,flow/timing_unit/eco3.tcl,$(ECO3_TOP)/eco/eco.log)
+
+$(ECO3_TOP)/final/inputs.sha: $(call level_scripts,timing_unit) flow/timing_unit/final.tcl $(ECO3_TOP)/eco/eco.odb \
+                              $(ECO2_TOP_VIEWS) FORCE
+	$(hash_inputs)
+
+$(ECO3_TOP)/final/final.odb: $(ECO3_TOP)/final/inputs.sha
+	BUILD_DIR=$(ECO3_TOP) $(call pnr_recipe,flow/timing_unit/final.tcl,$(ECO3_TOP)/final/final.log)
+
+eco3/timing_unit_lefs := $(eco2/timing_unit_lefs)
+eco3/timing_unit_gds  := $(eco2/timing_unit_gds)
+$(eval $(call gds_rules,eco3/timing_unit))
+
+eco3: eco2 $(ECO3_TOP)/final/final.gds $(ECO3_TOP)/synth/netlist.v
+.PHONY: eco3
+
 # Each mutant of the synchronization loss logic in eco/eco3/mutants must fail
 # one of the corner testbench's sync_lost runs. ECO3_MUTANTS names other
 # patches to try.
