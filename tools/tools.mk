@@ -58,6 +58,12 @@ export SCAN_SIM_COMMAND := $(SIM) sim --top scan_shift_tb --seed 1 -nospecify --
 # mutant.
 export MUTANT_SIM_COMMAND := $(SIM) sim --top timing_unit_corner_tb --seed 1 --timescale 1ns/1ps --threads $(THREADS)
 
+# Command that scripts/eco3_gatesim.sh runs on a file list and a run's
+# plusargs: the corner testbench on a gate netlist of the top, without
+# specify blocks, from X.
+export ECO3_GATESIM_COMMAND := $(SIM) sim --top timing_unit_corner_tb --seed 1 --timescale 1ns/1ps -nospecify \
+                               --threads $(THREADS)
+
 # -----------------------------------------------------------------------------
 # Equivalence checking
 # -----------------------------------------------------------------------------
