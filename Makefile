@@ -1197,6 +1197,19 @@ eco3-mutants: $(ECO3_SOURCE)/design.json
 	eco/eco3/mutants/run.sh $(ECO3_MUTANTS)
 .PHONY: eco3-mutants
 
+# The sync_lost and sync_lost_edges corner runs on a gate netlist of the top,
+# the synthesized one unless NETLIST names another (the routed top's
+# final.v), with release 1.2's routed partition in each partition's place
+# unless PARTITION_NETLIST names another. The collision checker is left out,
+# because its names are the RTL's, and the stall run stays on the RTL.
+NETLIST           ?= $(ECO3)/timing_unit/synth/netlist.v
+PARTITION_NETLIST ?= $(ECO2_PARTITION)/final/final.v
+ECO3_GATESIM      := $(ECO3)/gatesim/$(subst /,_,$(patsubst $(BUILD)/%,%,$(patsubst %/,%,$(dir $(NETLIST)))))
+
+eco3-gatesim: $(ECO3_SOURCE)/design.json $(NETLIST) $(PARTITION_NETLIST) scripts/eco3_gatesim.sh
+	scripts/eco3_gatesim.sh $(ECO3_GATESIM) $(ECO3_SOURCE) $(NETLIST) $(PARTITION_NETLIST)
+.PHONY: eco3-gatesim
+
 # -----------------------------------------------------------------------------
 # Protocol models
 # -----------------------------------------------------------------------------
