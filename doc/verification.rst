@@ -493,7 +493,171 @@ two drop counters and the default state of the host command sequence. The
 restart branch of the queue table is also covered by the main testbench's
 collision run.
 
-7 Results
+7 Loss of Synchronization
+=========================
+
+7.1 Rule and reference model
+----------------------------
+
+From release 1.3, ``STATUS`` bit 3, ``sync_lost``, is set at the edge at
+which bit 0 falls and cleared at the edge r at which a ``CONTROL_READ`` of
+``STATUS`` finishes, with the set winning at r (ECO 3, Timing Unit Interface
+Specification, sections 8.1 and 10). The read returns the flag as it was
+before r.
+
+The reference model predicts the bit at every ``STATUS`` read of the main
+testbench. It keeps the edges at which bit 0 falls, one edge after its own
+synchronized flag falls by a tooth or a stall, and 2 edges after the
+finishing edge of a write that clears ``GENERATOR_CONTROL.enable``. A read
+returns 1 when a fall lies from the finishing edge of the last ``STATUS``
+read up to the edge before its own. A command finishes 3 edges after its
+header, or 2 after its last payload word, and no sooner than 2 edges after
+the last word of the response before it entered the output register. The
+testbench gives the model the edge at which each response word entered that
+register, so the finishing edges stay exact while the host holds
+``host_rsp_ready`` low. The twelve runs pass on the ECO 3 RTL, in the
+simulator and in Verilator. On release 1.2's RTL the ``angle`` run fails at
+the read after its loss of synchronization.
+
+7.2 Runs
+--------
+
+Two runs of the corner testbench check the flag at the ports, and the
+``stall`` run checks it around the timeout. They are listed below with the
+cycles that each simulates and its wall time in the simulator, on the RTL
+and on the synthesized netlist of the top.
+
+===================  ===========================================  ==========  ======  =======
+Run                  Checks                                       Cycles      RTL     Netlist
+===================  ===========================================  ==========  ======  =======
+``sync_lost``        A loss by rule 4 regained by rule 1 before   1,700       0.5 s   1 s
+                     the next read, every control register with
+                     the flag set, two losses between reads,
+                     reads while not synchronized, a cleared
+                     enable, and a reset with the flag set
+``sync_lost_edges``  A ``STATUS`` read from 3 edges before to 3   1,430       0.4 s   1 s
+                     edges after the fall of bit 0
+``stall``            Bit 3 before the timeout, after it and       16,816,232  205 s   not run
+                     after the next tooth
+===================  ===========================================  ==========  ======  =======
+
+The two new runs drive the crank from a plan of teeth and cam pulses, each
+placed at the edge at which its rise is sampled, with a period of 24 cycles
+and a filter length of 1. A generator held at tooth 0 loses synchronization
+at a tooth after a pause of 3 periods or more (a gap after a tooth other
+than 57), and a normal tooth, a cam pulse and a gap of 3 periods give tooth
+0 again. Bit 0 falls at F = n + 3, the edge at which the tooth-edge flag of
+the losing tooth is set (Timing Unit Interface Specification, section 4.2,
+sample edge n). A ``STATUS`` read whose header is taken at edge h with the
+response buffer empty finishes at r = h + 3.
+
+The checks of ``sync_lost`` are listed below in the order in which they are
+made. Each word is exact where the generator is synchronized. Where it is
+not, bits 0, 1 and 3 are checked, because the tooth and revolution fields
+then hold no defined value.
+
+=======================================  ====================================
+Point                                    Expected at the ports
+=======================================  ====================================
+First command after reset, a ``STATUS``  0x00000000
+read
+Synchronized                             0x00000001
+Loss and new synchronization before      0x00000009, then 0x00000001
+the read
+Every control register with the flag     ``GENERATOR_CONTROL`` 0x00000101,
+set                                      ``TIME_0`` and ``TIME_1`` h,
+                                         ``TOOTH_PERIOD`` 24, ``ANGLE``
+                                         0x003F003F (0x0047003F with offset
+                                         8), ``EVENT_DROPS`` 0, addresses
+                                         0x09, 0x83 and 0xFF 0, ``PRESCALE``
+                                         and ``ANGLE_OFFSET`` as written
+Writes to ``STATUS`` and 0x83, and a     The next ``STATUS`` read, with
+descriptor write, a descriptor read and  header bits 27:8 set, 0x00000009,
+a partition write whose headers end in   then 0x00000001
+0x03
+Two losses between reads                 0x00000009, then 0x00000001
+Loss without a new synchronization       Bit 3 set, then clear, bit 0 clear
+Synchronized again                       0x00000001
+Enable cleared                           Bit 3 set, then clear, bit 0 clear
+Reset with the flag set                  0x00000000 for the first command
+                                         and the next
+=======================================  ====================================
+
+In ``sync_lost_edges`` each of 7 rounds takes the ``STATUS`` read's header
+at F + d - 3, for d from -3 to 3, so that r = F + d. A second read follows
+at once, before the generator is synchronized again, and a third after. The
+expected words are listed below.
+
+==========  ================================  ============================
+r - F       First read                        Second read
+==========  ================================  ============================
+-3 to 0     0x00000001                        Bit 0 clear, bit 3 set
+1 to 3      Bit 0 clear, bit 3 set            Bit 0 clear, bit 3 clear
+==========  ================================  ============================
+
+The third read gives 0x00000001 in every round. The round with d = 0 is the
+fall at the read edge (row 15), and the round with d = 1 the read in the
+cycle after the fall (row 16).
+
+7.3 Rows
+--------
+
+A second checker, ``status_read_cover``, is bound into the host interface.
+It sees base-bus bit 96 and each ``CONTROL_READ`` of ``STATUS`` at its
+finishing edge. A fall is seen only after its edge, so it judges each read
+one edge late, and it keeps the flag by its rule to count the losses
+between reads. The rows are listed below with the run that requires each and
+its hits on the RTL.
+
+======  ==========================================  ===================  ====
+Row     Condition counted                           Run                  Hits
+======  ==========================================  ===================  ====
+15      A ``STATUS`` read finishes at a fall        ``sync_lost_edges``  1
+16      A ``STATUS`` read finishes the edge after   ``sync_lost_edges``  1
+        a fall
+17      A ``STATUS`` read while bit 0 is 0          ``sync_lost``        7
+18      Two or more falls between ``STATUS`` reads  ``sync_lost``        1
+19      A ``STATUS`` read as the first command      ``sync_lost``        2
+        after reset
+(none)  A ``STATUS`` read while bit 0 is 1, with a  ``sync_lost``        3
+        fall since the last one
+======  ==========================================  ===================  ====
+
+``sync_lost`` asserts ``rst_n`` once before its end, so the checker prints
+its counts twice in that run, the second time with the totals above.
+
+7.4 Netlists and failures
+-------------------------
+
+``make eco3-gatesim`` runs ``sync_lost`` and ``sync_lost_edges`` on a gate
+netlist of the top, the synthesized one unless ``NETLIST`` names the routed
+top's. Release 1.2's partition netlist stands in each partition, the routed
+one unless ``PARTITION_NETLIST`` names the synthesized one. The checker is
+left out there, because its names are the RTL's, so the rows are counted on
+the RTL alone. The ``stall`` run is not run on netlists, because its
+2^24 - 1 cycles take minutes even on the RTL, and the two new runs check
+the same set and clear of the flag on the netlist.
+
+Both runs pass on the ECO 3 synthesized top with the synthesized partition
+netlist. Each new check fails on release 1.2, on the RTL and on its
+synthesized top, with the first errors below.
+
+===================  ==========================================================
+Run                  First error on release 1.2
+===================  ==========================================================
+``sync_lost``        ``loss regained before the read: STATUS 00000001,
+                     00000009 expected``
+``sync_lost_edges``  ``offset -3: second read STATUS 00000000, bit 0 clear and
+                     sync_lost 1 expected``
+``angle`` (main)     ``STATUS sync_lost 0, expected 1 for a read finishing at
+                     edge 73219``
+===================  ==========================================================
+
+``make eco3-mutants`` catches all 15 mutants of ``eco/eco3/mutants``. Two of
+them, the set a cycle late and the set losing to the clear, fail
+``sync_lost_edges`` alone.
+
+8 Results
 =========
 
 The sign-off command's function checks at the top level give the figures
@@ -522,7 +686,7 @@ runs the main testbench only. The coverage check runs the stall run once on
 the RTL, and the mutant check runs it twice with no mutant on and once for
 each mutant that the other runs leave (five), side by side.
 
-8 Open Points
+9 Open Points
 =============
 
 - In release 1.0 ``QUEUE_RUN`` with run 1 did not return the queue's index
@@ -544,3 +708,14 @@ each mutant that the other runs leave (five), side by side.
 - The stall run adds 6 to 12 minutes of simulation to each check that runs
   the corner testbench, and the three function checks of the top take about
   22 minutes where they took 4.
+- The main testbench never reads ``STATUS`` within a few edges of a fall,
+  so rows 15 and 16 are reached by ``sync_lost_edges`` alone. Its model
+  takes the fall of a cleared enable from the write's finishing edge,
+  because its own generator takes that write at the ACK.
+- The fall edge F of the corner runs assumes that bit 0 falls with the
+  tooth-edge flag of the losing tooth, in the same generator register. The
+  specification gives the flag's latency, not the fall's, and
+  ``sync_lost_edges`` fails if the two part.
+- The ECO 3 netlist runs have been made on the synthesized top with
+  release 1.2's synthesized partition netlist. The routed top of ECO 3 is
+  not yet built, and the run on it with the routed partition is open.
