@@ -7,8 +7,10 @@
 set share_limit 2.0
 
 # Hold repair, also where setup repair runs it, names every buffer that it
-# inserts hold1, hold2 and so on. Synthesis gives no cell such a name.
-set hold_pattern {^hold\d+$}
+# inserts hold1, hold2 and so on. ECO 2 gives P0's inputs delay cells named
+# eco2_p0_delay_<bus>_<bit>, which serve hold too. Synthesis gives no cell
+# such a name.
+set hold_pattern {^(hold\d+|eco2_p0_delay_\w+)$}
 
 set summary_lines {}
 set failures      0
@@ -140,7 +142,7 @@ if {$status eq "FAIL" && ![llength $old_holds] && [listed_open hold_share_$name]
 result $status $name \
     [format "hold buffers %.2f%% of cell area (under %.1f%%), %d cells, %.1f of %.1f um2" \
         $share $share_limit $hold_count $hold_area $cell_area]
-note "hold buffers are the instances named hold<N>"
+note "hold buffers are the instances named hold<N> and ECO 2's P0 delay cells eco2_p0_delay_*"
 note "taps, fill and diodes stay out of the cell area"
 if {$status eq "OPEN"} {
     note "the miss is listed in signoff/pending as hold_share_$name"

@@ -565,8 +565,49 @@ dict for {name net} $lost {
 }
 global_route -end_incremental
 
-set route_options [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1]
+# The router keeps the wiring of every net that the fix does not touch. Each
+# such wire is detached from its net, and its shapes are laid on the net as
+# special wiring, which the router only keeps clear of. The wires go back
+# unchanged after routing. Without this the router moved 231 other nets.
+set touched [lsort -unique [concat [dict keys $gained] [dict keys $lost]]]
+set held {}
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+foreach net [[block] getNets] {
+    if {[$net isSpecial] || [$net getName] in $touched} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set special [odb::dbSWire_create $net ROUTED]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        set box [$shape getBox]
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set origin [$via getBBox]
+            odb::dbSBox_create $special $via [expr {[$box xMin] - [$origin xMin]}] \
+                [expr {[$box yMin] - [$origin yMin]}] NONE
+        } else {
+            odb::dbSBox_create $special [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        }
+    }
+    odb::dbWire_detach $wire
+    $net setSpecial
+    lappend held $net $wire $special
+}
+puts $log "nets held                   [expr {[llength $held] / 3}]"
+
+set fix_top_layer [expr {[info exists ::env(ECO3_TOP_LAYER)] ? $::env(ECO3_TOP_LAYER) : $route_top_layer}]
+set route_options [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $fix_top_layer -verbose 1]
 detailed_route {*}$route_options -output_drc $eco_dir/drc_eco3.rpt
+
+foreach {net wire special} $held {
+    odb::dbSWire_destroy $special
+    $net clearSpecial
+    $wire attach $net
+}
 set violations 0
 if {[file exists $eco_dir/drc_eco3.rpt]} {
     set channel [open $eco_dir/drc_eco3.rpt]
@@ -579,7 +620,6 @@ if {[file exists $eco_dir/drc_eco3.rpt]} {
 }
 
 # Touched nets, for the wiring comparison with release 1.2
-set touched [lsort -unique [concat [dict keys $gained] [dict keys $lost]]]
 set channel [open $eco_dir/touched_nets.txt w]
 puts $channel [join $touched \n]
 close $channel
