@@ -262,7 +262,7 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
 # Release 1.1 takes ECO 1's top, in build/handoff_eco1, with these partition
 # views. Release 1.2 has both levels of ECO 2 in build/handoff_eco2.
-handoff: $(addprefix handoff-,$(LEVELS)) handoff-eco1 handoff-eco2
+handoff: $(addprefix handoff-,$(LEVELS)) handoff-eco1 handoff-eco2 handoff-eco3
 gds: $(addprefix gds-,$(LEVELS))
 
 # -----------------------------------------------------------------------------
@@ -337,7 +337,7 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call ci_rules,$(level))))
 
-ci-function: $(addprefix ci-function-,$(LEVELS)) ci-function-eco1 ci-function-eco2
+ci-function: $(addprefix ci-function-,$(LEVELS)) ci-function-eco1 ci-function-eco2 ci-function-eco3
 ci-early:    $(addprefix ci-early-,$(LEVELS))
 ci-slack:    $(addprefix ci-slack-,$(LEVELS))
 
@@ -371,14 +371,31 @@ ci-eco2: eco2
 	signoff run signoff/timing_unit_eco2.toml --early $(ECO2_TOP)/eco/eco.def -j $(THREADS) --out $(SIGNOFF_OUT)/early_eco2_top
 	$(MAKE) equiv $(ECO2_LEVEL)
 
+# ECO 3: its sources' checks and the mutants of the flag's logic, then the
+# ECO script on release 1.2's routed top through fill, its slack, the early
+# checks on its database, its equivalence with the patched RTL, the wiring
+# comparison with release 1.2 and the flag's runs on the routed netlist
+CI_ECO3_CHECKS ?= lock,design,bench
+
+ci-function-eco3: eco1-source eco3-source
+	signoff run signoff/timing_unit_eco3.toml --only $(CI_ECO3_CHECKS) -j $(CI_SIDE_THREADS) --out $(SIGNOFF_OUT)/ci_eco3
+	$(MAKE) eco3-mutants THREADS=$(CI_SIDE_THREADS)
+
+ci-eco3: eco3
+	scripts/check_stage_slack.sh timing_unit_eco3 $(ECO3_TOP)/final/final.rpt
+	signoff run signoff/timing_unit_eco3.toml --early $(ECO3_TOP)/eco/eco.def -j $(THREADS) --out $(SIGNOFF_OUT)/early_eco3
+	$(MAKE) equiv-timing_unit wiring-diff-eco3 $(ECO3_LEVEL)
+	$(MAKE) eco3-gatesim ECO3_NETLIST=$(ECO3_TOP)/final/final.v
+
 # The flow runs at full size through its last stage at every level, beside
 # the checks that need only the sources. The top's function checks take
 # longest, so they keep most threads; the flow keeps THREADS.
 CI_TOP_THREADS  ?= 6
 CI_SIDE_THREADS ?= 2
 
-# Once the releases' layouts are routed, their checks, ECO 1 and ECO 2 run
-# side by side, and ECO 2's partition starts beside ECO 1's top.
+# Once the releases' layouts are routed, their checks and the three ECOs run
+# side by side. ECO 2's partition starts beside ECO 1's top, and ECO 3 follows
+# ECO 2's top.
 CI_ECO_THREADS ?= 4
 
 ci-release-checks:
@@ -386,13 +403,15 @@ ci-release-checks:
 
 ci-layout:
 	$(MAKE) $(LAST_STAGE) abstract
-	$(MAKE) -j 3 ci-release-checks ci-eco1 ci-eco2 THREADS=$(CI_ECO_THREADS)
+	$(MAKE) -j 4 ci-release-checks ci-eco1 ci-eco2 ci-eco3 THREADS=$(CI_ECO_THREADS)
 
 ci:
-	$(MAKE) -j 5 ci-layout ci-function-timing_unit ci-function-compare_partition ci-function-eco1 ci-function-eco2 \
+	$(MAKE) -j 6 ci-layout ci-function-timing_unit ci-function-compare_partition ci-function-eco1 ci-function-eco2 \
+	  ci-function-eco3 \
 	  ci_timing_unit_threads=$(CI_TOP_THREADS) ci_compare_partition_threads=$(CI_SIDE_THREADS)
 
-.PHONY: ci ci-function ci-early ci-slack ci-layout ci-release-checks ci-eco1 ci-function-eco1 ci-eco2 ci-function-eco2
+.PHONY: ci ci-function ci-early ci-slack ci-layout ci-release-checks ci-eco1 ci-function-eco1 ci-eco2 ci-function-eco2 \
+        ci-eco3 ci-function-eco3
 
 # -----------------------------------------------------------------------------
 # Picture for the README
@@ -704,24 +723,27 @@ feeds: $(BUILD)/timing_unit/$(LAST_STAGE)/$(LAST_STAGE).odb
 # Every level of every release from a clean build to GDS, then the sign-off
 # command on each configuration and the project's own measurements. The two
 # partitions run first, side by side, because each top's levels check reads
-# its partition's run, and then the three tops beside the measurements of
-# release 1.2 and the checks of the earlier releases. Every step runs, and
-# the target fails at the end if any of them failed.
+# its partition's run, and then the four tops beside the measurements of
+# releases 1.2 and 1.3, ECO 3's mutants and the checks of the earlier
+# releases. Every step runs, and the target fails at the end if any of them
+# failed.
 #
 # Two runs that record at once could each rewrite runs/signoff.csv over the
-# other, so only ECO 2's configurations record here, one in each phase. The
-# earlier releases' runs compare their figures with those recorded.
+# other, so only release 1.3's configurations record here, one in each phase.
+# The earlier releases' runs compare their figures with those recorded.
 SIGNOFF_PARTITION_THREADS ?= 7
 SIGNOFF_TOP_THREADS       ?= 3
 SIGNOFF_LOG               := $(BUILD)/signoff_logs
+SIGNOFF_RECORDED          := compare_partition_eco2 timing_unit_eco3
 
 signoff-run-%:
 	@mkdir -p $(SIGNOFF_LOG)
-	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(if $(filter %_eco2,$*),--record) \
+	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(if $(filter $(SIGNOFF_RECORDED),$*),--record) \
 	  > $(SIGNOFF_LOG)/$*.log 2>&1; status=$$?; tail -3 $(SIGNOFF_LOG)/$*.log; exit $$status
 
 signoff-partitions: signoff-run-compare_partition signoff-run-compare_partition_eco2
-signoff-tops:       signoff-run-timing_unit signoff-run-timing_unit_eco1 signoff-run-timing_unit_eco2
+signoff-tops:       signoff-run-timing_unit signoff-run-timing_unit_eco1 signoff-run-timing_unit_eco2 \
+                    signoff-run-timing_unit_eco3
 
 # The measurements of releases 1.0 and 1.1 and the restart mutants, as in
 # their own sign-off
@@ -734,18 +756,18 @@ signoff-earlier:
 
 signoff:
 	$(MAKE) clean
-	$(MAKE) $(LAST_STAGE) abstract handoff feeds eco1 eco2
+	$(MAKE) $(LAST_STAGE) abstract handoff feeds eco1 eco2 eco3
 	status=0; \
 	$(MAKE) -k -j 2 signoff-partitions SIGNOFF_THREADS=$(SIGNOFF_PARTITION_THREADS) || status=1; \
-	$(MAKE) -k -j 5 signoff-tops measure-eco2 signoff-earlier SIGNOFF_THREADS=$(SIGNOFF_TOP_THREADS) THREADS=1 \
-	  MEASURE_JOBS=3 || status=1; \
+	$(MAKE) -k -j 8 signoff-tops measure-eco2 measure-eco3 eco3-mutants signoff-earlier \
+	  SIGNOFF_THREADS=$(SIGNOFF_TOP_THREADS) THREADS=1 MEASURE_JOBS=2 || status=1; \
 	exit $$status
 
 .PHONY: signoff signoff-partitions signoff-tops signoff-earlier
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS) timing_unit_eco1 eco2 eco3 handoff handoff_eco1 handoff_eco2 measure \
-	  measure_eco1 measure_eco2 xcheck)
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) timing_unit_eco1 eco2 eco3 handoff handoff_eco1 handoff_eco2 handoff_eco3 \
+	  measure measure_eco1 measure_eco2 measure_eco3 xcheck)
 
 # -----------------------------------------------------------------------------
 # Scan
@@ -769,13 +791,15 @@ $(call level_dir,$(1))/scan_sim/netlist.v: $(call level_dir,$(1))/$(SCAN_SIM_STA
 endef
 $(foreach level,$(LEVELS),$(eval $(call scan_sim_netlist_rules,$(level))))
 
-# An ECO keeps the chains, so every level folder takes its release's chains.
+# ECO 1 and ECO 2 keep the chains, so their level folders take the release's
+# chains. ECO 3 adds its flag to one chain and names its own record in
+# timing_unit_CHAINS.
 $(call level_dir,compare_partition)/scan_sim/verdict.txt: $(call level_dir,compare_partition)/scan_sim/netlist.v \
                                            $(BUILD)/compare_partition/place/scan_chains.csv $(SCAN_SIM_FILES)
 	scripts/scan_sim.sh $(@D) $(wordlist 1,2,$^)
 
 $(call level_dir,timing_unit)/scan_sim/verdict.txt: $(call level_dir,timing_unit)/scan_sim/netlist.v \
-                                           $(BUILD)/timing_unit/place/scan_chains.csv \
+                                           $(or $(timing_unit_CHAINS),$(BUILD)/timing_unit/place/scan_chains.csv) \
                                            $(call level_dir,compare_partition)/scan_sim/netlist.v \
                                            $(BUILD)/compare_partition/place/scan_chains.csv $(SCAN_SIM_FILES)
 	scripts/scan_sim.sh $(@D) $(wordlist 1,4,$^)
@@ -1220,6 +1244,112 @@ $(eval $(call gds_rules,eco3/timing_unit))
 eco3: eco2 $(ECO3_TOP)/final/final.gds $(ECO3_TOP)/synth/netlist.v
 .PHONY: eco3
 
+# The ECO script writes the chain record with the flag in its chain.
+$(ECO3_TOP)/eco/scan_chains.csv: $(ECO3_TOP)/eco/eco.odb ;
+
+# Views of the ECO's top, as for the releases
+ECO3_TOP_ABSTRACT := $(ECO3_TOP)/abstract
+ECO3_TOP_LEF      := $(ECO3_TOP_ABSTRACT)/timing_unit.lef
+ECO3_TOP_LIBS     := $(foreach corner,$(CORNERS),$(ECO3_TOP_ABSTRACT)/timing_unit_$(corner).lib)
+
+$(ECO3_TOP_ABSTRACT)/inputs.sha: $(call level_scripts,timing_unit) flow/timing_unit/abstract.tcl \
+                                 $(ECO3_TOP)/final/final.odb $(ECO2_TOP_VIEWS) FORCE
+	$(hash_inputs)
+
+$(ECO3_TOP_LEF): $(ECO3_TOP_ABSTRACT)/inputs.sha
+	BUILD_DIR=$(ECO3_TOP) VIEW=lef ABSTRACT_STAGE=final \
+	  $(call pnr_recipe,flow/timing_unit/abstract.tcl,$(@D)/lef.log)
+
+$(ECO3_TOP_ABSTRACT)/timing_unit_%.lib: $(ECO3_TOP_ABSTRACT)/inputs.sha
+	grep -v set_driving_cell constraints/timing_unit.sdc > $(@D)/views_$*.sdc
+	BUILD_DIR=$(ECO3_TOP) VIEW=$* VIEW_SDC=$(abspath $(@D)/views_$*.sdc) ABSTRACT_STAGE=final \
+	  $(call pnr_recipe,flow/timing_unit/abstract.tcl,$(@D)/lib_$*.log)
+
+eco3-views: $(ECO3_TOP_LEF) $(ECO3_TOP_LIBS)
+.PHONY: eco3-views
+
+# Only the fix's nets may differ from release 1.2's wiring.
+$(ECO3_TOP)/final/wiring_diff.txt: $(ECO2_TOP)/final/final.odb $(ECO3_TOP)/final/final.odb scripts/wiring_diff.py
+	python3 scripts/wiring_diff.py $(ECO2_TOP)/final/final.def $(ECO3_TOP)/final/final.def \
+	  $(ECO3_TOP)/eco/touched_nets.txt --summary $@ || (rm -f $@; false)
+
+wiring-diff-eco3: $(ECO3_TOP)/final/wiring_diff.txt
+.PHONY: wiring-diff-eco3
+
+# -----------------------------------------------------------------------------
+# ECO 3 hand-off
+# -----------------------------------------------------------------------------
+
+# Release 1.3's top views under plain names, with its spare list, in which the
+# spares that the fix uses are marked. The partition's views are release
+# 1.2's, in build/handoff_eco2/compare_partition.
+ECO3_HANDOFF := $(BUILD)/handoff_eco3/timing_unit
+
+$(ECO3_HANDOFF)/timing_unit.gds: $(ECO3_TOP)/final/final.gds
+$(ECO3_HANDOFF)/timing_unit.lef: $(ECO3_TOP_LEF)
+$(ECO3_HANDOFF)/timing_unit.gds $(ECO3_HANDOFF)/timing_unit.lef:
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO3_HANDOFF)/timing_unit.v: $(ECO3_TOP)/final/final.odb
+	@mkdir -p $(@D)
+	cp $(ECO3_TOP)/final/final.v $@
+
+$(ECO3_HANDOFF)/timing_unit_%.lib: $(ECO3_TOP_ABSTRACT)/timing_unit_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO3_HANDOFF)/timing_unit_%.spef: $(ECO3_TOP)/final/final.odb
+	@mkdir -p $(@D)
+	cp $(ECO3_TOP)/final/final_$*.spef $@
+
+$(ECO3_HANDOFF)/timing_unit_%.sdc: $(ECO3_TOP)/final/final.odb flow/common/mode_sdc.tcl constraints/timing_unit.sdc
+	@mkdir -p $(@D)
+	LEVEL=timing_unit BUILD_DIR=$(ECO3_TOP) SIGNOFF_MODE=$* SDC_OUT=$(abspath $@) \
+	  $(call pnr_recipe,flow/common/mode_sdc.tcl,$(ECO3_TOP)/final/mode_$*_sdc.log)
+
+$(ECO3_HANDOFF)/timing_unit_spares.csv: $(ECO3_TOP)/final/final.odb scripts/spare_report.tcl signoff/pending
+	@mkdir -p $(@D)
+	LEVEL=timing_unit DB=$(ECO3_TOP)/final/final.odb PENDING=signoff/pending LIST=$(abspath $@) \
+	  SUMMARY=$(ECO3_TOP)/final/spares.txt \
+	  $(call measure_command,scripts/spare_report.tcl,$(ECO3_TOP)/final/spares.log)
+
+handoff-eco3: $(addprefix $(ECO3_HANDOFF)/timing_unit,.gds .lef .v _func.sdc _shift.sdc _spares.csv) \
+              $(foreach corner,$(CORNERS),$(ECO3_HANDOFF)/timing_unit_$(corner).lib $(ECO3_HANDOFF)/timing_unit_$(corner).spef)
+.PHONY: handoff-eco3
+
+# The nine spares of the fix, marked on the top beside the host interface
+ECO3_PICTURE_AREA ?= 1850 880 2350 1180
+
+doc-picture-eco3: $(ECO3_TOP)/final/final.odb
+	BUILD_DIR=$(ECO3_TOP) STAGE=final PIXELS=500 PICTURE=$(abspath doc/images/timing_unit_eco3.png) \
+	  AREA="$(ECO3_PICTURE_AREA)" HIGHLIGHT="$$(tail -n +2 $(ECO3_TOP)/eco/spares_used.csv | cut -d, -f1 | tr '\n' ' ')" \
+	  LEFS="$(eco3/timing_unit_lefs)" QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) -gui -no_splash -exit flow/common/picture.tcl > $(ECO3_TOP)/doc_picture.log 2>&1
+
+.PHONY: doc-picture-eco3
+
+# -----------------------------------------------------------------------------
+# ECO 3 measurements
+# -----------------------------------------------------------------------------
+
+# The project's own measurements on release 1.3's top with release 1.2's
+# partition: flat timing, clock, hold share, utilization, budgets, gate-level
+# latency, four-state reset, Liberty check and partition input hold, with the
+# spare report, scan shift on the ECO's chains, equivalence with the patched
+# RTL, the floorplan check, the wiring comparison and the sync_lost runs on the
+# routed netlist.
+ECO3_LEVEL = compare_partition_DIR=$(ECO2_PARTITION) timing_unit_DIR=$(ECO3_TOP) timing_unit_RTL="$(ECO3_RTL)" \
+             MEASURE_DIR=$(BUILD)/measure_eco3/$(MEASURE_STAGE) XCHECK_DIR=$(ECO3_TOP)/xcheck \
+             PARTITION_SDC=$(ECO2_SDC) BUDGET_MIN_COLUMN="-min (ns)" timing_unit_CHAINS=$(ECO3_TOP)/eco/scan_chains.csv
+
+measure-eco3: eco3 eco3-views
+	$(MAKE) -k -j $(MEASURE_JOBS) measure spare-report scan-sim-timing_unit equiv-timing_unit check-floorplan-timing_unit \
+	  wiring-diff-eco3 $(ECO3_LEVEL)
+	$(MAKE) eco3-gatesim ECO3_NETLIST=$(ECO3_TOP)/final/final.v
+
+.PHONY: measure-eco3
+
 # Each mutant of the synchronization loss logic in eco/eco3/mutants must fail
 # one of the corner testbench's sync_lost runs. ECO3_MUTANTS names other
 # patches to try.
@@ -1230,16 +1360,16 @@ eco3-mutants: $(ECO3_SOURCE)/design.json
 .PHONY: eco3-mutants
 
 # The sync_lost and sync_lost_edges corner runs on a gate netlist of the top,
-# the synthesized one unless NETLIST names another (the routed top's
+# the synthesized one unless ECO3_NETLIST names another (the routed top's
 # final.v), with release 1.2's routed partition in each partition's place
-# unless PARTITION_NETLIST names another. The collision checker is left out,
+# unless ECO3_PARTITION_NETLIST names another. The collision checker is left out,
 # because its names are the RTL's, and the stall run stays on the RTL.
-NETLIST           ?= $(ECO3)/timing_unit/synth/netlist.v
-PARTITION_NETLIST ?= $(ECO2_PARTITION)/final/final.v
-ECO3_GATESIM      := $(ECO3)/gatesim/$(subst /,_,$(patsubst $(BUILD)/%,%,$(patsubst %/,%,$(dir $(NETLIST)))))
+ECO3_NETLIST           ?= $(ECO3)/timing_unit/synth/netlist.v
+ECO3_PARTITION_NETLIST ?= $(ECO2_PARTITION)/final/final.v
+ECO3_GATESIM           := $(ECO3)/gatesim/$(subst /,_,$(patsubst $(BUILD)/%,%,$(patsubst %/,%,$(dir $(ECO3_NETLIST)))))
 
-eco3-gatesim: $(ECO3_SOURCE)/design.json $(NETLIST) $(PARTITION_NETLIST) scripts/eco3_gatesim.sh
-	scripts/eco3_gatesim.sh $(ECO3_GATESIM) $(ECO3_SOURCE) $(NETLIST) $(PARTITION_NETLIST)
+eco3-gatesim: $(ECO3_SOURCE)/design.json $(ECO3_NETLIST) $(ECO3_PARTITION_NETLIST) scripts/eco3_gatesim.sh
+	scripts/eco3_gatesim.sh $(ECO3_GATESIM) $(ECO3_SOURCE) $(ECO3_NETLIST) $(ECO3_PARTITION_NETLIST)
 .PHONY: eco3-gatesim
 
 # -----------------------------------------------------------------------------
