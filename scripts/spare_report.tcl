@@ -173,11 +173,54 @@ if {[llength $spares] || [llength $unparsed]} {
         "[llength $spares] names parse as spare_r<row>_c<column>_<kind>_<index>"
 }
 
+# A pin on a signal net marks its spare as used, and the fix owns its pins.
+# A pin left floating or moved to another group's tie net is no use, so the
+# input and output checks still fail on it.
+set tie_net_pattern {^spare_r\d+_c\d+_tie_low$}
+set used       [dict create]
+set used_names [dict create]
+set unused     {}
+foreach spare $spares {
+    lassign $spare row column name inst
+    set in_use 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![regexp $tie_net_pattern [$net getName]]} {
+            set in_use 1
+        }
+    }
+    if {$in_use} {
+        dict lappend used "$row $column" [join [lrange [split $name _] 3 end] _]
+        dict set used_names $name 1
+    } else {
+        lappend unused $spare
+    }
+}
+
+set used_count 0
+dict for {key cells} $used {
+    incr used_count [llength $cells]
+}
+set complete [lmap centre $centres {
+    if {[dict exists $used [lindex $centre 0]]} continue
+    set centre
+}]
+
+if {$group_count} {
+    result "" "spare use" [format "%d of %d spares used, in %d groups, %d of %d groups complete" \
+        $used_count [llength $spares] [dict size $used] [llength $complete] $group_count]
+    foreach key [lsort -dictionary [dict keys $used]] {
+        note "used in r[join $key _c]: [join [lsort [dict get $used $key]] {, }]"
+    }
+}
+
 # Tie cells
 set untied {}
 foreach key [lsort -dictionary [dict keys $groups]] {
     lassign $key row column
     set tie [$block findInst spare_r${row}_c${column}_tie_0]
+    if {[dict exists $used_names spare_r${row}_c${column}_tie_0]} continue
     set low [$block findNet spare_r${row}_c${column}_tie_low]
     if {$tie eq "NULL" || $low eq "NULL" || [[$tie findITerm LO] getNet] ne $low} {
         lappend untied r${row}_c$column
@@ -189,7 +232,7 @@ set inputs  0
 set loose   {}
 set outputs 0
 set driving {}
-foreach spare $spares {
+foreach spare $unused {
     lassign $spare row column name inst
     set low spare_r${row}_c${column}_tie_low
     foreach iterm [$inst getITerms] {
@@ -214,8 +257,8 @@ foreach spare $spares {
 if {$group_count} {
     check "spare ties" [llength $untied] "groups without a tie cell driving their tie net" \
         [lindex $untied 0] "every group has its tie cell driving spare_rR_cC_tie_low"
-    check "spare inputs" [llength $loose] "of $inputs inputs not on their group's tie net" \
-        [lindex $loose 0] "$inputs inputs on their group's tie net"
+    check "spare inputs" [llength $loose] "of $inputs inputs of unused spares not on their group's tie net" \
+        [lindex $loose 0] "$inputs inputs of unused spares on their group's tie net"
     set loose_pins {}
     foreach pin $loose {
         regexp {_([a-z]+)_\d+/(\S+)$} $pin -> kind pin_name
@@ -224,20 +267,20 @@ if {$group_count} {
     if {[dict size $loose_pins]} {
         note "loose by pin: [join [lmap {pin count} $loose_pins {string cat "$count " $pin}] {, }]"
     }
-    check "spare outputs" [llength $driving] "of $outputs outputs connected" [lindex $driving 0] \
-        "$outputs outputs left open besides the tie cells' LO"
+    check "spare outputs" [llength $driving] "of $outputs outputs of unused spares connected" \
+        [lindex $driving 0] "$outputs outputs of unused spares left open besides the tie cells' LO"
 }
 
 # -----------------------------------------------------------------------------
 # Distance
 # -----------------------------------------------------------------------------
 
-# Nearest group
+# Nearest complete group, since a used group may lack the cell a later fix needs
 set distances {}
 foreach register $registers {
     lassign $register name x y
     set nearest {}
-    foreach centre $centres {
+    foreach centre $complete {
         lassign $centre key group_x group_y
         set distance [expr {(abs($x - $group_x) + abs($y - $group_y)) / $units}]
         if {$nearest eq "" || $distance < [lindex $nearest 0]} {
@@ -271,8 +314,8 @@ close $channel
 
 if {![llength $registers]} {
     result FAIL "spare distance" "no register found"
-} elseif {!$group_count} {
-    result FAIL "spare distance" "[llength $registers] registers and no group to measure them against"
+} elseif {![llength $complete]} {
+    result FAIL "spare distance" "[llength $registers] registers and no complete group to measure them against"
 } else {
     lassign [lindex $distances 0] worst_name worst
     set figure [format "%d registers, worst %.1f um at %s, %d beyond the goal of %.0f um" \
@@ -299,7 +342,7 @@ foreach spare $spares {
     lassign $spare row column name inst
     set box [$inst getBBox]
     lappend rows [list $row $column $name [[$inst getMaster] getName] \
-        [expr {[$box xMin] / $units}] [expr {[$box yMin] / $units}]]
+        [expr {[$box xMin] / $units}] [expr {[$box yMin] / $units}] [dict exists $used_names $name]]
 }
 # Sorts are stable, so the last key sorted is the first key of the list.
 set rows [lsort -index 2 $rows]
@@ -308,10 +351,10 @@ set rows [lsort -integer -index 0 $rows]
 
 if {[catch {
     set channel [open $list w]
-    puts $channel "instance,master,x_um,y_um,group"
+    puts $channel "instance,master,x_um,y_um,group,used"
     foreach entry $rows {
-        lassign $entry row column name master x y
-        puts $channel [format "%s,%s,%.3f,%.3f,r%d_c%d" $name $master $x $y $row $column]
+        lassign $entry row column name master x y in_use
+        puts $channel [format "%s,%s,%.3f,%.3f,r%d_c%d,%d" $name $master $x $y $row $column $in_use]
     }
     close $channel
 } message]} {
