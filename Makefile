@@ -1220,6 +1220,19 @@ $(eval $(call gds_rules,eco3/timing_unit))
 eco3: eco2 $(ECO3_TOP)/final/final.gds $(ECO3_TOP)/synth/netlist.v
 .PHONY: eco3
 
+# Routed wiring of release 1.2 against ECO 3's, which may differ only on the
+# nets that the ECO script lists as touched. The DEFs and the list are
+# written with the databases. The summary is kept on a failure, and the
+# phony target fails on it.
+$(ECO3_TOP)/final/wiring_diff.txt: $(ECO2_TOP)/final/final.odb $(ECO3_TOP)/final/final.odb scripts/wiring_diff.py
+	@rm -f $@
+	scripts/wiring_diff.py $(ECO2_TOP)/final/final.def $(ECO3_TOP)/final/final.def \
+	  $(ECO3_TOP)/eco/touched_nets.txt --summary $@ || true
+
+wiring-diff-eco3: $(ECO3_TOP)/final/wiring_diff.txt
+	@! grep -q '^FAIL' $<
+.PHONY: wiring-diff-eco3
+
 # Each mutant of the synchronization loss logic in eco/eco3/mutants must fail
 # one of the corner testbench's sync_lost runs. ECO3_MUTANTS names other
 # patches to try.
