@@ -282,6 +282,8 @@ instance    instance name (Timing Unit Specification, section 13.5)
 master      cell, for example ``sky130_fd_sc_hd__nand2_1``
 x_um, y_um  location of the cell in the level, in um
 group       the group, as ``rR_cC``
+used        1 where a fix has connected a pin of the spare to a signal net,
+            else 0
 ==========  ==================================================================
 
 The figures that moved are listed below (release 1.1 from run 16, release
