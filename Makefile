@@ -1268,12 +1268,17 @@ $(ECO3_TOP_ABSTRACT)/timing_unit_%.lib: $(ECO3_TOP_ABSTRACT)/inputs.sha
 eco3-views: $(ECO3_TOP_LEF) $(ECO3_TOP_LIBS)
 .PHONY: eco3-views
 
-# Only the fix's nets may differ from release 1.2's wiring.
+# Routed wiring of release 1.2 against ECO 3's, which may differ only on the
+# nets that the ECO script lists as touched. The DEFs and the list are
+# written with the databases. The summary is kept on a failure, and the
+# phony target fails on it.
 $(ECO3_TOP)/final/wiring_diff.txt: $(ECO2_TOP)/final/final.odb $(ECO3_TOP)/final/final.odb scripts/wiring_diff.py
-	python3 scripts/wiring_diff.py $(ECO2_TOP)/final/final.def $(ECO3_TOP)/final/final.def \
-	  $(ECO3_TOP)/eco/touched_nets.txt --summary $@ || (rm -f $@; false)
+	@rm -f $@
+	scripts/wiring_diff.py $(ECO2_TOP)/final/final.def $(ECO3_TOP)/final/final.def \
+	  $(ECO3_TOP)/eco/touched_nets.txt --summary $@ || true
 
 wiring-diff-eco3: $(ECO3_TOP)/final/wiring_diff.txt
+	$(call judge_summaries,$<)
 .PHONY: wiring-diff-eco3
 
 # -----------------------------------------------------------------------------
