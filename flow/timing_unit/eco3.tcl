@@ -52,8 +52,9 @@ proc driver_of {net} {
     return NULL
 }
 
+# Flip-flops: a clock pin and a Q output, which leaves out clock gates
 proc is_register {inst} {
-    expr {[[$inst getMaster] getType] eq "CORE" && [$inst findITerm CLK] ne "NULL"}
+    expr {[[$inst getMaster] getType] eq "CORE" && [$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"}
 }
 
 # The register that drives a net of the RTL's name
@@ -501,7 +502,10 @@ set select_high [eco_net status_read]
 set clear_low   [eco_net clear_n]
 set flag_next   [eco_net sync_lost_next]
 set flag_data   [eco_net sync_lost_data]
-set flag_net    [eco_net sync_lost]
+# The flag's output net takes the RTL register's name, as synthesis names
+# every register's output, while the instance keeps its spare name. That
+# pairs the two for equivalence.
+set flag_net    [odb::dbNet_create [block] u_host_interface.u_control_registers.sync_lost]
 set read_bit    [eco_net status_bit3]
 
 # fall = base_bus[96] and not synchronized
@@ -552,9 +556,9 @@ set used [list $inverter_base $fall_gate $select_gate $select_buffer $clear_gate
 # Routing
 # -----------------------------------------------------------------------------
 
-# A net that lost a pin is routed again in full, because its old wire still
-# reaches that pin. A net that only gained pins keeps its wire, and the
-# router adds the branch.
+# A net that lost a pin loses its wire, because the old wire still reaches
+# that pin. The global router drops the wire of a net that gained a pin, and
+# the router routes both kinds again in full.
 set rerouted {}
 dict for {name net} $lost {
     set wire [$net getWire]
@@ -599,8 +603,13 @@ foreach net [[block] getNets] {
 }
 puts $log "nets held                   [expr {[llength $held] / 3}]"
 
-set fix_top_layer [expr {[info exists ::env(ECO3_TOP_LAYER)] ? $::env(ECO3_TOP_LAYER) : $route_top_layer}]
-set route_options [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $fix_top_layer -verbose 1]
+# Four of the fix's nets run on met4 already: the STATUS address decode, a
+# buffered copy of the opcode decode, the response word's load enable and
+# base bus bit 96.
+# A net whose pins change is routed again in full, and routing it below met4
+# would only remove its met4 wires, so the fix routes on met1 to met4 and
+# via4 and met5 stay as they are.
+set route_options [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1]
 detailed_route {*}$route_options -output_drc $eco_dir/drc_eco3.rpt
 
 foreach {net wire special} $held {
