@@ -1349,9 +1349,11 @@ ECO3_LEVEL = compare_partition_DIR=$(ECO2_PARTITION) timing_unit_DIR=$(ECO3_TOP)
              PARTITION_SDC=$(ECO2_SDC) BUDGET_MIN_COLUMN="-min (ns)" timing_unit_CHAINS=$(ECO3_TOP)/eco/scan_chains.csv
 
 measure-eco3: eco3 eco3-views
+	status=0; \
 	$(MAKE) -k -j $(MEASURE_JOBS) measure spare-report scan-sim-timing_unit equiv-timing_unit check-floorplan-timing_unit \
-	  wiring-diff-eco3 $(ECO3_LEVEL)
-	$(MAKE) eco3-gatesim ECO3_NETLIST=$(ECO3_TOP)/final/final.v
+	  wiring-diff-eco3 $(ECO3_LEVEL) || status=1; \
+	$(MAKE) eco3-gatesim ECO3_NETLIST=$(ECO3_TOP)/final/final.v || status=1; \
+	exit $$status
 
 .PHONY: measure-eco3
 

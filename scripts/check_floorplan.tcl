@@ -547,7 +547,11 @@ check "routing layers" {
 # -----------------------------------------------------------------------------
 
 # Scan inputs, scan output ports and partition scan inputs that a net reaches
-# through buffers and inverters, as {kind object inversions}
+# through buffers and inverters, as {kind object inversions select}. A plain
+# flop whose D pin a multiplexer drives, with the chain on its A1 input and
+# its select on the scan enable tree, is on the chain too: a metal-only fix
+# puts a spare flip-flop on a chain that way, and the select pin stands for
+# its scan enable.
 proc chain_successors {net} {
     set found {}
     set queue [list [list $net 0]]
@@ -565,7 +569,17 @@ proc chain_successors {net} {
             set master [$inst getMaster]
             set pin    [[$iterm getMTerm] getName]
             if {$pin eq "SCD" && [flop_kind $master] eq "scan"} {
-                lappend found [list flop $inst $parity]
+                lappend found [list flop $inst $parity [$inst findITerm SCE]]
+            } elseif {$pin eq "A1" && [string match *__mux2_* [$master getName]]
+                      && [dict exists $::scan_enabled [$inst findITerm S]]} {
+                set output [$inst findITerm X]
+                if {[$output getNet] ne "NULL"} {
+                    foreach load [[$output getNet] getITerms] {
+                        if {[[$load getMTerm] getName] eq "D" && [flop_kind [[$load getInst] getMaster]] eq "plain"} {
+                            lappend found [list flop [$load getInst] $parity [$inst findITerm S]]
+                        }
+                    }
+                }
             } elseif {[$master isBlock] && [string match scan_in* $pin]} {
                 lappend found [list partition $iterm $parity]
             } elseif {[set kind [repeater_kind $master]] ne ""} {
@@ -642,6 +656,8 @@ check "scan chains" {
         }
     }
     set enabled [tree_sinks $scan_enable_port]
+    set ::scan_enabled $enabled
+    set linked 0
 
     set ports {}
     foreach bterm [$block getBTerms] {
@@ -669,7 +685,7 @@ check "scan chains" {
                 set ended [format "%d successors after %s" [llength $next] [expr {$last eq "" ? [$bterm getName] : $last}]]
                 break
             }
-            lassign [lindex $next 0] kind object parity
+            lassign [lindex $next 0] kind object parity select
             if {$parity} {
                 lappend problems "chain $chain is inverted before $kind [expr {$kind eq "port" ? $object : [$object getName]}]"
             }
@@ -691,6 +707,11 @@ check "scan chains" {
                 }
                 flop {
                     set name [$object getName]
+                    if {![dict exists $scan_flops $object] && [regexp {^spare_r\d+_c\d+_dff_\d+$} $name]} {
+                        dict set scan_flops $object 0
+                        incr spares -1
+                        incr linked
+                    }
                     if {![dict exists $scan_flops $object]} {
                         set ended "an unknown flop $name"
                         break
@@ -700,8 +721,8 @@ check "scan chains" {
                         break
                     }
                     dict set scan_flops $object 1
-                    if {![dict exists $enabled [$object findITerm SCE]] || [dict get $enabled [$object findITerm SCE]]} {
-                        lappend problems "SCE of $name is not on $scan_enable_port"
+                    if {![dict exists $enabled $select] || [dict get $enabled $select]} {
+                        lappend problems "scan enable of $name is not on $scan_enable_port"
                     }
                     if {$first eq ""} {
                         set first $name
@@ -743,6 +764,9 @@ check "scan chains" {
         [llength $ports] [join $lengths {; }] $stitched [dict size $scan_flops] $kept $chain_length_limit]
     if {$spares} {
         append figure ", $spares spare flip-flops off the chains"
+    }
+    if {$linked} {
+        append figure ", $linked on a chain through a spare multiplexer"
     }
     if {[llength $ports] == 0} {
         lappend problems "no scan_in port"

@@ -204,11 +204,12 @@ if {[catch {
     set sram_name [file rootname [file tail $sram_lib]]
     set srams [get_cells -hierarchical -filter "ref_name == $sram_name" *]
     # The spare flip-flops of release 1.2 have their clock pins tied low by
-    # design, so they are no sinks of the tree.
+    # design, so they are no sinks of the tree. One that a fix has joined to
+    # the clock is a sink like any other register.
     set sinks {}
     set spares 0
     foreach pin [all_registers -edge_triggered -clock_pins] {
-        if {[regexp {(^|/)spare_r\d+_c\d+_dff_\d+/} [get_full_name $pin]]} {
+        if {[regexp {(^|/)spare_r\d+_c\d+_dff_\d+/} [get_full_name $pin]] && ![sta::is_clock $pin]} {
             incr spares
             continue
         }
