@@ -1324,7 +1324,7 @@ handoff-eco3: $(addprefix $(ECO3_HANDOFF)/timing_unit,.gds .lef .v _func.sdc _sh
 .PHONY: handoff-eco3
 
 # The nine spares of the fix, marked on the top beside the host interface
-ECO3_PICTURE_AREA ?= 1850 880 2350 1180
+ECO3_PICTURE_AREA ?= 1880 900 2300 1110
 
 doc-picture-eco3: $(ECO3_TOP)/final/final.odb
 	BUILD_DIR=$(ECO3_TOP) STAGE=final PIXELS=500 PICTURE=$(abspath doc/images/timing_unit_eco3.png) \

@@ -25,7 +25,9 @@ change was written, by concrete cases worked through the changed queue table
 and the release 1.0 RTL around it (R14). ECO 2, which adds spare cells in
 release 1.2, went to reviewers who had only the requirements and the ECO 2
 plan, and the plan was fixed for the five faults that they showed (S1 to
-S5).
+S5). ECO 3, the synchronization-loss flag of release 1.3 made in metal on
+those spares, went to one reviewer who had only the requirements and the
+ECO 3 plan, and the plan was fixed for the four faults shown (T1 to T4).
 
 2 Faults
 ========
@@ -291,3 +293,59 @@ argument.
      - Spares are named ``spare_r<row>_c<column>_<kind>_<index>`` (Timing
        Unit Specification, section 13.5).
      - the spare list in the hand-off views
+   * - T1
+     - A clearing write loses a second loss. A read at t1 shows bit 3 = 1,
+       a second loss at tB (t1 < tB < t2) finds the flag already set, the
+       host's clearing write at t2 clears it, and a regain before the next
+       read hides the second loss. Clearing before the read instead
+       discards losses that were never read.
+     - high
+     - A ``CONTROL_READ`` of ``STATUS`` returns the flag and clears it at
+       the same edge. A fall at that edge leaves it set, and writes to
+       ``STATUS`` stay ignored (Timing Unit Interface Specification,
+       section 8.1).
+     - ``+test=sync_lost`` (a loss regained before the next read, two
+       losses between reads) and ``+test=sync_lost_edges`` (a fall at the
+       read's edge) of the corner testbench, on the RTL and on the routed
+       netlist of release 1.3
+   * - T2
+     - The fall is taken one cycle early. Tapping the generator's next
+       state sets the flag one edge before bit 0 falls, and the control
+       registers cannot express that tap, so the patched RTL needs a
+       previous-value register that the one-flop netlist lacks. Equivalence
+       then fails, and a read in the cycle after the fall differs between
+       the RTL and the netlist.
+     - high
+     - The flag rises at the edge at which ``STATUS`` bit 0 falls. The fall
+       is the generator's ``synchronized`` register against base bus bit
+       96, its copy one cycle later that bit 0 reads, and the patch gives
+       the control registers the port for the first (Timing Unit
+       Specification, section 14.2), so the RTL and the netlist hold the
+       same registers.
+     - equivalence of the ECO 3 netlist with the patched RTL, in the
+       sign-off command and the project's own check, and the collision rows
+       of ``+test=sync_lost_edges`` on the RTL and the routed netlist
+   * - T3
+     - Bit 3 of every register is corrupted. An OR into bit 3 of the read
+       multiplexer without the ``STATUS`` read select sets bit 3 of every
+       control register after a loss, and a read-modify-write of
+       ``GENERATOR_CONTROL`` would write it back.
+     - medium
+     - Bit 3 is the flag ANDed with the ``STATUS`` read select, ORed with
+       the old bit 3. The select is made from the netlist's own address and
+       opcode decodes, so the fix needs two AND-OR gates and spans three
+       groups (Timing Unit Specification, section 14.3).
+     - ``+test=sync_lost``, which reads every control register with the
+       flag set, and equivalence
+   * - T4
+     - A gated leaf misses the fall. A leaf chosen by arrival alone may lie
+       behind a clock gate, and a flip-flop clocked only while the gate's
+       enable is 1 misses a one-cycle fall, so the loss goes unreported as
+       before.
+     - medium
+     - The leaf must reach the clock port through clock buffers and
+       inverters only, and the ECO script stops on any other cell in its
+       path (Timing Unit Specification, section 14.4).
+     - the ECO script's leaf check, seen to stop on a scratch copy of
+       release 1.2 with a clock gate in the chosen leaf's path (run 20),
+       and the flag's insertion delay and skew in the run record

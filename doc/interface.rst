@@ -516,13 +516,14 @@ that rule 1 has regained by the next read leaves no trace there. Bit 3,
 at the edge at which bit 0 falls, whatever the cause (rule 4 or 5 of section
 4.3, or a write that clears ``GENERATOR_CONTROL.enable``), so bits 0 and 3
 never disagree about a loss. A ``CONTROL_READ`` of ``STATUS`` finishes at
-edge r, 3 edges after the edge that takes its header when the response buffer
-is empty, and later when it waits for the buffer. Its data word holds the
-values of the cycle before edge r, and edge r clears ``sync_lost``. A fall of
-bit 0 at edge r wins over the clear. Reset clears ``sync_lost``. Writes to
-``STATUS`` are ignored and leave it as it is, and reads of the other control
-registers neither clear it nor change their own bit 3. Releases 1.0 to 1.2
-read bit 3 of ``STATUS`` as 0.
+edge r, 3 edges after the edge h that takes its header when the response
+buffer is empty. When the buffer still holds an earlier response, whose last
+word the host takes at edge t, r is the later of h + 3 and t + 2. The read's
+data word holds the values of the cycle before edge r, and edge r clears
+``sync_lost``. A fall of bit 0 at edge r wins over the clear. Reset clears
+``sync_lost``. Writes to ``STATUS`` are ignored and leave it as it is, and
+reads of the other control registers neither clear it nor change their own
+bit 3. Releases 1.0 to 1.2 read bit 3 of ``STATUS`` as 0.
 
 Note that every ``CONTROL_READ`` of ``STATUS`` clears ``sync_lost``, one that
 a debugger makes too, and the firmware then never sees that loss.
@@ -632,9 +633,9 @@ cell                                               the cell and cancels a reques
                                                    ``STATUS`` read returns bit 3 = 1
 A ``STATUS`` read finishes at edge r, and bit 0    The read returns bit 0 = 0 and bit 3 = 1, and
 fell at edge r - 1                                 ``sync_lost`` is 0 after edge r
-A ``STATUS`` read while bit 0 is already 0         Bit 3 is 1 if bit 0 fell since the previous
-                                                   ``STATUS`` read or reset, and the read clears
-                                                   it
+A ``STATUS`` read while bit 0 is already 0         Bit 3 is 1 if bit 0 fell at or after the
+                                                   previous ``STATUS`` read's edge r, or since
+                                                   reset, and the read clears it
 Two or more losses of synchronization between      The next read returns bit 3 = 1 once. The flag
 ``STATUS`` reads                                   does not count losses
 A ``STATUS`` read as the first command after       Returns bit 3 = 0. Reset clears the generator's

@@ -15,6 +15,7 @@ Release  Change
 1.0      First release
 1.1      ECO 1: a restarted queue begins at its first entry
 1.2      ECO 2: spare cells at both levels
+1.3      ECO 3: ``STATUS`` bit 3 holds a loss of synchronization
 =======  =====================================================
 
 1 Design
@@ -688,10 +689,183 @@ Neither was needed.
 --------------------
 
 The project's spare report gives, for each level, the Manhattan distance
-from every register to its nearest group, as the largest distance and the
-number of registers beyond the goal. It fails on any register beyond the
+from every register to its nearest complete group, one of which no cell is
+used, as the largest distance and the number of registers beyond the goal. It fails on any register beyond the
 goal unless the project's pending list, signoff/pending, holds a row under
 the key ``spare_distance_<level>`` (for example
 ``spare_distance_timing_unit``). The key has no colon, so the sign-off
 command leaves it to the project. The spare list of each level is written
 with the hand-off views (Timing Unit Integration Notes, section 7).
+
+14 ECO 3: Synchronization-Loss Flag
+===================================
+
+14.1 Change
+-----------
+
+Release 1.3 adds ``STATUS`` bit 3, ``sync_lost``, by ECO 3. The bit holds a
+loss of synchronization until the host reads ``STATUS``, so that a loss that
+rules 4 and 1 regain between two reads is still seen (Timing Unit Interface
+Specification, sections 8.1 and 10). Everything else is release 1.2's
+behaviour.
+
+The fix is made in metal alone on release 1.2's spare cells. ECO 3 starts
+from release 1.2's routed top, adds, removes, moves and resizes no cell,
+fill included, and changes only the wiring of the nets that it touches.
+``compare_partition`` is release 1.2's, unchanged. The frozen RTL stays as it
+is, and the change is kept as patches of the angle generator, host
+interface, control registers and top level, applied after ECO 1's to a copy
+of the sources. The patched copy is synthesized anew as the reference for
+equivalence checking.
+
+14.2 Logic
+----------
+
+``STATUS`` bit 0 reads base bus bit 96, a register that takes the angle
+generator's ``synchronized`` register one cycle later. The netlist holds
+both registers, so the edge at which bit 0 falls is known one cycle ahead
+from the pair, and the flag needs no second flip-flop:
+
+- fall = base bus bit 96 and not ``synchronized``
+- select = ``CONTROL_READ`` opcode and ``STATUS`` address
+- clear = select and the load enable of the response word
+- ``sync_lost`` next = fall or (``sync_lost`` and not clear)
+- response bit 3 next = (``sync_lost`` and select) or the old bit 3
+
+The response word that returns the read data loads only at the edge at
+which a command finishes, so the select alone gates the flag into bit 3,
+and the old bit 3 is 0 whenever the select is 1. The patch gives the
+control registers the generator's ``synchronized`` register as an input and
+a read strobe that is 1 at the finishing edge of a ``CONTROL_READ``, so the
+patched RTL holds exactly the netlist's registers plus ``sync_lost``.
+
+The ECO script finds every signal by query on the routed database. The two
+registers and the response word's bit 3 register are found by their RTL
+names. The address and opcode decodes are found by their functions: among
+the nets of the response word's input cones, the script evaluates each net
+whose inputs are only header bits 7:0 (or 31:28) over every value of them,
+from the cells' Liberty functions, and takes the net that is 1 for address
+0x03 alone (opcode 0x9 alone). The load enable is the response word's own
+enable pin.
+
+14.3 Spares Used
+----------------
+
+The script takes the gates from the free groups nearest the places where
+their inputs are: the fall and the select next to the generator's registers
+and the address decode, and the flip-flop with its clear and scan
+multiplexer next to the response word and its load enable, whose path to
+the flag is the latest of the cycle. The bit 3 gate takes the next free group
+to the response word. A group is free when every input of its cells is still
+on its tie net and every output open. The spares used are listed below.
+
+======================  =========  ==================================================
+Instance                Cell       Function
+======================  =========  ==================================================
+``spare_r6_c14_inv_0``  inv_1      not base bus bit 96
+``spare_r6_c14_nor_0``  nor2_1     fall
+``spare_r6_c14_nand_0`` nand2_1    not select
+``spare_r6_c14_inv_1``  inv_1      select
+``spare_r7_c12_nand_0`` nand2_1    not clear
+``spare_r7_c12_ao_0``   a21o_1     ``sync_lost`` next
+``spare_r7_c12_mux_0``  mux2_1     scan data in front of the flag
+``spare_r7_c12_dff_0``  dfrtp_1    ``sync_lost``
+``spare_r6_c12_ao_0``   a21o_1     response bit 3 next
+======================  =========  ==================================================
+
+Group r6_c14 lies 69.0 um from the generator's registers and the address
+decode, r7_c12 58.8 um from the response word and its enable, and r6_c12
+142.0 um from the response word. The three groups keep their other cells,
+still tied, and the hand-off spare list marks the cells used (Timing Unit
+Integration Notes, section 7).
+
+14.4 Clock Leaf
+---------------
+
+The flip-flop's clock pin joins a leaf net of the clock tree. The leaf must
+reach the clock port through clock buffers and inverters only, because a
+leaf behind a clock gate is clocked only while the gate is enabled and would
+miss a one-cycle fall. The script walks each candidate leaf to the port and
+stops on any other cell in its path. The top of release 1.2 has no clock gate
+of its own (the gates of the base pipeline are inside the partition), so
+every top leaf passes, and the check was seen to stop on a scratch copy of
+the start database with a clock gate in the chosen leaf's path.
+
+Among the ungated leaves with a register within 150 um of the flip-flop,
+the script takes the one whose arrival at the fast corner is nearest the
+mean arrival of the registers that launch the response word's load enable,
+whose path to the flag is the shortest. The leaf is
+``clknet_leaf_309_clock_top_head3259``, 15 buffers and inverters from
+``clk``, which clocks registers of the response word's first word. The flag's
+arrival against the registers that it meets is listed below (ECO script's
+report, run 20).
+
+======================================  ==============  ==============
+Register                                ss_100C_1v60    ff_n40C_1v95
+======================================  ==============  ==============
+``sync_lost`` (insertion delay)         6.391 ns        2.332 ns
+generator ``synchronized``              -0.075 ns       -0.030 ns
+base bus bit 96                         +0.098 ns       +0.029 ns
+response word bit 3                     -0.081 ns       -0.031 ns
+next register on the scan chain         -0.001 ns       0.000 ns
+previous register on the scan chain     -0.045 ns       -0.018 ns
+======================================  ==============  ==============
+
+The other figures are the arrival of each register less the flag's. The
+leaf's eight other registers arrive at most 0.057 ns later at the slow
+corner and 0.021 ns later at the fast corner, from the flip-flop's clock pin
+and the longer leaf wire. Hold at the flag's D pin is +0.262 ns at the fast
+corner, so no spare inverter pair was needed.
+
+14.5 Reset
+----------
+
+The flip-flop's reset pin joins the control registers' own reset net, the
+synchronized core reset that is held inactive while ``scan_en`` is 1. Its
+recovery slack is +6.478 ns at the slow corner and its removal slack
++0.626 ns at the fast corner.
+
+14.6 Scan
+---------
+
+The group's multiplexer puts the flip-flop on chain 1 in metal. In the
+chain, the register ``u_host_interface.response_word[3]`` took its scan data
+from ``u_host_interface.response_word[25]``. The multiplexer now takes that
+data in front of the flag's D pin, selected by the register's own scan
+enable net, and the flag's output drives the register's scan data pin, so
+the flag sits between the two, 49.8 um from the register. Chain 1 grows from
+1,687 to 1,688 registers, and the ECO writes its own chain record, which
+the scan shift simulation of the ECO netlist reads. Both neighbours are on
+the flag's leaf, so shift hold needs no delay.
+
+14.7 Routing
+------------
+
+Only the nets whose pins the fix changes are routed: the nine spares' new
+nets, the existing nets that gain a spare input or lose a pin, and the three
+groups' tie nets, 22 in all. Every other net's wiring is held while the
+router runs, as special wiring that it keeps clear of and never changes,
+and goes back unchanged after it. Without that, the router moved the wires
+of 231 other nets. The router reported no violation, and the final check
+found no DRC or antenna violation.
+
+Four of the fix's nets already run on met4: the address decode, a buffered
+copy of the opcode decode, the response word's load enable and base bus bit
+96. The router routes a net whose pins change in full, so these nets keep
+met4, and the fix changes met1 to met4 on its own nets alone. via4 and met5
+stay as they are, which the sign-off command's frozen check holds. Routing
+below met4 was tried: it met the rules but removed the met4 wires of the
+four nets, so met4 changes either way. Keeping an old wire and adding only
+the new branch was tried too, and the router then found no access to 97 of
+the nets' pins, because it treats a net's own held wiring as an
+obstacle.
+
+14.8 Equivalence
+----------------
+
+The spares keep their instance names, so the flag is ``spare_r7_c12_dff_0``
+in the netlist and ``sync_lost`` in the RTL. The script names the flag's
+output net ``u_host_interface.u_control_registers.sync_lost``, as synthesis
+names every register's output, and that pairs the two registers for
+equivalence checking. The scan multiplexer is compared with ``scan_en`` held
+at 0.

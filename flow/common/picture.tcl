@@ -21,7 +21,7 @@ set die     [[ord::get_db_block] getDieArea]
 set units   [[ord::get_db_tech] getDbUnitsPerMicron]
 set size    [expr {max([$die dx], [$die dy]) / double($units)}]
 
-# A close-up: AREA gives the window in microns, and HIGHLIGHT a pattern of
+# A close-up: AREA gives the window in microns, and HIGHLIGHT patterns of
 # instance names to mark in it, with the signal wires left out. Marking needs
 # the viewer's GUI mode.
 set window {}
@@ -32,7 +32,9 @@ if {[info exists ::env(AREA)]} {
 }
 set wires {}
 if {[info exists ::env(HIGHLIGHT)]} {
-    select -type Inst -name $::env(HIGHLIGHT) -highlight 0
+    foreach pattern $::env(HIGHLIGHT) {
+        select -type Inst -name $pattern -highlight 0
+    }
     set wires [list -display_option {Nets/Signal false} -display_option {Nets/Clock false}]
 }
 
