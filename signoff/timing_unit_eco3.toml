@@ -49,7 +49,7 @@ max    = 0
 # database
 [[goal]]
 figure = "nets_rerouted"
-max    = 22
+max    = 28
 
 # -----------------------------------------------------------------------------
 # Macros

@@ -306,6 +306,43 @@ puts $log [format "flag group                  %s, %.1f um from the response wor
 puts $log [format "read bit group              %s, %.1f um from the response word" \
     $read_group [distance [center_of [dict get $read_cells ao_0]] $capture_place]]
 
+# The fall and the select cross about 400 um from the generator's side to
+# the response word's, too far for a drive-1 gate: the first build's fall
+# net took 108 fF against the NOR2's 50 fF limit at the slow corner, with a
+# 3.1 ns slew. Each goes through an inverter pair of a free group on the
+# way: the one nearest the driving gate, of those within 300 um of the
+# loads, so that the weak gate drives the shorter leg. Group r6_c13 is left
+# out: its inverters sit one above the other beside its NAND2, and three
+# router calls with three seeds left shorts between their pins and the
+# group's tie net, whichever signal passed through them.
+set unroutable_groups {r6_c13}
+proc relay_group {from to taken} {
+    lappend taken {*}$::unroutable_groups
+    set best {}
+    foreach entry [other_groups [free_groups {inv_0 inv_1}] $taken] {
+        lassign $entry group place
+        if {[distance $place $to] > 300.0} continue
+        set leg [distance $from $place]
+        if {$best eq "" || $leg < [lindex $best 0]} {
+            set best [list $leg $group]
+        }
+    }
+    lindex $best 1
+}
+set select_place_cells [center_of [dict get $select_cells nand_0]]
+set read_bit_place     [center_of [dict get $read_cells ao_0]]
+set taken              [list $select_group $flag_group $read_group]
+set fall_relay_group   [relay_group $select_place_cells $flag_place $taken]
+lappend taken $fall_relay_group
+set select_relay_group [relay_group $select_place_cells [mean_point [list $flag_place $read_bit_place]] $taken]
+if {$fall_relay_group eq "" || $select_relay_group eq ""} {
+    error "no free groups for the inverter pairs between the two sides"
+}
+set fall_relay_cells   [dict get $groups $fall_relay_group]
+set select_relay_cells [dict get $groups $select_relay_group]
+puts $log "fall relay group            $fall_relay_group"
+puts $log "select relay group          $select_relay_group"
+
 # -----------------------------------------------------------------------------
 # Clock leaf
 # -----------------------------------------------------------------------------
@@ -494,12 +531,20 @@ set next_gate     [dict get $flag_cells ao_0]
 set scan_mux      [dict get $flag_cells mux_0]
 set flag          [dict get $flag_cells dff_0]
 set bit_gate      [dict get $read_cells ao_0]
+set fall_first    [dict get $fall_relay_cells inv_0]
+set fall_second   [dict get $fall_relay_cells inv_1]
+set select_first  [dict get $select_relay_cells inv_0]
+set select_second [dict get $select_relay_cells inv_1]
 
 set base_low    [eco_net base_synchronized_n]
 set fall        [eco_net fall]
 set select_low  [eco_net status_read_n]
 set select_high [eco_net status_read]
 set clear_low   [eco_net clear_n]
+set fall_low    [eco_net fall_n]
+set fall_far    [eco_net fall_relayed]
+set select_mid  [eco_net status_read_relay_n]
+set select_far  [eco_net status_read_relayed]
 set flag_next   [eco_net sync_lost_next]
 set flag_data   [eco_net sync_lost_data]
 # The flag's output net takes the RTL register's name, as synthesis names
@@ -514,6 +559,10 @@ reconnect $inverter_base Y $base_low
 reconnect $fall_gate A $base_low
 reconnect $fall_gate B $generator_net
 reconnect $fall_gate Y $fall
+reconnect $fall_first A $fall
+reconnect $fall_first Y $fall_low
+reconnect $fall_second A $fall_low
+reconnect $fall_second Y $fall_far
 
 # select = CONTROL_READ of the STATUS address
 reconnect $select_gate A $read_select
@@ -521,16 +570,20 @@ reconnect $select_gate B $status_select
 reconnect $select_gate Y $select_low
 reconnect $select_buffer A $select_low
 reconnect $select_buffer Y $select_high
+reconnect $select_first A $select_high
+reconnect $select_first Y $select_mid
+reconnect $select_second A $select_mid
+reconnect $select_second Y $select_far
 
 # clear = select while the response word loads
-reconnect $clear_gate A $select_high
+reconnect $clear_gate A $select_far
 reconnect $clear_gate B $capture_enable
 reconnect $clear_gate Y $clear_low
 
 # sync_lost = fall or (sync_lost and not clear), scan data in front
 reconnect $next_gate A1 $flag_net
 reconnect $next_gate A2 $clear_low
-reconnect $next_gate B1 $fall
+reconnect $next_gate B1 $fall_far
 reconnect $next_gate X $flag_next
 reconnect $scan_mux A0 $flag_next
 reconnect $scan_mux A1 $scan_net
@@ -545,12 +598,13 @@ reconnect $next_register SCD $flag_net
 # STATUS bit 3 = (sync_lost and select) or the old bit 3. The response word
 # takes D only while it loads, so the select needs no load enable here.
 reconnect $bit_gate A1 $flag_net
-reconnect $bit_gate A2 $select_high
+reconnect $bit_gate A2 $select_far
 reconnect $bit_gate B1 $read_bit_net
 reconnect $bit_gate X $read_bit
 reconnect $capture_register D $read_bit
 
-set used [list $inverter_base $fall_gate $select_gate $select_buffer $clear_gate $next_gate $scan_mux $flag $bit_gate]
+set used [list $inverter_base $fall_gate $select_gate $select_buffer $fall_first $fall_second $select_first \
+               $select_second $clear_gate $next_gate $scan_mux $flag $bit_gate]
 
 # -----------------------------------------------------------------------------
 # Routing
@@ -610,22 +664,36 @@ puts $log "nets held                   [expr {[llength $held] / 3}]"
 # would only remove its met4 wires, so the fix routes on met1 to met4 and
 # via4 and met5 stay as they are.
 set route_options [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1]
-detailed_route {*}$route_options -output_drc $eco_dir/drc_eco3.rpt
+proc violations_in {report} {
+    set count 0
+    if {[file exists $report]} {
+        set channel [open $report]
+        while {[gets $channel line] >= 0} {
+            if {[string match "violation type:*" $line]} {
+                incr count
+            }
+        }
+        close $channel
+    }
+    return $count
+}
+
+# A further call goes on from the wires that the last one left, so the
+# route runs again while violations remain, three times at most, each with
+# a seed of its own.
+set routes 0
+set violations 1
+while {$violations > 0 && $routes < 3} {
+    detailed_route {*}$route_options -or_seed $routes -output_drc $eco_dir/drc_eco3.rpt
+    set violations [violations_in $eco_dir/drc_eco3.rpt]
+    incr routes
+}
+puts $log "router calls                $routes"
 
 foreach {net wire special} $held {
     odb::dbSWire_destroy $special
     $net clearSpecial
     $wire attach $net
-}
-set violations 0
-if {[file exists $eco_dir/drc_eco3.rpt]} {
-    set channel [open $eco_dir/drc_eco3.rpt]
-    while {[gets $channel line] >= 0} {
-        if {[string match "violation type:*" $line]} {
-            incr violations
-        }
-    }
-    close $channel
 }
 
 # Touched nets, for the wiring comparison with release 1.2
@@ -650,6 +718,10 @@ set functions [dict create \
     [$fall_gate getName]     "fall = base_bus\[96\] and not synchronized" \
     [$select_gate getName]   "not select, select = CONTROL_READ and STATUS address" \
     [$select_buffer getName] "select" \
+    [$fall_first getName]    "fall, inverter pair on the way" \
+    [$fall_second getName]   "fall, inverter pair on the way" \
+    [$select_first getName]  "select, inverter pair on the way" \
+    [$select_second getName] "select, inverter pair on the way" \
     [$clear_gate getName]    "not clear, clear = select and response load" \
     [$next_gate getName]     "sync_lost next = fall or (sync_lost and not clear)" \
     [$scan_mux getName]      "scan data in front of the flag" \
