@@ -333,8 +333,9 @@ argument.
      - medium
      - Bit 3 is the flag ANDed with the ``STATUS`` read select, ORed with
        the old bit 3. The select is made from the netlist's own address and
-       opcode decodes, so the fix needs two AND-OR gates and spans three
-       groups (Timing Unit Specification, section 14.3).
+       opcode decodes, so the fix needs two AND-OR gates and spans five
+       groups with the inverter pairs on the way (Timing Unit
+       Specification, section 14.3).
      - ``+test=sync_lost``, which reads every control register with the
        flag set, and equivalence
    * - T4

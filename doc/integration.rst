@@ -322,31 +322,38 @@ A spare input is disconnected from its group's tie net
 (``spare_rR_cC_tie_low``) and connected to the logic. The pins that the
 spare must drive are taken off their old driver and connected to its output.
 Inputs that the fix does not use stay on the tie net. The base layers
-(every cell and its place) stay as released, and the layers that may change
-at each level are listed below.
+(every cell and its place) stay as released. The router must route only
+the nets whose pins the fix changes and hold every other net's wiring, and
+the layers above those that the fix needs then stay as released. The
+layers that a fix may use at each level are listed below.
 
 =====================  ===================  ===========================
 Level                  May change           Must not change
 =====================  ===================  ===========================
 ``compare_partition``  met1 to met4         base layers
-``timing_unit``        met1 to met4         base layers, met5 (power
-                                            only)
+``timing_unit``        met1 to met4         base layers, via4 and met5
+                                            (power only)
 =====================  ===================  ===========================
 
 The sign-off settings of a metal-only fix keep ``base_layers`` in the
 ``[frozen]`` table, which holds the same cells in the same places, fill
 included, besides the ports, pins, pin order and outline. The table starts
-from the level's routed database of release 1.2 and lists the layers that
-may change. A wire reaches a cell pin, which is on li1, through an mcon
-contact, so ``mcon`` is listed with the metal layers and their vias, as in
-the example below.
+from the level's routed database of the release that the fix changes.
+``layers`` names the layers that must stay unchanged, wires, vias and fill
+on them, as the sign-off command's help defines it. A fix at the top that
+routes on met1 to met4 names ``via4`` and ``met5``, and one that routes
+below met4 names ``met4`` as well, as in the example below.
 
 .. code-block:: toml
 
    [frozen]
-   keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-   layers = ["mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4"]
-   reason = "metal-only fix on the spares of release 1.2"
+   keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+   layers = ["met4", "via4", "met5"]
+   reason = "metal-only fix on the spares of release 1.2, routed on met1 to met3"
+
+Release 1.2's notes read ``layers`` the other way round, as the layers that
+may change, and gave an example that listed met1 to met4. That example
+would have held the fix's own layers and let met5 change.
 
 A spare flip-flop connected to the clock adds a sink to the frozen clock
 tree, so it must be listed under ``except`` with a reason. Its clock pin
@@ -355,7 +362,52 @@ other sinks by a few picoseconds, so skew and hold near it must be timed
 again. Its reset must be released through the design's reset net, since the
 tie net holds it in reset.
 
-8 Open Items
+8 Release 1.3
+=============
+
+Release 1.3 is release 1.2 with ECO 3, which adds ``STATUS`` bit 3,
+``sync_lost`` (Timing Unit Interface Specification, section 8.1). The bit
+holds a loss of synchronization until the host reads ``STATUS``, and any
+``CONTROL_READ`` of ``STATUS`` returns it and clears it in the same cycle,
+one that a debugger makes too. Firmware that polls ``STATUS`` for bit 0
+alone runs unchanged, and bit 3 read 0 in releases 1.0 to 1.2. No pin,
+port budget, outline, supply pin or clock pin changes, and the partition is
+release 1.2's.
+
+The fix is made in metal on 13 of release 1.2's spares at the top
+(Timing Unit Specification, section 14), and no cell was added, removed,
+moved or resized. ``make handoff`` writes release 1.3's top views into
+build/handoff_eco3/timing_unit/ under the file names of section 1, with
+``timing_unit_spares.csv``, whose ``used`` column marks the 13 spares. The
+partition's views are release 1.2's, in build/handoff_eco2/compare_partition/.
+A later fix must take its spares from groups whose cells are all unused, or
+from the unused cells of the five groups that ECO 3 took (r6_c12, r6_c14,
+r7_c12, r7_c13 and r7_c14). After ECO 3, 350 of the top's 3,382 registers
+lie beyond 150 um of a complete group (worst 230.4 um).
+
+The frozen check of the sign-off command, against release 1.2's routed top,
+held via4 and met5, and with them the base layers, ports, pins, pin order,
+outline, placement and clock tree, besides the flag flip-flop's new clock
+connection. The layers that changed are met1 to met4, on the 28 nets that
+the fix touched and no other (the project's wiring comparison). The figures
+that moved are listed below (release 1.2 from run 18, release 1.3 from run
+20).
+
+=================================  ===========  ===========
+Figure                             Release 1.2  Release 1.3
+=================================  ===========  ===========
+Setup, slow corner, ``func``       +0.091 ns    +0.089 ns
+Setup, slow corner, ``shift``      +1.613 ns    +1.612 ns
+Hold, fast corner, both modes      +0.052 ns    +0.052 ns
+Top's own setup, sign-off          +0.092 ns    +0.090 ns
+Insertion delay, slow corner       6.751 ns     6.751 ns
+Skew, slow and fast corners        0.518 ns,    0.518 ns,
+                                   0.188 ns     0.188 ns
+Spares used at the top             0            13 in 5 groups
+Scan chain 1                       1,687        1,688
+=================================  ===========  ===========
+
+9 Open Items
 ============
 
 Nothing of releases 1.0, 1.1 and 1.2 is open. Run 14 passed the sign-off
@@ -364,6 +416,9 @@ project's own, and run 17 passed it on the partition, release 1.0's top and
 release 1.1's top, with every measurement on both releases. Run 19, a whole
 sign-off from a clean checkout of release 1.2, passed it on both
 partitions and all three tops, with every measurement on the three
-releases. The SRAM has a typical timing view only, so every figure on a
+releases. In release 1.3, 350 of the top's 3,382 registers lie beyond
+150 um of a complete spare group after ECO 3 (section 8), which a later
+base-layer release can mend by adding groups. The SRAM has a typical
+timing view only, so every figure on a
 path through an SRAM is an estimate, with a 10% derate on the macro. The
 typical corner's Liberty view of the top is not compared with flat timing.

@@ -757,27 +757,42 @@ and the address decode, and the flip-flop with its clear and scan
 multiplexer next to the response word and its load enable, whose path to
 the flag is the latest of the cycle. The bit 3 gate takes the next free group
 to the response word. A group is free when every input of its cells is still
-on its tie net and every output open. The spares used are listed below.
+on its tie net and every output open.
 
-======================  =========  ==================================================
-Instance                Cell       Function
-======================  =========  ==================================================
-``spare_r6_c14_inv_0``  inv_1      not base bus bit 96
-``spare_r6_c14_nor_0``  nor2_1     fall
-``spare_r6_c14_nand_0`` nand2_1    not select
-``spare_r6_c14_inv_1``  inv_1      select
-``spare_r7_c12_nand_0`` nand2_1    not clear
-``spare_r7_c12_ao_0``   a21o_1     ``sync_lost`` next
-``spare_r7_c12_mux_0``  mux2_1     scan data in front of the flag
-``spare_r7_c12_dff_0``  dfrtp_1    ``sync_lost``
-``spare_r6_c12_ao_0``   a21o_1     response bit 3 next
-======================  =========  ==================================================
+The fall and the select then cross about 400 um to the response word's
+side, too far for a gate of drive 1: in the first build the NOR2 that makes
+the fall drove 108 fF against its limit of 50 fF at the slow corner, with a
+slew of 3.1 ns. Each therefore passes an inverter pair of a free group on
+the way, the one nearest its driving gate among those within 300 um of its
+loads, so that the weak gate drives the short leg. Group r6_c13 is left out
+of that choice: its two inverters sit one above the other beside its NAND2,
+and three router calls with three seeds left shorts between their pins and
+the group's tie net, whichever signal went through them. The spares used
+are listed below.
+
+========================  =========  ==================================================
+Instance                  Cell       Function
+========================  =========  ==================================================
+``spare_r6_c14_inv_0``    inv_1      not base bus bit 96
+``spare_r6_c14_nor_0``    nor2_1     fall
+``spare_r6_c14_nand_0``   nand2_1    not select
+``spare_r6_c14_inv_1``    inv_1      select
+``spare_r7_c14_inv_0``    inv_1      fall, first inverter of the pair
+``spare_r7_c14_inv_1``    inv_1      fall, second inverter of the pair
+``spare_r7_c13_inv_0``    inv_1      select, first inverter of the pair
+``spare_r7_c13_inv_1``    inv_1      select, second inverter of the pair
+``spare_r7_c12_nand_0``   nand2_1    not clear
+``spare_r7_c12_ao_0``     a21o_1     ``sync_lost`` next
+``spare_r7_c12_mux_0``    mux2_1     scan data in front of the flag
+``spare_r7_c12_dff_0``    dfrtp_1    ``sync_lost``
+``spare_r6_c12_ao_0``     a21o_1     response bit 3 next
+========================  =========  ==================================================
 
 Group r6_c14 lies 69.0 um from the generator's registers and the address
 decode, r7_c12 58.8 um from the response word and its enable, and r6_c12
-142.0 um from the response word. The three groups keep their other cells,
+142.0 um from the response word. The five groups keep their other cells,
 still tied, and the hand-off spare list marks the cells used (Timing Unit
-Integration Notes, section 7).
+Integration Notes, section 8).
 
 14.4 Clock Leaf
 ---------------
@@ -803,16 +818,16 @@ report, run 20).
 ======================================  ==============  ==============
 Register                                ss_100C_1v60    ff_n40C_1v95
 ======================================  ==============  ==============
-``sync_lost`` (insertion delay)         6.391 ns        2.332 ns
-generator ``synchronized``              -0.075 ns       -0.030 ns
-base bus bit 96                         +0.098 ns       +0.029 ns
-response word bit 3                     -0.081 ns       -0.031 ns
+``sync_lost`` (insertion delay)         6.388 ns        2.332 ns
+generator ``synchronized``              -0.076 ns       -0.030 ns
+base bus bit 96                         +0.101 ns       +0.029 ns
+response word bit 3                     -0.082 ns       -0.031 ns
 next register on the scan chain         -0.001 ns       0.000 ns
 previous register on the scan chain     -0.045 ns       -0.018 ns
 ======================================  ==============  ==============
 
 The other figures are the arrival of each register less the flag's. The
-leaf's eight other registers arrive at most 0.057 ns later at the slow
+leaf's eight other registers arrive at most 0.054 ns later at the slow
 corner and 0.021 ns later at the fast corner, from the flip-flop's clock pin
 and the longer leaf wire. Hold at the flag's D pin is +0.262 ns at the fast
 corner, so no spare inverter pair was needed.
@@ -822,8 +837,8 @@ corner, so no spare inverter pair was needed.
 
 The flip-flop's reset pin joins the control registers' own reset net, the
 synchronized core reset that is held inactive while ``scan_en`` is 1. Its
-recovery slack is +6.478 ns at the slow corner and its removal slack
-+0.626 ns at the fast corner.
+recovery slack is +6.470 ns at the slow corner and its removal slack
++0.627 ns at the fast corner.
 
 14.6 Scan
 ---------
@@ -841,13 +856,13 @@ the flag's leaf, so shift hold needs no delay.
 14.7 Routing
 ------------
 
-Only the nets whose pins the fix changes are routed: the nine spares' new
-nets, the existing nets that gain a spare input or lose a pin, and the three
-groups' tie nets, 22 in all. Every other net's wiring is held while the
+Only the nets whose pins the fix changes are routed: the spares' new nets,
+the existing nets that gain a spare input or lose a pin, and the five
+groups' tie nets, 28 in all. Every other net's wiring is held while the
 router runs, as special wiring that it keeps clear of and never changes,
 and goes back unchanged after it. Without that, the router moved the wires
-of 231 other nets. The router reported no violation, and the final check
-found no DRC or antenna violation.
+of 231 other nets. The router reported no violation in one call, and the
+final check found no DRC or antenna violation.
 
 Four of the fix's nets already run on met4: the address decode, a buffered
 copy of the opcode decode, the response word's load enable and base bus bit

@@ -17,14 +17,51 @@ west end and the four partitions in a row to the east (drawn by
 
 ## Releases
 
-Three releases stand. Release 1.1 differs from release 1.0 by ECO 1 alone,
-and release 1.2 from release 1.1 by ECO 2 alone.
+Four releases stand. Release 1.1 differs from release 1.0 by ECO 1 alone,
+release 1.2 from release 1.1 by ECO 2 alone, and release 1.3 from release
+1.2 by ECO 3 alone.
 
 | Release | Change | Commit | Figures from |
 |---|---|---|---|
 | 1.0 | first release | 7304f22 | run 14, repeated by run 15 |
 | 1.1 | ECO 1: a restarted queue begins at its first entry | 21dce02 | run 16, repeated by run 17 |
 | 1.2 | ECO 2: spare cells at both levels | 049f7b4 | run 18, repeated by run 19 |
+| 1.3 | ECO 3: `STATUS` bit 3 holds a loss of synchronization, made in metal on the spares | see below | run 20 |
+
+Release 1.3 adds `STATUS` bit 3, `sync_lost`, which holds a loss of
+synchronization until the host reads `STATUS`, so that a loss that the
+generator regains between two reads is still seen; a read of `STATUS`
+returns and clears it in one cycle (Timing Unit Interface Specification,
+sections 8.1 and 10). The fix is made in metal alone on 13 of release
+1.2's spares in five groups at the top, by
+[flow/timing_unit/eco3.tcl](flow/timing_unit/eco3.tcl) on release 1.2's
+routed top: no cell is added, removed, moved or resized, fill included, and
+only the 28 nets whose pins change are routed while every other net's
+wiring is held (Timing Unit Specification, section 14). Two spare inverter
+pairs carry the fall and the select across the 400 um between the
+generator's side and the response word's. The spare
+flip-flop takes an ungated clock leaf chosen by arrival, the control
+registers' reset, and a place on scan chain 1 through the group's
+multiplexer. The RTL, reference model, testbench and mutant patches are in
+[eco/eco3/](eco/eco3), applied after ECO 1's to a copy, and the patched RTL
+is synthesized anew as the reference of equivalence. The sign-off
+configuration [signoff/timing_unit_eco3.toml](signoff/timing_unit_eco3.toml)
+includes the top's locked limits, keeps ports, pins, pin order, outline,
+placement, clock tree (the flag flip-flop excepted) and base layers of
+release 1.2, holds via4 and met5, and bounds cells added, removed, moved
+and resized at 0 and nets rerouted at 28. The partition is release 1.2's.
+The record is [runs/eco3.rst](runs/eco3.rst), and the picture of the
+spares used is [doc/images/timing_unit_eco3.png](doc/images/timing_unit_eco3.png).
+
+On its development build (run 20) the sign-off command's equivalence,
+frozen, electrical, slack and goal checks passed on `timing_unit_eco3` (its
+whole run on the first layout of run 20 passed every check but the
+electrical limits that the inverter pairs then mended, and those that read
+the partition's own run or the run record), and every measurement of the project passed, but
+one that is listed as open: after the fix, 350 of the top's
+3,382 registers lie beyond 150 um of a spare group whose cells are all
+unused (worst 230.4 um), in [signoff/pending](signoff/pending) as
+`spare_distance_timing_unit`.
 
 Release 1.2 adds groups of spare cells at both levels, so that a later fix
 can be made in the metal layers alone, and changes no function (Timing
@@ -120,27 +157,28 @@ the records of each run that decided something are in
 
 The targets of the specification against what was measured are listed
 below, for release 1.0 in run 14, for release 1.1 in run 16 (both repeated
-by runs 17 and 19) and for release 1.2 in run 18 (repeated by run 19).
+by runs 17 and 19), for release 1.2 in run 18 (repeated by run 19) and for
+release 1.3 in run 20.
 Where release 1.1 has no figure of its own, the partition's is release
 1.0's.
 
-| Target | Specification | Release 1.0 (run 14) | Release 1.1 (run 16) | Release 1.2 (run 18) | By |
-|---|---|---|---|---|---|
-| Setup, flat across both levels | met at ss, func and shift | +0.215 ns at ss in func, +1.613 ns in shift | +0.092 ns in func, +1.613 ns in shift | +0.091 ns in func, +1.613 ns in shift | `make flat-timing`, extracted |
-| Hold, flat across both levels | met at ss and ff | +0.100 ns at ff in func and in shift | +0.100 ns | +0.052 ns | `make flat-timing`, extracted |
-| Setup and hold at each level | met at every corner and mode | partition setup +0.207 ns, hold +0.084 ns; top setup +0.219 ns, hold +0.129 ns | top setup +0.092 ns, hold +0.132 ns | partition setup +0.209 ns, hold +0.100 ns; top setup +0.092 ns, hold +0.049 ns | sign-off `slack` |
-| Clock insertion delay | at most 7.5 ns | 6.732 ns at ss, 2.457 ns at ff | 6.749 ns at ss, 2.462 ns at ff | 6.751 ns at ss, 2.462 ns at ff | `make clock-skew`, flat |
-| Clock skew, SRAM pins included | at most 0.7 ns | 0.543 ns at ss, 0.194 ns at ff | 0.516 ns at ss, 0.187 ns at ff | 0.518 ns at ss, 0.188 ns at ff | `make clock-skew`, flat |
-| Utilization | 60% partition, 54% top | 60.8% partition, 54.4% top | 54.5% top | 60.7% partition, 54.7% top | `make utilization` |
-| Outline | 2.5:1, under 7 mm2 | 4032.36 x 1599.36 um, 2.52:1, 6.45 mm2 | unchanged | unchanged | floorplan check |
-| Hold buffers | under 2% of cell area | 1.34% partition, 0.94% top | 0.91% top | 0.66% partition, 0.85% top | `make hold-share` |
-| Static IR drop | 1% partition, 2% top | 0.06% partition, 0.58% top | 0.58% top (run 17) | 0.06% partition, 0.58% top | sign-off `ir` |
-| Base-bus latency | equal at every compare register, at most 7 | 6 cycles at all 56 compare registers | 6 cycles | 6 cycles | `make gate-latency` |
-| Refill latency | at most 14 cycles | 7 cycles in every partition | 7 cycles | 7 cycles | `make gate-latency` |
-| Refill rate | one a cycle per partition | 1.000 (FIGURE refill_rate) | 1.000 | 1.000 | testbench workload run |
-| Partition size | about 19,000 cells | 19,033 at `COMPARE_CELLS` = 14 | unchanged | unchanged, and 162 spare cells | synthesis, ECO |
-| Top size | about 19,000 cells | 13,386 | 13,386 and 652 ECO cells | 13,386, 652 ECO 1 cells, 1,728 spare cells and 2 delay cells | synthesis, ECO |
-| Sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top SIGNOFF PASS | `timing_unit_eco1` SIGNOFF PASS (run 17) | `compare_partition_eco2` and `timing_unit_eco2` SIGNOFF PASS | `signoff run` |
+| Target | Specification | Release 1.0 (run 14) | Release 1.1 (run 16) | Release 1.2 (run 18) | Release 1.3 (run 20) | By |
+|---|---|---|---|---|---|---|
+| Setup, flat across both levels | met at ss, func and shift | +0.215 ns at ss in func, +1.613 ns in shift | +0.092 ns in func, +1.613 ns in shift | +0.091 ns in func, +1.613 ns in shift | +0.089 ns in func, +1.612 ns in shift | `make flat-timing`, extracted |
+| Hold, flat across both levels | met at ss and ff | +0.100 ns at ff in func and in shift | +0.100 ns | +0.052 ns | +0.052 ns | `make flat-timing`, extracted |
+| Setup and hold at each level | met at every corner and mode | partition setup +0.207 ns, hold +0.084 ns; top setup +0.219 ns, hold +0.129 ns | top setup +0.092 ns, hold +0.132 ns | partition setup +0.209 ns, hold +0.100 ns; top setup +0.092 ns, hold +0.049 ns | top setup +0.090 ns, hold +0.049 ns; partition release 1.2 | sign-off `slack` |
+| Clock insertion delay | at most 7.5 ns | 6.732 ns at ss, 2.457 ns at ff | 6.749 ns at ss, 2.462 ns at ff | 6.751 ns at ss, 2.462 ns at ff | 6.751 ns at ss, 2.462 ns at ff, flag 6.388 ns at ss | `make clock-skew`, flat |
+| Clock skew, SRAM pins included | at most 0.7 ns | 0.543 ns at ss, 0.194 ns at ff | 0.516 ns at ss, 0.187 ns at ff | 0.518 ns at ss, 0.188 ns at ff | 0.518 ns at ss, 0.188 ns at ff, flag included | `make clock-skew`, flat |
+| Utilization | 60% partition, 54% top | 60.8% partition, 54.4% top | 54.5% top | 60.7% partition, 54.7% top | 54.7% top | `make utilization` |
+| Outline | 2.5:1, under 7 mm2 | 4032.36 x 1599.36 um, 2.52:1, 6.45 mm2 | unchanged | unchanged | unchanged | floorplan check |
+| Hold buffers | under 2% of cell area | 1.34% partition, 0.94% top | 0.91% top | 0.66% partition, 0.85% top | 0.86% top, P0 delay cells counted (also 0.86% in release 1.2 so counted) | `make hold-share` |
+| Static IR drop | 1% partition, 2% top | 0.06% partition, 0.58% top | 0.58% top (run 17) | 0.06% partition, 0.58% top | measured by the whole sign-off run, not yet made | sign-off `ir` |
+| Base-bus latency | equal at every compare register, at most 7 | 6 cycles at all 56 compare registers | 6 cycles | 6 cycles | 6 cycles | `make gate-latency` |
+| Refill latency | at most 14 cycles | 7 cycles in every partition | 7 cycles | 7 cycles | 7 cycles | `make gate-latency` |
+| Refill rate | one a cycle per partition | 1.000 (FIGURE refill_rate) | 1.000 | 1.000 | 1.000 | testbench workload run |
+| Partition size | about 19,000 cells | 19,033 at `COMPARE_CELLS` = 14 | unchanged | unchanged, and 162 spare cells | unchanged | synthesis, ECO |
+| Top size | about 19,000 cells | 13,386 | 13,386 and 652 ECO cells | 13,386, 652 ECO 1 cells, 1,728 spare cells and 2 delay cells | as release 1.2, 13 spares used, no cell added | synthesis, ECO |
+| Sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top SIGNOFF PASS | `timing_unit_eco1` SIGNOFF PASS (run 17) | `compare_partition_eco2` and `timing_unit_eco2` SIGNOFF PASS | `timing_unit_eco3`: equiv, frozen, electrical, slack and goals pass; whole run not yet made | `signoff run` |
 
 The partition is 276.46 x 1496.00 um and the die 4032.36 x 1599.36 um. The
 partition's core is its synthesized cell area with scan, grown by 1.14 for
@@ -168,9 +206,22 @@ its derivation, ECO 2's scripts, constraint patch and sign-off
 configurations, the spare report and spare lists, hold at every partition
 input before and after, both levels' hand-off views, and the sign-off
 command and every measurement on release 1.2 (runs 18 and 19), with its
-release runs.
+release runs. For release 1.3: the flag's exact cycles and collision rows in
+the interface specification, ECO 3's patches of the RTL, reference model,
+both testbenches and the collision checker, its two new corner runs and the
+stall run's check of bit 3 on the RTL and the new runs on the routed
+netlist, 15 of 15 mutants of the flag's logic caught, the metal-only script
+with its leaf check (seen to stop on a gated leaf), the sign-off
+configuration, equivalence with the patched RTL, the wiring comparison with
+release 1.2, the spare report with the used spares marked, the hold share
+with ECO 2's P0 delay cells counted at every release, the hand-off views of
+release 1.3's top, and the sign-off command and every measurement on
+release 1.3 (run 20).
 
-Nothing is open in [signoff/pending](signoff/pending). Known weaknesses:
+One item is open in [signoff/pending](signoff/pending): after ECO 3, 350 of
+the top's 3,382 registers lie beyond 150 um of a complete spare group
+(worst 230.4 um), because the fix took cells of five groups and a
+metal-only change cannot add spares. Known weaknesses:
 
 - The stall run waits the full 2^24 - 1 cycles, because a testbench may not
   load the period counter. It takes 6 to 12 minutes in Verilator, and the
@@ -208,10 +259,21 @@ Nothing is open in [signoff/pending](signoff/pending). Known weaknesses:
   as an added clock-tree cell, though its clock pin is tied low, so both
   ECO 2 configurations list `spare_*_dff_*` under the frozen table's
   `except` with that reason.
-- The two P0 delay cells are not named `hold<N>`, so the hold share leaves
-  them out (0.85% at the top without them, 0.86% with them).
-- No metal-only fix has been made on the spares, and a spare flip-flop
-  joined to the clock has not been timed.
+- ECO 3 leaves group r6_c13 out of its inverter pairs, because the router
+  could not reach those inverters' pins beside the group's tie net; the
+  script names it.
+- ECO 3 changes met4 on its own nets. Four of the nets that it taps
+  already ran on met4, the router routes a net whose pins change in full,
+  and keeping an old wire while adding a branch made the router lose the
+  access to 97 of those nets' pins, so the sign-off configuration holds
+  via4 and met5 and not met4. The wiring comparison shows that no other
+  net changed.
+- ECO 3's flag is read and cleared by any `STATUS` read, a debugger's too,
+  and it does not count losses; the firmware note in the interface
+  specification says so.
+- The stall run is not run on the ECO 3 netlist, which would take hours
+  there; the flag's other runs are, and the stall's loss takes the same
+  gates as every other loss.
 - The protocol models leave out parts of the environment, as the model
   record says (one partition in the messages model, no descriptor values).
 - The typical corner's Liberty view of the top is not compared with flat
@@ -231,21 +293,27 @@ logic, the ECO script on the routed top, its slack and its equivalence with
 the patched RTL. For ECO 2 it runs the sign-off command's lock, design and
 bench checks of both ECO configurations, both ECO levels through routing
 and fill, their slack, the sign-off command's early checks on the ECO
-databases, and the equivalence of both ECO netlists with their RTL. `.ci/run`
-installs what it needs and calls it.
+databases, and the equivalence of both ECO netlists with their RTL. For
+ECO 3 it runs the sign-off command's lock, design and bench checks on the
+patched sources, the mutants of the flag's logic, the metal-only script on
+release 1.2's routed top through fill, its slack, the early checks on its
+database, its equivalence with the patched RTL, the wiring comparison with
+release 1.2 and the flag's runs on the routed netlist. `.ci/run` installs
+what it needs and calls it.
 
 | Target | What it builds or runs |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `final` | one stage at both levels, in build/LEVEL/STAGE; `eco` repairs timing, clock slew and, at the top, the clock branches on the parasitics that sign-off extracts |
-| `make abstract`, `handoff` | the partition's LEF and Liberty for the top; GDS, LEF, Liberty and SPEF per corner, netlist, and SDC per mode of both levels in build/handoff, of release 1.1's top in build/handoff_eco1, and of both levels of release 1.2 in build/handoff_eco2 |
+| `make abstract`, `handoff` | the partition's LEF and Liberty for the top; GDS, LEF, Liberty and SPEF per corner, netlist, and SDC per mode of both levels in build/handoff, of release 1.1's top in build/handoff_eco1, of both levels of release 1.2 in build/handoff_eco2, and of release 1.3's top in build/handoff_eco3 |
 | `make equiv` | equivalence of the last stage's netlist with the RTL |
 | `make check-floorplan` | floorplan, pin, macro, layer and scan chain targets |
 | `make measure` | flat timing, clock insertion and skew, hold buffers, utilization, budgets and bus plan, gate-level latency, four-state reset check, the top's Liberty view against flat timing (`make liberty-check`), hold at every partition input (`make input-hold`) |
 | `make scan-sim` | a shift through every scan chain of the final netlists |
 | `make eco1`, `eco1-views`, `measure-eco1`, `eco1-mutants` | ECO 1's layout in build/timing_unit_eco1, its top's views, the project's measurements, equivalence and scan simulation on it, and the mutants of its restart logic |
 | `make eco2`, `handoff-eco2`, `measure-eco2`, `doc-picture-eco2` | ECO 2's layout at both levels in build/eco2 with their views, release 1.2's hand-off views and spare lists in build/handoff_eco2, the project's measurements, spare report, equivalence and scan simulation on it, and the pictures of its groups |
-| `make input-hold`, `spare-report` | hold at every partition input, flat at each copy and for the partition alone; the distance from every register to its nearest spare group |
-| `make signoff` | every level of every release from clean to GDS, the sign-off command on both partitions side by side and then on the three tops beside release 1.2's measurements and the earlier releases' checks; only ECO 2's runs record |
+| `make eco3`, `eco3-views`, `handoff-eco3`, `measure-eco3`, `eco3-mutants`, `eco3-gatesim`, `wiring-diff-eco3`, `doc-picture-eco3` | ECO 3's patched sources and synthesis in build/eco3, its metal-only layout of the top and its views, release 1.3's hand-off views and spare list in build/handoff_eco3, the project's measurements, spare report, scan simulation, equivalence and wiring comparison on it, the mutants of the flag's logic, the flag's runs on a gate netlist, and the picture of the spares used |
+| `make input-hold`, `spare-report` | hold at every partition input, flat at each copy and for the partition alone; the distance from every register to its nearest complete spare group, with the used spares marked |
+| `make signoff` | every level of every release from clean to GDS, the sign-off command on both partitions side by side and then on the four tops beside the measurements of releases 1.2 and 1.3, ECO 3's mutants and the earlier releases' checks; only release 1.3's runs record |
 | `make model` | the refill protocol models, outside CI |
 | `make bus-plan`, `feeds`, `doc-picture` | the generated figures of the budget document, the partition's supply feeds, the README picture |
 
