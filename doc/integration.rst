@@ -391,7 +391,7 @@ outline, placement and clock tree, besides the flag flip-flop's new clock
 connection. The layers that changed are met1 to met4, on the 28 nets that
 the fix touched and no other (the project's wiring comparison). The figures
 that moved are listed below (release 1.2 from run 18, release 1.3 from run
-20).
+20, both repeated by run 21).
 
 =================================  ===========  ===========
 Figure                             Release 1.2  Release 1.3
@@ -403,6 +403,8 @@ Top's own setup, sign-off          +0.092 ns    +0.090 ns
 Insertion delay, slow corner       6.751 ns     6.751 ns
 Skew, slow and fast corners        0.518 ns,    0.518 ns,
                                    0.188 ns     0.188 ns
+Power, workload run                195.18 mW    195.19 mW
+Static IR drop, top                0.58%        0.58%
 Spares used at the top             0            13 in 5 groups
 Scan chain 1                       1,687        1,688
 =================================  ===========  ===========
@@ -416,7 +418,9 @@ project's own, and run 17 passed it on the partition, release 1.0's top and
 release 1.1's top, with every measurement on both releases. Run 19, a whole
 sign-off from a clean checkout of release 1.2, passed it on both
 partitions and all three tops, with every measurement on the three
-releases. In release 1.3, 350 of the top's 3,382 registers lie beyond
+releases, and run 21, from a clean checkout of release 1.3, on both
+partitions and all four tops, with every measurement on the four releases.
+In release 1.3, 350 of the top's 3,382 registers lie beyond
 150 um of a complete spare group after ECO 3 (section 8), which a later
 base-layer release can mend by adding groups. The SRAM has a typical
 timing view only, so every figure on a

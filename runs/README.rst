@@ -45,6 +45,6 @@ The runs that decided something have a record each.
 - ``eco2.rst`` (runs 18 and 19): ECO 2's spare groups at both levels, the
   partition's hold buffers and input budget, what the first builds and
   sign-off runs found, and release 1.2's figures against release 1.1.
-- ``eco3.rst`` (run 20): ECO 3's synchronization-loss flag made in metal on
+- ``eco3.rst`` (runs 20 and 21): ECO 3's synchronization-loss flag made in metal on
   release 1.2's spares, its held routing, inverter pairs, clock leaf and
   scan link, and the checks added for a spare flip-flop on the clock.

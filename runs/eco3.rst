@@ -1,10 +1,10 @@
 .. ============================================================================
 .. eco3.rst
-.. Run 20: ECO 3 and release 1.3
+.. Runs 20 and 21: ECO 3 and release 1.3
 .. ============================================================================
 
 ================================================================
-Run 20: ECO 3, Synchronization-Loss Flag, Release 1.3
+Runs 20 and 21: ECO 3, Synchronization-Loss Flag, Release 1.3
 ================================================================
 
 1 Cause
@@ -179,6 +179,9 @@ Insertion delay, flat, ss and ff           6.751, 2.462 ns            6.751, 2.4
 Skew, flat, ss and ff                      0.518, 0.188 ns            0.518, 0.188 ns
 Registers in the skew                      18,422                     18,423
 Hold cells, top (P0 delay cells counted)   292, 2,006.9 um2, 0.86%    292, 2,006.9 um2, 0.86%
+Wire length, top                           2,316,880 um               2,319,022 um
+Power, workload run, top                   195.18 mW                  195.19 mW
+Static IR drop, top                        0.58%                      0.58%
 Spares used                                0                          13, in 5 groups
 Worst register to a complete group         149.0 um                   230.4 um (350 beyond 150 um)
 Scan chain 1                               1,687 registers            1,688 registers
@@ -188,7 +191,7 @@ The flat setup slack at the slow corner fell by 2 ps on the same worst
 path, the refill advance from the pick register to the queue table, whose
 nets and clock leaves the fix does not touch; the cause was not traced.
 Hold, insertion delay and skew did not move by a picosecond. Wire length,
-power and IR drop come with the whole sign-off run from a clean checkout.
+power and IR drop are run 21's, the whole sign-off from a clean checkout.
 
 3.1 Frozen check
 ----------------
@@ -214,3 +217,51 @@ testbench out, as for the earlier releases, so the flag's own runs count
 there only through the main testbench's reads of ``STATUS``. The typical
 corner of the top's Liberty check is not compared, as for the earlier
 releases.
+
+5 Release
+=========
+
+Run 21 is ``make signoff`` from a clean checkout of commit f535456, with
+``build/`` linked to an empty folder. It rebuilt releases 1.0 to 1.2 and
+then ECO 3 in 12 minutes, ran the sign-off command on both partitions side
+by side (6 minutes), then on the four tops beside the measurements of
+releases 1.2 and 1.3, ECO 3's mutants and the earlier releases' checks (55
+minutes), and ended with exit 0 after 72.8 minutes. Its verdicts are listed
+below.
+
+==========================  ============  ======  ==================================
+Configuration               Verdict       Checks  Frozen figures
+==========================  ============  ======  ==================================
+``compare_partition``       SIGNOFF PASS  29
+``compare_partition_eco2``  SIGNOFF PASS  29      162 added, 0 moved, 181 removed
+``timing_unit``             SIGNOFF PASS  31
+``timing_unit_eco1``        SIGNOFF PASS  32      652 added, 0 moved, 0 removed
+``timing_unit_eco2``        SIGNOFF PASS  32      1,730 added, 0 moved, 0 removed
+``timing_unit_eco3``        SIGNOFF PASS  31      0 added, moved, removed or resized;
+                                                  28 nets rerouted
+==========================  ============  ======  ==================================
+
+Every measurement of the project passed on release 1.3's layout and on the
+three earlier releases, with the spare distance of release 1.3's top listed
+as open. The 15 mutants of the flag's logic and the 14 of ECO 1's restart
+logic were caught. Release 1.3's measurement summaries were the same as
+run 20's, and those of releases 1.0 to 1.2 the same as run 19's, except
+that the hold share now counts ECO 2's two P0 delay cells, which takes
+release 1.2's top from 0.85% (290 cells) to 0.86% (292 cells). The two
+recording runs rewrote runs/signoff.csv with release 1.3's figures.
+
+The sign-off command's release run on run 21's build gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS timing_unit_eco3: 32 passed; not applicable: rebuilt, faults
+
+As for the earlier releases, the release run counts the main testbench
+alone. It caught 28 of 30 drawn mutants and 19 of 20 control mutants, and
+the survivors are those of releases 1.1 and 1.2: one cell's restart
+condition and stall counter mutants, which the corner testbench catches in
+the whole sign-off. The partition is release 1.2's, whose release run is
+recorded in runs/eco2.rst.
+
+A clean clone of the same commit ran the test command, ``make ci`` through
+``.ci/run`` with an empty ``HOME``, and passed in 31 minutes.

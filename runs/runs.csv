@@ -61,3 +61,10 @@ run,commit,level,stage,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 19,049f7b4,flat,final,,+0.091,0.000,+0.052,,,,flat with both ECO 2 levels; releases 1.0 and 1.1 repeated run 17
 20,6cdaf4d,timing_unit_eco3,final,13386,+0.090,0.000,+0.049,n/a,0,282425.9,ECO 3 development build; equiv frozen electrical slack goals pass; 13 spares used; 28 nets rerouted
 20,6cdaf4d,flat,final,,+0.089,0.000,+0.052,,,,flat with release 1.3's top and release 1.2's partition
+21,f535456,compare_partition,final,19033,+0.078,0.000,+0.049,0,0,239688.6,make signoff from a clean checkout; SIGNOFF PASS; same figures as run 19
+21,f535456,timing_unit,final,13386,+0.218,0.000,+0.129,0,0,261731.0,release 1.0 rebuilt; SIGNOFF PASS; same figures as run 19
+21,f535456,timing_unit_eco1,final,13386,+0.092,0.000,+0.132,n/a,0,268715.2,ECO 1; SIGNOFF PASS; same figures as run 19
+21,f535456,compare_partition_eco2,final,19033,+0.077,0.000,+0.049,n/a,0,239383.3,ECO 2; SIGNOFF PASS; same figures as run 19
+21,f535456,timing_unit_eco2,final,13386,+0.091,0.000,+0.049,n/a,0,282425.9,ECO 2; SIGNOFF PASS; same figures as run 19
+21,f535456,timing_unit_eco3,final,13386,+0.090,0.000,+0.049,n/a,0,282425.9,ECO 3; SIGNOFF PASS; same figures as run 20
+21,f535456,flat,final,,+0.089,0.000,+0.052,,,,flat with release 1.3's top and release 1.2's partition; earlier releases repeated run 19

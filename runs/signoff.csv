@@ -72,3 +72,18 @@ timing_unit_eco2,setup_slack_ns,0.091966
 timing_unit_eco2,synth_cells,14716
 timing_unit_eco2,timed_endpoints,19631
 timing_unit_eco2,wire_length_um,2.31688e+06
+timing_unit_eco3,bench_cycles,4296
+timing_unit_eco3,bench_refill_rate,1
+timing_unit_eco3,cell_area_um2,233348
+timing_unit_eco3,core_area_um2,6.32952e+06
+timing_unit_eco3,die_area_um2,6.4492e+06
+timing_unit_eco3,excepted_endpoints,32
+timing_unit_eco3,exceptions,5
+timing_unit_eco3,hold_slack_ns,0.048593
+timing_unit_eco3,max_delays_ns,28
+timing_unit_eco3,period_ns,10
+timing_unit_eco3,power_mw,195.193
+timing_unit_eco3,setup_slack_ns,0.089582
+timing_unit_eco3,synth_cells,14735
+timing_unit_eco3,timed_endpoints,19634
+timing_unit_eco3,wire_length_um,2.31902e+06

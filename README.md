@@ -26,7 +26,7 @@ release 1.2 from release 1.1 by ECO 2 alone, and release 1.3 from release
 | 1.0 | first release | 7304f22 | run 14, repeated by run 15 |
 | 1.1 | ECO 1: a restarted queue begins at its first entry | 21dce02 | run 16, repeated by run 17 |
 | 1.2 | ECO 2: spare cells at both levels | 049f7b4 | run 18, repeated by run 19 |
-| 1.3 | ECO 3: `STATUS` bit 3 holds a loss of synchronization, made in metal on the spares | see below | run 20 |
+| 1.3 | ECO 3: `STATUS` bit 3 holds a loss of synchronization, made in metal on the spares | f535456 | run 20, repeated by run 21 |
 
 Release 1.3 adds `STATUS` bit 3, `sync_lost`, which holds a loss of
 synchronization until the host reads `STATUS`, so that a loss that the
@@ -53,15 +53,29 @@ and resized at 0 and nets rerouted at 28. The partition is release 1.2's.
 The record is [runs/eco3.rst](runs/eco3.rst), and the picture of the
 spares used is [doc/images/timing_unit_eco3.png](doc/images/timing_unit_eco3.png).
 
-On its development build (run 20) the sign-off command's equivalence,
-frozen, electrical, slack and goal checks passed on `timing_unit_eco3` (its
-whole run on the first layout of run 20 passed every check but the
-electrical limits that the inverter pairs then mended, and those that read
-the partition's own run or the run record), and every measurement of the project passed, but
-one that is listed as open: after the fix, 350 of the top's
-3,382 registers lie beyond 150 um of a spare group whose cells are all
-unused (worst 230.4 um), in [signoff/pending](signoff/pending) as
-`spare_distance_timing_unit`.
+Release 1.3 is signed off. It is commit f535456. Run 21, `make signoff`
+from a clean checkout of that commit with `build/` linked to an empty
+folder, rebuilt releases 1.0 to 1.2 and then ECO 3, and gave SIGNOFF PASS
+for `compare_partition` (29 checks), `compare_partition_eco2` (29),
+`timing_unit` (31), `timing_unit_eco1` (32), `timing_unit_eco2` (32) and
+`timing_unit_eco3` (31, the partition's run included), with every
+measurement of the project's own passed on all four releases' layouts, the
+15 mutants of the flag's logic and the 14 of ECO 1's restart logic caught,
+exit 0 in 72.8 minutes (build 12, partitions 6, tops beside the
+measurements 55). It repeated run 20's figures, ECO 3's development build,
+and releases 1.0 to 1.2 repeated run 19's, besides the hold share that now
+counts ECO 2's two P0 delay cells (0.86% at the top of release 1.2). The
+frozen check kept ports, pins, pin order, outline, placement, clock tree
+(the flag excepted), base layers, via4 and met5, with no cell added,
+removed, moved or resized and 28 nets rerouted. The sign-off command's
+release run on run 21's build gave SIGNOFF PASS for `timing_unit_eco3` (32
+checks, the main testbench alone catching 28 of 30 drawn mutants and 19 of
+20 control mutants, the same survivors as releases 1.1 and 1.2). One item is
+listed as open, the project's own: after the fix, 350 of the top's 3,382
+registers lie beyond 150 um of a spare group whose cells are all unused
+(worst 230.4 um), in [signoff/pending](signoff/pending) as
+`spare_distance_timing_unit`. A clean-clone run of the test command at the
+same commit passed in 31 minutes.
 
 Release 1.2 adds groups of spare cells at both levels, so that a later fix
 can be made in the metal layers alone, and changes no function (Timing
@@ -99,8 +113,9 @@ pins, pin order, outline, clock tree and placement at both levels: 162
 cells added and 181 hold buffers removed in the partition, 1,730 cells
 added at the top, none moved or resized. The sign-off command's release
 runs on run 19's build gave SIGNOFF PASS for `compare_partition_eco2` (30
-checks) and `timing_unit_eco2` (32 checks, the main testbench alone catching 28 of 30 drawn mutants and 19 of 20 control mutants, the same survivors as release 1.1), with nothing open. Later commits add only
-documents and run records.
+checks) and `timing_unit_eco2` (32 checks, the main testbench alone catching 28 of 30 drawn mutants and 19 of 20 control mutants, the same survivors as release 1.1), with nothing open. The commits up to e9c6c76 add
+only documents and run records, and run 21 rebuilt release 1.2 from release
+1.3's commit with the same figures.
 
 Release 1.1 changes the queue table of the top: setting the run bit of a
 stopped queue returns its read index to the queue's first entry and clears
@@ -158,7 +173,7 @@ the records of each run that decided something are in
 The targets of the specification against what was measured are listed
 below, for release 1.0 in run 14, for release 1.1 in run 16 (both repeated
 by runs 17 and 19), for release 1.2 in run 18 (repeated by run 19) and for
-release 1.3 in run 20.
+release 1.3 in run 20 (repeated by run 21).
 Where release 1.1 has no figure of its own, the partition's is release
 1.0's.
 
@@ -172,13 +187,13 @@ Where release 1.1 has no figure of its own, the partition's is release
 | Utilization | 60% partition, 54% top | 60.8% partition, 54.4% top | 54.5% top | 60.7% partition, 54.7% top | 54.7% top | `make utilization` |
 | Outline | 2.5:1, under 7 mm2 | 4032.36 x 1599.36 um, 2.52:1, 6.45 mm2 | unchanged | unchanged | unchanged | floorplan check |
 | Hold buffers | under 2% of cell area | 1.34% partition, 0.94% top | 0.91% top | 0.66% partition, 0.85% top | 0.86% top, P0 delay cells counted (also 0.86% in release 1.2 so counted) | `make hold-share` |
-| Static IR drop | 1% partition, 2% top | 0.06% partition, 0.58% top | 0.58% top (run 17) | 0.06% partition, 0.58% top | measured by the whole sign-off run, not yet made | sign-off `ir` |
+| Static IR drop | 1% partition, 2% top | 0.06% partition, 0.58% top | 0.58% top (run 17) | 0.06% partition, 0.58% top | 0.58% top (run 21) | sign-off `ir` |
 | Base-bus latency | equal at every compare register, at most 7 | 6 cycles at all 56 compare registers | 6 cycles | 6 cycles | 6 cycles | `make gate-latency` |
 | Refill latency | at most 14 cycles | 7 cycles in every partition | 7 cycles | 7 cycles | 7 cycles | `make gate-latency` |
 | Refill rate | one a cycle per partition | 1.000 (FIGURE refill_rate) | 1.000 | 1.000 | 1.000 | testbench workload run |
 | Partition size | about 19,000 cells | 19,033 at `COMPARE_CELLS` = 14 | unchanged | unchanged, and 162 spare cells | unchanged | synthesis, ECO |
 | Top size | about 19,000 cells | 13,386 | 13,386 and 652 ECO cells | 13,386, 652 ECO 1 cells, 1,728 spare cells and 2 delay cells | as release 1.2, 13 spares used, no cell added | synthesis, ECO |
-| Sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top SIGNOFF PASS | `timing_unit_eco1` SIGNOFF PASS (run 17) | `compare_partition_eco2` and `timing_unit_eco2` SIGNOFF PASS | `timing_unit_eco3`: equiv, frozen, electrical, slack and goals pass; whole run not yet made | `signoff run` |
+| Sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top SIGNOFF PASS | `timing_unit_eco1` SIGNOFF PASS (run 17) | `compare_partition_eco2` and `timing_unit_eco2` SIGNOFF PASS | `timing_unit_eco3` SIGNOFF PASS (run 21) | `signoff run` |
 
 The partition is 276.46 x 1496.00 um and the die 4032.36 x 1599.36 um. The
 partition's core is its synthesized cell area with scan, grown by 1.14 for
@@ -216,7 +231,7 @@ configuration, equivalence with the patched RTL, the wiring comparison with
 release 1.2, the spare report with the used spares marked, the hold share
 with ECO 2's P0 delay cells counted at every release, the hand-off views of
 release 1.3's top, and the sign-off command and every measurement on
-release 1.3 (run 20).
+release 1.3 (runs 20 and 21), with its release run.
 
 One item is open in [signoff/pending](signoff/pending): after ECO 3, 350 of
 the top's 3,382 registers lie beyond 150 um of a complete spare group
@@ -226,8 +241,8 @@ metal-only change cannot add spares. Known weaknesses:
 - The stall run waits the full 2^24 - 1 cycles, because a testbench may not
   load the period counter. It takes 6 to 12 minutes in Verilator, and the
   top's sign-off coverage and mutant checks take about 22 minutes where they
-  took 4, now three times in `make signoff` (release 1.0's top and both
-  ECOs), which runs them side by side in 69 minutes in all. The
+  took 4, now four times in `make signoff` (release 1.0's top and the three
+  ECOs), which runs them side by side in 73 minutes in all. The
   release runs of the sign-off command leave the corner testbench out, so
   two stall counter mutants survive there.
 - The ECO's index multiplexer lengthens the top's longest path, the refill
