@@ -59,8 +59,9 @@ folder, rebuilt releases 1.0 to 1.2 and then ECO 3, and gave SIGNOFF PASS
 for `compare_partition` (29 checks), `compare_partition_eco2` (29),
 `timing_unit` (31), `timing_unit_eco1` (32), `timing_unit_eco2` (32) and
 `timing_unit_eco3` (31, the partition's run included), with every
-measurement of the project's own passed on all four releases' layouts, the
-15 mutants of the flag's logic and the 14 of ECO 1's restart logic caught,
+measurement of the project's own passed on all four releases' layouts but
+the spare distance of release 1.3's top, which is listed as open, the 15
+mutants of the flag's logic and the 14 of ECO 1's restart logic caught,
 exit 0 in 72.8 minutes (build 12, partitions 6, tops beside the
 measurements 55). It repeated run 20's figures, ECO 3's development build,
 and releases 1.0 to 1.2 repeated run 19's, besides the hold share that now
