@@ -728,18 +728,28 @@ feeds: $(BUILD)/timing_unit/$(LAST_STAGE)/$(LAST_STAGE).odb
 # releases. Every step runs, and the target fails at the end if any of them
 # failed.
 #
-# Two runs that record at once could each rewrite runs/signoff.csv over the
-# other, so only release 1.3's configurations record here, one in each phase.
-# The earlier releases' runs compare their figures with those recorded.
+# A clean run compares every configuration's figures with runs/signoff.csv.
+# Recording is a target of its own, run after a change that moves the
+# figures, and its runs go one after another, because two runs that record
+# at once could each rewrite runs/signoff.csv over the other.
 SIGNOFF_PARTITION_THREADS ?= 7
 SIGNOFF_TOP_THREADS       ?= 3
 SIGNOFF_LOG               := $(BUILD)/signoff_logs
-SIGNOFF_RECORDED          := compare_partition_eco2 timing_unit_eco3
+SIGNOFF_RECORDED          ?= compare_partition_eco2 timing_unit_eco3
 
 signoff-run-%:
 	@mkdir -p $(SIGNOFF_LOG)
-	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(if $(filter $(SIGNOFF_RECORDED),$*),--record) \
+	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) \
 	  > $(SIGNOFF_LOG)/$*.log 2>&1; status=$$?; tail -3 $(SIGNOFF_LOG)/$*.log; exit $$status
+
+signoff-record:
+	@mkdir -p $(SIGNOFF_LOG)
+	for name in $(SIGNOFF_RECORDED); do \
+	  signoff run signoff/$$name.toml -j $(THREADS) --record > $(SIGNOFF_LOG)/record_$$name.log 2>&1; \
+	  status=$$?; tail -3 $(SIGNOFF_LOG)/record_$$name.log; [ $$status -eq 0 ] || exit $$status; \
+	done
+
+.PHONY: signoff-record
 
 signoff-partitions: signoff-run-compare_partition signoff-run-compare_partition_eco2
 signoff-tops:       signoff-run-timing_unit signoff-run-timing_unit_eco1 signoff-run-timing_unit_eco2 \

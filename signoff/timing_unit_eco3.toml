@@ -45,7 +45,7 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# The nine spares' pins and the nets that they join, measured on the ECO's
+# The 13 spares' pins and the nets that they join, measured on the ECO's
 # database
 [[goal]]
 figure = "nets_rerouted"
