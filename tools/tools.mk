@@ -149,3 +149,6 @@ define sim_recipe
 	$(SIM) sim -f $(1)/files.f --top $(2) --seed $(SIM_SEED) --timescale 1ns/1ps \
 	  --threads $(THREADS) --build-threads $(THREADS) +summary=$(1)/summary.txt > $(1)/sim.log 2>&1 || true
 endef
+
+# Release 2.0's trees, built for power
+V2_CTS_OPTIONS ?= $(CTS_OPTIONS)
