@@ -1394,3 +1394,50 @@ eco3-gatesim: $(ECO3_SOURCE)/design.json $(ECO3_NETLIST) $(ECO3_PARTITION_NETLIS
 # -----------------------------------------------------------------------------
 
 include model/model.mk
+
+# -----------------------------------------------------------------------------
+# Release 2.0
+# -----------------------------------------------------------------------------
+
+# Release 2.0 is a new implementation of both levels from release 1.3's
+# function. The project is copied to build/v2/source with the patches of
+# eco/eco1, eco/eco3 and then v2 applied, and the copy's own make builds and
+# measures both levels in build/v2. Releases 1.0 to 1.3 keep their sources.
+V2            := $(BUILD)/v2
+V2_SOURCE     := $(V2)/source
+V2_PATCHES    := $(sort $(wildcard v2/*.patch))
+V2_TREES      := rtl tb tests constraints flow scripts tools signoff doc designs model
+V2_COPIED     := Makefile design.json $(shell find $(V2_TREES) -type f 2>/dev/null)
+V2_SIGNOFF    := $(V2)/signoff
+V2_THREADS    ?= $(THREADS)
+
+$(V2_SOURCE)/inputs.sha: $(V2_COPIED) $(ECO1_PATCHES) $(ECO3_PATCHES) $(V2_PATCHES) FORCE
+	$(hash_inputs)
+
+# The sign-off configurations read the copy's sources from the project's
+# root, so its design descriptions name them by their path from there.
+$(V2_SOURCE)/Makefile: $(V2_SOURCE)/inputs.sha
+	rm -rf $(addprefix $(V2_SOURCE)/,$(V2_TREES) Makefile design.json)
+	cp -r $(V2_TREES) Makefile design.json $(V2_SOURCE)/
+	for patch in $(ECO1_PATCHES) $(ECO3_PATCHES) $(V2_PATCHES); do \
+	  patch -s -p1 -d $(V2_SOURCE) < $$patch || exit 1; done
+	sed 's,"\(rtl\|tb\|tests\)/,"$(V2_SOURCE)/\1/,' design.json > $(V2)/timing_unit.json
+	sed 's,"\(rtl\|tb\|tests\)/,"$(V2_SOURCE)/\1/,' designs/compare_partition.json > $(V2)/compare_partition.json
+	touch $@
+
+v2-source: $(V2_SOURCE)/Makefile
+.PHONY: v2-source
+
+V2_MAKE = $(MAKE) -C $(V2_SOURCE) BUILD=$(abspath $(V2)) THREADS=$(V2_THREADS) CTS_OPTIONS='$(V2_CTS_OPTIONS)'
+
+# Both levels to GDS, with the partition's views for the top and the top's
+# views for the hand-off. The two levels' synthesis runs side by side.
+v2: v2-source
+	$(V2_MAKE) -j 2 synth
+	$(V2_MAKE) final abstract top-views
+
+# Stages of one level, for work on the flow (make v2-place-compare_partition)
+v2-%: v2-source
+	$(V2_MAKE) $*
+
+.PHONY: v2
