@@ -64,6 +64,12 @@ export MUTANT_SIM_COMMAND := $(SIM) sim --top timing_unit_corner_tb --seed 1 --t
 export ECO3_GATESIM_COMMAND := $(SIM) sim --top timing_unit_corner_tb --seed 1 --timescale 1ns/1ps -nospecify \
                                --threads $(THREADS)
 
+# Command that scripts/register_activity.py runs on a file list and a run's
+# plusargs: the top testbench on the RTL, dumping the design to the file that
+# ACTIVITY_VCD names when the command runs.
+export ACTIVITY_SIM_COMMAND := $(SIM) sim --top timing_unit_tb --seed 1 --timescale 1ns/1ps --threads $(THREADS) \
+                               -vcd "$$ACTIVITY_VCD"
+
 # -----------------------------------------------------------------------------
 # Equivalence checking
 # -----------------------------------------------------------------------------
