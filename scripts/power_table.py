@@ -402,7 +402,7 @@ def main():
                 ("Logic", totals["logic"], "combinational_power_mw"),
                 ("SRAM/macro", totals["macro"], "macro_power_mw"),
                 ("Total", sum(totals.values()), "power_mw")]
-    rows = [[label, f"{mine:.3f}", f"{figures[key]:.3f}", f"{mine - figures[key]:+.3f}"]
+    rows = [[label, f"{mine:.3f}", f"{figures[key]:.3f}", f"{round(mine - figures[key], 3) + 0.0:+.3f}"]
             for label, mine, key in compared]
     print(rst_table(["Kind", "This table", "Sign-off", "Difference"], rows))
     print()
