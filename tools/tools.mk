@@ -64,6 +64,12 @@ export MUTANT_SIM_COMMAND := $(SIM) sim --top timing_unit_corner_tb --seed 1 --t
 export ECO3_GATESIM_COMMAND := $(SIM) sim --top timing_unit_corner_tb --seed 1 --timescale 1ns/1ps -nospecify \
                                --threads $(THREADS)
 
+# Command that scripts/base_change_sim.sh runs on a file list and a run's
+# plusargs: the base change testbench on the RTL or on gate netlists of both
+# levels, without specify blocks.
+export BASE_CHANGE_SIM_COMMAND := $(SIM) sim --top base_change_tb --seed 1 --timescale 1ns/1ps -nospecify \
+                                  --threads $(THREADS)
+
 # -----------------------------------------------------------------------------
 # Equivalence checking
 # -----------------------------------------------------------------------------
