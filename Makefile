@@ -387,6 +387,26 @@ ci-eco3: eco3
 	$(MAKE) equiv-timing_unit wiring-diff-eco3 $(ECO3_LEVEL)
 	$(MAKE) eco3-gatesim ECO3_NETLIST=$(ECO3_TOP)/final/final.v
 
+# Release 2.0: its sources' checks at both levels and the mutants of its gate
+# and lane enables, then both levels through routing and fill, their slack,
+# the early checks on their placed databases and the equivalence of both
+# final netlists with release 2.0's RTL
+CI_V2_CHECKS ?= lock,design,bench
+
+ci-function-v2: v2-source
+	signoff run signoff/compare_partition_v2.toml --only $(CI_V2_CHECKS) -j $(CI_SIDE_THREADS) --out $(SIGNOFF_OUT)/ci_v2_partition
+	signoff run signoff/timing_unit_v2.toml --only $(CI_V2_CHECKS) -j $(CI_SIDE_THREADS) --out $(SIGNOFF_OUT)/ci_v2_top
+	$(MAKE) v2-mutants THREADS=$(CI_SIDE_THREADS)
+
+ci-v2: v2
+	scripts/check_stage_slack.sh compare_partition_v2 $(V2)/compare_partition/final/final.rpt
+	scripts/check_stage_slack.sh timing_unit_v2 $(V2)/timing_unit/final/final.rpt
+	signoff run signoff/compare_partition_v2.toml --early $(V2)/compare_partition/place/place.def -j $(THREADS) \
+	  --out $(SIGNOFF_OUT)/early_v2_partition
+	signoff run signoff/timing_unit_v2.toml --early $(V2)/timing_unit/place/place.def -j $(THREADS) \
+	  --out $(SIGNOFF_OUT)/early_v2_top
+	$(V2_MAKE) equiv
+
 # The flow runs at full size through its last stage at every level, beside
 # the checks that need only the sources. The top's function checks take
 # longest, so they keep most threads; the flow keeps THREADS.
@@ -405,13 +425,15 @@ ci-layout:
 	$(MAKE) $(LAST_STAGE) abstract
 	$(MAKE) -j 4 ci-release-checks ci-eco1 ci-eco2 ci-eco3 THREADS=$(CI_ECO_THREADS)
 
+# Release 2.0 is a new implementation and needs no earlier layout, so it
+# runs beside the releases from the start.
 ci:
-	$(MAKE) -j 6 ci-layout ci-function-timing_unit ci-function-compare_partition ci-function-eco1 ci-function-eco2 \
-	  ci-function-eco3 \
-	  ci_timing_unit_threads=$(CI_TOP_THREADS) ci_compare_partition_threads=$(CI_SIDE_THREADS)
+	$(MAKE) -j 8 ci-layout ci-v2 ci-function-timing_unit ci-function-compare_partition ci-function-eco1 \
+	  ci-function-eco2 ci-function-eco3 ci-function-v2 \
+	  ci_timing_unit_threads=$(CI_TOP_THREADS) ci_compare_partition_threads=$(CI_SIDE_THREADS) V2_THREADS=4
 
 .PHONY: ci ci-function ci-early ci-slack ci-layout ci-release-checks ci-eco1 ci-function-eco1 ci-eco2 ci-function-eco2 \
-        ci-eco3 ci-function-eco3
+        ci-eco3 ci-function-eco3 ci-v2 ci-function-v2
 
 # -----------------------------------------------------------------------------
 # Picture for the README
@@ -735,7 +757,7 @@ feeds: $(BUILD)/timing_unit/$(LAST_STAGE)/$(LAST_STAGE).odb
 SIGNOFF_PARTITION_THREADS ?= 7
 SIGNOFF_TOP_THREADS       ?= 3
 SIGNOFF_LOG               := $(BUILD)/signoff_logs
-SIGNOFF_RECORDED          ?= compare_partition_eco2 timing_unit_eco3
+SIGNOFF_RECORDED          ?= compare_partition_v2 timing_unit_v2
 
 signoff-run-%:
 	@mkdir -p $(SIGNOFF_LOG)
@@ -764,7 +786,9 @@ signoff-earlier:
 	$(MAKE) eco1-mutants THREADS=1 || status=1; \
 	exit $$status
 
-signoff:
+# Releases 1.0 to 1.3 take about 75 minutes on their own, so they have a
+# target of their own, and make signoff covers release 2.0.
+signoff-releases:
 	$(MAKE) clean
 	$(MAKE) $(LAST_STAGE) abstract handoff feeds eco1 eco2 eco3
 	status=0; \
@@ -773,11 +797,28 @@ signoff:
 	  SIGNOFF_THREADS=$(SIGNOFF_TOP_THREADS) THREADS=1 MEASURE_JOBS=2 || status=1; \
 	exit $$status
 
-.PHONY: signoff signoff-partitions signoff-tops signoff-earlier
+# Release 2.0 from a clean build. Release 1.3's layouts are built beside it,
+# because the floorplan check compares release 2.0 with them. The partition
+# signs off first, since the top's levels check reads its run, and the top
+# then runs beside release 2.0's measurements, mutants and new runs.
+V2_SIGNOFF_PARTITION_THREADS ?= 8
+V2_SIGNOFF_TOP_THREADS       ?= 6
+
+signoff:
+	$(MAKE) clean
+	$(MAKE) -j 2 v2 eco3-views V2_THREADS=6 THREADS=6
+	$(MAKE) handoff-v2 V2_THREADS=4
+	status=0; \
+	$(MAKE) signoff-run-compare_partition_v2 SIGNOFF_THREADS=$(V2_SIGNOFF_PARTITION_THREADS) || status=1; \
+	$(MAKE) -k -j 4 signoff-run-timing_unit_v2 measure-v2 v2-mutants v2-base-change \
+	  SIGNOFF_THREADS=$(V2_SIGNOFF_TOP_THREADS) THREADS=2 V2_THREADS=2 MEASURE_JOBS=2 || status=1; \
+	exit $$status
+
+.PHONY: signoff signoff-releases signoff-partitions signoff-tops signoff-earlier
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS) timing_unit_eco1 eco2 eco3 handoff handoff_eco1 handoff_eco2 handoff_eco3 \
-	  measure measure_eco1 measure_eco2 measure_eco3 xcheck)
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) timing_unit_eco1 eco2 eco3 v2 handoff handoff_eco1 handoff_eco2 handoff_eco3 \
+	  handoff_v2 measure measure_eco1 measure_eco2 measure_eco3 xcheck)
 
 # -----------------------------------------------------------------------------
 # Scan
@@ -1441,3 +1482,74 @@ v2-%: v2-source
 	$(V2_MAKE) $*
 
 .PHONY: v2
+
+# -----------------------------------------------------------------------------
+# Release 2.0 checks
+# -----------------------------------------------------------------------------
+
+# Outline, pins, pin order, macros, supply wiring and abstracts of both levels
+# against release 1.3's (release 1.2's partition and release 1.3's top).
+V2_RELEASE_CHECKS := $(V2)/release/compare_partition.txt $(V2)/release/timing_unit.txt
+
+$(V2)/release/compare_partition.txt: scripts/compare_release.py FORCE
+	@mkdir -p $(@D)
+	python3 scripts/compare_release.py --summary $@ \
+	  --def $(V2)/compare_partition/final/final.def --reference-def $(ECO2_PARTITION)/final/final.def \
+	  --lef $(V2)/compare_partition/abstract/compare_partition.lef --reference-lef $(ECO2_PARTITION_LEF)
+
+$(V2)/release/timing_unit.txt: scripts/compare_release.py FORCE
+	@mkdir -p $(@D)
+	python3 scripts/compare_release.py --summary $@ \
+	  --def $(V2)/timing_unit/final/final.def --reference-def $(ECO3_TOP)/final/final.def \
+	  --lef $(V2)/timing_unit/abstract/timing_unit.lef --reference-lef $(ECO3_TOP_LEF)
+
+v2-check-release: $(V2_RELEASE_CHECKS)
+.PHONY: v2-check-release
+
+# The project's own measurements of release 2.0, run by the copy's make on
+# build/v2: flat timing, clock, hold share, utilization, budgets, gate-level
+# latency, four-state reset, Liberty check, partition input hold, spare
+# report, scan shift through every chain, equivalence of both final netlists
+# with release 2.0's RTL and the floorplan check, then the comparison with
+# release 1.3.
+measure-v2:
+	status=0; \
+	$(V2_MAKE) -k -j $(MEASURE_JOBS) measure spare-report scan-sim equiv check-floorplan \
+	  BUDGET_MIN_COLUMN="-min (ns)" || status=1; \
+	$(MAKE) -k v2-check-release || status=1; \
+	exit $$status
+
+.PHONY: measure-v2
+
+# Views of both levels with their spare lists
+V2_HANDOFF := $(abspath $(BUILD)/handoff_v2)
+
+handoff-v2:
+	$(V2_MAKE) handoff-compare_partition handoff-timing_unit spare-report HANDOFF=$(V2_HANDOFF)
+	for level in $(LEVELS); do \
+	  cp $(V2)/measure/final/spares/$$level.csv $(V2_HANDOFF)/$$level/$${level}_spares.csv || exit 1; \
+	done
+
+.PHONY: handoff-v2
+
+# Each mutant of release 2.0's gate and lane enables in v2/mutants must fail
+# one of the runs that the mutant script names for it. V2_MUTANTS names
+# other patches to try.
+V2_MUTANTS ?=
+
+v2-mutants: v2-source
+	v2/mutants/run.sh $(V2_MUTANTS)
+.PHONY: v2-mutants
+
+# The offset write, resynchronization and carry runs on release 2.0's RTL and
+# on its routed netlists of both levels. CARRY_LAST_BYTE=2 leaves out the
+# carries into byte 3, which take 2^24 cycles.
+V2_BASE_CHANGE := $(V2)/base_change
+
+v2-base-change: v2-source
+	status=0; \
+	scripts/base_change_sim.sh $(V2_BASE_CHANGE)/rtl $(V2_SOURCE) || status=1; \
+	scripts/base_change_sim.sh $(V2_BASE_CHANGE)/routed $(V2_SOURCE) \
+	  $(V2)/timing_unit/final/final.v $(V2)/compare_partition/final/final.v || status=1; \
+	exit $$status
+.PHONY: v2-base-change

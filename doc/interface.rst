@@ -16,7 +16,15 @@ Release  Change
 1.1      ECO 1: a restarted queue begins at its first entry
 1.2      ECO 2: spare cells, no change at the ports
 1.3      ECO 3: ``STATUS`` bit 3 records a loss of synchronization
+2.0      Power recovery by clock gating, no change at the ports
 =======  =====================================================
+
+Release 2.0 is a new implementation of release 1.3's function. Every port,
+packet, register and timing in this document is the same in releases 1.3
+and 2.0, cycle for cycle, so the rest of the document serves both. Its clock
+gates are transparent while ``scan_en`` is 1, and the scan ports keep their
+names and roles, but the chains are stitched anew, so their lengths and
+order differ from release 1.3's.
 
 1 Overview
 ==========
