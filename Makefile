@@ -1515,7 +1515,7 @@ v2-check-release: $(V2_RELEASE_CHECKS)
 measure-v2:
 	status=0; \
 	$(V2_MAKE) -k -j $(MEASURE_JOBS) measure spare-report scan-sim equiv check-floorplan \
-	  BUDGET_MIN_COLUMN="-min (ns)" || status=1; \
+	  BUDGET_MIN_COLUMN="2.0 -min (ns)" || status=1; \
 	$(MAKE) -k v2-check-release || status=1; \
 	exit $$status
 

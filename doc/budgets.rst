@@ -32,8 +32,9 @@ Every budget counts from the mean clock arrival at the partition's registers,
 at the slow corner (ss_100C_1v60), with 0.3 ns of setup uncertainty. Budgets
 are shares of the period, so the shift mode (40 ns) gets four times the
 figures of the func mode (10 ns). In releases 1.0 and 1.1 every ``-min``
-delay is 0 ns. Release 1.2 gives the registered bus inputs a minimum delay
-(section 2.5).
+delay is 0 ns. Releases 1.2 and 1.3 give the registered bus inputs a
+minimum delay (section 2.5), and release 2.0 derives it again from its own
+clock tree (section 2.6).
 
 2.2 Derivation
 --------------
@@ -78,43 +79,43 @@ Keeping 1.0 ns for that wiring gives the partition an output delay of 4.5 ns.
 
 The port budgets of ``compare_partition`` are listed below by bus and slot.
 Bits of a slot are numbered from 0, so slot s of a 72-bit bus is
-``[72s + 71:72s]``. The ``-min`` column holds release 1.2's minimum delays,
-which are the same in both modes. Releases 1.0 and 1.1 have 0 ns on every
-row.
+``[72s + 71:72s]``. The ``-min`` columns hold the minimum delays of releases
+1.2 and 1.3 and of release 2.0, which are the same in both modes. Releases
+1.0 and 1.1 have 0 ns on every row.
 
 .. csv-table::
-   :header: "Port", "Direction", "Slot", "Bits a slot", "Func -max (ns)", "Shift -max (ns)", "-min (ns)"
-   :widths: 18, 10, 6, 10, 14, 14, 10
+   :header: "Port", "Direction", "Slot", "Bits a slot", "Func -max (ns)", "Shift -max (ns)", "-min (ns)", "2.0 -min (ns)"
+   :widths: 18, 10, 6, 10, 14, 14, 10, 10
 
-   "base_in", "in", 0, 100, 4.0, 16.0, 0.25
-   "base_out", "out", 0, 100, 6.0, 24.0, 0.0
-   "return_in", "in", 0, 72, 6.0, 24.0, 0.25
-   "return_in", "in", 1, 72, 4.5, 18.0, 0.0
-   "return_in", "in", 2, 72, 3.0, 12.0, 0.0
-   "return_in", "in", 3, 72, 1.5, 6.0, 0.0
-   "return_out", "out", 0, 72, 3.7, 14.8, 0.0
-   "return_out", "out", 1, 72, 5.2, 20.8, 0.0
-   "return_out", "out", 2, 72, 6.7, 26.8, 0.0
-   "request_in", "in", 0, 8, 2.0, 8.0, 0.0
-   "request_in", "in", 1, 8, 3.5, 14.0, 0.0
-   "request_in", "in", 2, 8, 5.0, 20.0, 0.0
-   "request_out", "out", 0, 8, 7.7, 30.8, 0.0
-   "request_out", "out", 1, 8, 6.2, 24.8, 0.0
-   "request_out", "out", 2, 8, 4.7, 18.8, 0.0
-   "request_out", "out", 3, 8, 3.2, 12.8, 0.0
-   "event_in", "in", 0, 24, 2.0, 8.0, 0.0
-   "event_in", "in", 1, 24, 3.5, 14.0, 0.0
-   "event_in", "in", 2, 24, 5.0, 20.0, 0.0
-   "event_out", "out", 0, 24, 7.7, 30.8, 0.0
-   "event_out", "out", 1, 24, 6.2, 24.8, 0.0
-   "event_out", "out", 2, 24, 4.7, 18.8, 0.0
-   "event_out", "out", 3, 24, 3.2, 12.8, 0.0
-   "channel_out", "out", 0, 16, 4.5, 18.0, 0.0
-   "partition_index", "in", 0, 2, 2.0, 8.0, 0.0
-   "scan_en", "in", 0, 1, 5.0, 20.0, 0.0
-   "scan_in", "in", 0, 2, 5.0, 20.0, 0.0
-   "scan_out", "out", 0, 2, 5.0, 20.0, 0.0
-   "rst_n", "in", 0, 1, 4.0, 16.0, 0.0
+   "base_in", "in", 0, 100, 4.0, 16.0, 0.25, 0.20
+   "base_out", "out", 0, 100, 6.0, 24.0, 0.0, 0.0
+   "return_in", "in", 0, 72, 6.0, 24.0, 0.25, 0.20
+   "return_in", "in", 1, 72, 4.5, 18.0, 0.0, 0.0
+   "return_in", "in", 2, 72, 3.0, 12.0, 0.0, 0.0
+   "return_in", "in", 3, 72, 1.5, 6.0, 0.0, 0.0
+   "return_out", "out", 0, 72, 3.7, 14.8, 0.0, 0.0
+   "return_out", "out", 1, 72, 5.2, 20.8, 0.0, 0.0
+   "return_out", "out", 2, 72, 6.7, 26.8, 0.0, 0.0
+   "request_in", "in", 0, 8, 2.0, 8.0, 0.0, 0.0
+   "request_in", "in", 1, 8, 3.5, 14.0, 0.0, 0.0
+   "request_in", "in", 2, 8, 5.0, 20.0, 0.0, 0.0
+   "request_out", "out", 0, 8, 7.7, 30.8, 0.0, 0.0
+   "request_out", "out", 1, 8, 6.2, 24.8, 0.0, 0.0
+   "request_out", "out", 2, 8, 4.7, 18.8, 0.0, 0.0
+   "request_out", "out", 3, 8, 3.2, 12.8, 0.0, 0.0
+   "event_in", "in", 0, 24, 2.0, 8.0, 0.0, 0.0
+   "event_in", "in", 1, 24, 3.5, 14.0, 0.0, 0.0
+   "event_in", "in", 2, 24, 5.0, 20.0, 0.0, 0.0
+   "event_out", "out", 0, 24, 7.7, 30.8, 0.0, 0.0
+   "event_out", "out", 1, 24, 6.2, 24.8, 0.0, 0.0
+   "event_out", "out", 2, 24, 4.7, 18.8, 0.0, 0.0
+   "event_out", "out", 3, 24, 3.2, 12.8, 0.0, 0.0
+   "channel_out", "out", 0, 16, 4.5, 18.0, 0.0, 0.0
+   "partition_index", "in", 0, 2, 2.0, 8.0, 0.0, 0.0
+   "scan_en", "in", 0, 1, 5.0, 20.0, 0.0, 0.0
+   "scan_in", "in", 0, 2, 5.0, 20.0, 0.0, 0.0
+   "scan_out", "out", 0, 2, 5.0, 20.0, 0.0, 0.0
+   "rst_n", "in", 0, 1, 4.0, 16.0, 0.0, 0.0
 
 2.4 Reset, scan and static inputs
 ---------------------------------
@@ -202,6 +203,40 @@ by the margin. Each was given a delay cell (``sky130_fd_sc_hd__dlygate4sd1_1``)
 a few microns west of its pin, named ``eco2_p0_delay_<bus>_<bit>``. The other
 P0 inputs kept more internal delay than the budget asks, because buffers
 were removed only where they were not needed.
+
+
+2.6 Release 2.0
+---------------
+
+Release 2.0's partition has a clock tree of its own (Timing Unit
+Specification, section 15.6), so the launch and capture times at its
+registered bus inputs moved and the minimum input delay was derived again,
+as in section 2.5, from release 2.0's first routed partition with release
+2.0's top: flat timing with extracted parasitics and 5% OCV, less the
+partition alone, at each pin of each copy, in ``func`` and one corner a
+session. The partition alone was timed with the 0.25 ns of release 1.3, and
+the table gives the delay that it could have assumed, the flat slack less
+the slack alone, plus 0.25 ns (run 23).
+
+====================  ================  ==========  ====================  =====================
+Input                 Corner            P1 to P3    Pin                   P0
+====================  ================  ==========  ====================  =====================
+``base_in``           ``ff_n40C_1v95``  0.245 ns    P2, ``base_in[77]``   0.156 ns
+                                                                          (``base_in[95]``)
+``return_in`` slot 0  ``ff_n40C_1v95``  0.443 ns    P1,                   0.223 ns
+                                                    ``return_in[70]``     (``return_in[70]``)
+``base_in``           ``ss_100C_1v60``  0.758 ns    P2, ``base_in[77]``   0.407 ns
+``return_in`` slot 0  ``ss_100C_1v60``  1.328 ns    P1,                   0.628 ns
+                                                    ``return_in[70]``
+====================  ================  ==========  ====================  =====================
+
+The fast corner gives the lower figures again, and its 0.245 ns lies 5 ps
+under release 1.3's budget, so the partition alone would have counted on
+5 ps of hold that the flat design does not give at that pin. The budget
+is rounded down to 0.20 ns in both modes, and the partition's hold repair
+places its buffers by it. P0 keeps its inputs from the top's registers,
+whose hold repair at the top gives each P0 input the delay that it lacks
+against the partition's timing view.
 
 3 Bus Plan
 ==========

@@ -28,6 +28,10 @@ plan, and the plan was fixed for the five faults that they showed (S1 to
 S5). ECO 3, the synchronization-loss flag of release 1.3 made in metal on
 those spares, went to one reviewer who had only the requirements and the
 ECO 3 plan, and the plan was fixed for the four faults shown (T1 to T4).
+Release 2.0, the power recovery by clock gates and leaner trees, went to one
+reviewer who had only the requirements and the release 2.0 plan. Of the
+eight faults shown, seven were fixed in the plan and one was set aside with
+its reason (U1 to U8).
 
 2 Faults
 ========
@@ -350,3 +354,104 @@ argument.
      - the ECO script's leaf check, seen to stop on a scratch copy of
        release 1.2 with a clock gate in the chosen leaf's path (run 20),
        and the flag's insertion delay and skew in the run record
+   * - U1
+     - A selected base gated by carry lanes loses its upper bytes. A cell's
+       compare value holds the base that its descriptor selects. Gated by
+       byte lanes on the carry alone, a change from ``time_base_0``
+       (0x3A7F_1204) to ``angle_base_0`` (0x0A05) loads only the low byte,
+       so the cell compares 0x1205 and fires 2,048 steps early, and a change
+       back leaves the upper bytes at 0 for up to 2^24 cycles.
+     - high
+     - A register that holds a selected base is gated only by an enable
+       that covers every change of its value. Each byte of the compare value
+       loads where the cell's base switched or the selected source's byte
+       changed at its last edge (Timing Unit Specification, section 15.5).
+     - the locked ``+test=angle`` and ``+test=workload`` runs, the carry run
+       ``+test=time_carry`` of the base change testbench on the RTL and the
+       routed netlists, and the mutants of each compare byte's enable
+   * - U2
+     - An angle base gated by carry keeps its old upper byte. An offset
+       write of 3,840 moves ``angle_base_1`` from 0x0064 to 0x0F64 with the
+       low byte unchanged, and a resynchronization at a cam edge does the
+       same, so stations gated by carry keep the old upper byte for up to 24
+       degrees.
+     - high
+     - Only a register that holds one counting time base is gated by lanes
+       on its carry. Angle bases load where they change, at the generator
+       on an angle or offset change and in the partition where the
+       equalized angle differs (Timing Unit Specification, section 15.5).
+     - ``+test=offset_write`` and ``+test=resync`` of the base change
+       testbench, on the RTL and the routed netlists, both seen to fail on a
+       copy that loads ``angle_base_1`` only on an angle step or on
+       synchronized cycles
+   * - U3
+     - The partition's input budget overstates hold on a leaner tree.
+       Release 1.2's minimum input delay counts from its clock tree to the
+       station, and a release 2.0 tree moves that launch by some delta, so
+       the partition's own sign-off credits hold that the flat design does
+       not give, where ECO 2 removed the hold buffers.
+     - high
+     - The minimum input delay is derived again from release 2.0's first
+       partition tree at the fast and slow corners with OCV (0.245 ns at
+       the fast corner, set to 0.20 ns), the partition's hold buffers are
+       placed by it, and P0's delay comes from hold repair at the top
+       (Partition Budgets and Bus Plan, section 2.6).
+     - flat hold at ``ff_n40C_1v95`` and ``ss_100C_1v60`` at every
+       partition input of all four copies (input hold report), in the run
+       record
+   * - U4
+     - The tree is thinned while only the typical corner's clock slew limit
+       of 150 ps is kept, and slews at the slow corner are 1.5 to 2 times
+       larger. The reviewer read the requirements as measuring clock slew at
+       every corner.
+     - medium
+     - None. The requirement to measure clock-path slew at every corner
+       applies where the constraints set ``set_max_transition
+       -clock_path``, which these do not. The tree is held to the sign-off
+       command's clock slew limit, and the slow corner's slew enters setup
+       and hold at the slow corner, which are met.
+     - the sign-off command's clocks check, and flat timing at
+       ``ss_100C_1v60``
+   * - U5
+     - The baseline figures were quoted from release 1.0's build, which
+       lacks ECO 1's cells, ECO 2's spares and the hold buffers that ECO 2
+       removed.
+     - low
+     - The baseline is release 1.3: release 1.2's partition and release
+       1.3's top, from run 21.
+     - the before-and-after table of the release 2.0 run record
+   * - U6
+     - A target register behind a gate enabled by "cell active" would load
+       in every cycle of a pulse and lose its end target, if that superset
+       gate replaced the load enable.
+     - medium
+     - A group behind a superset gate keeps its exact load enable at D. No
+       release 2.0 group sits behind a superset: the target's gate takes
+       its exact load enable, start, pulse end or activate (Timing Unit
+       Specification, section 15.4).
+     - the locked chained pulse runs (``+test=basic``, ``+test=angle``,
+       ``+test=random``) and the mutant of each term of the target's enable
+   * - U7
+     - The queue table's read index and wrapped bit advance on every refill,
+       one a cycle for each partition on the workload, so a gate enabled by
+       host writes alone loses refills, and the 7.95 mW estimate counted them
+       as idle.
+     - medium
+     - A gate's enable covers every write condition, host writes and refill
+       updates alike. The index's gate opens on a host write, a restart and
+       a refill advance, and the estimate counts the refills (Timing Unit
+       Specification, section 15.3).
+     - the locked ``+test=workload`` and restart runs, and the mutants of
+       each write condition of every gate's enable
+   * - U8
+     - The third and fourth bytes of a time base first carry after 65,536
+       and 16,777,216 cycles, so no locked run reaches them, a mutant of
+       those lane enables survives, and the gate-level latency run never
+       sees them move.
+     - medium
+     - A run reaches every carry of both time bases on the RTL and on the
+       routed netlists, and the mutants of each lane enable are caught by
+       it.
+     - ``+test=time_carry`` of the base change testbench (carries into
+       bytes 1, 2 and 3 at edges 2,050, 65,538 and 16,777,218), on the RTL
+       and the routed netlists, and the lane mutants

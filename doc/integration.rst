@@ -409,7 +409,38 @@ Spares used at the top             0            13 in 5 groups
 Scan chain 1                       1,687        1,688
 =================================  ===========  ===========
 
-9 Open Items
+9 Release 2.0
+=============
+
+Release 2.0 is a drop-in for release 1.3. It is a new implementation of both
+levels from release 1.3's function at the same clock, and nothing at the
+ports changes (Timing Unit Interface Specification, section 1). The outline,
+every pin's place, layer and shape, the pin order, the SRAM and partition
+places and the power grid are release 1.3's, which the floorplan check
+compares in the DEF and the LEF of both levels (``make v2-check-release``).
+``make handoff-v2`` writes both levels' views into
+build/handoff_v2/LEVEL/ under the file names of section 1, with
+``LEVEL_spares.csv``.
+
+What changes in the views is the timing and the power. The Liberty views
+carry new arcs, the SPEF and netlists are new, the scan chains are stitched
+anew (so their lengths and order differ), and the spare groups of ECO 2's
+grid are placed again, at new places, by the flow. The partition's
+registered bus inputs have a minimum delay of 0.20 ns where release 1.3 had
+0.25 ns (Partition Budgets and Bus Plan, section 2.6), and the top gives its
+P0 inputs whatever delay they need. Both are inside the block.
+
+Clock gates (``sky130_fd_sc_hd__sdlclkp``) are placed at both levels, each
+transparent while ``scan_en`` is 1 (Timing Unit Specification, section 15).
+A chip's scan flow sees the same ten chains at the same pins. The SRAM
+clock pins are gated by their chip selects, so an SRAM is clocked only in a
+cycle in which it is read or written. A chip's power analysis should read
+release 2.0's views with the workload's activity, since a vectorless
+estimate cannot see the gates.
+
+@FIGURES@
+
+10 Open Items
 ============
 
 Nothing of releases 1.0, 1.1 and 1.2 is open. Run 14 passed the sign-off

@@ -16,6 +16,7 @@ Release  Change
 1.1      ECO 1: a restarted queue begins at its first entry
 1.2      ECO 2: spare cells at both levels
 1.3      ECO 3: ``STATUS`` bit 3 holds a loss of synchronization
+2.0      Power recovery: clock gates and leaner clock trees
 =======  =====================================================
 
 1 Design
@@ -884,3 +885,173 @@ output net ``u_host_interface.u_control_registers.sync_lost``, as synthesis
 names every register's output, and that pairs the two registers for
 equivalence checking. The scan multiplexer is compared with ``scan_en`` held
 at 0.
+
+15 Release 2.0: Power Recovery
+==============================
+
+15.1 Change
+-----------
+
+Release 2.0 is a new implementation of both levels from release 1.3's
+function, at the same clock, with the outline, pins, pin order, macro
+places and power grid of release 1.3, so that a chip swaps the views alone.
+On sign-off's workload run at the typical corner, release 1.3's partition
+took 20.34 mW and its top 195.19 mW in all, and most of it went to registers
+clocked while their data stayed (Runs 22 to 24: Release 2.0). Release 2.0
+gates those registers and builds its clock trees for power. Its goals are
+15.0 mW for the partition and 165 mW for the top, on the same run and
+settings.
+
+The changes are patches in v2/, applied after those of eco/eco1 and
+eco/eco3 to a copy of the sources in build/v2/source. ``sync_lost`` is an
+ordinary register there. The function and every port are release 1.3's
+(Timing Unit Interface Specification, section 1).
+
+15.2 Gate Rules
+---------------
+
+Every gate is a ``clock_gate`` wrapper, a latch gate whose test enable is
+``scan_en``, so every gated register is clocked while ``scan_en`` is 1 and
+the chains shift through it. A group gets a gate where it holds eight bits
+or more. The rules below hold for every gate.
+
+- The enable covers every write condition of its group, host writes and
+  refill updates alike.
+- Where the enable is exactly the old load enable, the register under the
+  gate loads unconditionally, so the load-enable multiplexer goes. No group
+  sits behind a superset enable, so every group keeps its exact load at D.
+- A register with a reset also takes a clock edge while its reset is
+  asserted (``|| in_reset`` in its enable). A simulator that starts with the
+  reset already low sees no falling edge and would otherwise leave such a
+  register unreset.
+- A register gated by a change of its input also loads in reset and for one
+  edge after it, so that a gate-level simulation from unknown values
+  resolves them.
+
+15.3 Gated Groups at the Top
+----------------------------
+
+The top's gates are listed below by unit, with the conditions that their
+enables cover.
+
+==========================  =============================  ====  ==============================================
+Unit                        Group                          Bits  Enable
+==========================  =============================  ====  ==============================================
+Queue table, each cell      base, last address, bank       18    host ``QUEUE_WRITE`` of the cell
+Queue table, each cell      read index, wrapped bit        9     host write, restart, refill advance
+Event queue, each entry     entry                          23    write pointer at the entry and queue not full
+Return crossbar, each slot  slot payload                   64    delivery, configuration word, valid, refresh
+Return crossbar             held word                      25    configuration word taken
+Descriptor store            port data, read data           64    descriptor request, read waiting
+Host interface              header, payload words          32    idle state, payload word index
+Host interface              response words                 32    command finishing, by word
+Host interface              response valid and data        33    output register free, or reset
+Host interface              partition read data            16    read data arrived
+Control registers           control, prescale, offset      8-16  host write of the register
+Control registers           event drops                    32    host read, or drops to add
+Refill arbiter, each part.  pick, priority                 14    pick free (with a request for the priority)
+Angle generator             gap threshold, tooth period    24    tooth edge, period load or disable
+Angle generator             angle fields of the bus        13    angle or offset changes
+Angle generator             ``time_base_0`` bytes 1 to 3   8     carry into the byte
+Angle generator             ``time_base_1`` bytes 0 to 3   8     prescaler restart and carry into the byte
+SRAM, each port             clock pin                      1     chip select of the port (read or write)
+==========================  =============================  ====  ==============================================
+
+The SRAM view charges the same internal energy, 9.59 pJ, at every edge of a
+port's clock pin whether its chip select is asserted or not, so a chip
+select alone saves nothing. Each port's clock pin is therefore gated by its
+own chip select. The read data of a cycle comes after the falling edge of
+the next clock, while the gate is still open for the read, and the data
+output holds when the clock stops.
+
+15.4 Gated Groups in the Partition
+----------------------------------
+
+The partition's gates are listed below.
+
+=====================  ==========================  ====  ============================================
+Unit                   Group                       Bits  Enable
+=====================  ==========================  ====  ============================================
+Compare cell           target                      32    start, pulse end or activate
+Compare cell           event kind and data         18    new event taken by a free slot
+Compare cell           window register             13    base switched, or angle changed
+Compare cell           compare value, each byte    8     base switched, or selected byte changed
+Compare cell           active, prefetch            35,   activate, prefetch load (release 1.0)
+                                                   65
+Base pipeline          stages 1 to 3               92    partition position (release 1.0)
+Base pipeline          distribution time bytes     8     equalized byte differs, or reset
+Base pipeline          distribution angles         26    angle differs, or window moved
+Base pipeline          aligned time bytes, angles  8,13  distribution changed at its last edge
+Base pipeline          window registers            26    window written, or reset
+Partition registers    each register               8-16  register write, or reset
+=====================  ==========================  ====  ============================================
+
+The station at the west edge stays on the free clock, because the bus
+plan registers every bus input straight from its pin (Partition Budgets and
+Bus Plan, section 3), and a change detector on the pins would break that.
+
+The target's enable comes from the cell's compare, the longest path in the
+partition. The gate takes it exactly, as the active descriptor's gate has
+since release 1.0, because a superset such as "cell waiting or in a pulse"
+is true in nearly every cycle of the workload and would save nothing. The
+gate meets its setup at its earlier clock with the path's slack in
+section 15.8.
+
+15.5 Bases
+----------
+
+Only a register that holds one counting time base is gated by byte lanes on
+its carry: the generator's ``time_base_0`` and ``time_base_1``, whose only
+load is reset. Every other register that holds a base is gated by an enable
+that covers every change of its value. The distribution register's bytes
+load where the equalized byte differs. Flags beside it record each byte
+that changed, and the aligned register and every cell's compare value load
+a byte only where that flag is set or the cell's selected base switched.
+An angle base changes without a carry, at a cam edge or an ``ANGLE_OFFSET``
+write, and a selected base changes with its descriptor, so neither is gated
+on a carry (Timing Unit Design Review, U1 and U2).
+
+15.6 Clock Trees
+----------------
+
+The partition's tree clusters up to 40 sinks within 150 um and aims at
+0.18 ns of slew at register pins at the slow corner, with a skew bound of
+0.10 ns. A clock buffer at the centre of each gate's registers drives a
+gate of eight registers or more. The top builds each gate's own tree first,
+from small cells, and then the tree of the head's net, which balances the
+time behind the gates against the registers that it drives directly. The
+branch match puts the middle of the partitions' range of arrivals on the
+middle of the top's, since those ranges set the skew across both levels, and
+the delay that the levels' match needs is placed once, on the top's branch
+to the partitions. The figures are listed below (release 1.3 from run 21,
+release 2.0 from run 23).
+
+=====================================  ===========  ===========
+Figure                                 Release 1.3  Release 2.0
+=====================================  ===========  ===========
+Partition clock cells                  1,126        @PCLK@
+Top clock cells                        1,154        @TCLK@
+Partition clock gates                  31           @PGATES@
+Top clock gates                        0            @TGATES@
+Insertion delay, slow corner           6.751 ns     @INS@
+Skew across both levels, slow corner   0.518 ns     @SKEW@
+=====================================  ===========  ===========
+
+15.7 Placement and Routing
+--------------------------
+
+The gate trees add wires under the north SRAMs' read ports and at the
+partition's centre. A soft placement blockage 15 um deep along each SRAM's
+read-port edge keeps logic back from its pins, the top keeps a met1 reserve
+of 0.05 in global routing where release 1.3 kept 0.10, and the partition
+places at a density of 0.63 where release 1.3 placed at 0.66. Spare groups
+are placed in the place stage, on ECO 2's grid and distance rule (section
+13), and the chains are stitched anew through every gated register.
+
+15.8 Budgets
+------------
+
+The partition's clock tree changed, so the minimum delay of its registered
+bus inputs was derived again from release 2.0's tree (Partition Budgets and
+Bus Plan, section 2.6). Hold repair at the top gives P0's inputs whatever
+delay they then need, on P0's side of their nets.

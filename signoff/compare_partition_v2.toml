@@ -51,17 +51,17 @@ sdc  = ["build/v2/source/constraints/compare_partition.sdc"]
 # The slots of one bus carry different budgets, and each entry below holds
 # the tightest slot of its bus.
 
-# The registered bus inputs have a minimum delay of 0.25 ns (Partition
-# Budgets and Bus Plan, 2.5), a share of each mode's period.
+# The registered bus inputs have a minimum delay of 0.20 ns on release 2.0's
+# tree (Partition Budgets and Bus Plan, 2.6), a share of each mode's period.
 [[timing.port]]
 name = ["base_in*"]
 modes = ["func"]
-input_pct = [2.5, 40.0]
+input_pct = [2.0, 40.0]
 
 [[timing.port]]
 name = ["base_in*"]
 modes = ["shift"]
-input_pct = [0.625, 40.0]
+input_pct = [0.5, 40.0]
 
 [[timing.port]]
 name = ["partition_index*"]
@@ -78,12 +78,12 @@ output_pct = [0.0, 60.0]
 [[timing.port]]
 name = ["return_in*"]
 modes = ["func"]
-input_pct = [2.5, 15.0]
+input_pct = [2.0, 15.0]
 
 [[timing.port]]
 name = ["return_in*"]
 modes = ["shift"]
-input_pct = [0.625, 15.0]
+input_pct = [0.5, 15.0]
 
 [[timing.port]]
 name = ["request_in*", "event_in*"]
