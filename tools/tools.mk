@@ -58,6 +58,11 @@ export SCAN_SIM_COMMAND := $(SIM) sim --top scan_shift_tb --seed 1 -nospecify --
 # mutant.
 export MUTANT_SIM_COMMAND := $(SIM) sim --top timing_unit_corner_tb --seed 1 --timescale 1ns/1ps --threads $(THREADS)
 
+# Command that v2/mutants/run.sh runs on the top-level testbench's file list
+# and a run's plusargs, on a copy of release 2.0's RTL with one mutant. The
+# corner testbench's runs there take MUTANT_SIM_COMMAND.
+export MAIN_MUTANT_SIM_COMMAND := $(SIM) sim --top timing_unit_tb --seed 1 --timescale 1ns/1ps --threads $(THREADS)
+
 # Command that scripts/eco3_gatesim.sh runs on a file list and a run's
 # plusargs: the corner testbench on a gate netlist of the top, without
 # specify blocks, from X.
