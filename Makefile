@@ -1553,3 +1553,14 @@ v2-base-change: v2-source
 	  $(V2)/timing_unit/final/final.v $(V2)/compare_partition/final/final.v || status=1; \
 	exit $$status
 .PHONY: v2-base-change
+
+# Both levels of release 2.0 for the README, generated here and committed
+doc-picture-v2:
+	BUILD_DIR=$(V2)/timing_unit STAGE=final PIXELS=1000 PICTURE=$(abspath doc/images/timing_unit_v2.png) \
+	  LEFS="$(abspath $(V2)/timing_unit/views/$(SRAM).lef $(V2)/compare_partition/abstract/compare_partition.lef)" \
+	  QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit flow/common/picture.tcl > $(V2)/doc_picture.log 2>&1
+	BUILD_DIR=$(V2)/compare_partition STAGE=final PIXELS=450 PICTURE=$(abspath doc/images/compare_partition_v2.png) \
+	  LEFS="$(abspath $(V2)/timing_unit/views/$(SRAM).lef)" \
+	  QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit flow/common/picture.tcl >> $(V2)/doc_picture.log 2>&1
+
+.PHONY: doc-picture-v2
