@@ -60,7 +60,8 @@ export MUTANT_SIM_COMMAND := $(SIM) sim --top timing_unit_corner_tb --seed 1 --t
 
 # Command that v2/mutants/run.sh runs on the top-level testbench's file list
 # and a run's plusargs, on a copy of release 2.0's RTL with one mutant. The
-# corner testbench's runs there take MUTANT_SIM_COMMAND.
+# corner testbench's runs there take MUTANT_SIM_COMMAND, and the base change
+# testbench's take BASE_CHANGE_SIM_COMMAND.
 export MAIN_MUTANT_SIM_COMMAND := $(SIM) sim --top timing_unit_tb --seed 1 --timescale 1ns/1ps --threads $(THREADS)
 
 # Command that scripts/eco3_gatesim.sh runs on a file list and a run's
@@ -75,9 +76,9 @@ export ECO3_GATESIM_COMMAND := $(SIM) sim --top timing_unit_corner_tb --seed 1 -
 export ACTIVITY_SIM_COMMAND := $(SIM) sim --top timing_unit_tb --seed 1 --timescale 1ns/1ps --threads $(THREADS) \
                                -vcd "$$ACTIVITY_VCD"
 
-# Command that scripts/base_change_sim.sh runs on a file list and a run's
-# plusargs: the base change testbench on the RTL or on gate netlists of both
-# levels, without specify blocks.
+# Command that scripts/base_change_sim.sh and v2/mutants/run.sh run on a file
+# list and a run's plusargs: the base change testbench on the RTL or on gate
+# netlists of both levels, without specify blocks.
 export BASE_CHANGE_SIM_COMMAND := $(SIM) sim --top base_change_tb --seed 1 --timescale 1ns/1ps -nospecify \
                                   --threads $(THREADS)
 
