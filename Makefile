@@ -1533,13 +1533,19 @@ handoff-v2:
 .PHONY: handoff-v2
 
 # Each mutant of release 2.0's gate and lane enables in v2/mutants must fail
-# one of the runs that the mutant script names for it. V2_MUTANTS names
-# other patches to try.
-V2_MUTANTS ?=
+# one of the runs that the mutant script names for it, unless
+# v2/mutants/equivalent.txt lists it. V2_MUTANTS names other patches to try.
+# MUTANT_JOBS copies run at once, each simulation on one thread, so the
+# script's make runs with THREADS=1.
+V2_MUTANTS  ?=
+MUTANT_JOBS ?= $(THREADS)
 
 v2-mutants: v2-source
+	$(MAKE) --no-print-directory v2-mutants-run THREADS=1 MUTANT_JOBS=$(MUTANT_JOBS)
+
+v2-mutants-run:
 	v2/mutants/run.sh $(V2_MUTANTS)
-.PHONY: v2-mutants
+.PHONY: v2-mutants v2-mutants-run
 
 # The offset write, resynchronization and carry runs on release 2.0's RTL and
 # on its routed netlists of both levels. CARRY_LAST_BYTE=2 leaves out the

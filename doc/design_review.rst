@@ -454,4 +454,6 @@ argument.
        it.
      - ``+test=time_carry`` of the base change testbench (carries into
        bytes 1, 2 and 3 at edges 2,050, 65,538 and 16,777,218), on the RTL
-       and the routed netlists, and the lane mutants
+       and the routed netlists, ``+test=prescale_carry`` (time_base_1's
+       carry into byte 3 with ``PRESCALE`` at 1) on the RTL, and the lane
+       mutants

@@ -8,9 +8,10 @@
 # SOURCE_DIR holds rtl/ and design.json, such as a patched copy that make
 # eco3-source writes. With a netlist of the top and one of the partition,
 # the gate netlists run in place of the RTL, and SOURCE_DIR gives only the
-# package. The runs are offset_write, resync and time_carry unless named.
-# time_carry runs 2^24 cycles to the carry into byte 3, or stops after the
-# carry into byte 2 with CARRY_LAST_BYTE=2. BASE_CHANGE_SIM_COMMAND, from
+# package. The runs are offset_write, resync, window_write, period_disable
+# and time_carry unless named. time_carry runs 2^24 cycles to the carry into
+# byte 3, or stops after the carry into byte 2 with CARRY_LAST_BYTE=2, and
+# prescale_carry, run only when named, also takes 2^24 cycles. BASE_CHANGE_SIM_COMMAND, from
 # tools/tools.mk, runs the simulator on a file list and a run's plusargs.
 
 set -eu
@@ -30,7 +31,7 @@ case ${1:-} in
         partition_netlist=$(realpath "$2")
         shift 2 ;;
 esac
-runs=${*:-offset_write resync time_carry}
+runs=${*:-offset_write resync window_write period_disable time_carry}
 
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v

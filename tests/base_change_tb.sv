@@ -30,11 +30,13 @@ module base_change_tb;
   localparam int PRESCALE          = 8'h01;
   localparam int ANGLE_OFFSET      = 8'h02;
   localparam int STATUS            = 8'h03;
+  localparam int TOOTH_PERIOD      = 8'h04;
   localparam int ANGLE             = 8'h05;
   localparam int TIME_0            = 8'h06;
   localparam int TIME_1            = 8'h07;
   localparam int EVENT_DROPS       = 8'h08;
   localparam int CHANNEL_ENABLE    = 8'h00;
+  localparam int ANGLE_WINDOW      = 8'h04;
   localparam int EVENT_ENABLE      = 8'h05;
   localparam int PARTITION_DROPS   = 8'h06;
 
@@ -649,6 +651,24 @@ module base_change_tb;
     return value;
   endfunction
 
+  // ANGLE_WINDOW of each partition, by the first generator edge whose
+  // compare uses the value
+  typedef struct {
+    int          partition;
+    int unsigned first_edge;
+    int          value;
+  } window_t;
+
+  window_t windows [$];
+
+  function automatic int window_at(int partition, int unsigned edge_number);
+    int value;
+    value = WINDOW;
+    foreach (windows[i])
+      if (windows[i].partition == partition && windows[i].first_edge <= edge_number) value = windows[i].value;
+    return value;
+  endfunction
+
   function automatic int angle_at(int base, int unsigned edge_number);
     int angle;
     angle = angle_0_at(edge_number);
@@ -711,12 +731,13 @@ module base_change_tb;
     int          missed_angle;
   } outcome_t;
 
-  function automatic outcome_t predict_angle(int base, int start, bit end_kind, int duration,
+  function automatic outcome_t predict_angle(int partition, int base, int start, bit end_kind, int duration,
                                              int unsigned from_edge, int unsigned last_edge);
     outcome_t    result;
     bit          first;
     int unsigned began;
     int          d;
+    int          w;
     int          target;
 
     result = '{0, 0, 0, 0};
@@ -725,12 +746,13 @@ module base_change_tb;
     for (int unsigned n = from_edge; n <= last_edge && began == 0; n++) begin
       if (!synchronized_at(n)) continue;
       d = wrap_angle(angle_at(base, n) - start);
-      if (first && d >= WINDOW && d < HALF_TURN) begin
+      w = window_at(partition, n);
+      if (first && d >= w && d < HALF_TURN) begin
         result.missed       = n;
         result.missed_angle = angle_at(base, n);
       end
       first = 0;
-      if (d < WINDOW) began = n;
+      if (d < w) began = n;
     end
     if (began == 0) return result;
 
@@ -796,9 +818,9 @@ module base_change_tb;
   function automatic void expect_angle_cells(int unsigned last_edge);
     outcome_t outcome;
     foreach (angle_cells[i]) begin
-      outcome = predict_angle(angle_cells[i].base, angle_cells[i].start, angle_cells[i].end_kind,
-                              angle_cells[i].duration, run_edge[angle_cells[i].partition][angle_cells[i].cell_number],
-                              last_edge);
+      outcome = predict_angle(angle_cells[i].partition, angle_cells[i].base, angle_cells[i].start,
+                              angle_cells[i].end_kind, angle_cells[i].duration,
+                              run_edge[angle_cells[i].partition][angle_cells[i].cell_number], last_edge);
       if (outcome.rise != 0)
         expect_pulse(angle_cells[i].partition, angle_cells[i].cell_number, outcome.rise, outcome.fall,
                      angle_cells[i].name);
@@ -813,7 +835,7 @@ module base_change_tb;
       text = $sformatf("  partition %0d:", p);
       foreach (angle_cells[i])
         if (angle_cells[i].partition == p) begin
-          outcome = predict_angle(angle_cells[i].base, angle_cells[i].start, angle_cells[i].end_kind,
+          outcome = predict_angle(p, angle_cells[i].base, angle_cells[i].start, angle_cells[i].end_kind,
                                   angle_cells[i].duration, run_edge[p][angle_cells[i].cell_number], last_edge);
           if (outcome.rise != 0)
             text = {text, $sformatf(" %s %0d+%0d", angle_cells[i].name, int'(outcome.rise - reference),
@@ -828,7 +850,7 @@ module base_change_tb;
   function automatic outcome_t outcome_of(int partition, string name, int unsigned last_edge);
     foreach (angle_cells[i])
       if (angle_cells[i].partition == partition && angle_cells[i].name == name)
-        return predict_angle(angle_cells[i].base, angle_cells[i].start, angle_cells[i].end_kind,
+        return predict_angle(partition, angle_cells[i].base, angle_cells[i].start, angle_cells[i].end_kind,
                              angle_cells[i].duration, run_edge[partition][angle_cells[i].cell_number], last_edge);
     $fatal(1, "no angle cell %s in partition %0d", name, partition);
   endfunction
@@ -1151,11 +1173,12 @@ module base_change_tb;
 
   carry_t      carries [$];
   int          carry_round;
+  int          carry_prescale = 2;
 
   function automatic string carry_name(int base, int byte_index, bit after_prescale);
     string name;
     name = $sformatf("time_base_%0d byte %0d", base, byte_index);
-    return after_prescale ? {name, ", prescale 2"} : name;
+    return after_prescale ? {name, $sformatf(", prescale %0d", carry_prescale)} : name;
   endfunction
 
   function automatic void list_carry(int base, int byte_index, bit after_prescale);
@@ -1321,6 +1344,292 @@ module base_change_tb;
   endtask
 
   // ===========================================================================
+  // Test: byte 3 carries with a prescale
+  // ===========================================================================
+
+  // PRESCALE goes from 0 to 1 where both bases hold 0x00FF_E000, so that
+  // time_base_0 carries into byte 3 at edge 16,777,218 and time_base_1, now
+  // stepping at every second edge, at edge 16,785,406.
+  localparam logic [31:0] PRESCALE_FROM = 32'h00FF_E000;
+
+  task automatic test_prescale_carry();
+    response_t   response;
+    logic [31:0] value;
+    bit          matched;
+
+    carry_prescale = 1;
+    list_carry(0, 3, 0);
+    list_carry(1, 3, 1);
+    for (int p = 0; p < PARTITIONS; p++) partition_write(p, CHANNEL_ENABLE, 16'hFFFF);
+
+    send_at(time_edge(0, PRESCALE_FROM), '{{CONTROL_WRITE, 20'd0, 8'(PRESCALE)}, 32'd1});
+    prescale_edge = finish_edge();
+    next_response(response);
+    prescale_value = 1;
+    prescaled      = 1;
+    read_time(1, 0, value, matched);
+    read_time(0, 0, value, matched);
+
+    carry_round_at(1, 3, 32'h0100_0000, 0);
+    carry_round_at(2, 3, 32'h0100_0000, 1);
+
+    check_drops();
+    foreach (carries[i]) check(carries[i].reached, $sformatf("carry %s not reached", carries[i].name));
+  endtask
+
+  // ===========================================================================
+  // Test: ANGLE_WINDOW writes between angle steps
+  // ===========================================================================
+
+  // The wheel turns slowly, so that the angle waits 256 cycles between two
+  // steps, and every window write takes effect between the same two steps.
+  // The first round widens every partition's window from 8 to 40, and the
+  // second narrows it back. Each partition holds these cells on both angle
+  // bases (suffix 0 or 1):
+  //   widened   missed at its first compare, inside the new window at the write
+  //   outside   missed at its first compare, outside both windows
+  //   ahead     just ahead of the angle, reached by a step
+  //   narrowed  started after the narrowing, inside the old window only
+  localparam int WINDOW_PERIOD  = 16384;
+  localparam int WINDOW_OFFSET  = 2000;
+  localparam int WIDE_WINDOW    = 40;
+  localparam int WINDOW_LOAD    = 800;
+
+  // Edges from a window write's ACK to the first channel edge that the new
+  // window decides. The interface bounds it by 6 after the ACK is offered,
+  // and release 1.3 takes exactly this many.
+  localparam int WINDOW_TO_CHANNEL = 4;
+
+  // A run bit waits for the next step when a step would come before its
+  // first compare, so that the compare sees the angle of its header edge.
+  localparam int STEP_CLEARANCE = 32;
+
+  function automatic int unsigned next_step(int unsigned from_edge);
+    for (int unsigned n = from_edge + 1; n < from_edge + 100_000; n++)
+      if (angle_0_at(n) != angle_0_at(n - 1)) return n;
+    return 0;
+  endfunction
+
+  task automatic run_clear_of_steps(int partition, int cell_number);
+    int unsigned step;
+    step = next_step(cycle);
+    if (step <= cycle + STEP_CLEARANCE) wait_edge(step + 2);
+    run_cell(partition, cell_number);
+  endtask
+
+  task automatic write_windows(int value);
+    response_t response;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      command('{{PARTITION_WRITE, 2'd0, 2'(p), 8'(ANGLE_WINDOW), 16'(value)}}, response);
+      windows.push_back('{p, response.edge_number + WINDOW_TO_CHANNEL - BASE_TO_CHANNEL, value});
+    end
+  endtask
+
+  task automatic test_window_write();
+    int unsigned run_step;
+    int unsigned write_step;
+    int unsigned narrow_step;
+    int unsigned last_edge;
+    int          base;
+    int          angle;
+    string       suffix;
+    outcome_t    outcome;
+
+    for (int p = 0; p < PARTITIONS; p++) partition_write(p, CHANNEL_ENABLE, 16'hFFFF);
+    write_offset(WINDOW_OFFSET);
+    wheel_start();
+    plan_sync(cycle + 20, WINDOW_PERIOD);
+    plan_teeth(2);
+    wait_edge(teeth[0].flag_edge + 2);
+    check_flags(32'h1, "synchronized");
+
+    // Widening: run bits in the two steps before the writes
+    start_round();
+    event_partition = 0;
+    enable_events(event_partition);
+    run_step   = next_step(cycle + WINDOW_LOAD);
+    write_step = next_step(next_step(run_step));
+    angle_cells.delete();
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int b = 0; b < 2; b++) begin
+        base   = b ? SELECT_ANGLE_1 : SELECT_ANGLE_0;
+        angle  = angle_at(base, write_step);
+        suffix = $sformatf("_%0d", b);
+        add_angle_cell(p, 3 * b, {"widened", suffix}, base, angle - 20 - 2 * p, 1, 3);
+        add_angle_cell(p, 3 * b + 1, {"outside", suffix}, base, angle - 60, 0, 20);
+        add_angle_cell(p, 3 * b + 2, {"ahead", suffix}, base, angle + 2 + p, 0, 16);
+      end
+    load_angle_cells();
+    wait_planned(run_step + 2, "widening: run bits");
+    foreach (angle_cells[i]) run_clear_of_steps(angle_cells[i].partition, angle_cells[i].cell_number);
+    wait_planned(write_step + 2, "widening: window writes");
+    write_windows(WIDE_WINDOW);
+    if (windows[windows.size() - 1].first_edge + STEP_CLEARANCE > next_step(write_step))
+      fail("plan: the widening writes meet a step");
+
+    last_edge = write_step + 8 * WINDOW_PERIOD / 64;
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int b = 0; b < 2; b++) begin
+        suffix  = $sformatf("_%0d", b);
+        outcome = outcome_of(p, {"widened", suffix}, last_edge);
+        if (outcome.missed == 0 || outcome.rise != window_edge(p) + BASE_TO_CHANNEL)
+          fail($sformatf("plan: the widened start of partition %0d does not fire at the write", p));
+        outcome = outcome_of(p, {"outside", suffix}, last_edge);
+        if (outcome.missed == 0 || outcome.rise != 0)
+          fail($sformatf("plan: the outside start of partition %0d fires", p));
+      end
+    $display("widening: pulses from the step before the writes, and their widths:");
+    show_angle_cells(write_step, last_edge);
+    expect_angle_cells(last_edge);
+    wait_edge(last_edge);
+    check_round("widening");
+    stop_cells(6);
+
+    // Narrowing: run bits after the writes, before the next step
+    start_round();
+    event_partition = 1;
+    enable_events(event_partition);
+    narrow_step = next_step(cycle + WINDOW_LOAD);
+    angle_cells.delete();
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int b = 0; b < 2; b++) begin
+        base = b ? SELECT_ANGLE_1 : SELECT_ANGLE_0;
+        add_angle_cell(p, b, $sformatf("narrowed_%0d", b), base, angle_at(base, narrow_step) - 20 - 2 * p, 0, 20);
+      end
+    load_angle_cells();
+    wait_planned(narrow_step + 2, "narrowing: window writes");
+    write_windows(WINDOW);
+    foreach (angle_cells[i]) run_cell(angle_cells[i].partition, angle_cells[i].cell_number);
+    if (cycle + STEP_CLEARANCE > next_step(narrow_step)) fail("plan: the narrowed cells meet a step");
+
+    last_edge = cycle + 4 * WINDOW_PERIOD / 64;
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int b = 0; b < 2; b++) begin
+        outcome = outcome_of(p, $sformatf("narrowed_%0d", b), last_edge);
+        if (outcome.missed == 0 || outcome.rise != 0)
+          fail($sformatf("plan: the narrowed start of partition %0d is not missed", p));
+      end
+    expect_angle_cells(last_edge);
+    wait_edge(last_edge);
+    check_round("narrowing");
+    stop_cells(2);
+    check_drops();
+  endtask
+
+  // Last window edge of the partition
+  function automatic int unsigned window_edge(int partition);
+    int unsigned found;
+    found = 0;
+    foreach (windows[i]) if (windows[i].partition == partition) found = windows[i].first_edge;
+    return found;
+  endfunction
+
+  // ===========================================================================
+  // Test: generator disable
+  // ===========================================================================
+
+  // GENERATOR_CONTROL.enable is cleared while the angle waits for a late
+  // tooth, so that no step meets the loss. The control register is written
+  // at the command's finishing edge w, the generator's period and
+  // synchronized registers clear at w + 1, and the generator register shows
+  // the loss after w + 2. Each partition holds, on angle_base_0 in
+  // partitions 0 and 2 and on angle_base_1 in 1 and 3:
+  //   ended    an angle end past the held angle, ended by the loss
+  //   waiting  a start just ahead of the held angle, never reached
+  //   timed    a time_base_0 pulse across the disable, which keeps its length
+  // With the angle held, ANGLE_OFFSET is cleared and then written again.
+  localparam int DISABLE_PERIOD = 256;
+  localparam int DISABLE_OFFSET = 1000;
+  localparam int DISABLE_TOOTH  = 12;
+  localparam int DISABLE_LATE   = 120;
+
+  // TOOTH_PERIOD against the wheel period, or 0 from the edge that clears it
+  task automatic check_period(int unsigned cleared_edge, string when);
+    logic [31:0] value;
+    int unsigned held;
+    int          expected;
+    control_read(TOOTH_PERIOD, value);
+    held     = first_accept + HEADER_FINISH - 1;
+    expected = cleared_edge != 0 && held >= cleared_edge ? 0 : wheel_period;
+    check(value === 32'(expected), $sformatf("%s: TOOTH_PERIOD reads %0d, %0d expected", when, value, expected));
+  endtask
+
+  task automatic test_period_disable();
+    int unsigned hold_start;
+    int unsigned header_edge;
+    int unsigned written;
+    int unsigned loss_edge;
+    int unsigned last_edge;
+    int unsigned timed_start;
+    int unsigned fall;
+    int          base;
+    tooth_t      late;
+    response_t   response;
+    outcome_t    outcome;
+
+    for (int p = 0; p < PARTITIONS; p++) partition_write(p, CHANNEL_ENABLE, 16'hFFFF);
+    write_offset(DISABLE_OFFSET);
+    wheel_start();
+    plan_sync(cycle + 20, DISABLE_PERIOD);
+    plan_teeth(DISABLE_TOOTH);
+    hold_start = teeth[teeth.size() - 1].flag_edge + 63 * (DISABLE_PERIOD / 64);
+    plan_late(DISABLE_LATE);
+    header_edge = hold_start + 20;
+    timed_start = header_edge - 40;
+
+    start_round();
+    event_partition = 2;
+    enable_events(event_partition);
+    angle_cells.delete();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      base = p % 2 ? SELECT_ANGLE_1 : SELECT_ANGLE_0;
+      add_angle_cell(p, 0, "ended", base, angle_at(base, hold_start) - 30 - p, 1, 200);
+      add_angle_cell(p, 1, "waiting", base, angle_at(base, hold_start) + 2, 0, 20);
+      load_time(p, 2, 0, timed_start, 0, 100, '{});
+      expect_time(p, 2, 0, timed_start, 0, 100, "timed", fall);
+    end
+    load_angle_cells();
+    wait_planned(hold_start - 3 * DISABLE_PERIOD, "run bits");
+    run_angle_cells(0);
+    for (int p = 0; p < PARTITIONS; p++) run_cell(p, 2);
+    foreach (angle_cells[i]) check_waiting(i);
+    check_period(0, "before the disable");
+    check_flags(32'h1, "before the disable");
+
+    // Disable, and the loss in the model in place of the late tooth
+    send_at(header_edge, '{{CONTROL_WRITE, 20'd0, 8'(GENERATOR_CONTROL)}, {16'd0, 8'(FILTER_LENGTH), 8'h00}});
+    written   = finish_edge();
+    loss_edge = written + 2;
+    next_response(response);
+    late = teeth.pop_back();
+    if (late.flag_edge <= loss_edge) fail("plan: the late tooth comes before the disable");
+    teeth.push_back('{loss_edge, 0, 1, 63, 0});
+
+    check_period(written + 1, "after the disable");
+    check_flags(32'h8, "after the disable");
+    check_flags(32'h0, "at the second read");
+    check_angle("after the disable");
+    write_offset(0);
+    check_angle("after ANGLE_OFFSET cleared");
+    write_offset(DISABLE_OFFSET);
+    check_angle("after ANGLE_OFFSET written again");
+
+    last_edge = loss_edge + 400;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      outcome = outcome_of(p, "ended", last_edge);
+      if (outcome.rise == 0 || outcome.fall != loss_edge + BASE_TO_CHANNEL)
+        fail($sformatf("plan: the angle end of partition %0d does not end at the loss", p));
+      outcome = outcome_of(p, "waiting", last_edge);
+      if (outcome.rise != 0) fail($sformatf("plan: the waiting start of partition %0d fires", p));
+    end
+    expect_angle_cells(last_edge);
+    wait_edge(last_edge);
+    check_round("disable");
+    stop_cells(3);
+    check_drops();
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
 
@@ -1329,7 +1638,9 @@ module base_change_tb;
     int          last_byte;
     if (!$value$plusargs("test=%s", test_name)) test_name = "offset_write";
     if (!$value$plusargs("last_carry_byte=%d", last_byte)) last_byte = 3;
-    limit = test_name == "time_carry" ? (last_byte >= 3 ? 2**24 : 0) + 600_000 : WATCHDOG_CYCLES;
+    if (test_name == "time_carry") limit = (last_byte >= 3 ? 2**24 : 0) + 600_000;
+    else if (test_name == "prescale_carry") limit = 2**24 + 600_000;
+    else limit = WATCHDOG_CYCLES;
     fork
       begin
         #(limit * period_ns);
@@ -1346,10 +1657,13 @@ module base_change_tb;
     wait_edge(5);
 
     case (test_name)
-      "offset_write": test_offset_write();
-      "resync":       test_resync();
-      "time_carry":   test_time_carry();
-      default:        fail($sformatf("unknown test %s", test_name));
+      "offset_write":   test_offset_write();
+      "resync":         test_resync();
+      "time_carry":     test_time_carry();
+      "prescale_carry": test_prescale_carry();
+      "window_write":   test_window_write();
+      "period_disable": test_period_disable();
+      default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
     cycles(20);
