@@ -802,7 +802,7 @@ signoff-releases:
 # signs off first, since the top's levels check reads its run, and the top
 # then runs beside release 2.0's measurements, mutants and new runs.
 V2_SIGNOFF_PARTITION_THREADS ?= 8
-V2_SIGNOFF_TOP_THREADS       ?= 6
+V2_SIGNOFF_TOP_THREADS       ?= 10
 
 signoff:
 	$(MAKE) clean

@@ -27,6 +27,20 @@ compare_partition_eco2,setup_slack_ns,0.209301
 compare_partition_eco2,synth_cells,18794
 compare_partition_eco2,timed_endpoints,17688
 compare_partition_eco2,wire_length_um,1.23751e+06
+compare_partition_v2,bench_cycles,4296
+compare_partition_v2,bench_refill_rate,1
+compare_partition_v2,cell_area_um2,233424
+compare_partition_v2,core_area_um2,394181
+compare_partition_v2,die_area_um2,413584
+compare_partition_v2,excepted_endpoints,0
+compare_partition_v2,exceptions,1
+compare_partition_v2,hold_slack_ns,0.100785
+compare_partition_v2,period_ns,10
+compare_partition_v2,power_mw,11.7986
+compare_partition_v2,setup_slack_ns,0.090914
+compare_partition_v2,synth_cells,18943
+compare_partition_v2,timed_endpoints,16650
+compare_partition_v2,wire_length_um,1.47556e+06
 timing_unit,bench_cycles,4296
 timing_unit,bench_refill_rate,1
 timing_unit,cell_area_um2,212653
@@ -87,3 +101,18 @@ timing_unit_eco3,setup_slack_ns,0.089582
 timing_unit_eco3,synth_cells,14735
 timing_unit_eco3,timed_endpoints,19634
 timing_unit_eco3,wire_length_um,2.31902e+06
+timing_unit_v2,bench_cycles,4296
+timing_unit_v2,bench_refill_rate,1
+timing_unit_v2,cell_area_um2,215002
+timing_unit_v2,core_area_um2,6.32952e+06
+timing_unit_v2,die_area_um2,6.4492e+06
+timing_unit_v2,excepted_endpoints,20
+timing_unit_v2,exceptions,5
+timing_unit_v2,hold_slack_ns,0.129183
+timing_unit_v2,max_delays_ns,28
+timing_unit_v2,period_ns,10
+timing_unit_v2,power_mw,120.648
+timing_unit_v2,setup_slack_ns,0.19836
+timing_unit_v2,synth_cells,12123
+timing_unit_v2,timed_endpoints,18574
+timing_unit_v2,wire_length_um,2.25669e+06
