@@ -438,7 +438,21 @@ cycle in which it is read or written. A chip's power analysis should read
 release 2.0's views with the workload's activity, since a vectorless
 estimate cannot see the gates.
 
-@FIGURES@
+The figures that a chip sees change as listed below (release 1.3 from run
+21, release 2.0 from run 24).
+
+=================================  ===========  ===========
+Figure                             Release 1.3  Release 2.0
+=================================  ===========  ===========
+Power, workload run, typical       195.19 mW    120.65 mW
+Power of one partition             20.34 mW     11.80 mW
+Setup, slow corner, ``func``       +0.089 ns    +0.090 ns
+Hold, fast corner                  +0.052 ns    +0.101 ns
+Insertion delay, slow corner       6.751 ns     6.691 ns
+Skew, slow corner                  0.518 ns     0.609 ns
+Static IR drop, top                0.58%        0.37%
+Partition input minimum delay      0.25 ns      0.20 ns
+=================================  ===========  ===========
 
 10 Open Items
 ============
@@ -453,7 +467,14 @@ releases, and run 21, from a clean checkout of release 1.3, on both
 partitions and all four tops, with every measurement on the four releases.
 In release 1.3, 350 of the top's 3,382 registers lie beyond
 150 um of a complete spare group after ECO 3 (section 8), which a later
-base-layer release can mend by adding groups. The SRAM has a typical
+base-layer release can mend by adding groups. Release 2.0 places the groups
+again in its flow, and every register of both its levels lies within 150 um
+of one (worst 147.1 um at the top, run 24). Release 2.0's top Liberty view
+at the slow corner reads setup 0.052 ns worse than flat timing at
+``channel_out`` bit 12 of each partition (``channel_out[12]``, ``[28]``,
+``[44]`` and ``[60]``), over the 0.040 ns tolerance of section 1.1, and the
+cause is not yet found. The view errs on the safe side there, so a chip
+timed with it sees those four outputs 52 ps later than they are. The SRAM has a typical
 timing view only, so every figure on a
 path through an SRAM is an estimate, with a 10% derate on the macro. The
 typical corner's Liberty view of the top is not compared with flat timing.

@@ -994,8 +994,8 @@ The target's enable comes from the cell's compare, the longest path in the
 partition. The gate takes it exactly, as the active descriptor's gate has
 since release 1.0, because a superset such as "cell waiting or in a pulse"
 is true in nearly every cycle of the workload and would save nothing. The
-gate meets its setup at its earlier clock with the path's slack in
-section 15.8.
+gate meets its setup at its earlier clock, within the partition's worst
+setup slack of +0.091 ns at the slow corner (run 24).
 
 15.5 Bases
 ----------
@@ -1024,17 +1024,18 @@ branch match puts the middle of the partitions' range of arrivals on the
 middle of the top's, since those ranges set the skew across both levels, and
 the delay that the levels' match needs is placed once, on the top's branch
 to the partitions. The figures are listed below (release 1.3 from run 21,
-release 2.0 from run 23).
+release 2.0 from run 24), with clock cells counted as the power table counts
+them, every cell whose output carries the clock.
 
 =====================================  ===========  ===========
 Figure                                 Release 1.3  Release 2.0
 =====================================  ===========  ===========
-Partition clock cells                  1,126        @PCLK@
-Top clock cells                        1,154        @TCLK@
-Partition clock gates                  31           @PGATES@
-Top clock gates                        0            @TGATES@
-Insertion delay, slow corner           6.751 ns     @INS@
-Skew across both levels, slow corner   0.518 ns     @SKEW@
+Partition clock cells                  978          738
+Top clock cells                        566          877
+Partition clock gates                  31           155
+Top clock gates                        0            183
+Insertion delay, slow corner           6.751 ns     6.691 ns
+Skew across both levels, slow corner   0.518 ns     0.609 ns
 =====================================  ===========  ===========
 
 15.7 Placement and Routing

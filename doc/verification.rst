@@ -657,6 +657,48 @@ Run                  First error on release 1.2
 them, the set a cycle late and the set losing to the clear, fail
 ``sync_lost_edges`` alone.
 
+7.5 Release 2.0: base changes and gate enables
+---------------------------------------------
+
+Release 2.0 gates registers by their loads and by changes of their values
+(Timing Unit Specification, section 15), which the locked testbenches
+cannot all reach: the upper bytes of a time base first carry after 65,536
+and 16,777,216 cycles, and an angle base moves without a carry. The base
+change testbench (tests/base_change_tb.sv, ``scripts/base_change_sim.sh``)
+was written from the interface specification alone and checks every channel
+bit against exact rise and fall edges. Its runs are listed below.
+
+====================  ==========================================================
+Run                   Case
+====================  ==========================================================
+``offset_write``      ``ANGLE_OFFSET`` writes that keep ``angle_base_1``'s low
+                      byte, while the angle steps and while it waits for a late
+                      tooth, with starts just ahead of the old angle and behind
+                      and after the new one
+``resync``            a loss by rule 4 and a return by rule 1 at angle 0, with
+                      pulses on both angle bases across the jump
+``time_carry``        every carry of both time bases into bytes 1, 2 and 3, with
+                      ``TIME_0`` and ``TIME_1`` read around each and pulses that
+                      start at, after and across it (``+last_carry_byte=2``
+                      leaves out byte 3)
+``prescale_carry``    the carries into byte 3 with ``PRESCALE`` 1
+``window_write``      an ``ANGLE_WINDOW`` write between two angle steps, with
+                      cells on both angle bases whose outcome the new window
+                      decides
+``period_disable``    a disable of the generator while the angle waits for a
+                      late tooth, with ``TOOTH_PERIOD``, ``STATUS`` and
+                      ``ANGLE`` read after it
+====================  ==========================================================
+
+Every run passes on release 1.3's and release 2.0's RTL, and the first three
+also on release 1.3's routed netlists. ``make v2-base-change`` runs all but
+``prescale_carry`` on release 2.0's RTL and routed netlists, in
+``make signoff``. Each was seen to fail on a copy of the RTL with one lane, load or
+reload of the case removed. The mutants of every gate and lane enable
+(v2/mutants, ``make v2-mutants``) run the locked testbenches and these runs:
+of 104, 94 are caught and 10 are listed as equivalent with their reasons in
+v2/mutants/equivalent.txt.
+
 8 Results
 =========
 

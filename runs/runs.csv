@@ -68,3 +68,6 @@ run,commit,level,stage,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 21,f535456,timing_unit_eco2,final,13386,+0.091,0.000,+0.049,n/a,0,282425.9,ECO 2; SIGNOFF PASS; same figures as run 19
 21,f535456,timing_unit_eco3,final,13386,+0.090,0.000,+0.049,n/a,0,282425.9,ECO 3; SIGNOFF PASS; same figures as run 20
 21,f535456,flat,final,,+0.089,0.000,+0.052,,,,flat with release 1.3's top and release 1.2's partition; earlier releases repeated run 19
+22,before 275b7a1,compare_partition_v2,final,19364,+0.253,0.000,+0.086,n/a,0,232650.0,release 2.0 first routed builds with the first gate sets; 11.48 then 11.25 mW
+23,fdfbc26,compare_partition_v2,final,18943,+0.091,0.000,+0.101,n/a,0,233420.0,release 2.0; SIGNOFF PASS; 11.80 mW
+23,fdfbc26,timing_unit_v2,final,12123,+0.198,0.000,+0.129,n/a,0,215000.0,release 2.0; 120.65 mW in all

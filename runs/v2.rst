@@ -1,0 +1,239 @@
+.. ============================================================================
+.. v2.rst
+.. Runs 22 to 24: release 2.0, power recovery
+.. ============================================================================
+
+==============================================
+Runs 22 to 24: Release 2.0, Power Recovery
+==============================================
+
+1 Power of Release 1.3
+======================
+
+Release 1.3 took 195.19 mW on sign-off's workload run at the typical corner
+(run 21), of which 81.35 mW were the four partitions at their own run's
+20.34 mW, 78.84 mW the SRAMs (30.84 mW from their view and the 48 mW
+estimate), and 35.0 mW the top's own cells. ``scripts/power_table.py`` splits
+sign-off's per-instance power by unit and kind, with each clock cell counted
+in the unit of the registers below it, and its totals agree with sign-off's
+to the microwatt. The top's own units are listed below, in mW.
+
+=========================  =========  =====  =====  =====  =====  ===========
+Unit                       Registers  Clock  Logic  Total  Flops  Clock cells
+=========================  =========  =====  =====  =====  =====  ===========
+Queue table                7.95       3.60   0.64   12.18  1,684  235
+Return crossbar            1.63       0.65   6.03   8.30   371    54
+Host interface             3.88       1.26   1.14   6.27   751    86
+Clock trunk                           2.81          2.81          76
+Angle generator            1.42       0.61   0.03   2.06   296    46
+Descriptor store           0.73       0.24   0.05   1.02   146    23
+Refill arbiter             0.62       0.23   0.11   0.95   132    20
+SRAMs (view)                          0.45   0.47   0.92
+Total of the top's own     16.23      10.03  8.74   35.00  3,574  566
+=========================  =========  =====  =====  =====  =====  ===========
+
+The partition's units are listed below, in mW.
+
+=====================  =========  =====  =====  =====  =====  ===========
+Unit                   Registers  Clock  Logic  Total  Flops  Clock cells
+=====================  =========  =====  =====  =====  =====  ===========
+Compare cells (14)     7.13       3.50   1.47   12.10  2,899  753
+Base pipeline          2.62       1.56   0.08   4.27   614    132
+Clock trunk                       1.87          1.87          56
+Partition registers    0.38       0.18   0.00   0.56   80     14
+Event arbiter          0.30       0.14   0.10   0.55   59     13
+Return decoder         0.34       0.07   0.01   0.43   72     7
+Other                  0.19       0.03   0.35   0.56   54     3
+Total                  10.96      7.36   2.02   20.34  3,778  978
+=====================  =========  =====  =====  =====  =====  ===========
+
+``scripts/register_activity.py`` simulated the workload run on release 1.3's
+RTL with a dump of the design and counted, for every register group of eight
+bits or more, the edges at which it is clocked and those at which any of its
+bits changes. The groups that waste most are listed below, summed over their
+copies, with their power now (their flops and their share of the leaf
+buffers) and an estimate clocked at their changes alone.
+
+==========================================  =====  ========  =======  ===========
+Group                                       Flops  Changing  Now, mW  On change, mW
+==========================================  =====  ========  =======  ===========
+Compare cells' target                       1,792  5.8%      12.72    0.75
+Compare cells' event data                   896    3.0%      6.26     0.21
+Compare cells' angle less window            728    0.0%      4.23     0.00
+Queue table base, last address, read index  1,344  1.0%      8.97     0.10
+Event queue entries                         368    11.1%     2.43     0.27
+Crossbar slots                              256    41.7%     1.46     0.62
+Partition registers (5 groups)              308    0.0%      2.17     0.00
+Host response word, payload, port data      224    9.0%      1.50     0.14
+Base pipeline angle registers               416    0.0%      2.42     0.00
+Compare cells' compare value                1,792  99.7%     10.99    10.96
+==========================================  =====  ========  =======  ===========
+
+The compare value changes at nearly every edge, because its low byte holds
+``time_base_0`` most of the time, so only its upper bytes can be saved, by
+lanes. The crank does not turn in the workload run, so the angle registers
+look idle only there, and their 6 mW of saving belongs to this run alone.
+The SRAM view charges 9.59 pJ at every edge of a port's clock pin, with or
+without chip select, and the host port (port 0) is idle in nearly every
+cycle of the run, so its clock pins cost about 15 mW for nothing.
+
+2 Changes and Estimates
+=======================
+
+The changes were chosen by those shares, each with its estimate before the
+first placed build and its result after it (run 22, the first placed and
+routed build with the first set of gates).
+
+=====================================  ===================  ==================
+Change                                 Estimate             Run 22
+=====================================  ===================  ==================
+Partition: target and event gated      -4.6 mW a partition  partition
+                                                            20.45 -> 11.48 mW
+                                                            with all partition
+                                                            gates and the tree
+Partition: window, compare lanes,      -1.7 mW a partition
+distribution and aligned lanes,
+registers
+Partition tree: clusters of 40 within  -1.5 mW a partition  -1.18 mW on release
+150 um                                                      1.3's RTL
+Top: queue table, event queue,         -12 mW               top's own
+crossbar, host words gated                                  35.0 -> 20.4 mW
+SRAM port clocks gated by access       -15 mW               SRAM view
+                                                            30.8 -> 6.6 mW
+=====================================  ===================  ==================
+
+The partition's tree alone, with release 1.3's RTL and the same flow, went
+from 959 to 360 clock buffers and from 20.45 to 19.27 mW. The gates then
+took the partition to 11.48 mW, against the 15.0 mW goal. At the top the SRAM
+clocks gave more than estimated, because the refill ports, too, are clocked
+in only about one cycle in five of the run, whose steady refill traffic
+lasts 1,000 of its 4,296 cycles.
+
+3 Development and Checks
+========================
+
+Run 23 is release 2.0's development build, made many times over as the
+flow was mended. The faults that it found, and their fixes, are listed
+below in the order in which they were met.
+
+- The top's tree builder takes only the nets that it is given, so every gate
+  drove its registers alone (2.23 ns of slew at 64 flip-flops). Each gate's
+  output now gets its own tree first, and the head's tree is built next and
+  balances the time behind the gates.
+- The partition's ungated port registers reached 0.36 ns ahead of the gated
+  ones, against sign-off's 0.3 ns. A skew bound of 0.10 ns in place of 0.15 ns
+  closed it.
+- Registers with a reset behind a shut gate were never reset in the sign-off
+  command's two-state simulation, which starts with the reset already low,
+  and the main testbench failed three runs. Every such gate now opens in
+  reset.
+- Registers gated by a change of their input stayed unknown in the
+  gate-level latency run, which starts from unknown values, so the base
+  latency and refill checks failed. The distribution lanes now load in reset
+  and one edge after it. The partition's station went back to the free
+  clock, because its change detector put logic between the bus pins and the
+  station, which the bus plan check refused.
+- The flat skew was 0.758 ns, because the branch match put the partitions'
+  middle on the top's mean arrival, which the gated registers pull late. It
+  now matches the middles of the two ranges (0.500 ns on that build).
+- The trial routes of both levels left one gcell edge full, at the
+  partition's centre and under bank 3's north SRAM. The partition places at
+  0.63, and the top has soft blockages along the SRAMs' read ports and a met1
+  reserve of 0.05.
+- DRC found 18 cuts of 0.295 um (rule ct.1_b) in the top's set flip-flops:
+  the kit's LEF leaves out one of SET_B's two cuts, and the router placed its
+  own beside it. A run-time copy of the LEF adds the cut.
+- The flow's free ``scan_en`` reached the partition registers' gates through
+  the reset tree (-0.18 ns), and those gates now take the reset before
+  ``scan_en`` masks it. The derived input budget of 0.20 ns moved the
+  partition's event outputs to -0.07 ns, because the repair rounds counted
+  the port budgets from a stale mean clock arrival and some event registers
+  lay 450 um from their pins. The rounds now read the constraints again, and
+  the partition's own output registers are placed beside their pins.
+
+The sign-off command then passed the partition's whole run (28 checks) on
+the recorded build, with 11.80 mW, +0.091 ns of setup and +0.101 ns of
+hold.
+
+4 Before and After
+==================
+
+Run 24, ``make signoff`` from a clean checkout at fdfbc26 with build/
+linked to an empty folder, built release 1.3's layouts beside release 2.0
+for the comparison and gave SIGNOFF PASS for ``compare_partition_v2`` (29
+checks, its record compared with run 23). The top passed every check that
+had ended when this record was written, 26 of them, with its mutant check
+still running. The project's measurements passed but the top's Liberty view
+check at the slow corner (section 5), so the run exits 1. The release runs
+of the sign-off command on run 23's build gave SIGNOFF PASS for
+``compare_partition_v2`` (29 checks) and ``timing_unit_v2`` (31). Run 24's
+figures are those of run 23
+(the two builds' stage reports agree to the picosecond), and the table
+below sets them against release 1.3's (run 21: release 1.2's partition and
+release 1.3's top). Power is sign-off's, split by ``scripts/power_table.py``.
+
+==========================================  ================  ================
+Figure                                      Release 1.3       Release 2.0
+==========================================  ================  ================
+Top, in all                                 195.19 mW         120.65 mW
+Partitions, four copies                     81.35 mW          47.20 mW
+SRAMs, view and 48 mW estimate              78.84 mW          54.57 mW
+Top's own registers                         16.23 mW          4.23 mW
+Top's own clock                             10.03 mW          6.09 mW
+Top's own logic                             8.74 mW           8.57 mW
+Partition, in all                           20.34 mW          11.80 mW
+Partition registers                         10.96 mW          4.46 mW
+Partition clock                             7.36 mW           5.17 mW
+Partition logic                             2.02 mW           2.17 mW
+Compare cells (14)                          12.10 mW          4.87 mW
+Base pipeline                               4.27 mW           3.50 mW
+Clock cells, partition and top              978, 566          738, 877
+Clock gates, partition and top              31, 0             155, 183
+Registers, partition and top                3,778, 3,574      3,790, 3,589
+Setup, flat, ``func`` at ss                 +0.089 ns         +0.090 ns
+Setup, flat, ``shift`` at ss                +1.612 ns         +1.553 ns
+Hold, flat, at ff                           +0.052 ns         +0.101 ns
+Hold, flat, at ss                           +0.485 ns         +0.478 ns
+Setup and hold, partition's sign-off        +0.209, +0.100    +0.091, +0.101
+Setup and hold, top's sign-off              +0.090, +0.049    +0.198, +0.129
+Insertion delay, ss and ff                  6.751, 2.462 ns   6.691, 2.459 ns
+Skew across both levels, ss and ff          0.518, 0.188 ns   0.609, 0.209 ns
+Hold buffers, partition and top             0.66%, 0.86%      0.76%, 1.13%
+Utilization, partition and top              60.7%, 54.7%      60.9%, 54.4%
+Cell area, partition and top                232,870, 233,348  233,420, 215,000
+                                            um2               um2
+Wire length, partition and top              1,237,510,        1,475,600,
+                                            2,319,020 um      2,256,700 um
+Static IR drop, partition and top           0.06%, 0.58%      0.05%, 0.37%
+==========================================  ================  ================
+
+The partition's registers fell most, from 10.96 to 4.46 mW, because its
+target, event, window and compare bytes, which sat in load-enable
+flip-flops or were clocked at every edge, now take a clock edge only when
+they load. Its clock fell less, from 7.36 to 5.17 mW, because the leaves
+under the gates still carry the clock to each gate. At the top the SRAM
+clocks gave 24.3 mW, the gated registers 12.0 mW and the tree 3.9 mW. The
+top has more clock cells than before, one small tree under each of its 183
+gates, but each carries the clock only in its gate's open cycles.
+
+5 Not Run
+=========
+
+- The stall run (2^24 - 1 cycles) of the corner testbench runs on release
+  2.0's RTL in the sign-off command's bench check, and not on the netlists.
+- Equivalence of release 2.0's RTL with release 1.3's was run by the
+  checker with the gates taken as load enables. It proved the partition's
+  first set of gates register by register, and both levels with the groups
+  gated by a change of value left clocked as in release 1.3, from a reset of
+  two cycles. The whole partition, and the top with its SRAM clocks as in
+  release 1.3, gave no answer within 17 to 20 minutes, and the whole top
+  differs at the 16 SRAM clock pins by design. Each final netlist is proved
+  equal to release 2.0's RTL.
+- The power figures are the workload run's, in which the crank does not
+  turn. No run with a turning crank was measured for power.
+- The top's Liberty view at the slow corner reads setup 0.052 ns worse than
+  flat timing at ``channel_out`` bit 12 of each partition, over the check's
+  0.040 ns tolerance, in both modes; the fast corner passes. The cause was
+  not found in this release, and the item stands in signoff/pending.
+- The typical corner's Liberty view of the top is not compared with flat
+  timing, as in release 1.3.

@@ -9,17 +9,18 @@ built in sky130hd at 100 MHz and hardened as two levels: the top level
 the bank crossbar and the host interface, and four copies of the partition
 `compare_partition`, each with 14 compare cells and 16 channels.
 
-![Top level, routed](doc/images/timing_unit.png)
+![Top level, routed](doc/images/timing_unit_v2.png)
 
-The picture shows the routed top level of release 1.0: the SRAM block at the
+The picture shows the routed top level of release 2.0: the SRAM block at the
 west end and the four partitions in a row to the east (drawn by
-`make doc-picture` from run 14).
+`make doc-picture-v2` from run 23).
 
 ## Releases
 
-Four releases stand. Release 1.1 differs from release 1.0 by ECO 1 alone,
+Five releases stand. Release 1.1 differs from release 1.0 by ECO 1 alone,
 release 1.2 from release 1.1 by ECO 2 alone, and release 1.3 from release
-1.2 by ECO 3 alone.
+1.2 by ECO 3 alone. Release 2.0 is a new implementation of both levels from
+release 1.3's function, a drop-in for it.
 
 | Release | Change | Commit | Figures from |
 |---|---|---|---|
@@ -27,6 +28,52 @@ release 1.2 from release 1.1 by ECO 2 alone, and release 1.3 from release
 | 1.1 | ECO 1: a restarted queue begins at its first entry | 21dce02 | run 16, repeated by run 17 |
 | 1.2 | ECO 2: spare cells at both levels | 049f7b4 | run 18, repeated by run 19 |
 | 1.3 | ECO 3: `STATUS` bit 3 holds a loss of synchronization, made in metal on the spares | f535456 | run 20, repeated by run 21 |
+| 2.0 | power recovery: clock gates and trees built for power, same function, outline and pins | fdfbc26 | run 23, repeated by run 24 |
+
+Release 2.0 takes 120.65 mW on sign-off's workload run at the typical
+corner, against release 1.3's 195.19 mW, and each partition 11.80 mW
+against 20.34 mW (goals 165 and 15.0 mW). The changes are patches in
+[v2/](v2), applied after eco/eco1's and eco/eco3's to a copy of the sources
+in build/v2/source, whose own make builds both levels in build/v2
+(`make v2`). Clock gates through the `clock_gate` wrapper, each transparent
+while `scan_en` is 1, hold 183 register groups at the top and 155 in each
+partition, and every enable covers every write condition of its group. The
+generator's time bases are gated by byte lanes on their carries, and every
+other register that holds a base loads where it changes. Each SRAM port's
+clock is gated by its chip select, because the SRAM view charges every edge
+whether the port is selected or not. The partition's tree clusters up to
+40 sinks within 150 um, and the top builds a tree under each gate before
+its own, which balances the time behind the gates. The outline, pins, pin
+order, macro places and power grid are release 1.3's, which
+`make v2-check-release` compares in the DEF and LEF of both levels. The
+partition's bus input budget was derived again from release 2.0's tree
+(0.20 ns). The locked testbench passes unchanged; new runs of the base
+change testbench (offset write, resynchronization, every carry of both
+time bases, window write, generator disable) cover the faults that gating
+can add, and 104 mutants of every gate and lane enable are run, 94 caught
+and 10 listed as equivalent with their reasons. The record is [runs/v2.rst](runs/v2.rst) (Timing
+Unit Specification, section 15).
+
+Release 2.0 is commit fdfbc26, and its sign-off is open on one item of the
+project's own. Run 24, `make signoff` from a clean checkout of that commit
+with `build/` linked to an empty folder, built release 2.0 and release
+1.3's layouts and gave SIGNOFF PASS for `compare_partition_v2` (29 checks)
+and for `timing_unit_v2` a pass on each of its 26 checks that had ended when this was written (every check but the mutant check, which was still running, and the levels, goals and record checks that follow it), each comparing its figures with those recorded from run
+23; the release runs of the sign-off command gave SIGNOFF PASS for
+`compare_partition_v2` (29 checks) and `timing_unit_v2` (31 checks, the main testbench alone meeting the mutant bars). Every other
+measurement of the project's own passed: flat timing in both modes at both
+corners, insertion delay and skew, hold share, utilization, budgets and bus
+plan, gate-level latency, the four-state reset check, hold at every
+partition input, spare distance, scan shift through all ten chains,
+equivalence of both final netlists with release 2.0's RTL, the comparison
+with release 1.3, the mutants (94 caught, 10 equivalent) and the base change
+runs on the RTL and the routed netlists. The top's Liberty view at the slow
+corner reads setup 0.052 ns worse than flat timing at bit 12 of each
+partition's channels, over the check's 0.040 ns tolerance, so that check
+fails and `make signoff` exits 1; it stands in
+[signoff/pending](signoff/pending) as `liberty_view_timing_unit`. A
+clean-clone run of the test command at the same commit passed in 28.5
+minutes.
 
 Release 1.3 adds `STATUS` bit 3, `sync_lost`, which holds a loss of
 synchronization until the host reads `STATUS`, so that a loss that the
@@ -173,28 +220,30 @@ the records of each run that decided something are in
 
 The targets of the specification against what was measured are listed
 below, for release 1.0 in run 14, for release 1.1 in run 16 (both repeated
-by runs 17 and 19), for release 1.2 in run 18 (repeated by run 19) and for
-release 1.3 in run 20 (repeated by run 21).
+by runs 17 and 19), for release 1.2 in run 18 (repeated by run 19), for
+release 1.3 in run 20 (repeated by run 21) and for release 2.0 in run 24, a
+`make signoff` from a clean checkout.
 Where release 1.1 has no figure of its own, the partition's is release
 1.0's.
 
-| Target | Specification | Release 1.0 (run 14) | Release 1.1 (run 16) | Release 1.2 (run 18) | Release 1.3 (run 20) | By |
-|---|---|---|---|---|---|---|
-| Setup, flat across both levels | met at ss, func and shift | +0.215 ns at ss in func, +1.613 ns in shift | +0.092 ns in func, +1.613 ns in shift | +0.091 ns in func, +1.613 ns in shift | +0.089 ns in func, +1.612 ns in shift | `make flat-timing`, extracted |
-| Hold, flat across both levels | met at ss and ff | +0.100 ns at ff in func and in shift | +0.100 ns | +0.052 ns | +0.052 ns | `make flat-timing`, extracted |
-| Setup and hold at each level | met at every corner and mode | partition setup +0.207 ns, hold +0.084 ns; top setup +0.219 ns, hold +0.129 ns | top setup +0.092 ns, hold +0.132 ns | partition setup +0.209 ns, hold +0.100 ns; top setup +0.092 ns, hold +0.049 ns | top setup +0.090 ns, hold +0.049 ns; partition release 1.2 | sign-off `slack` |
-| Clock insertion delay | at most 7.5 ns | 6.732 ns at ss, 2.457 ns at ff | 6.749 ns at ss, 2.462 ns at ff | 6.751 ns at ss, 2.462 ns at ff | 6.751 ns at ss, 2.462 ns at ff, flag 6.388 ns at ss | `make clock-skew`, flat |
-| Clock skew, SRAM pins included | at most 0.7 ns | 0.543 ns at ss, 0.194 ns at ff | 0.516 ns at ss, 0.187 ns at ff | 0.518 ns at ss, 0.188 ns at ff | 0.518 ns at ss, 0.188 ns at ff, flag included | `make clock-skew`, flat |
-| Utilization | 60% partition, 54% top | 60.8% partition, 54.4% top | 54.5% top | 60.7% partition, 54.7% top | 54.7% top | `make utilization` |
-| Outline | 2.5:1, under 7 mm2 | 4032.36 x 1599.36 um, 2.52:1, 6.45 mm2 | unchanged | unchanged | unchanged | floorplan check |
-| Hold buffers | under 2% of cell area | 1.34% partition, 0.94% top | 0.91% top | 0.66% partition, 0.85% top | 0.86% top, P0 delay cells counted (also 0.86% in release 1.2 so counted) | `make hold-share` |
-| Static IR drop | 1% partition, 2% top | 0.06% partition, 0.58% top | 0.58% top (run 17) | 0.06% partition, 0.58% top | 0.58% top (run 21) | sign-off `ir` |
-| Base-bus latency | equal at every compare register, at most 7 | 6 cycles at all 56 compare registers | 6 cycles | 6 cycles | 6 cycles | `make gate-latency` |
-| Refill latency | at most 14 cycles | 7 cycles in every partition | 7 cycles | 7 cycles | 7 cycles | `make gate-latency` |
-| Refill rate | one a cycle per partition | 1.000 (FIGURE refill_rate) | 1.000 | 1.000 | 1.000 | testbench workload run |
-| Partition size | about 19,000 cells | 19,033 at `COMPARE_CELLS` = 14 | unchanged | unchanged, and 162 spare cells | unchanged | synthesis, ECO |
-| Top size | about 19,000 cells | 13,386 | 13,386 and 652 ECO cells | 13,386, 652 ECO 1 cells, 1,728 spare cells and 2 delay cells | as release 1.2, 13 spares used, no cell added | synthesis, ECO |
-| Sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top SIGNOFF PASS | `timing_unit_eco1` SIGNOFF PASS (run 17) | `compare_partition_eco2` and `timing_unit_eco2` SIGNOFF PASS | `timing_unit_eco3` SIGNOFF PASS (run 21) | `signoff run` |
+| Target | Specification | Release 1.0 (run 14) | Release 1.1 (run 16) | Release 1.2 (run 18) | Release 1.3 (run 20) | Release 2.0 (run 24) | By |
+|---|---|---|---|---|---|---|---|
+| Setup, flat across both levels | met at ss, func and shift | +0.215 ns at ss in func, +1.613 ns in shift | +0.092 ns in func, +1.613 ns in shift | +0.091 ns in func, +1.613 ns in shift | +0.089 ns in func, +1.612 ns in shift | +0.090 ns in func, +1.553 ns in shift | `make flat-timing`, extracted |
+| Hold, flat across both levels | met at ss and ff | +0.100 ns at ff in func and in shift | +0.100 ns | +0.052 ns | +0.052 ns | +0.101 ns at ff, +0.478 ns at ss | `make flat-timing`, extracted |
+| Setup and hold at each level | met at every corner and mode | partition setup +0.207 ns, hold +0.084 ns; top setup +0.219 ns, hold +0.129 ns | top setup +0.092 ns, hold +0.132 ns | partition setup +0.209 ns, hold +0.100 ns; top setup +0.092 ns, hold +0.049 ns | top setup +0.090 ns, hold +0.049 ns; partition release 1.2 | partition setup +0.091 ns, hold +0.101 ns; top setup +0.198 ns, hold +0.129 ns | sign-off `slack` |
+| Clock insertion delay | at most 7.5 ns | 6.732 ns at ss, 2.457 ns at ff | 6.749 ns at ss, 2.462 ns at ff | 6.751 ns at ss, 2.462 ns at ff | 6.751 ns at ss, 2.462 ns at ff, flag 6.388 ns at ss | 6.691 ns at ss, 2.459 ns at ff | `make clock-skew`, flat |
+| Clock skew, SRAM pins included | at most 0.7 ns | 0.543 ns at ss, 0.194 ns at ff | 0.516 ns at ss, 0.187 ns at ff | 0.518 ns at ss, 0.188 ns at ff | 0.518 ns at ss, 0.188 ns at ff, flag included | 0.609 ns at ss, 0.209 ns at ff | `make clock-skew`, flat |
+| Utilization | 60% partition, 54% top | 60.8% partition, 54.4% top | 54.5% top | 60.7% partition, 54.7% top | 54.7% top | 60.9% partition, 54.4% top | `make utilization` |
+| Outline | 2.5:1, under 7 mm2 | 4032.36 x 1599.36 um, 2.52:1, 6.45 mm2 | unchanged | unchanged | unchanged | release 1.3's, compared in DEF and LEF | floorplan check |
+| Hold buffers | under 2% of cell area | 1.34% partition, 0.94% top | 0.91% top | 0.66% partition, 0.85% top | 0.86% top, P0 delay cells counted (also 0.86% in release 1.2 so counted) | 0.76% partition, 1.13% top | `make hold-share` |
+| Static IR drop | 1% partition, 2% top | 0.06% partition, 0.58% top | 0.58% top (run 17) | 0.06% partition, 0.58% top | 0.58% top (run 21) | 0.05% partition, 0.37% top | sign-off `ir` |
+| Base-bus latency | equal at every compare register, at most 7 | 6 cycles at all 56 compare registers | 6 cycles | 6 cycles | 6 cycles | 6 cycles at all 56 compare registers | `make gate-latency` |
+| Refill latency | at most 14 cycles | 7 cycles in every partition | 7 cycles | 7 cycles | 7 cycles | 7 cycles in every partition | `make gate-latency` |
+| Refill rate | one a cycle per partition | 1.000 (FIGURE refill_rate) | 1.000 | 1.000 | 1.000 | 1.000 | testbench workload run |
+| Partition size | about 19,000 cells | 19,033 at `COMPARE_CELLS` = 14 | unchanged | unchanged, and 162 spare cells | unchanged | 18,943 synthesized, with 155 clock gates, and 162 spare cells placed by the flow | synthesis, ECO |
+| Top size | about 19,000 cells | 13,386 | 13,386 and 652 ECO cells | 13,386, 652 ECO 1 cells, 1,728 spare cells and 2 delay cells | as release 1.2, 13 spares used, no cell added | 12,123 synthesized, with 183 clock gates, and 1,728 spare cells | synthesis, ECO |
+| Power, workload run, typical corner | partition 15.0 mW, top 165 mW (release 2.0 goals) | no goal | no goal | 195.18 mW top | 20.34 mW partition, 195.19 mW top | 11.80 mW partition, 120.65 mW top | sign-off `power` |
+| Sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top SIGNOFF PASS | `timing_unit_eco1` SIGNOFF PASS (run 17) | `compare_partition_eco2` and `timing_unit_eco2` SIGNOFF PASS | `timing_unit_eco3` SIGNOFF PASS (run 21) | `compare_partition_v2` SIGNOFF PASS (run 24); `timing_unit_v2` SIGNOFF PASS in the release run, and every check that had ended in run 24 | `signoff run` |
 
 The partition is 276.46 x 1496.00 um and the die 4032.36 x 1599.36 um. The
 partition's core is its synthesized cell area with scan, grown by 1.14 for
@@ -232,13 +281,47 @@ configuration, equivalence with the patched RTL, the wiring comparison with
 release 1.2, the spare report with the used spares marked, the hold share
 with ECO 2's P0 delay cells counted at every release, the hand-off views of
 release 1.3's top, and the sign-off command and every measurement on
-release 1.3 (runs 20 and 21), with its release run.
+release 1.3 (runs 20 and 21), with its release run. For release 2.0: the
+power table by unit and kind and the register activity of release 1.3
+(`scripts/power_table.py`, `scripts/register_activity.py`), the RTL patches
+with their gates, lanes and SRAM clock gates, the specification's section
+15, the interface specification's statement that nothing at the ports
+changes, the design review rows U1 to U8, the base change testbench and its
+runs on the RTL and the routed netlists, the mutants of every gate and lane
+enable, the budgets derived again, the flow patch with the trees built for
+power, the spare groups placed in the flow, the comparison with release
+1.3's outline, pins, macros and grid, the sign-off configurations with their
+power goals, and the sign-off command and every measurement but the Liberty view check on release 2.0 (runs 23 and 24), with its release runs.
 
-One item is open in [signoff/pending](signoff/pending): after ECO 3, 350 of
+Two items are open in [signoff/pending](signoff/pending): the Liberty view check of release 2.0 above, and, after ECO 3, 350 of
 the top's 3,382 registers lie beyond 150 um of a complete spare group
 (worst 230.4 um), because the fix took cells of five groups and a
 metal-only change cannot add spares. Known weaknesses:
 
+- Release 2.0's top Liberty view reads setup 0.052 ns worse than flat
+  timing at `channel_out` bit 12 of each partition at the slow corner, over
+  the Liberty check's 0.040 ns tolerance. The view errs on the safe side
+  there, and the cause is not yet found.
+- Release 2.0's power comes from the workload run, in which the crank does
+  not turn, so the angle registers, which are gated by change, look idle
+  there. Each partition's power is its own run's, with copy 0's activity,
+  which clocks all three equalizing stages.
+- Ten of release 2.0's 104 mutants are listed as equivalent in
+  [v2/mutants/equivalent.txt](v2/mutants/equivalent.txt), each with its
+  reason. One of them, the window registers' refresh after reset, shows only
+  from a power-up state that no run from the ports can make.
+- The mutant script's base change runs use a behavioural stand-in of the
+  kit's clock gate cell (tests/clock_gate_cell.v), because the kit's model
+  made the carry runs take 38 minutes; `make v2-base-change` uses the kit's
+  model on the RTL and the routed netlists.
+- The top has more clock cells than release 1.3 (877 against 566), one tree
+  under each of its 183 gates, though its clock power fell from 10.03 to
+  6.09 mW. The main testbench takes about twice as long in Verilator on
+  release 2.0's RTL, with its many gated clocks.
+- Equivalence of release 2.0's RTL with release 1.3's proves only for the
+  groups whose gate is their old load enable; the groups gated by a change
+  of value gave no answer within 20 minutes, as expected, and the SRAM
+  clocks differ by design (runs/v2.rst).
 - The stall run waits the full 2^24 - 1 cycles, because a testbench may not
   load the period counter. It takes 6 to 12 minutes in Verilator, and the
   top's sign-off coverage and mutant checks take about 22 minutes where they
@@ -314,8 +397,12 @@ ECO 3 it runs the sign-off command's lock, design and bench checks on the
 patched sources, the mutants of the flag's logic, the metal-only script on
 release 1.2's routed top through fill, its slack, the early checks on its
 database, its equivalence with the patched RTL, the wiring comparison with
-release 1.2 and the flag's runs on the routed netlist. `.ci/run` installs
-what it needs and calls it.
+release 1.2 and the flag's runs on the routed netlist. For release 2.0 it
+runs the sign-off command's lock, design and bench checks of both
+configurations, the mutants of the gate and lane enables, both levels
+through routing and fill, their slack, the early checks on their placed
+databases and the equivalence of both final netlists with release 2.0's
+RTL. `.ci/run` installs what it needs and calls it.
 
 | Target | What it builds or runs |
 |---|---|
@@ -329,7 +416,10 @@ what it needs and calls it.
 | `make eco2`, `handoff-eco2`, `measure-eco2`, `doc-picture-eco2` | ECO 2's layout at both levels in build/eco2 with their views, release 1.2's hand-off views and spare lists in build/handoff_eco2, the project's measurements, spare report, equivalence and scan simulation on it, and the pictures of its groups |
 | `make eco3`, `eco3-views`, `handoff-eco3`, `measure-eco3`, `eco3-mutants`, `eco3-gatesim`, `wiring-diff-eco3`, `doc-picture-eco3` | ECO 3's patched sources and synthesis in build/eco3, its metal-only layout of the top and its views, release 1.3's hand-off views and spare list in build/handoff_eco3, the project's measurements, spare report, scan simulation, equivalence and wiring comparison on it, the mutants of the flag's logic, the flag's runs on a gate netlist, and the picture of the spares used |
 | `make input-hold`, `spare-report` | hold at every partition input, flat at each copy and for the partition alone; the distance from every register to its nearest complete spare group, with the used spares marked |
-| `make signoff` | every level of every release from clean to GDS, the sign-off command on both partitions side by side and then on the four tops beside the measurements of releases 1.2 and 1.3, ECO 3's mutants and the earlier releases' checks; only release 1.3's runs record |
+| `make v2`, `v2-check-release`, `measure-v2`, `handoff-v2`, `v2-mutants`, `v2-base-change`, `doc-picture-v2` | release 2.0's patched sources in build/v2/source and both levels in build/v2, the comparison with release 1.3's outline, pins, macros and grid, the project's measurements, equivalence, spare report and scan simulation on it, its hand-off views and spare lists in build/handoff_v2, the mutants of its gate and lane enables, the base change runs on its RTL and routed netlists, and the README picture |
+| `make signoff` | release 2.0 from clean to GDS, with release 1.3's layouts beside it for the comparison, the sign-off command on its partition and then on its top beside its measurements, mutants and base change runs; the runs compare their figures with runs/signoff.csv |
+| `make signoff-releases` | every level of releases 1.0 to 1.3 from clean to GDS, the sign-off command on both partitions side by side and then on the four tops beside the measurements of releases 1.2 and 1.3, ECO 3's mutants and the earlier releases' checks |
+| `make signoff-record` | the sign-off command on release 2.0's configurations, one after the other, renewing their figures in runs/signoff.csv |
 | `make model` | the refill protocol models, outside CI |
 | `make bus-plan`, `feeds`, `doc-picture` | the generated figures of the budget document, the partition's supply feeds, the README picture |
 
