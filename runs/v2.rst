@@ -161,13 +161,12 @@ hold.
 Run 24, ``make signoff`` from a clean checkout at fdfbc26 with build/
 linked to an empty folder, built release 1.3's layouts beside release 2.0
 for the comparison and gave SIGNOFF PASS for ``compare_partition_v2`` (29
-checks, its record compared with run 23). The top passed every check that
-had ended when this record was written, 26 of them, with its mutant check
-still running. The project's measurements passed but the top's Liberty view
-check at the slow corner (section 5), so the run exits 1. The release runs
-of the sign-off command on run 23's build gave SIGNOFF PASS for
-``compare_partition_v2`` (29 checks) and ``timing_unit_v2`` (31). Run 24's
-figures are those of run 23
+checks) and ``timing_unit_v2`` (31), each with its record compared with run
+23. Every measurement of the project's own passed but the top's Liberty
+view check at the slow corner (section 5), so the run exits 2, after 100
+minutes. The release runs of the sign-off command on run 23's build gave
+SIGNOFF PASS for ``compare_partition_v2`` (29 checks) and
+``timing_unit_v2`` (31). Run 24's figures are those of run 23
 (the two builds' stage reports agree to the picosecond), and the table
 below sets them against release 1.3's (run 21: release 1.2's partition and
 release 1.3's top). Power is sign-off's, split by ``scripts/power_table.py``.
