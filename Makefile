@@ -525,11 +525,13 @@ define judge_summaries
 	done; exit $$status
 endef
 
+# The measured netlists keep the antenna diodes, whose pins load the nets in
+# flat timing, the Liberty check and input hold as in the view and sign-off.
 # $(1) level
 define measure_level_rules
 $(MEASURE_DIR)/$(1)/netlist.v: $(call measure_db,$(1)) scripts/write_netlist.tcl
 	@mkdir -p $$(@D)
-	NETLIST_DB=$$< NETLIST_OUT=$$@ $$(call pnr_recipe,scripts/write_netlist.tcl,$$(@D)/netlist.log)
+	NETLIST_DB=$$< NETLIST_OUT=$$@ NETLIST_KEEP_ANTENNAS=1 $$(call pnr_recipe,scripts/write_netlist.tcl,$$(@D)/netlist.log)
 
 $(foreach corner,$(MEASURE_CORNERS),$(call measure_estimate,$(1),$(corner))) &: \
     $(call measure_db,$(1)) scripts/write_parasitics.tcl $(call level_scripts,$(1))

@@ -6,6 +6,7 @@
 set database $::env(NETLIST_DB)
 set netlist  $::env(NETLIST_OUT)
 set removed  [expr {[info exists ::env(NETLIST_REMOVED_PORTS)] ? $::env(NETLIST_REMOVED_PORTS) : ""}]
+set antennas [expr {[info exists ::env(NETLIST_KEEP_ANTENNAS)] && $::env(NETLIST_KEEP_ANTENNAS)}]
 
 read_db $database
 set block [ord::get_db_block]
@@ -21,12 +22,14 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# Taps, fill and other cells without logic
+# Taps, fill and other cells without logic. A timing netlist keeps the
+# antenna diodes, because each loads its net and the SPEF has its node.
 set physical {}
 foreach library [[ord::get_db] getLibs] {
     foreach master [$library getMasters] {
-        if {[string match CORE_SPACER* [$master getType]] || [string match CORE_WELLTAP* [$master getType]]
-            || [string match ENDCAP* [$master getType]] || [string match CORE_ANTENNACELL* [$master getType]]} {
+        set type [$master getType]
+        if {[string match CORE_SPACER* $type] || [string match CORE_WELLTAP* $type] || [string match ENDCAP* $type]
+            || (!$antennas && [string match CORE_ANTENNACELL* $type])} {
             lappend physical [$master getName]
         }
     }
