@@ -582,8 +582,11 @@ flat_summaries = $(foreach corner,$(MEASURE_CORNERS),$(foreach mode,$(MEASURE_MO
 
 # The top's Liberty view as a chip times it, in a wrapper netlist, against
 # flat timing of the same layout, port by port. The views, netlist and SPEF
-# are those of the measured top, so an ECO's run compares its own.
+# are those of the measured top, so an ECO's run compares its own. Every
+# corner of the hand-off views is compared once the layout is routed, since
+# the typical corner has no placement estimate.
 LIBERTY_VIEWS      ?= $(call level_dir,timing_unit)/abstract
+LIBERTY_CORNERS    := $(if $(filter route final,$(MEASURE_STAGE)),$(CORNERS),$(MEASURE_CORNERS))
 LIBERTY_SDC        ?= constraints/timing_unit.sdc
 LIBERTY_DIR        ?= $(MEASURE_DIR)/liberty
 LIBERTY_NETLIST    ?= $(call measure_netlist,timing_unit)
@@ -606,7 +609,7 @@ $(LIBERTY_DIR)/$(1)_$(2).txt: $(LIBERTY_VIEWS)/timing_unit_$(1).lib $(LIBERTY_VI
 	  $$(call measure_command,scripts/compare_liberty.tcl,$$(@:.txt=.log)) || true
 endef
 
-$(foreach corner,$(MEASURE_CORNERS),$(foreach mode,$(MEASURE_MODES),$(eval $(call liberty_rules,$(corner),$(mode)))))
+$(foreach corner,$(LIBERTY_CORNERS),$(foreach mode,$(MEASURE_MODES),$(eval $(call liberty_rules,$(corner),$(mode)))))
 
 # Bus plan and budgets against the partition's pins, stations and SDC. The
 # releases give every input a minimum delay of 0 ns, and ECO 2 gives the
@@ -672,7 +675,7 @@ USAGE_SUMMARIES   := $(foreach level,$(LEVELS),$(MEASURE_DIR)/utilization/$(leve
 BUDGET_SUMMARIES  := $(MEASURE_DIR)/budgets/compare_partition.txt
 GATE_SUMMARIES    := $(MEASURE_DIR)/gate/summary.txt
 X_SUMMARIES       := $(XCHECK_DIR)/summary.txt
-LIBERTY_SUMMARIES := $(foreach corner,$(MEASURE_CORNERS),$(foreach mode,$(MEASURE_MODES),$(LIBERTY_DIR)/$(corner)_$(mode).txt))
+LIBERTY_SUMMARIES := $(foreach corner,$(LIBERTY_CORNERS),$(foreach mode,$(MEASURE_MODES),$(LIBERTY_DIR)/$(corner)_$(mode).txt))
 INPUT_SUMMARIES   := $(foreach scope,flat alone,$(foreach corner,$(MEASURE_CORNERS),$(foreach mode,$(MEASURE_MODES),\
                        $(MEASURE_DIR)/inputs/$(scope)_$(corner)_$(mode).txt)))
 SPARE_SUMMARIES   := $(foreach level,$(LEVELS),$(MEASURE_DIR)/spares/$(level).txt)

@@ -7,6 +7,7 @@
 # the Timing Unit Integration Notes, section 1.1
 set tolerances {
     ss_100C_1v60  0.040
+    tt_025C_1v80  0.040
     ff_n40C_1v95  0.015
 }
 
