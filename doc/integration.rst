@@ -54,13 +54,16 @@ no helper script.
 
 A chip times the block with its Liberty view. ``make liberty-check`` times
 the top's view as a chip does and compares the slack at each port with flat
-timing of the same layout, in ``func`` and ``shift`` at the slow and fast
-corners. The view session reads the corner's cell library, the view, the
+timing of the same layout, in ``func`` and ``shift`` at each corner of the
+views. The view session reads the corner's cell library, the view, the
 block's LEF and a wrapper netlist that instantiates ``timing_unit`` with
 every pin on a port of the same name. The LEF is needed because the view
 lists bus bits as separate pins, and only the LEF groups them into the buses
 that the wrapper connects. The flat session reads both levels' netlists and
-extracted SPEF, as flat timing does.
+extracted SPEF, as flat timing does. Those netlists keep the antenna diodes,
+because each diode's pin loads its net in the view and in sign-off. Left
+out, they made release 2.0's view read 0.052 ns late at ``channel_out[12]``
+of each partition, whose last long net carries three of them (run 24).
 
 Both sessions read the block's own constraints in the mode before any clock
 tree is known to them, so every port budget counts from the clock edge at
@@ -105,7 +108,9 @@ and, in parentheses, at the fast one:
    differed from flat timing by up to 15.7 ps (5.6 ps).
 
 The sum is 36.6 ps (13.8 ps), and the tolerance is 40 ps at the slow corner
-and 15 ps at the fast one. The check fails on any port beyond it, on a port
+and 15 ps at the fast one. Each part grows with the cells' delay, so the
+typical corner, whose delays lie between the two, takes the slow corner's
+40 ps. The check fails on any port beyond it, on a port
 with a figure on one side only, and on an input that is missing or a figure
 that cannot be read. The results of the release 1.0 build, run 15 layout,
 are listed below. A negative difference means that the view shows less slack
@@ -123,6 +128,20 @@ func    ``ff_n40C_1v95``  152    setup -8 ps (``scan_out[2]``),              15 
 shift   ``ff_n40C_1v95``  152    setup -8 ps (``scan_out[2]``),              15 ps      Pass
                                  hold -3 ps (``scan_in[8]``)
 ======  ================  =====  ==========================================  =========  =======
+
+Release 2.0's views gave the results below in run 25, the same in both
+modes.
+
+================  =====  ==========================================  =========  =======
+Corner            Ports  Worst difference                            Tolerance  Verdict
+================  =====  ==========================================  =========  =======
+``ss_100C_1v60``  152    setup -29 ps (``channel_out[0]``),          40 ps      Pass
+                         hold -18 ps (``scan_in[8]``)
+``tt_025C_1v80``  152    setup -16 ps (``channel_out[52]``),         40 ps      Pass
+                         hold -9 ps (``scan_in[8]``)
+``ff_n40C_1v95``  152    setup -8 ps (``channel_out[47]``),          15 ps      Pass
+                         hold +5 ps (``host_cmd_data[18]``)
+================  =====  ==========================================  =========  =======
 
 One view serves both modes. It was written with ``scan_en`` free, and the
 differences in ``shift`` equal those in ``func``. Run at the slow corner with
@@ -439,7 +458,7 @@ release 2.0's views with the workload's activity, since a vectorless
 estimate cannot see the gates.
 
 The figures that a chip sees change as listed below (release 1.3 from run
-21, release 2.0 from run 24).
+21, release 2.0 from run 25).
 
 =================================  ===========  ===========
 Figure                             Release 1.3  Release 2.0
@@ -448,8 +467,8 @@ Power, workload run, typical       195.19 mW    120.65 mW
 Power of one partition             20.34 mW     11.80 mW
 Setup, slow corner, ``func``       +0.089 ns    +0.090 ns
 Hold, fast corner                  +0.052 ns    +0.101 ns
-Insertion delay, slow corner       6.751 ns     6.691 ns
-Skew, slow corner                  0.518 ns     0.609 ns
+Insertion delay, slow corner       6.751 ns     6.693 ns
+Skew, slow corner                  0.518 ns     0.610 ns
 Static IR drop, top                0.58%        0.37%
 Partition input minimum delay      0.25 ns      0.20 ns
 =================================  ===========  ===========
@@ -469,12 +488,7 @@ In release 1.3, 350 of the top's 3,382 registers lie beyond
 150 um of a complete spare group after ECO 3 (section 8), which a later
 base-layer release can mend by adding groups. Release 2.0 places the groups
 again in its flow, and every register of both its levels lies within 150 um
-of one (worst 147.1 um at the top, run 24). Release 2.0's top Liberty view
-at the slow corner reads setup 0.052 ns worse than flat timing at
-``channel_out`` bit 12 of each partition (``channel_out[12]``, ``[28]``,
-``[44]`` and ``[60]``), over the 0.040 ns tolerance of section 1.1, and the
-cause is not yet found. The view errs on the safe side there, so a chip
-timed with it sees those four outputs 52 ps later than they are. The SRAM has a typical
-timing view only, so every figure on a
-path through an SRAM is an estimate, with a 10% derate on the macro. The
-typical corner's Liberty view of the top is not compared with flat timing.
+of one (worst 147.1 um at the top, run 25). Release 2.0's top Liberty views
+agree with flat timing within the tolerances of section 1.1 at all three
+corners (run 25). The SRAM has a typical timing view only, so every figure
+on a path through an SRAM is an estimate, with a 10% derate on the macro.

@@ -1024,7 +1024,7 @@ branch match puts the middle of the partitions' range of arrivals on the
 middle of the top's, since those ranges set the skew across both levels, and
 the delay that the levels' match needs is placed once, on the top's branch
 to the partitions. The figures are listed below (release 1.3 from run 21,
-release 2.0 from run 24), with clock cells counted as the power table counts
+release 2.0 from run 25), with clock cells counted as the power table counts
 them, every cell whose output carries the clock.
 
 =====================================  ===========  ===========
@@ -1034,8 +1034,8 @@ Partition clock cells                  978          738
 Top clock cells                        566          877
 Partition clock gates                  31           155
 Top clock gates                        0            183
-Insertion delay, slow corner           6.751 ns     6.691 ns
-Skew across both levels, slow corner   0.518 ns     0.609 ns
+Insertion delay, slow corner           6.751 ns     6.693 ns
+Skew across both levels, slow corner   0.518 ns     0.610 ns
 =====================================  ===========  ===========
 
 15.7 Placement and Routing

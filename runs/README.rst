@@ -48,7 +48,9 @@ The runs that decided something have a record each.
 - ``eco3.rst`` (runs 20 and 21): ECO 3's synchronization-loss flag made in metal on
   release 1.2's spares, its held routing, inverter pairs, clock leaf and
   scan link, and the checks added for a spare flip-flop on the clock.
-- ``v2.rst`` (runs 22 to 24): release 2.0's power recovery, release 1.3's
+- ``v2.rst`` (runs 22 to 26): release 2.0's power recovery, release 1.3's
   power by unit and kind and its register activity, the clock gates, lanes
-  and trees built for power, the faults that the development build met, and
-  the before-and-after table.
+  and trees built for power, the faults that the development build met, the
+  before-and-after table, and the antenna diodes that the measured netlists
+  left out, which failed the top's Liberty check, with the clean runs of
+  both ``make signoff`` and ``make signoff-releases``.

@@ -71,3 +71,9 @@ run,commit,level,stage,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 22,before 275b7a1,compare_partition_v2,final,19364,+0.253,0.000,+0.086,n/a,0,232650.0,release 2.0 first routed builds with the first gate sets; 11.48 then 11.25 mW
 23,fdfbc26,compare_partition_v2,final,18943,+0.091,0.000,+0.101,n/a,0,233420.0,release 2.0; SIGNOFF PASS; 11.80 mW
 23,fdfbc26,timing_unit_v2,final,12123,+0.198,0.000,+0.129,n/a,0,215000.0,release 2.0; 120.65 mW in all
+24,fdfbc26,compare_partition_v2,final,18943,+0.091,0.000,+0.101,n/a,0,233420.0,make signoff from a clean checkout; SIGNOFF PASS; layout of run 23
+24,fdfbc26,timing_unit_v2,final,12123,+0.198,0.000,+0.129,n/a,0,215000.0,make signoff from a clean checkout; SIGNOFF PASS; Liberty check failed at ss (-0.052 ns at channel_out bit 12)
+24,fdfbc26,flat,final,,+0.090,0.000,+0.101,,,,flat across release 2.0's levels; netlists without antenna diodes
+25,8037402,compare_partition_v2,final,18943,+0.091,0.000,+0.101,n/a,0,233420.0,make signoff from a clean checkout; SIGNOFF PASS; layout of run 23
+25,8037402,timing_unit_v2,final,12123,+0.198,0.000,+0.129,n/a,0,215000.0,make signoff from a clean checkout; SIGNOFF PASS; every measurement passed; exit 0
+25,8037402,flat,final,,+0.090,0.000,+0.101,,,,flat across release 2.0's levels with antenna diodes; Liberty check -0.029 ns ss; -0.016 ns tt; -0.008 ns ff

@@ -1,10 +1,10 @@
 .. ============================================================================
 .. v2.rst
-.. Runs 22 to 24: release 2.0, power recovery
+.. Runs 22 to 26: release 2.0, power recovery
 .. ============================================================================
 
 ==============================================
-Runs 22 to 24: Release 2.0, Power Recovery
+Runs 22 to 26: Release 2.0, Power Recovery
 ==============================================
 
 1 Power of Release 1.3
@@ -163,13 +163,22 @@ linked to an empty folder, built release 1.3's layouts beside release 2.0
 for the comparison and gave SIGNOFF PASS for ``compare_partition_v2`` (29
 checks) and ``timing_unit_v2`` (31), each with its record compared with run
 23. Every measurement of the project's own passed but the top's Liberty
-view check at the slow corner (section 5), so the run exits 2, after 100
-minutes. The release runs of the sign-off command on run 23's build gave
-SIGNOFF PASS for ``compare_partition_v2`` (29 checks) and
-``timing_unit_v2`` (31). Run 24's figures are those of run 23
-(the two builds' stage reports agree to the picosecond), and the table
-below sets them against release 1.3's (run 21: release 1.2's partition and
-release 1.3's top). Power is sign-off's, split by ``scripts/power_table.py``.
+view check at the slow corner (section 6), so the run exited 2, after 100
+minutes. Run 25, the same from a clean checkout at 8037402 after the fix of
+section 6, gave SIGNOFF PASS for both configurations (29 and 31 checks,
+records compared) with every measurement passed, the Liberty check at all
+three corners included, and exited 0 after 99 minutes. The release runs of
+the sign-off command on run 23's build gave SIGNOFF PASS for
+``compare_partition_v2`` (29 checks) and ``timing_unit_v2`` (31). Runs 24
+and 25 repeat run 23's layout (the stage reports agree to the picosecond),
+and the table below sets run 25's figures against release 1.3's (run 21:
+release 1.2's partition and release 1.3's top). Power is sign-off's, split
+by ``scripts/power_table.py``.
+
+The sign-off command's last lines in run 25 read::
+
+    SIGNOFF PASS compare_partition_v2: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS timing_unit_v2: 31 passed; not applicable: frozen, rebuilt, faults
 
 ==========================================  ================  ================
 Figure                                      Release 1.3       Release 2.0
@@ -192,11 +201,11 @@ Registers, partition and top                3,778, 3,574      3,790, 3,589
 Setup, flat, ``func`` at ss                 +0.089 ns         +0.090 ns
 Setup, flat, ``shift`` at ss                +1.612 ns         +1.553 ns
 Hold, flat, at ff                           +0.052 ns         +0.101 ns
-Hold, flat, at ss                           +0.485 ns         +0.478 ns
+Hold, flat, at ss                           +0.485 ns         +0.477 ns
 Setup and hold, partition's sign-off        +0.209, +0.100    +0.091, +0.101
 Setup and hold, top's sign-off              +0.090, +0.049    +0.198, +0.129
-Insertion delay, ss and ff                  6.751, 2.462 ns   6.691, 2.459 ns
-Skew across both levels, ss and ff          0.518, 0.188 ns   0.609, 0.209 ns
+Insertion delay, ss and ff                  6.751, 2.462 ns   6.693, 2.460 ns
+Skew across both levels, ss and ff          0.518, 0.188 ns   0.610, 0.210 ns
 Hold buffers, partition and top             0.66%, 0.86%      0.76%, 1.13%
 Utilization, partition and top              60.7%, 54.7%      60.9%, 54.4%
 Cell area, partition and top                232,870, 233,348  233,420, 215,000
@@ -230,9 +239,57 @@ gates, but each carries the clock only in its gate's open cycles.
   equal to release 2.0's RTL.
 - The power figures are the workload run's, in which the crank does not
   turn. No run with a turning crank was measured for power.
-- The top's Liberty view at the slow corner reads setup 0.052 ns worse than
-  flat timing at ``channel_out`` bit 12 of each partition, over the check's
-  0.040 ns tolerance, in both modes; the fast corner passes. The cause was
-  not found in this release, and the item stands in signoff/pending.
-- The typical corner's Liberty view of the top is not compared with flat
-  timing, as in release 1.3.
+
+6 Liberty View and Antenna Diodes
+=================================
+
+In run 24 the top's Liberty check failed at the slow corner. The view read
+setup 0.052 ns worse than flat timing at ``channel_out[12]``, ``[28]``,
+``[44]`` and ``[60]``, over the 0.040 ns tolerance, and about 0.030 ns worse
+at the other channel outputs. The fast corner passed, at -0.014 ns against
+its 0.015 ns.
+
+The top timed with the partition's view in place of its netlist already read
+``channel_out[12]`` 0.045 ns late, so the fault lay in the partition's view.
+At the view's own table points (clock slew 0 and 0.224 ns, loads 0.9 to
+326 fF), the view's arc to ``channel_out[12]`` was 15 to 22 ps slower than
+the partition's netlist timed alone at the same slew and load, while
+``channel_out[13]`` agreed within 6 ps. The path differs at one net.
+``rebuffer4062`` drives a long net with 0.830 ns of slew, which the view's
+session, reading the routed database, loads with 112.2 fF, and the
+netlist's session with 109.2 fF. The difference is three antenna diodes of 0.98 fF.
+The views are written from the database, which holds the diodes, as does
+the DEF that the sign-off command reads, but the project's flat timing,
+Liberty check and input hold read a netlist written for equivalence,
+without them, though the SPEF keeps their nodes. The timer warned of each missing pin.
+
+The measured netlists now keep the antenna diodes
+(``NETLIST_KEEP_ANTENNAS`` in ``scripts/write_netlist.tcl``), and the
+equivalence and scan netlists leave them out as before. The gate-level
+latency run reads the same netlists, and the kit's model of the diode has
+no function. With the diodes, the check also compares the typical corner's
+view, at the slow corner's tolerance, since every part of the tolerance
+grows with the cells' delay (Timing Unit Integration Notes, section 1.1).
+The figures below are release 2.0's before the change (run 24) and after
+it (run 25, the same layout).
+
+=====================================  =======================  ========================
+Figure                                 Diodes left out, run 24  Diodes kept, run 25
+=====================================  =======================  ========================
+Liberty view, ss, worst setup          -0.052 ns                -0.029 ns
+                                       (``channel_out[60]``)    (``channel_out[0]``)
+Liberty view, ss, worst hold           +0.027 ns                -0.018 ns
+Liberty view, tt, worst setup, hold    not compared             -0.016, -0.009 ns
+Liberty view, ff, worst setup, hold    -0.014, +0.007 ns        -0.008, +0.005 ns
+Flat setup, ``func`` and ``shift``     +0.090, +1.553 ns        +0.090, +1.553 ns
+Flat hold at ff and ss                 +0.101, +0.478 ns        +0.101, +0.477 ns
+Insertion delay, ss and ff             6.691, 2.459 ns          6.693, 2.460 ns
+Skew, ss and ff                        0.609, 0.209 ns          0.610, 0.210 ns
+Partition input hold, worst            +0.182 ns                +0.182 ns
+=====================================  =======================  ========================
+
+The critical paths of flat timing carry no diode, so release 2.0's setup
+did not move, and the clock nets' diodes moved insertion and skew by 1 to
+2 ps. On release 1.0's layout the diodes cost 9 ps of flat
+setup (+0.215 to +0.206 ns in ``func``), and release 1.0's Liberty view at
+the slow corner now reads -0.019 ns where it read -0.023 ns.
