@@ -70,7 +70,7 @@ view against flat timing at all three corners, hold at every partition
 input, spare distance, scan shift through all ten chains, equivalence of
 both final netlists with release 2.0's RTL, the comparison with release
 1.3, the mutants (94 caught, 10 equivalent) and the base change runs on the
-RTL and the routed netlists; exit 0 in RUN25_MIN minutes. Run 24, the same
+RTL and the routed netlists; exit 0 in 99 minutes. Run 24, the same
 at fdfbc26, had failed only the Liberty check at the slow corner, whose
 view read 0.052 ns late at bit 12 of each partition's channels, because the
 project's flat timing left out the three antenna diodes on that bit's last
@@ -380,6 +380,10 @@ metal-only change cannot add spares. Known weaknesses:
   gates as every other loss.
 - The protocol models leave out parts of the environment, as the model
   record says (one partition in the messages model, no descriptor values).
+- Up to run 24 the project's flat timing, Liberty check and partition input
+  hold read netlists without the antenna diodes, so the figures of those
+  runs in this README leave the diodes' pin loads out. Run 26 measures
+  releases 1.0 to 1.3 again with them.
 - The Liberty check's tolerance at the typical corner is the slow corner's,
   taken as a bound because every part of it grows with the cells' delay;
   its parts were not measured at that corner.
