@@ -484,6 +484,9 @@ sign-off from a clean checkout of release 1.2, passed it on both
 partitions and all three tops, with every measurement on the three
 releases, and run 21, from a clean checkout of release 1.3, on both
 partitions and all four tops, with every measurement on the four releases.
+Run 26 repeated that from a clean checkout of release 2.0's commit
+(``make signoff-releases``), with the antenna diodes counted in the
+measurements.
 In release 1.3, 350 of the top's 3,382 registers lie beyond
 150 um of a complete spare group after ECO 3 (section 8), which a later
 base-layer release can mend by adding groups. Release 2.0 places the groups

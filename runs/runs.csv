@@ -77,3 +77,10 @@ run,commit,level,stage,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 25,8037402,compare_partition_v2,final,18943,+0.091,0.000,+0.101,n/a,0,233420.0,make signoff from a clean checkout; SIGNOFF PASS; layout of run 23
 25,8037402,timing_unit_v2,final,12123,+0.198,0.000,+0.129,n/a,0,215000.0,make signoff from a clean checkout; SIGNOFF PASS; every measurement passed; exit 0
 25,8037402,flat,final,,+0.090,0.000,+0.101,,,,flat across release 2.0's levels with antenna diodes; Liberty check -0.029 ns ss; -0.016 ns tt; -0.008 ns ff
+26,8037402,compare_partition,final,19033,+0.078,0.000,+0.049,0,0,239688.6,make signoff-releases from a clean checkout; SIGNOFF PASS; layout of run 21
+26,8037402,timing_unit,final,13386,+0.218,0.000,+0.129,0,0,261731.0,release 1.0; SIGNOFF PASS; flat setup +0.206 ns with antenna diodes
+26,8037402,timing_unit_eco1,final,13386,+0.092,0.000,+0.132,n/a,0,268715.2,ECO 1; SIGNOFF PASS
+26,8037402,compare_partition_eco2,final,19033,+0.077,0.000,+0.049,n/a,0,239383.3,ECO 2; SIGNOFF PASS
+26,8037402,timing_unit_eco2,final,13386,+0.091,0.000,+0.049,n/a,0,282425.9,ECO 2; SIGNOFF PASS
+26,8037402,timing_unit_eco3,final,13386,+0.090,0.000,+0.049,n/a,0,282425.9,ECO 3; SIGNOFF PASS; spare distance listed open
+26,8037402,flat,final,,+0.089,0.000,+0.051,,,,flat with release 1.3's top and release 1.2's partition with antenna diodes; exit 0 in 72 minutes

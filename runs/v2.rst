@@ -293,3 +293,45 @@ did not move, and the clock nets' diodes moved insertion and skew by 1 to
 2 ps. On release 1.0's layout the diodes cost 9 ps of flat
 setup (+0.215 to +0.206 ns in ``func``), and release 1.0's Liberty view at
 the slow corner now reads -0.019 ns where it read -0.023 ns.
+
+7 Releases 1.0 to 1.3 Again
+===========================
+
+Run 26, ``make signoff-releases`` from a clean checkout at 8037402 with
+build/ linked to an empty folder, rebuilt releases 1.0 to 1.3 and gave
+SIGNOFF PASS for ``compare_partition`` (29 checks),
+``compare_partition_eco2`` (30), ``timing_unit`` (31), ``timing_unit_eco1``
+(32), ``timing_unit_eco2`` (32) and ``timing_unit_eco3`` (32), each now with
+its record compared, and exited 0 after 72 minutes. Every measurement of
+the project's own passed on the four releases' layouts, the Liberty check at
+all three corners included, but the listed spare distance of release 1.3's
+top; ECO 1's 14 and ECO 3's 15 mutants were caught, and the wiring
+comparison found the 21,791 nets outside ECO 3's list unchanged. The sign-off
+command's lines read::
+
+    SIGNOFF PASS compare_partition: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS compare_partition_eco2: 30 passed; not applicable: macros, rebuilt, levels, faults
+    SIGNOFF PASS timing_unit: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS timing_unit_eco1: 32 passed; not applicable: rebuilt, faults
+    SIGNOFF PASS timing_unit_eco2: 32 passed; not applicable: rebuilt, faults
+    SIGNOFF PASS timing_unit_eco3: 32 passed; not applicable: rebuilt, faults
+
+The layouts repeat those of runs 19 and 21. The flat figures moved only
+where a critical net carries antenna diodes, as listed below in ns
+(before: runs 14 to 21, without the diodes; after: run 26). The Liberty
+differences of releases 1.1 to 1.3 in run 26 equal release 1.0's.
+
+=======================================  ================  ================
+Figure                                   Before            Run 26
+=======================================  ================  ================
+Release 1.0, flat setup, func and shift  +0.215, +1.613    +0.206, +1.598
+Release 1.1, flat setup, func and shift  +0.092, +1.613    +0.092, +1.598
+Release 1.2, flat setup, func and shift  +0.091, +1.613    +0.091, +1.598
+Release 1.3, flat setup, func and shift  +0.089, +1.612    +0.089, +1.597
+Releases 1.2 and 1.3, flat hold at ff    +0.052            +0.051
+Release 1.3, flat hold at ss             +0.485            +0.483
+Release 1.0, Liberty view at ss          -0.023, -0.009    -0.019, -0.007
+(worst setup and hold difference)
+Release 1.0, Liberty view at tt          not compared      -0.012, -0.004
+Release 1.0, Liberty view at ff          -0.008, -0.003    -0.007, -0.003
+=======================================  ================  ================

@@ -78,8 +78,23 @@ net, which the view and sign-off count ([runs/v2.rst](runs/v2.rst), section
 6). The release runs of the sign-off command on run 23's build, whose
 layout runs 24 and 25 repeated, gave SIGNOFF PASS for `compare_partition_v2`
 (29 checks) and `timing_unit_v2` (31 checks, the main testbench alone
-meeting the mutant bars). A clean-clone run of the test command at 8037402
-passed in CI_MIN minutes.
+meeting the mutant bars). A clean-clone run of the test command with an
+empty HOME at 90b5b1e, which adds only documents to 8037402, passed in 27.7
+minutes.
+
+Releases 1.0 to 1.3 are signed off again by `make signoff-releases`. Run
+26, from a clean checkout of 8037402 with `build/` linked to an empty
+folder, rebuilt the four releases and gave SIGNOFF PASS for
+`compare_partition` (29 checks), `compare_partition_eco2` (30),
+`timing_unit` (31), `timing_unit_eco1` (32), `timing_unit_eco2` (32) and
+`timing_unit_eco3` (32), each with its record compared, with every
+measurement of the project's own passed on the four releases but the listed
+spare distance of release 1.3's top, ECO 1's 14 and ECO 3's 15 mutants
+caught, exit 0 in 72 minutes. Its layouts repeat runs 19 and 21. With the
+antenna diodes counted, release 1.0's flat setup reads +0.206 ns in `func`
+and +1.598 ns in `shift` (run 14: +0.215 and +1.613 ns), releases 1.1 to
+1.3 keep their `func` setup, and hold at the fast corner of releases 1.2
+and 1.3 reads +0.051 ns ([runs/v2.rst](runs/v2.rst), section 7).
 
 Release 1.3 adds `STATUS` bit 3, `sync_lost`, which holds a loss of
 synchronization until the host reads `STATUS`, so that a loss that the
@@ -382,8 +397,8 @@ metal-only change cannot add spares. Known weaknesses:
   record says (one partition in the messages model, no descriptor values).
 - Up to run 24 the project's flat timing, Liberty check and partition input
   hold read netlists without the antenna diodes, so the figures of those
-  runs in this README leave the diodes' pin loads out. Run 26 measures
-  releases 1.0 to 1.3 again with them.
+  runs in this README leave the diodes' pin loads out. Runs 25 and 26
+  measured every release again with them.
 - The Liberty check's tolerance at the typical corner is the slow corner's,
   taken as a bound because every part of it grows with the cells' delay;
   its parts were not measured at that corner.
