@@ -168,8 +168,9 @@ minutes. Run 25, the same from a clean checkout at 8037402 after the fix of
 section 6, gave SIGNOFF PASS for both configurations (29 and 31 checks,
 records compared) with every measurement passed, the Liberty check at all
 three corners included, and exited 0 after 99 minutes. The release runs of
-the sign-off command on run 23's build gave SIGNOFF PASS for
-``compare_partition_v2`` (29 checks) and ``timing_unit_v2`` (31). Runs 24
+the sign-off command gave SIGNOFF PASS for ``compare_partition_v2`` (29
+checks) and ``timing_unit_v2`` (31) on run 23's build, and again on run
+25's. Runs 24
 and 25 repeat run 23's layout (the stage reports agree to the picosecond),
 and the table below sets run 25's figures against release 1.3's (run 21:
 release 1.2's partition and release 1.3's top). Power is sign-off's, split

@@ -75,10 +75,10 @@ at fdfbc26, had failed only the Liberty check at the slow corner, whose
 view read 0.052 ns late at bit 12 of each partition's channels, because the
 project's flat timing left out the three antenna diodes on that bit's last
 net, which the view and sign-off count ([runs/v2.rst](runs/v2.rst), section
-6). The release runs of the sign-off command on run 23's build, whose
-layout runs 24 and 25 repeated, gave SIGNOFF PASS for `compare_partition_v2`
-(29 checks) and `timing_unit_v2` (31 checks, the main testbench alone
-meeting the mutant bars). A clean-clone run of the test command with an
+6). The release runs of the sign-off command gave SIGNOFF PASS for
+`compare_partition_v2` (29 checks) and `timing_unit_v2` (31 checks, the
+main testbench alone meeting the mutant bars) on run 23's build, and again
+on run 25's, in 25 minutes for both. A clean-clone run of the test command with an
 empty HOME at 90b5b1e, which adds only documents to 8037402, passed in 27.7
 minutes.
 
