@@ -175,3 +175,6 @@ endef
 # registers 0.36 ns ahead of the gated ones (sign-off allows 0.3), and
 # 0.10 ns closed it with 467 buffers.
 V2_CTS_OPTIONS ?= -max_skew 0.10 -max_sink_slew 0.23 -sink_clustering_size 40 -sink_clustering_max_diameter 150
+
+# Release 3.0 starts from release 2.0's tree options.
+V3_CTS_OPTIONS ?= $(V2_CTS_OPTIONS)
