@@ -1575,3 +1575,45 @@ doc-picture-v2:
 	  QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit flow/common/picture.tcl >> $(V2)/doc_picture.log 2>&1
 
 .PHONY: doc-picture-v2
+
+# -----------------------------------------------------------------------------
+# Release 3.0
+# -----------------------------------------------------------------------------
+
+# Release 3.0 is the 120 MHz grade of release 2.0's function. The project is
+# copied to build/v3/source with the patches of eco/eco1, eco/eco3, v2 and
+# then v3 applied, and the copy's own make builds and measures both levels in
+# build/v3. Releases 1.0 to 2.0 keep their sources.
+V3            := $(BUILD)/v3
+V3_SOURCE     := $(V3)/source
+V3_PATCHES    := $(sort $(wildcard v3/*.patch))
+V3_THREADS    ?= $(THREADS)
+
+$(V3_SOURCE)/inputs.sha: $(V2_COPIED) $(ECO1_PATCHES) $(ECO3_PATCHES) $(V2_PATCHES) $(V3_PATCHES) FORCE
+	$(hash_inputs)
+
+$(V3_SOURCE)/Makefile: $(V3_SOURCE)/inputs.sha
+	rm -rf $(addprefix $(V3_SOURCE)/,$(V2_TREES) Makefile design.json)
+	cp -r $(V2_TREES) Makefile design.json $(V3_SOURCE)/
+	for patch in $(ECO1_PATCHES) $(ECO3_PATCHES) $(V2_PATCHES) $(V3_PATCHES); do \
+	  patch -s -p1 -d $(V3_SOURCE) < $$patch || exit 1; done
+	sed 's,"\(rtl\|tb\|tests\)/,"$(V3_SOURCE)/\1/,' $(V3_SOURCE)/design.json > $(V3)/timing_unit.json
+	sed 's,"\(rtl\|tb\|tests\)/,"$(V3_SOURCE)/\1/,' $(V3_SOURCE)/designs/compare_partition.json > $(V3)/compare_partition.json
+	touch $@
+
+v3-source: $(V3_SOURCE)/Makefile
+.PHONY: v3-source
+
+V3_MAKE = $(MAKE) -C $(V3_SOURCE) BUILD=$(abspath $(V3)) THREADS=$(V3_THREADS) CTS_OPTIONS='$(V3_CTS_OPTIONS)'
+
+# Both levels to GDS, with the partition's views for the top and the top's
+# views for the hand-off. The two levels' synthesis runs side by side.
+v3: v3-source
+	$(V3_MAKE) -j 2 synth
+	$(V3_MAKE) final abstract top-views
+
+# Stages of one level, for work on the flow (make v3-place-compare_partition)
+v3-%: v3-source
+	$(V3_MAKE) $*
+
+.PHONY: v3
