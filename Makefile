@@ -1617,3 +1617,52 @@ v3-%: v3-source
 	$(V3_MAKE) $*
 
 .PHONY: v3
+
+# -----------------------------------------------------------------------------
+# Release 3.0 path table
+# -----------------------------------------------------------------------------
+
+# Every failing setup endpoint of both levels, timed flat under release 3.0's
+# constraints and grouped by cause. v3-paths-baseline times release 2.0's
+# routed layout in V2_BASELINE (build/v2 once measure-v2 has run), and
+# v3-paths the stage of build/v3 that STAGE names.
+PATHS_CORNER := ss_100C_1v60
+PATHS_MODE   := func
+PATHS_SDC    := $(V3_SOURCE)/constraints/timing_unit.sdc
+V2_BASELINE  ?= $(V2)
+STAGE        ?= final
+
+# $(1) build folder, $(2) level, $(3) stage
+paths_netlist = $(if $(filter synth,$(3)),$(1)/$(2)/synth/netlist.v,$(1)/measure/$(3)/$(2)/netlist.v)
+paths_spef    = $(if $(filter synth,$(3)),none,$(if $(filter place,$(3)),$(1)/measure/place/$(2)/estimated_$(PATHS_CORNER).spef,$(1)/$(2)/$(3)/$(3)_$(PATHS_CORNER).spef))
+
+# Until the clock tree is built the clock stays ideal, and synthesis
+# netlists have no parasitics. The reset net of a synthesis netlist has no
+# buffers yet, so its recovery checks fail by tens of nanoseconds there and
+# form a group of their own.
+# $(1) report folder, $(2) build folder, $(3) stage
+define paths_recipe
+	@mkdir -p $(1)
+	@CORNER=$(PATHS_CORNER) MODE=$(PATHS_MODE) SDC=$(PATHS_SDC) REPORT_DIR=$(1) SRAM_LIB=$(2)/timing_unit/views/$(SRAM).lib \
+	  TOP_NETLIST=$(call paths_netlist,$(2),timing_unit,$(3)) PARTITION_NETLIST=$(call paths_netlist,$(2),compare_partition,$(3)) \
+	  TOP_SPEF=$(call paths_spef,$(2),timing_unit,$(3)) PARTITION_SPEF=$(call paths_spef,$(2),compare_partition,$(3)) \
+	  CLOCK_TREE=$(if $(filter synth place,$(3)),0,1) \
+	  $(call measure_command,scripts/endpoint_report.tcl,$(1)/endpoints.log) || { tail -20 $(1)/endpoints.log; false; }
+	@cat $(1)/endpoints_$(PATHS_CORNER)_$(PATHS_MODE).txt
+	scripts/path_groups.py $(1)/endpoints_$(PATHS_CORNER)_$(PATHS_MODE).tsv \
+	  --outputs $(1)/endpoints_$(PATHS_CORNER)_$(PATHS_MODE)_outputs.tsv > $(1)/groups.md
+	@cat $(1)/groups.md
+endef
+
+v3-paths-baseline: v3-source
+	$(call paths_recipe,$(V3)/paths/baseline,$(V2_BASELINE),final)
+
+# The copy's make brings the stage and its measured netlists up to date.
+paths_files = $(foreach level,$(LEVELS),$(call paths_netlist,$(abspath $(V3)),$(level),$(STAGE)) \
+                $(if $(filter place,$(STAGE)),$(call paths_spef,$(abspath $(V3)),$(level),$(STAGE))))
+
+v3-paths: v3-source
+	$(V3_MAKE) $(if $(filter synth,$(STAGE)),synth,MEASURE_STAGE=$(STAGE) $(paths_files))
+	$(call paths_recipe,$(V3)/paths/$(STAGE),$(V3),$(STAGE))
+
+.PHONY: v3-paths v3-paths-baseline
