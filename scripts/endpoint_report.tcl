@@ -30,6 +30,7 @@ set sram_lib       [setting SRAM_LIB]
 set report_dir     [setting REPORT_DIR]
 set clock_tree     [setting CLOCK_TREE 1]
 set path_count     [setting PATH_COUNT 20]
+set near_slack     [setting NEAR_SLACK none]
 set top_spef       [setting TOP_SPEF none]
 set partition_spef [setting PARTITION_SPEF none]
 set cell_lib       [setting PDK_ROOT]/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
@@ -207,6 +208,13 @@ set violations [sta::endpoint_violation_count max]
 set failing [find_timing_paths -path_delay max -group_path_count [expr {$violations + 100}] \
     -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
 write_table $stem.tsv $failing
+
+# Endpoints that pass by less than NEAR_SLACK, for choosing fixes by margin
+if {$near_slack ne "none"} {
+    set near [find_timing_paths -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $near_slack -sort_by_slack]
+    write_table ${stem}_near.tsv $near
+}
 
 # The worst path into each output port, failing or not, so that every output
 # shows how its arrival splits.
