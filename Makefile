@@ -615,13 +615,14 @@ $(foreach corner,$(LIBERTY_CORNERS),$(foreach mode,$(MEASURE_MODES),$(eval $(cal
 # releases give every input a minimum delay of 0 ns, and ECO 2 gives the
 # registered bus inputs the one in the budget table's minimum column.
 PARTITION_SDC     ?= constraints/compare_partition.sdc
-BUDGET_MIN_COLUMN ?=
+BUDGET_MIN_COLUMN  ?=
+BUDGET_FUNC_COLUMN ?=
 
 $(MEASURE_DIR)/budgets/compare_partition.txt: $(call measure_db,compare_partition) doc/budgets.rst \
     $(PARTITION_SDC) scripts/check_budgets.tcl
 	@mkdir -p $(@D)
 	@rm -f $@
-	@DB=$< DOC=doc/budgets.rst SDC=$(PARTITION_SDC) MIN_COLUMN="$(BUDGET_MIN_COLUMN)" SUMMARY=$@ \
+	@DB=$< DOC=doc/budgets.rst SDC=$(PARTITION_SDC) MIN_COLUMN="$(BUDGET_MIN_COLUMN)" FUNC_COLUMN="$(BUDGET_FUNC_COLUMN)" SUMMARY=$@ \
 	  $(call measure_command,scripts/check_budgets.tcl,$(@:.txt=.log)) || true
 
 # Hold at every partition input: flat, at each of the four copies, and for
@@ -1666,3 +1667,43 @@ v3-paths: v3-source
 	$(call paths_recipe,$(V3)/paths/$(STAGE),$(V3),$(STAGE))
 
 .PHONY: v3-paths v3-paths-baseline
+
+# -----------------------------------------------------------------------------
+# Release 3.0 checks
+# -----------------------------------------------------------------------------
+
+# Outline, pins, pin order, macros, supply wiring and abstracts of both levels
+# against release 2.0's
+V3_RELEASE_CHECKS := $(V3)/release/compare_partition.txt $(V3)/release/timing_unit.txt
+
+$(V3)/release/%.txt: scripts/compare_release.py FORCE
+	@mkdir -p $(@D)
+	python3 scripts/compare_release.py --summary $@ \
+	  --def $(V3)/$*/final/final.def --reference-def $(V2)/$*/final/final.def \
+	  --lef $(V3)/$*/abstract/$*.lef --reference-lef $(V2)/$*/abstract/$*.lef
+
+v3-check-release: $(V3_RELEASE_CHECKS)
+.PHONY: v3-check-release
+
+# The project's own measurements of release 3.0, run by the copy's make on
+# build/v3, then the comparison with release 2.0
+measure-v3:
+	status=0; \
+	$(V3_MAKE) -k -j $(MEASURE_JOBS) measure spare-report scan-sim equiv check-floorplan \
+	  BUDGET_MIN_COLUMN="3.0 -min (ns)" BUDGET_FUNC_COLUMN="3.0 func -max (ns)" || status=1; \
+	$(MAKE) -k v3-check-release || status=1; \
+	exit $$status
+
+.PHONY: measure-v3
+
+# Views of both levels with their spare lists
+V3_HANDOFF := $(abspath $(BUILD)/handoff_v3)
+
+handoff-v3:
+	$(V3_MAKE) handoff-compare_partition handoff-timing_unit spare-report HANDOFF=$(V3_HANDOFF)
+	for level in $(LEVELS); do \
+	  cp $(V3)/measure/final/spares/$$level.csv $(V3_HANDOFF)/$$level/$${level}_spares.csv || exit 1; \
+	done
+
+.PHONY: handoff-v3
+

@@ -86,6 +86,12 @@ set sdc      $::env(SDC)
 # whose constraints give some inputs another names the budget table's column
 # that holds it.
 set min_column [expr {[info exists ::env(MIN_COLUMN)] ? $::env(MIN_COLUMN) : ""}]
+
+# A speed grade's func budgets stand in a column of their own.
+set func_column "Func -max (ns)"
+if {[info exists ::env(FUNC_COLUMN)] && $::env(FUNC_COLUMN) ne ""} {
+    set func_column $::env(FUNC_COLUMN)
+}
 set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
 foreach file [list $database $document $sdc $cell_lib] {
@@ -610,7 +616,7 @@ proc port_delays {sdc mode} {
 foreach mode $modes {
     check "budgets $mode" {
         set delays [port_delays $sdc $mode]
-        set column [expr {$mode eq "func" ? "Func -max (ns)" : "Shift -max (ns)"}]
+        set column [expr {$mode eq "func" ? $func_column : "Shift -max (ns)"}]
         set covered {clk 1}
         set count 0
         foreach row $budgets {
@@ -618,6 +624,9 @@ foreach mode $modes {
             set slot  [dict get $row Slot]
             set width [dict get $row "Bits a slot"]
             set way   [expr {[dict get $row Direction] eq "in" ? "INPUT" : "OUTPUT"}]
+            if {![dict exists $row $column]} {
+                error "the budget table has no column '$column'"
+            }
             set limit [dict get $row $column]
             for {set bit 0} {$bit < $width} {incr bit} {
                 set name [port_bit $port [expr {$slot * $width + $bit}] $width]
