@@ -112,10 +112,6 @@ if {[catch {
     set report [file join $report_dir ${measure}_${corner}_$mode.rpt]
     tee -quiet -file $report {report_parasitic_annotation}
 
-    with_output_to_variable annotation {report_parasitic_annotation}
-    if {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-        note "$unannotated drivers without parasitics"
-    }
     if {$measure eq "timing"} {
         set clock [lindex [all_clocks] 0]
         note [format "port delays count from the mean clock arrival over both levels, %.3f ns" \
@@ -124,6 +120,196 @@ if {[catch {
 } message]} {
     result FAIL design "could not run: [lindex [split $message \n] 0]"
     finish
+}
+
+# -----------------------------------------------------------------------------
+# Parasitics
+# -----------------------------------------------------------------------------
+
+set driver_kinds {
+    spare   "spare cells (spare_*)"
+    tie     "tie cells (conb_1)"
+    antload "antenna load buffers (*antload*)"
+    open    "other outputs with no load"
+    other   "other drivers"
+}
+
+# First match in the order of driver_kinds
+proc driver_kind {object loads} {
+    set name [get_full_name $object]
+    set cell [get_cells -quiet -of_objects $object]
+    if {[string match spare_* [file tail [file dirname $name]]]} {
+        return spare
+    }
+    if {$cell ne "" && [string match *__conb_* [get_property $cell ref_name]]} {
+        return tie
+    }
+    if {[string match *antload* [file dirname $name]]} {
+        return antload
+    }
+    if {$loads == 0} {
+        return open
+    }
+    return other
+}
+
+proc load_count {object} {
+    set net [get_nets -quiet -of_objects $object]
+    if {$net eq ""} {
+        return 0
+    }
+    llength [sta::net_load_pins $net]
+}
+
+# A pin with a finite setup or hold slack lies on a timed path. Clock tree
+# pins count too, since they carry the slack of the registers they clock.
+proc is_timed {object} {
+    foreach side {max min} {
+        set slack [get_property $object slack_$side]
+        if {[string is double -strict $slack] && abs($slack) < 1e6} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# No data path runs through a clock tree pin, so the first sink that the tree
+# reaches from it is named instead.
+proc clock_sink {pin} {
+    set front [list $pin]
+    for {set depth 0} {$depth < 64 && [llength $front]} {incr depth} {
+        set next {}
+        foreach driver $front {
+            set net [get_nets -quiet -of_objects $driver]
+            if {$net eq ""} {
+                continue
+            }
+            foreach load [sta::net_load_pins $net] {
+                set clocked {}
+                foreach output [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter {direction == output}] {
+                    if {[sta::is_clock $output]} {
+                        lappend clocked $output
+                    }
+                }
+                if {![llength $clocked]} {
+                    return [get_full_name $load]
+                }
+                lappend next {*}$clocked
+            }
+        }
+        set front $next
+    }
+    return "no sink"
+}
+
+proc timed_endpoint {object} {
+    foreach side {max min} {
+        set path [lindex [find_timing_paths -through $object -path_delay $side] 0]
+        if {$path ne ""} {
+            return [get_full_name [$path endpoint]]
+        }
+    }
+    clock_sink $object
+}
+
+# Every line of the annotation report must be read, or the check fails.
+proc read_annotation {text} {
+    set drivers [dict create unannotated {} partial {}]
+    set expected {}
+    set section ""
+    foreach line [split $text \n] {
+        if {[string trim $line] eq ""} {
+            continue
+        } elseif {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
+            set section unannotated
+        } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count]} {
+            set section partial
+        } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> name]} {
+            dict lappend drivers $section $name
+            continue
+        } else {
+            error "unparsed line of the annotation report: '$line'"
+        }
+        if {[dict exists $expected $section]} {
+            error "two counts of $section drivers in the annotation report"
+        }
+        dict set expected $section $count
+    }
+    foreach section {unannotated partial} {
+        if {![dict exists $expected $section]} {
+            error "no count of $section drivers in the annotation report"
+        }
+        if {[llength [dict get $drivers $section]] != [dict get $expected $section]} {
+            error "[llength [dict get $drivers $section]] $section drivers listed, [dict get $expected $section] counted"
+        }
+    }
+    return $drivers
+}
+
+if {[catch {
+    with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+    set drivers [read_annotation $annotation]
+
+    set counts {}
+    foreach {kind label} $driver_kinds {
+        dict set counts $kind 0
+    }
+    set loaded  0
+    set failing {}
+    set channel [open [file join $report_dir unannotated_${measure}_${corner}_$mode.csv] w]
+    puts $channel "driver,annotation,kind,loads,timed"
+    foreach annotation {unannotated partial} {
+        foreach name [dict get $drivers $annotation] {
+            set object [get_pins -quiet $name]
+            if {$object eq ""} {
+                set object [get_ports -quiet $name]
+            }
+            if {[llength $object] != 1} {
+                error "[llength $object] pins or ports named $name"
+            }
+            set loads [load_count $object]
+            set kind  [driver_kind $object $loads]
+            set timed [expr {$loads > 0 && [is_timed $object]}]
+            if {$annotation eq "unannotated"} {
+                dict incr counts $kind
+                if {$loads > 0} {
+                    incr loaded
+                }
+            }
+            if {$timed} {
+                lappend failing $object
+            }
+            puts $channel "[get_full_name $object],$annotation,$kind,$loads,$timed"
+        }
+    }
+    close $channel
+
+    set total   [llength [dict get $drivers unannotated]]
+    set partial [llength [dict get $drivers partial]]
+    set counted 0
+    foreach {kind label} $driver_kinds {
+        incr counted [dict get $counts $kind]
+    }
+    if {$counted != $total} {
+        error "driver kinds add up to $counted, not $total"
+    }
+
+    set figure "$total drivers without parasitics, $partial with parasitics in part"
+    if {[llength $failing]} {
+        result FAIL parasitics "$figure, [llength $failing] of them on timed paths"
+        note "first drivers on timed paths, each with an endpoint or clock pin that it reaches:"
+        foreach object [lrange $failing 0 4] {
+            note "  [get_full_name $object] -> [timed_endpoint $object]"
+        }
+    } else {
+        result PASS parasitics "$figure, none on a timed path"
+    }
+    foreach {kind label} $driver_kinds {
+        note [format "%6d  %s" [dict get $counts $kind] $label]
+    }
+    note [format "%6d  %s" $loaded "with loads, of all kinds"]
+} message]} {
+    result FAIL parasitics "could not run: [lindex [split $message \n] 0]"
 }
 
 # -----------------------------------------------------------------------------
