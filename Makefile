@@ -407,6 +407,24 @@ ci-v2: v2
 	  --out $(SIGNOFF_OUT)/early_v2_top
 	$(V2_MAKE) equiv
 
+# Release 3.0: the same as release 2.0's, on build/v3. Release 2.0's layout
+# has left CI for its own sign-off target, signoff-v2, to make room.
+CI_V3_CHECKS ?= lock,design,bench
+
+ci-function-v3: v3-source
+	signoff run signoff/compare_partition_v3.toml --only $(CI_V3_CHECKS) -j $(CI_SIDE_THREADS) --out $(SIGNOFF_OUT)/ci_v3_partition
+	signoff run signoff/timing_unit_v3.toml --only $(CI_V3_CHECKS) -j $(CI_SIDE_THREADS) --out $(SIGNOFF_OUT)/ci_v3_top
+	$(MAKE) v3-mutants THREADS=$(CI_SIDE_THREADS)
+
+ci-v3: v3
+	scripts/check_stage_slack.sh compare_partition_v3 $(V3)/compare_partition/final/final.rpt
+	scripts/check_stage_slack.sh timing_unit_v3 $(V3)/timing_unit/final/final.rpt
+	signoff run signoff/compare_partition_v3.toml --early $(V3)/compare_partition/place/place.def -j $(THREADS) \
+	  --out $(SIGNOFF_OUT)/early_v3_partition
+	signoff run signoff/timing_unit_v3.toml --early $(V3)/timing_unit/place/place.def -j $(THREADS) \
+	  --out $(SIGNOFF_OUT)/early_v3_top
+	$(V3_MAKE) equiv
+
 # The flow runs at full size through its last stage at every level, beside
 # the checks that need only the sources. The top's function checks take
 # longest, so they keep most threads; the flow keeps THREADS.
@@ -425,15 +443,15 @@ ci-layout:
 	$(MAKE) $(LAST_STAGE) abstract
 	$(MAKE) -j 4 ci-release-checks ci-eco1 ci-eco2 ci-eco3 THREADS=$(CI_ECO_THREADS)
 
-# Release 2.0 is a new implementation and needs no earlier layout, so it
+# Release 3.0 is a new implementation and needs no earlier layout, so it
 # runs beside the releases from the start.
 ci:
-	$(MAKE) -j 8 ci-layout ci-v2 ci-function-timing_unit ci-function-compare_partition ci-function-eco1 \
-	  ci-function-eco2 ci-function-eco3 ci-function-v2 \
-	  ci_timing_unit_threads=$(CI_TOP_THREADS) ci_compare_partition_threads=$(CI_SIDE_THREADS) V2_THREADS=4
+	$(MAKE) -j 8 ci-layout ci-v3 ci-function-timing_unit ci-function-compare_partition ci-function-eco1 \
+	  ci-function-eco2 ci-function-eco3 ci-function-v2 ci-function-v3 \
+	  ci_timing_unit_threads=$(CI_TOP_THREADS) ci_compare_partition_threads=$(CI_SIDE_THREADS) V3_THREADS=4
 
 .PHONY: ci ci-function ci-early ci-slack ci-layout ci-release-checks ci-eco1 ci-function-eco1 ci-eco2 ci-function-eco2 \
-        ci-eco3 ci-function-eco3 ci-v2 ci-function-v2
+        ci-eco3 ci-function-eco3 ci-v2 ci-function-v2 ci-v3 ci-function-v3
 
 # -----------------------------------------------------------------------------
 # Picture for the README
@@ -763,7 +781,7 @@ feeds: $(BUILD)/timing_unit/$(LAST_STAGE)/$(LAST_STAGE).odb
 SIGNOFF_PARTITION_THREADS ?= 7
 SIGNOFF_TOP_THREADS       ?= 3
 SIGNOFF_LOG               := $(BUILD)/signoff_logs
-SIGNOFF_RECORDED          ?= compare_partition_v2 timing_unit_v2
+SIGNOFF_RECORDED          ?= compare_partition_v3 timing_unit_v3
 
 signoff-run-%:
 	@mkdir -p $(SIGNOFF_LOG)
@@ -810,7 +828,7 @@ signoff-releases:
 V2_SIGNOFF_PARTITION_THREADS ?= 8
 V2_SIGNOFF_TOP_THREADS       ?= 10
 
-signoff:
+signoff-v2:
 	$(MAKE) clean
 	$(MAKE) -j 2 v2 eco3-views V2_THREADS=6 THREADS=6
 	$(MAKE) handoff-v2 V2_THREADS=4
@@ -820,11 +838,28 @@ signoff:
 	  SIGNOFF_THREADS=$(V2_SIGNOFF_TOP_THREADS) THREADS=2 V2_THREADS=2 MEASURE_JOBS=2 || status=1; \
 	exit $$status
 
-.PHONY: signoff signoff-releases signoff-partitions signoff-tops signoff-earlier
+# Release 3.0 from a clean build. Release 2.0's layouts are built beside it,
+# because the release comparison reads them. The partition signs off first,
+# since the top's levels check reads its run, and the top then runs beside
+# release 3.0's measurements, mutants and new runs.
+V3_SIGNOFF_PARTITION_THREADS ?= 8
+V3_SIGNOFF_TOP_THREADS       ?= 10
+
+signoff:
+	$(MAKE) clean
+	$(MAKE) -j 2 v3 v2 V3_THREADS=8 V2_THREADS=6
+	$(MAKE) handoff-v3 V3_THREADS=4
+	status=0; \
+	$(MAKE) signoff-run-compare_partition_v3 SIGNOFF_THREADS=$(V3_SIGNOFF_PARTITION_THREADS) || status=1; \
+	$(MAKE) -k -j 4 signoff-run-timing_unit_v3 measure-v3 v3-mutants v3-base-change \
+	  SIGNOFF_THREADS=$(V3_SIGNOFF_TOP_THREADS) THREADS=2 V3_THREADS=2 MEASURE_JOBS=2 || status=1; \
+	exit $$status
+
+.PHONY: signoff signoff-v2 signoff-releases signoff-partitions signoff-tops signoff-earlier
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS) timing_unit_eco1 eco2 eco3 v2 handoff handoff_eco1 handoff_eco2 handoff_eco3 \
-	  handoff_v2 measure measure_eco1 measure_eco2 measure_eco3 xcheck)
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) timing_unit_eco1 eco2 eco3 v2 v3 handoff handoff_eco1 handoff_eco2 handoff_eco3 \
+	  handoff_v2 handoff_v3 measure measure_eco1 measure_eco2 measure_eco3 xcheck)
 
 # -----------------------------------------------------------------------------
 # Scan
@@ -1707,3 +1742,37 @@ handoff-v3:
 
 .PHONY: handoff-v3
 
+
+# The offset write, resynchronization and carry runs on release 3.0's RTL and
+# on its routed netlists of both levels
+V3_BASE_CHANGE := $(V3)/base_change
+
+v3-base-change: v3-source
+	status=0; \
+	scripts/base_change_sim.sh $(V3_BASE_CHANGE)/rtl $(V3_SOURCE) || status=1; \
+	scripts/base_change_sim.sh $(V3_BASE_CHANGE)/routed $(V3_SOURCE) \
+	  $(V3)/timing_unit/final/final.v $(V3)/compare_partition/final/final.v || status=1; \
+	exit $$status
+.PHONY: v3-base-change
+
+# Both levels of release 3.0 for the README, generated here and committed
+doc-picture-v3:
+	BUILD_DIR=$(V3)/timing_unit STAGE=final PIXELS=1000 PICTURE=$(abspath doc/images/timing_unit_v3.png) \
+	  LEFS="$(abspath $(V3)/timing_unit/views/$(SRAM).lef $(V3)/compare_partition/abstract/compare_partition.lef)" \
+	  QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit flow/common/picture.tcl > $(V3)/doc_picture.log 2>&1
+	BUILD_DIR=$(V3)/compare_partition STAGE=final PIXELS=450 PICTURE=$(abspath doc/images/compare_partition_v3.png) \
+	  LEFS="$(abspath $(V3)/timing_unit/views/$(SRAM).lef)" \
+	  QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit flow/common/picture.tcl >> $(V3)/doc_picture.log 2>&1
+
+.PHONY: doc-picture-v3
+
+# Release 2.0's gate and lane enable mutants on release 3.0's sources, and
+# the mutants of every enable that release 3.0 changes, in v3/mutants
+V3_MUTANTS ?=
+
+v3-mutants: v3-source
+	$(MAKE) --no-print-directory v3-mutants-run THREADS=1 MUTANT_JOBS=$(MUTANT_JOBS)
+
+v3-mutants-run:
+	v3/mutants/run.sh $(V3_MUTANTS)
+.PHONY: v3-mutants v3-mutants-run
