@@ -81,41 +81,43 @@ The port budgets of ``compare_partition`` are listed below by bus and slot.
 Bits of a slot are numbered from 0, so slot s of a 72-bit bus is
 ``[72s + 71:72s]``. The ``-min`` columns hold the minimum delays of releases
 1.2 and 1.3 and of release 2.0, which are the same in both modes. Releases
-1.0 and 1.1 have 0 ns on every row.
+1.0 and 1.1 have 0 ns on every row. The last two columns hold release 3.0's
+func budgets at 8.333 ns and its minimum delays (section 2.7). Its shift
+budgets are those of the other releases.
 
 .. csv-table::
-   :header: "Port", "Direction", "Slot", "Bits a slot", "Func -max (ns)", "Shift -max (ns)", "-min (ns)", "2.0 -min (ns)"
-   :widths: 18, 10, 6, 10, 14, 14, 10, 10
+   :header: "Port", "Direction", "Slot", "Bits a slot", "Func -max (ns)", "Shift -max (ns)", "-min (ns)", "2.0 -min (ns)", "3.0 func -max (ns)", "3.0 -min (ns)"
+   :widths: 18, 10, 6, 10, 14, 14, 10, 10, 14, 10
 
-   "base_in", "in", 0, 100, 4.0, 16.0, 0.25, 0.20
-   "base_out", "out", 0, 100, 6.0, 24.0, 0.0, 0.0
-   "return_in", "in", 0, 72, 6.0, 24.0, 0.25, 0.20
-   "return_in", "in", 1, 72, 4.5, 18.0, 0.0, 0.0
-   "return_in", "in", 2, 72, 3.0, 12.0, 0.0, 0.0
-   "return_in", "in", 3, 72, 1.5, 6.0, 0.0, 0.0
-   "return_out", "out", 0, 72, 3.7, 14.8, 0.0, 0.0
-   "return_out", "out", 1, 72, 5.2, 20.8, 0.0, 0.0
-   "return_out", "out", 2, 72, 6.7, 26.8, 0.0, 0.0
-   "request_in", "in", 0, 8, 2.0, 8.0, 0.0, 0.0
-   "request_in", "in", 1, 8, 3.5, 14.0, 0.0, 0.0
-   "request_in", "in", 2, 8, 5.0, 20.0, 0.0, 0.0
-   "request_out", "out", 0, 8, 7.7, 30.8, 0.0, 0.0
-   "request_out", "out", 1, 8, 6.2, 24.8, 0.0, 0.0
-   "request_out", "out", 2, 8, 4.7, 18.8, 0.0, 0.0
-   "request_out", "out", 3, 8, 3.2, 12.8, 0.0, 0.0
-   "event_in", "in", 0, 24, 2.0, 8.0, 0.0, 0.0
-   "event_in", "in", 1, 24, 3.5, 14.0, 0.0, 0.0
-   "event_in", "in", 2, 24, 5.0, 20.0, 0.0, 0.0
-   "event_out", "out", 0, 24, 7.7, 30.8, 0.0, 0.0
-   "event_out", "out", 1, 24, 6.2, 24.8, 0.0, 0.0
-   "event_out", "out", 2, 24, 4.7, 18.8, 0.0, 0.0
-   "event_out", "out", 3, 24, 3.2, 12.8, 0.0, 0.0
-   "channel_out", "out", 0, 16, 4.5, 18.0, 0.0, 0.0
-   "partition_index", "in", 0, 2, 2.0, 8.0, 0.0, 0.0
-   "scan_en", "in", 0, 1, 5.0, 20.0, 0.0, 0.0
-   "scan_in", "in", 0, 2, 5.0, 20.0, 0.0, 0.0
-   "scan_out", "out", 0, 2, 5.0, 20.0, 0.0, 0.0
-   "rst_n", "in", 0, 1, 4.0, 16.0, 0.0, 0.0
+   "base_in", "in", 0, 100, 4.0, 16.0, 0.25, 0.20, 3.3332, 0.25
+   "base_out", "out", 0, 100, 6.0, 24.0, 0.0, 0.0, 4.9998, 0.00
+   "return_in", "in", 0, 72, 6.0, 24.0, 0.25, 0.20, 4.9998, 0.30
+   "return_in", "in", 1, 72, 4.5, 18.0, 0.0, 0.0, 3.7499, 0.45
+   "return_in", "in", 2, 72, 3.0, 12.0, 0.0, 0.0, 2.4999, 0.60
+   "return_in", "in", 3, 72, 1.5, 6.0, 0.0, 0.0, 1.25, 0.75
+   "return_out", "out", 0, 72, 3.7, 14.8, 0.0, 0.0, 3.0832, -0.30
+   "return_out", "out", 1, 72, 5.2, 20.8, 0.0, 0.0, 4.3332, -0.45
+   "return_out", "out", 2, 72, 6.7, 26.8, 0.0, 0.0, 5.5831, -0.60
+   "request_in", "in", 0, 8, 2.0, 8.0, 0.0, 0.0, 1.6666, 0.95
+   "request_in", "in", 1, 8, 3.5, 14.0, 0.0, 0.0, 2.9166, 0.75
+   "request_in", "in", 2, 8, 5.0, 20.0, 0.0, 0.0, 4.1665, 0.55
+   "request_out", "out", 0, 8, 7.7, 30.8, 0.0, 0.0, 6.4164, 0.00
+   "request_out", "out", 1, 8, 6.2, 24.8, 0.0, 0.0, 5.1665, -0.75
+   "request_out", "out", 2, 8, 4.7, 18.8, 0.0, 0.0, 3.9165, -0.55
+   "request_out", "out", 3, 8, 3.2, 12.8, 0.0, 0.0, 2.6666, 0.00
+   "event_in", "in", 0, 24, 2.0, 8.0, 0.0, 0.0, 1.6666, 0.50
+   "event_in", "in", 1, 24, 3.5, 14.0, 0.0, 0.0, 2.9166, 0.30
+   "event_in", "in", 2, 24, 5.0, 20.0, 0.0, 0.0, 4.1665, 0.10
+   "event_out", "out", 0, 24, 7.7, 30.8, 0.0, 0.0, 6.4164, 0.00
+   "event_out", "out", 1, 24, 6.2, 24.8, 0.0, 0.0, 5.1665, -0.30
+   "event_out", "out", 2, 24, 4.7, 18.8, 0.0, 0.0, 3.9165, -0.10
+   "event_out", "out", 3, 24, 3.2, 12.8, 0.0, 0.0, 2.6666, 0.00
+   "channel_out", "out", 0, 16, 4.5, 18.0, 0.0, 0.0, 4.5, 0.00
+   "partition_index", "in", 0, 2, 2.0, 8.0, 0.0, 0.0, 1.6666, 0.00
+   "scan_en", "in", 0, 1, 5.0, 20.0, 0.0, 0.0, 4.1665, 0.00
+   "scan_in", "in", 0, 2, 5.0, 20.0, 0.0, 0.0, 4.1665, 0.00
+   "scan_out", "out", 0, 2, 5.0, 20.0, 0.0, 0.0, 4.1665, 0.00
+   "rst_n", "in", 0, 1, 4.0, 16.0, 0.0, 0.0, 3.3332, 0.00
 
 2.4 Reset, scan and static inputs
 ---------------------------------
@@ -237,6 +239,61 @@ is rounded down to 0.20 ns in both modes, and the partition's hold repair
 places its buffers by it. P0 keeps its inputs from the top's registers,
 whose hold repair at the top gives each P0 input the delay that it lacks
 against the partition's timing view.
+
+2.7 Release 3.0
+---------------
+
+Release 3.0 runs at 8.333 ns in func. Its maximum budgets keep the shares of
+the period of section 2.2, so each crossing has 1.25 ns and the own slot of
+the request and event buses 1.667 ns, with one exception. ``channel_out``
+feeds the top's output buffers, and the top keeps its 3.5 ns output delay in
+both grades (Timing Unit Specification, section 16), so the partition's
+output delay stays 4.5 ns.
+
+The minimum delays were derived again from release 3.0's first build, which
+had release 2.0's RTL, budgets and tree options at 8.333 ns: flat timing with
+extracted parasitics and 5% OCV, less the partition alone, at every input
+pin of every copy, in func and one corner a session, as in section 2.6. That
+build gave every feedthrough 0 ns at both ends, and its hold repair put
+598 of the partition's 760 hold buffers on them (417 on the return bus, 136
+on the event bus and 45 on the request bus), 1.93% of its cell area against
+the 2% limit. A feedthrough input is launched in the copy to the west or east
+like a registered one, so it has a minimum delay of its own, and its output
+owes the next copy what that copy's input assumes. The lowest figures over
+P1 to P3 are listed below, with P0's for comparison.
+
+====================  ================  ==========  =====================
+Input                 Corner            P1 to P3    P0
+====================  ================  ==========  =====================
+``base_in``           ``ff_n40C_1v95``  0.292 ns    0.226 ns
+``return_in`` slot 0  ``ff_n40C_1v95``  0.369 ns    0.223 ns
+``return_in`` slot 1  ``ff_n40C_1v95``  0.498 ns    0.255 ns
+``return_in`` slot 2  ``ff_n40C_1v95``  0.742 ns    0.498 ns
+``event_in`` slot 0   ``ff_n40C_1v95``  0.521 ns    0.393 ns
+``event_in`` slot 1   ``ff_n40C_1v95``  0.770 ns    0.523 ns
+``request_in`` slot 0 ``ff_n40C_1v95``  0.976 ns    0.541 ns
+``request_in`` slot 1 ``ff_n40C_1v95``  1.092 ns    0.997 ns
+``base_in``           ``ss_100C_1v60``  0.768 ns    0.694 ns
+``return_in`` slot 0  ``ss_100C_1v60``  1.154 ns    0.671 ns
+====================  ================  ==========  =====================
+
+The fast corner gives the lower figures. The budgets take them rounded down,
+and step each feedthrough by one more or one less crossing so that a
+feedthrough's input assumes more than its output owes:
+
+- ``base_in`` 0.25 ns, and ``return_in`` slot s 0.30 + 0.15s ns. Return slot
+  s leaves the east edge as slot s - 1 and owes the next copy
+  0.30 + 0.15(s - 1) ns, a ``-min`` output delay of that figure negated.
+- ``event_in`` slot s 0.50 - 0.20s ns and ``request_in`` slot s
+  0.95 - 0.20s ns. Slot s leaves the west edge as slot s + 1, and owes the
+  next copy that slot's budget. Slot 0 of the west edge is the partition's
+  own register and slot 3 reaches only the top from P0, and both keep 0 ns.
+
+A feedthrough then needs only 0.05 ns of uncertainty and the difference in
+OCV between the two ends of its reference clock, less 0.15 or 0.20 ns, which
+its own buffers give. P0's inputs come from the top's registers, and the
+top's hold repair gives each of them the delay that it lacks against the
+partition's timing view, as in release 2.0.
 
 3 Bus Plan
 ==========

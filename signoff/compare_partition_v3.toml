@@ -36,7 +36,8 @@ name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 # Modes
 # -----------------------------------------------------------------------------
 
-# Release 3.0's constraints, with the registered bus inputs' minimum delay
+# Release 3.0's constraints, with the bus inputs' and feedthroughs' minimum
+# delays
 [[mode]]
 name = "func"
 sdc  = ["build/v3/source/constraints/compare_partition.sdc"]
@@ -46,23 +47,21 @@ name = "shift"
 sdc  = ["build/v3/source/constraints/compare_partition.sdc"]
 
 # -----------------------------------------------------------------------------
-# Port budgets, as shares of the period (Partition Budgets and Bus Plan, 2.3)
+# Port budgets (Partition Budgets and Bus Plan, 2.3 and 2.7)
 # -----------------------------------------------------------------------------
 
-# The slots of one bus carry different budgets, and each entry below holds
-# the tightest slot of its bus.
-
-# The registered bus inputs have a minimum delay of 0.20 ns on release 2.0's
-# tree (Partition Budgets and Bus Plan, 2.6), a share of each mode's period.
+# Each entry holds the tightest slot of its bus: the least -max and the
+# greatest -min. Func is counted in ns at 8.333 ns, and shift keeps release
+# 2.0's shares of its 40 ns period with release 3.0's minimum delays.
 [[timing.port]]
 name = ["base_in*"]
 modes = ["func"]
-input_pct = [2.0, 40.0]
+input_ns = [0.25, 3.3332]
 
 [[timing.port]]
 name = ["base_in*"]
 modes = ["shift"]
-input_pct = [0.5, 40.0]
+input_pct = [0.625, 40.0]
 
 [[timing.port]]
 name = ["partition_index*"]
@@ -79,16 +78,22 @@ output_pct = [0.0, 60.0]
 [[timing.port]]
 name = ["return_in*"]
 modes = ["func"]
-input_pct = [2.0, 15.0]
+input_ns = [0.75, 1.2499]
 
 [[timing.port]]
 name = ["return_in*"]
 modes = ["shift"]
-input_pct = [0.5, 15.0]
+input_pct = [1.875, 15.0]
 
 [[timing.port]]
 name = ["request_in*", "event_in*"]
-input_pct = [0.0, 20.0]
+modes = ["func"]
+input_ns = [0.95, 1.6666]
+
+[[timing.port]]
+name = ["request_in*", "event_in*"]
+modes = ["shift"]
+input_pct = [2.375, 20.0]
 
 [[timing.port]]
 name = ["return_out*"]
@@ -100,6 +105,12 @@ output_pct = [0.0, 32.0]
 
 [[timing.port]]
 name = ["channel_out*"]
+modes = ["func"]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["channel_out*"]
+modes = ["shift"]
 output_pct = [0.0, 45.0]
 
 [[timing.port]]
