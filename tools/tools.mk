@@ -82,6 +82,22 @@ export ACTIVITY_SIM_COMMAND := $(SIM) sim --top timing_unit_tb --seed 1 --timesc
 export BASE_CHANGE_SIM_COMMAND := $(SIM) sim --top base_change_tb --seed 1 --timescale 1ns/1ps -nospecify \
                                   --threads $(THREADS)
 
+# Commands that scripts/engine_power.sh runs on a file list and a run's
+# plusargs: the engine testbench on the RTL or on gate netlists of both
+# levels, and the top-level testbench on the gate netlists, without specify
+# blocks. The design under test runs in two states from zeros, as in
+# sign-off's activity run. In four states the kit's SRAM model sets its read
+# data unknown after every clock edge, the unknown values never count as a
+# toggle, and the top's return path lost 6 mW on sign-off's workload.
+# SIM_ACTIVITY_OPTIONS, added to a run, writes the switching activity of every
+# net as SAIF to the file that ACTIVITY_SAIF names, counted from
+# ACTIVITY_FROM_PS picoseconds to the end of the run.
+export ENGINE_SIM_COMMAND   := $(SIM) sim --top engine_power_tb --seed 1 --timescale 1ns/1ps -nospecify \
+                               --two-state=0 --two-state-scope engine_power_tb.dut --threads $(THREADS)
+export WORKLOAD_SIM_COMMAND := $(SIM) sim --top timing_unit_tb --seed 1 --timescale 1ns/1ps -nospecify \
+                               --two-state=0 --two-state-scope timing_unit_tb.dut --threads $(THREADS)
+export SIM_ACTIVITY_OPTIONS := --activity "$$ACTIVITY_SAIF" --activity-from "$$ACTIVITY_FROM_PS"
+
 # -----------------------------------------------------------------------------
 # Equivalence checking
 # -----------------------------------------------------------------------------
