@@ -1617,3 +1617,78 @@ v3-%: v3-source
 	$(V3_MAKE) $*
 
 .PHONY: v3
+
+# -----------------------------------------------------------------------------
+# Power with the crank turning
+# -----------------------------------------------------------------------------
+
+# The engine testbench turns a 60-2 wheel at 6,000 rpm and fires pulses in
+# every partition, at the release's own clock. It runs on the release's RTL,
+# on a wrong wheel that must fail, and on the routed netlists of both levels,
+# whose activity over 12 teeth gives each level's power at the typical corner
+# as sign-off computes it. Sign-off's workload run on the same netlists,
+# through the same steps, checks the method against sign-off's figures.
+# ENGINE_RELEASE is the release's build folder: build/v2 for release 2.0,
+# build/v3 for release 3.0.
+ENGINE_RELEASE ?= $(V2)
+ENGINE_POWER   := $(BUILD)/engine_power/$(notdir $(abspath $(ENGINE_RELEASE)))
+ENGINE_INPUTS  := tests/engine_power_tb.sv scripts/engine_power.sh tools/tools.mk \
+                  $(ENGINE_RELEASE)/timing_unit.json $(ENGINE_RELEASE)/source/design.json
+ENGINE_ROUTED  := $(ENGINE_RELEASE)/timing_unit/final/final.v $(ENGINE_RELEASE)/compare_partition/final/final.v
+
+# Each SRAM counts at its view's power and this estimate, scaled with the clock
+SRAM_MW_100MHZ := 6.0
+
+$(ENGINE_POWER)/rtl/verdict.txt: $(ENGINE_INPUTS)
+	scripts/engine_power.sh $(@D) $(ENGINE_RELEASE) rtl
+
+# A wheel without its gap never synchronizes, and the bench must say so.
+$(ENGINE_POWER)/wrong_wheel/verdict.txt: $(ENGINE_INPUTS)
+	if scripts/engine_power.sh $(@D) $(ENGINE_RELEASE) rtl +missing_teeth=0; then \
+	  echo "wrong_wheel: the bench passed a 60-0 wheel"; exit 1; fi
+	grep -m 1 'not synchronized' $(@D)/run.log | sed 's/^/wrong_wheel: FAIL as planned, /' | tee $@
+	test -s $@
+
+$(ENGINE_POWER)/routed/activity.saif: $(ENGINE_INPUTS) $(ENGINE_ROUTED)
+	scripts/engine_power.sh $(@D) $(ENGINE_RELEASE) routed
+
+$(ENGINE_POWER)/workload/activity.saif: $(ENGINE_INPUTS) $(ENGINE_ROUTED) $(ENGINE_RELEASE)/source/tb/timing_unit_tb.sv
+	scripts/engine_power.sh $(@D) $(ENGINE_RELEASE) workload
+
+# Each partition copy from its own activity, then the top with the four
+# $(1) run, $(2) testbench instance of the design
+define engine_power_rules
+$(ENGINE_POWER)/$(1)/power.txt: $(ENGINE_POWER)/$(1)/activity.saif scripts/engine_power.tcl
+	@rm -f $$@ $$(@D)/partition_*.txt
+	@for copy in 0 1 2 3; do \
+	  LEVEL=compare_partition NETLIST=$(ENGINE_RELEASE)/compare_partition/final/final.v \
+	  SPEF=$(ENGINE_RELEASE)/compare_partition/final/final_tt_025C_1v80.spef \
+	  SDC=$(ENGINE_RELEASE)/source/constraints/compare_partition.sdc LIBS="$(ENGINE_CELL_LIB)" \
+	  ACTIVITY=$$< SCOPE=$(2)/u_partition_$$$$copy SUMMARY=$$(@D)/partition_$$$$copy.txt \
+	  REPORT=$$(@D)/partition_$$$$copy.rpt \
+	  $$(call measure_command,scripts/engine_power.tcl,$$(@D)/partition_$$$$copy.log) || true; \
+	done
+	@LEVEL=timing_unit NETLIST=$(ENGINE_RELEASE)/timing_unit/final/final.v \
+	  SPEF=$(ENGINE_RELEASE)/timing_unit/final/final_tt_025C_1v80.spef \
+	  SDC=$(ENGINE_RELEASE)/source/constraints/timing_unit.sdc \
+	  LIBS="$(ENGINE_CELL_LIB) $(ENGINE_SRAM_LIB) $(ENGINE_RELEASE)/compare_partition/abstract/compare_partition_tt_025C_1v80.lib" \
+	  ACTIVITY=$$< SCOPE=$(2) PARTITION_SUMMARIES="$$(addprefix $$(@D)/partition_,0.txt 1.txt 2.txt 3.txt)" \
+	  SRAM_MW_100MHZ=$(SRAM_MW_100MHZ) SUMMARY=$$@.new REPORT=$$(@D)/top.rpt \
+	  $$(call measure_command,scripts/engine_power.tcl,$$(@D)/top.log) || true
+	$$(call judge_summaries,$$(addprefix $$(@D)/partition_,0.txt 1.txt 2.txt 3.txt) $$@.new)
+	mv $$@.new $$@
+endef
+
+ENGINE_CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+ENGINE_SRAM_LIB := $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib
+
+$(eval $(call engine_power_rules,routed,engine_power_tb/dut))
+$(eval $(call engine_power_rules,workload,timing_unit_tb/dut))
+
+engine-power: $(ENGINE_POWER)/rtl/verdict.txt $(ENGINE_POWER)/wrong_wheel/verdict.txt \
+              $(ENGINE_POWER)/routed/power.txt $(ENGINE_POWER)/workload/power.txt
+	@cat $(ENGINE_POWER)/rtl/verdict.txt $(ENGINE_POWER)/wrong_wheel/verdict.txt $(ENGINE_POWER)/routed/verdict.txt \
+	  $(ENGINE_POWER)/workload/verdict.txt
+	@cat $(ENGINE_POWER)/routed/power.txt $(ENGINE_POWER)/workload/power.txt
+
+.PHONY: engine-power
