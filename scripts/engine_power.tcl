@@ -223,8 +223,15 @@ proc milliwatts {power group kind} {
     expr {1000.0 * [lindex $power $index]}
 }
 
-foreach kind {internal switching leakage} {
-    figure ${kind}_mw [milliwatts $power total $kind]
+# The partitions' instances in the top carry only the switching of the nets
+# that they drive, which sign-off leaves out with them.
+set blocks [get_cells -quiet -filter {ref_name == compare_partition} *]
+foreach kind {internal switching leakage} index {0 1 2} {
+    set value [milliwatts $power total $kind]
+    foreach block $blocks {
+        set value [expr {$value - 1000.0 * [lindex [sta::instance_power $block [sta::cmd_scene]] $index]}]
+    }
+    figure ${kind}_mw $value
 }
 foreach group {sequential combinational clock} {
     figure ${group}_mw [milliwatts $power $group total]
