@@ -17,6 +17,7 @@ Release  Change
 1.2      ECO 2: spare cells, no change at the ports
 1.3      ECO 3: ``STATUS`` bit 3 records a loss of synchronization
 2.0      Power recovery by clock gating, no change at the ports
+3.0      120 MHz grade of release 2.0, cycle for cycle
 =======  =====================================================
 
 Release 2.0 is a new implementation of release 1.3's function. Every port,
@@ -26,6 +27,13 @@ gates are transparent while ``scan_en`` is 1, and the scan ports keep their
 names and roles, but the chains are stitched anew, so their lengths and
 order differ from release 1.3's.
 
+Release 3.0 is release 2.0's function on a 120 MHz core clock, where
+releases 1.0 to 2.0 run at 100 MHz. It is the same as release 2.0 cycle for
+cycle at every port, so this document serves it too, and section 13 gives
+the figures counted in cycles in time for both grades. Its scan chains are
+stitched by its own layout, so their lengths and order may differ from
+release 2.0's.
+
 1 Overview
 ==========
 
@@ -33,7 +41,8 @@ The timing unit turns a 60-2 crank wheel and two cam inputs into engine
 angle and drives 64 injector and ignition channels from queues of pulse
 descriptors. A host configures it and loads descriptors through a 32-bit
 command stream, and reads results and pulse events from a 32-bit response
-stream. Every register runs on the core clock ``clk`` at 100 MHz.
+stream. Every register runs on the core clock ``clk``, at 100 MHz in
+releases 1.0 to 2.0 and at 120 MHz in release 3.0.
 
 This document states what is seen at the ports of ``timing_unit`` and of
 ``compare_partition``, and the timing of each visible effect, fully enough to
@@ -52,7 +61,8 @@ The ports of ``timing_unit`` are listed below.
 ==================  =====  =====  ==========================================
 Port                Dir    Width  Function
 ==================  =====  =====  ==========================================
-``clk``             in     1      Core clock, 100 MHz (25 MHz in scan shift)
+``clk``             in     1      Core clock, 100 MHz, or 120 MHz in release
+                                  3.0 (25 MHz in scan shift)
 ``rst_n``           in     1      Reset, asserted low, asynchronous assert
 ``host_cmd_valid``  in     1      Command word valid
 ``host_cmd_ready``  out    1      Command word accepted when valid and ready
@@ -730,3 +740,87 @@ station). Inside partition p it passes 3 - p further stages, chosen by
 ``partition_index``, then a distribution register, then every cell's
 compare register, so every compare register of every partition sees the
 generator register's value 6 cycles later.
+
+13 Speed Grades
+===============
+
+Every figure that this document counts in cycles or edges is the same in
+the 100 MHz grade (releases 1.0 to 2.0) and the 120 MHz grade (release 3.0),
+so a part of either grade gives the same values at its ports in the same
+cycles. Only the length of a cycle differs, 10 ns against 8.333 ns. The
+ports, packets, registers, reset values and every rule of sections 2 to 12
+are unchanged, and scan shift runs at 25 MHz in both grades. The host
+streams and ``channel_out`` keep their port delays in ns, as the Timing Unit
+Specification gives them (section 16.1).
+
+The figures counted in cycles are listed below with their times in both
+grades. A time is the count at exactly 100 MHz or 120 MHz, rounded to four
+significant figures, and a range runs over the values of the register field
+named.
+
+========================  ======================================  =====================  =====================
+Figure                    Cycles                                  100 MHz                120 MHz
+========================  ======================================  =====================  =====================
+Core clock period         1, the tick of ``time_base_0`` and the  10.00 ns               8.333 ns
+                          pulse-width resolution
+``time_base_0`` wrap      2^32                                    42.95 s                35.79 s
+``time_base_1`` tick      ``PRESCALE`` + 1, 1 to 65,536           10.00 ns to 655.4 us   8.333 ns to 546.1 us
+``time_base_1`` wrap      2^32 x (``PRESCALE`` + 1)               42.95 s to 32.58 days  35.79 s to 27.15 days
+Start ahead, select 0     at most 2^31                            21.47 s                17.90 s
+Start ahead, select 1     at most 2^31 x (``PRESCALE`` + 1)       21.47 s to 16.29 days  17.90 s to 13.57 days
+Duration, end kind 0      1 to 2^24 - 1                           10.00 ns to 167.8 ms   8.333 ns to 139.8 ms
+Duration, end kind 1      up to (2^24 - 1) x 65,536 on            up to 3.054 h          up to 2.545 h
+                          ``time_base_1``
+Start to ``channel_out``  8, from ``time_base_0`` = T after edge  80.00 ns               66.67 ns
+                          T + 2 to the rise after edge T + 10
+Crank and cam filter      max(``FILTER_LENGTH``, 1), 1 to 255,    10.00 ns to 2.550 us,  8.333 ns to 2.125 us,
+                          4 at reset                              40.00 ns at reset      33.33 ns at reset
+Crank edge to tooth flag  max(``FILTER_LENGTH``, 1) + 2, 3 to     30.00 ns to 2.570 us,  25.00 ns to 2.142 us,
+                          257, 6 at reset                         60.00 ns at reset      50.00 ns at reset
+Tooth period              up to 2^24 - 1                          up to 167.8 ms         up to 139.8 ms
+Stall timeout             2^24 - 1                                167.8 ms               139.8 ms
+Lowest crank speed        gap of 3 tooth periods within           17.88 rpm              21.46 rpm
+                          2^24 - 1
+Base-bus latency          6                                       60.00 ns               50.00 ns
+Refill latency            7 without contention                    70.00 ns               58.33 ns
+Refill loop of a cell     8                                       80.00 ns               66.67 ns
+Refill rate               1 a cycle for each partition, its       100 million a second   120 million a second
+                          queues in a bank of their own
+Events                    at most 1 a cycle from each partition   100 million a second   120 million a second
+Host streams              at most 1 word a cycle each way         100 million a second   120 million a second
+Bank contention           a loser served within 3                 30.00 ns               25.00 ns
+Configuration word        waits at most 4                         40.00 ns               33.33 ns
+Partition write           reaches ``channel_out`` at most 6       60.00 ns               50.00 ns
+                          after its ACK is first offered
+``QUEUE_RUN`` run bit     written 3 edges after the header        30.00 ns               25.00 ns
+Command after run clear   takes effect 5 or more after the        50.00 ns               41.67 ns
+                          flush word is sent
+Restart after run clear   c + 6 + w at the earliest, 6 to 10      60.00 to 100.0 ns      50.00 to 83.33 ns
+                          after the clear
+``STATUS`` read           finishes 3 edges after the header       30.00 ns               25.00 ns
+                          when no response waits
+Reset pulse               2 rising edges, held at any phase by a  20.00 ns               16.67 ns
+                          pulse of 2 cycles
+First command word        edge 5, 4 cycles after edge 1           40.00 ns               33.33 ns
+========================  ======================================  =====================  =====================
+
+A start value is ahead when it lies 1 to 2^31 ticks beyond the base that
+the cell compares (section 6.2), and one further ahead counts as past and
+starts at once. A chained start, at the end of the previous pulse plus its
+offset, is compared on ``time_base_0`` by the same rule. The lowest crank
+speed is the one at which the gap after tooth 57, three tooth periods at
+constant speed, still ends within the stall timeout, and it comes to
+3f / (2^24 - 1) revolutions a minute at a clock of f Hz.
+
+The crank figures that come from measured tooth periods follow the engine in
+either grade. A gap is a period more than 1.5 times the previous one, and
+the angle steps every floor(period / 64) cycles, so only their rounding to
+whole cycles is finer at 120 MHz.
+
+Start values, offsets, durations, ``PRESCALE`` and ``FILTER_LENGTH`` are
+counted in core clocks, so the same values give times five sixths as long
+on a 120 MHz part, and firmware must convert times with the grade's clock
+frequency. No register reports the release or the grade. The control and
+partition registers are the same in both grades and unlisted addresses read
+0, so the grade of a part cannot be read at the ports, and firmware must
+know the clock frequency that the chip gives the block.

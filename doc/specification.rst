@@ -17,6 +17,7 @@ Release  Change
 1.2      ECO 2: spare cells at both levels
 1.3      ECO 3: ``STATUS`` bit 3 holds a loss of synchronization
 2.0      Power recovery: clock gates and leaner clock trees
+3.0      120 MHz speed grade of release 2.0's function
 =======  =====================================================
 
 1 Design
@@ -26,6 +27,7 @@ The timing unit turns a 60-2 crank wheel and two cam inputs into engine
 angle and drives 64 injector and ignition channels from queues of pulse
 descriptors. It is built in sky130hd and runs on one 100 MHz clock, whose
 period is set by the 10 ns pulse-width resolution of the injector drivers.
+Release 3.0 is a 120 MHz grade of the same function (section 16).
 The ports, command packets, registers and cycle timing seen at the ports are
 given in the Timing Unit Interface Specification.
 
@@ -97,8 +99,8 @@ Top level and its module   ``timing_unit``
 Partition and its module   ``compare_partition``, instances ``u_partition_0``
                            (P0, west) to ``u_partition_3`` (P3, east)
 Clock port, SDC clock      ``clk``, ``core_clk``
-Modes                      ``func`` (10 ns, ``scan_en`` 0), ``shift`` (40 ns,
-                           ``scan_en`` 1)
+Modes                      ``func`` (10 ns, 8.333 ns in release 3.0,
+                           ``scan_en`` 0), ``shift`` (40 ns, ``scan_en`` 1)
 Corners                    ``ss_100C_1v60`` (slow), ``tt_025C_1v80``
                            (typical), ``ff_n40C_1v95`` (fast)
 Sizing parameter           ``COMPARE_CELLS`` in ``timing_unit_pkg``, 14
@@ -511,6 +513,8 @@ Both levels                    sign-off passes, flat timing    sign-off, flat ti
                                with extracted parasitics
                                in both modes
 =============================  ==============================  ==============================
+
+The targets of release 3.0 at 8.333 ns are given in section 16.2.
 
 11 RTL Freeze
 =============
@@ -1056,3 +1060,119 @@ The partition's clock tree changed, so the minimum delay of its registered
 bus inputs was derived again from release 2.0's tree (Partition Budgets and
 Bus Plan, section 2.6). Hold repair at the top gives P0's inputs whatever
 delay they then need, on P0's side of their nets.
+
+16 Release 3.0: 120 MHz Speed Grade
+===================================
+
+16.1 Grade and Function
+-----------------------
+
+Release 3.0 is a 120 MHz speed grade of release 2.0, which stays the
+100 MHz part. Its function is release 2.0's, cycle for cycle at every port.
+Every register that a port can observe takes the same value in the same
+cycle, the base bus reaches every compare register 6 cycles after the
+generator register, a refill without contention takes 7 cycles, and every
+row of the collision table keeps its cycle (Timing Unit Interface
+Specification, section 10).
+
+Only the length of the cycle changes. The ``func`` period falls from 10 ns
+to 8.333 ns, 0.33 ps under a 120 MHz cycle, and ``shift`` keeps 40 ns
+(25 MHz). Every figure counted in cycles, the pulse-width resolution among
+them, therefore takes five sixths of its time in release 2.0. The Timing
+Unit Interface Specification lists those figures for both grades
+(section 13).
+
+The sources are release 2.0's, with the patches in v3/ applied after those
+of v2/ to a copy in build/v3/source. The clock patch sets the ``func``
+period to 8.333 ns in both levels' constraints and design descriptions.
+
+The port delays that the chip's wiring sets stay in ns, because the bus
+bridge and the pin multiplexer outside the block set them whatever the
+clock. They take a larger share of the shorter cycle, as listed below. The
+rest is the period less the delay, before the 0.3 ns setup uncertainty.
+
+==================  ===================  =============  ================
+Ports               Delay in ``func``    Rest at 10 ns  Rest at 8.333 ns
+==================  ===================  =============  ================
+``host_*`` inputs   4.5 ns input delay   5.5 ns         3.833 ns
+``host_*`` outputs  4.5 ns output delay  5.5 ns         3.833 ns
+``channel_out``     3.5 ns output delay  6.5 ns         4.833 ns
+==================  ===================  =============  ================
+
+The top's scan ports keep 40% of the period. The partition's ``func``
+budgets keep their shares of the period, except that ``channel_out`` keeps
+4.5 ns, because the top's output delay stays 3.5 ns (Partition Budgets and
+Bus Plan, section 2.7).
+
+16.2 Targets
+------------
+
+The targets of release 3.0 are listed below. Each holds at a ``func``
+period of 8.333 ns on release 3.0's own build.
+
+=============================  ==============================  ==============================
+Target                         Value                           Measured by
+=============================  ==============================  ==============================
+Core clock, ``func``           120 MHz, 8.333 ns               sign-off timing, flat timing
+                                                               script
+Scan shift clock, ``shift``    25 MHz, 40 ns                   sign-off timing, flat timing
+                                                               script
+Setup and hold, each level     met in ``func`` and ``shift``   sign-off timing
+                               at ``ss_100C_1v60``,
+                               ``tt_025C_1v80`` and
+                               ``ff_n40C_1v95``
+Setup and hold, flat           met in both modes at the three  flat timing script
+                               corners, across both levels
+                               with extracted parasitics
+Clock uncertainty              0.3 ns setup, 50 ps hold        sign-off timing
+Host streams                   4.5 ns input and output delay   sign-off port budgets, top
+Output channels                3.5 ns output delay             sign-off port budgets, top
+Partition ports                budgets at 8.333 ns (Partition  sign-off port budgets,
+                               Budgets and Bus Plan, section   partition, and bus plan
+                               2.7)                            check script
+Insertion delay                7.5 ns, both levels             flat timing script
+Clock skew                     0.7 ns, both levels             flat timing script
+Clock slew                     150 ps at register clock pins,  sign-off clocks check
+                               typical corner
+Utilization                    60% partitions, 54% top         floorplan check script
+Hold buffers                   under 2% of cell area           hold-buffer script on each
+                                                               routed database
+Static IR drop                 3% per rail, 2% top and 1%      sign-off grid and IR checks
+                               partition, 7.2 mW per SRAM
+Base-bus latency               6 cycles at every compare       netlist simulation of the
+                               register, within the limit      routed netlists
+                               of 7
+Refill latency                 7 cycles without contention,    netlist simulation of the
+                               within the limit of 14          routed netlists
+Refill rate                    one a cycle per partition,      ``+test=workload``, figure
+                               banks distinct                  ``refill_rate`` in sign-off
+Power, workload run            15.0 mW partition, 165 mW top   sign-off power
+                               at the typical corner, 7.2 mW
+                               per SRAM
+Partition outline              under 480,000 um2               floorplan check script, and
+                                                               the grade's limits
+Die                            2.5:1, under 6,990,000 um2      floorplan check script, and
+                                                               the grade's limits
+Both levels                    sign-off passes                 sign-off
+                               (``compare_partition_v3``,
+                               ``timing_unit_v3``)
+=============================  ==============================  ==============================
+
+The other targets of section 10 stay as they are, among them the
+asynchronous crank and cam inputs, the channels between partitions, the pin
+sides, the routing layers, the feedthroughs, the partition size and the ten
+scan chains.
+
+Each SRAM is taken as 7.2 mW in the top's power and IR drop figures, the
+6 mW estimate of section 7 scaled by 120/100 with the clock. The power goals
+are release 2.0's, on the same workload run and settings, now at 8.333 ns.
+Release 2.0 took 11.80 mW in the partition and 120.65 mW at the top at
+10 ns (run 25). Scaled with the clock alone, those come to an estimated
+14.16 and 144.78 mW, which leaves the partition 0.84 mW and the top
+20.22 mW for the cells that the shorter cycle adds.
+
+The grade's limits allow a partition outline of up to 480,000 um2 and a die
+of up to 6,990,000 um2, against release 2.0's 417,000 and 6,480,000 um2.
+The partition's limit is the largest whose four copies keep the die under
+7 mm2 at 60% and 54% utilization, 16% above release 2.0's 413,584 um2, so
+that the shorter cycle can take larger cells and more buffers.
