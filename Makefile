@@ -448,7 +448,7 @@ ci-layout:
 ci:
 	$(MAKE) -j 8 ci-layout ci-v3 ci-function-timing_unit ci-function-compare_partition ci-function-eco1 \
 	  ci-function-eco2 ci-function-eco3 ci-function-v2 ci-function-v3 \
-	  ci_timing_unit_threads=$(CI_TOP_THREADS) ci_compare_partition_threads=$(CI_SIDE_THREADS) V3_THREADS=4
+	  ci_timing_unit_threads=$(CI_TOP_THREADS) ci_compare_partition_threads=$(CI_SIDE_THREADS) V3_THREADS=8
 
 .PHONY: ci ci-function ci-early ci-slack ci-layout ci-release-checks ci-eco1 ci-function-eco1 ci-eco2 ci-function-eco2 \
         ci-eco3 ci-function-eco3 ci-v2 ci-function-v2 ci-v3 ci-function-v3
@@ -785,7 +785,7 @@ SIGNOFF_RECORDED          ?= compare_partition_v3 timing_unit_v3
 
 signoff-run-%:
 	@mkdir -p $(SIGNOFF_LOG)
-	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) \
+	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
 	  > $(SIGNOFF_LOG)/$*.log 2>&1; status=$$?; tail -3 $(SIGNOFF_LOG)/$*.log; exit $$status
 
 signoff-record:
@@ -845,14 +845,20 @@ signoff-v2:
 V3_SIGNOFF_PARTITION_THREADS ?= 8
 V3_SIGNOFF_TOP_THREADS       ?= 10
 
+# A release's first run records its figures (V3_SIGNOFF_FLAGS=--record), and
+# every later one compares with them.
+V3_SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) clean
 	$(MAKE) -j 2 v3 v2 V3_THREADS=8 V2_THREADS=6
 	$(MAKE) handoff-v3 V3_THREADS=4
 	status=0; \
-	$(MAKE) signoff-run-compare_partition_v3 SIGNOFF_THREADS=$(V3_SIGNOFF_PARTITION_THREADS) || status=1; \
+	$(MAKE) signoff-run-compare_partition_v3 SIGNOFF_THREADS=$(V3_SIGNOFF_PARTITION_THREADS) \
+	  SIGNOFF_FLAGS=$(V3_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k -j 4 signoff-run-timing_unit_v3 measure-v3 v3-mutants v3-base-change \
-	  SIGNOFF_THREADS=$(V3_SIGNOFF_TOP_THREADS) THREADS=2 V3_THREADS=2 MEASURE_JOBS=2 || status=1; \
+	  SIGNOFF_THREADS=$(V3_SIGNOFF_TOP_THREADS) SIGNOFF_FLAGS=$(V3_SIGNOFF_FLAGS) THREADS=2 V3_THREADS=2 \
+	  MEASURE_JOBS=2 || status=1; \
 	exit $$status
 
 .PHONY: signoff signoff-v2 signoff-releases signoff-partitions signoff-tops signoff-earlier
