@@ -1776,3 +1776,31 @@ v3-mutants: v3-source
 v3-mutants-run:
 	v3/mutants/run.sh $(V3_MUTANTS)
 .PHONY: v3-mutants v3-mutants-run
+
+# -----------------------------------------------------------------------------
+# Release 3.0 RTL equivalence
+# -----------------------------------------------------------------------------
+
+# Release 3.0's RTL against release 2.0's at both levels, register by
+# register, with every clock gate taken as the load enable of its registers
+# and scan_en held at 0. Modules named in V3_EQUIV_SEQUENTIAL, whose
+# registers were added or moved, are proved from reset on their own and
+# compared at their pins in the levels. V3_EQUIV_MUTANT names a patch that
+# is applied to a copy of release 3.0's RTL first, which the check must
+# then refuse.
+V3_EQUIV_SEQUENTIAL ?=
+V3_EQUIV_MUTANT     ?=
+V3_EQUIV            := $(V3)/rtl_equiv
+
+v3-rtl-equiv: v2-source v3-source
+ifeq ($(V3_EQUIV_MUTANT),)
+	scripts/release_equiv.sh $(V3_EQUIV) $(V2_SOURCE) $(V3_SOURCE) $(V3_EQUIV_SEQUENTIAL)
+else
+	rm -rf $(V3_EQUIV)_mutant/source
+	mkdir -p $(V3_EQUIV)_mutant/source
+	cp -r $(V3_SOURCE)/rtl $(V3_SOURCE)/design.json $(V3_EQUIV)_mutant/source/
+	patch -s -p1 -d $(V3_EQUIV)_mutant/source < $(V3_EQUIV_MUTANT)
+	scripts/release_equiv.sh $(V3_EQUIV)_mutant $(V2_SOURCE) $(V3_EQUIV)_mutant/source $(V3_EQUIV_SEQUENTIAL)
+endif
+
+.PHONY: v3-rtl-equiv
