@@ -58,11 +58,15 @@ export SCAN_SIM_COMMAND := $(SIM) sim --top scan_shift_tb --seed 1 -nospecify --
 # mutant.
 export MUTANT_SIM_COMMAND := $(SIM) sim --top timing_unit_corner_tb --seed 1 --timescale 1ns/1ps --threads $(THREADS)
 
-# Command that v2/mutants/run.sh runs on the top-level testbench's file list
-# and a run's plusargs, on a copy of release 2.0's RTL with one mutant. The
-# corner testbench's runs there take MUTANT_SIM_COMMAND, and the base change
-# testbench's take BASE_CHANGE_SIM_COMMAND.
+# Command that v2/mutants/run.sh and v3/mutants/run.sh run on the top-level
+# testbench's file list and a run's plusargs, on a copy of a release's RTL
+# with one mutant. The corner testbench's runs there take MUTANT_SIM_COMMAND,
+# and the base change testbench's take BASE_CHANGE_SIM_COMMAND.
 export MAIN_MUTANT_SIM_COMMAND := $(SIM) sim --top timing_unit_tb --seed 1 --timescale 1ns/1ps --threads $(THREADS)
+
+# Command that v3/mutants/run.sh runs on the bank collision testbench's file
+# list and a run's plusargs, on a copy of release 3.0's RTL with one mutant.
+export BANK_COLLISION_SIM_COMMAND := $(SIM) sim --top bank_collision_tb --seed 1 --timescale 1ns/1ps --threads $(THREADS)
 
 # Command that scripts/eco3_gatesim.sh runs on a file list and a run's
 # plusargs: the corner testbench on a gate netlist of the top, without
@@ -76,9 +80,9 @@ export ECO3_GATESIM_COMMAND := $(SIM) sim --top timing_unit_corner_tb --seed 1 -
 export ACTIVITY_SIM_COMMAND := $(SIM) sim --top timing_unit_tb --seed 1 --timescale 1ns/1ps --threads $(THREADS) \
                                -vcd "$$ACTIVITY_VCD"
 
-# Command that scripts/base_change_sim.sh and v2/mutants/run.sh run on a file
-# list and a run's plusargs: the base change testbench on the RTL or on gate
-# netlists of both levels, without specify blocks.
+# Command that scripts/base_change_sim.sh and the mutant scripts of v2 and v3
+# run on a file list and a run's plusargs: the base change testbench on the
+# RTL or on gate netlists of both levels, without specify blocks.
 export BASE_CHANGE_SIM_COMMAND := $(SIM) sim --top base_change_tb --seed 1 --timescale 1ns/1ps -nospecify \
                                   --threads $(THREADS)
 
