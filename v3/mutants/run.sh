@@ -1,7 +1,7 @@
 #!/bin/sh
 # -----------------------------------------------------------------------------
 # run.sh
-# Release 3.0 enable mutants against three testbenches
+# Release 3.0 enable mutants against four testbenches
 # -----------------------------------------------------------------------------
 #
 # v3/mutants/run.sh [MUTANT.patch ...]
@@ -9,8 +9,8 @@
 # in v3/mutants with the name of one in v2/mutants makes the same fault on
 # release 3.0's text and takes its place. Each is applied to its own copy of
 # build/v3/source. MUTANT_JOBS copies run at once (THREADS when unset, else
-# 4). MUTANT_SIM_COMMAND, MAIN_MUTANT_SIM_COMMAND and BASE_CHANGE_SIM_COMMAND
-# come from tools/tools.mk.
+# 4). MUTANT_SIM_COMMAND, MAIN_MUTANT_SIM_COMMAND, BASE_CHANGE_SIM_COMMAND and
+# BANK_COLLISION_SIM_COMMAND come from tools/tools.mk.
 
 set -eu
 
@@ -26,16 +26,18 @@ jobs=${MUTANT_JOBS:-${THREADS:-4}}
 : "${MUTANT_SIM_COMMAND:?is set by tools/tools.mk}"
 : "${MAIN_MUTANT_SIM_COMMAND:?is set by tools/tools.mk}"
 : "${BASE_CHANGE_SIM_COMMAND:?is set by tools/tools.mk}"
+: "${BANK_COLLISION_SIM_COMMAND:?is set by tools/tools.mk}"
 
 # -----------------------------------------------------------------------------
 # Runs of each mutant
 # -----------------------------------------------------------------------------
 
 # Runs that should catch the mutant, fastest first. A run is main:NAME for the
-# top-level testbench, corner:NAME for the corner testbench and
-# change:NAME[:PLUSARGS] for the base change testbench. Carries into bytes 2
-# and 3 come after 65,536 and 16,777,216 counts, so the lanes of those bytes
-# take the carry run, in its short form where byte 2 is enough.
+# top-level testbench, corner:NAME for the corner testbench,
+# change:NAME[:PLUSARGS] for the base change testbench and bank:NAME for the
+# bank collision testbench. Carries into bytes 2 and 3 come after 65,536 and
+# 16,777,216 counts, so the lanes of those bytes take the carry run, in its
+# short form where byte 2 is enough.
 short_carry=change:time_carry:+last_carry_byte=2
 
 runs_of() {
@@ -76,7 +78,13 @@ runs_of() {
         offset_write_dropped)                 echo corner:sync_lost main:basic ;;
         offset_copy_dropped)                  echo change:period_disable ;;
         output_clear_dropped)                 echo corner:sync_lost ;;
+        output_data_dropped)                  echo main:basic main:random1 ;;
+        output_empty_dropped)                 echo main:random1 ;;
+        output_event_dropped)                 echo main:basic ;;
         output_ready_dropped)                 echo corner:sync_lost ;;
+        output_reset_dropped)                 echo main:basic main:random1 ;;
+        output_response_dropped)              echo corner:sync_lost ;;
+        output_valid_dropped)                 echo corner:sync_lost ;;
         partition_read_dropped)               echo main:starve main:reset ;;
         payload_*_dropped)                    echo corner:host_write ;;
         period_disable_dropped)               echo change:period_disable ;;
@@ -96,7 +104,12 @@ runs_of() {
         slot_config_dropped)                  echo corner:return_bus ;;
         slot_refill_dropped)                  echo corner:return_bus ;;
         slot_refresh_dropped)                 echo corner:return_bus main:reset ;;
+        sram_host_bank_dropped)               echo main:basic ;;
+        sram_host_collision_address)          echo bank:write_other ;;
+        sram_host_collision_dropped)          echo corner:host_write ;;
+        sram_host_collision_read)             echo bank:read_same ;;
         sram_host_read_dropped)               echo corner:host_write ;;
+        sram_host_valid_dropped)              echo corner:host_write main:basic ;;
         sram_host_write_dropped)              echo corner:host_write ;;
         sram_refill_dropped)                  echo corner:host_write ;;
         target_*_dropped)                     echo corner:host_write main:workload ;;
@@ -165,6 +178,16 @@ change_file_list() {
     echo "$1/tests/base_change_tb.sv"
 }
 
+bank_file_list() {
+    echo "-v $cells/primitives.v"
+    echo "-v $cells/sky130_fd_sc_hd.v"
+    echo "-v $sram"
+    echo "+define+FUNCTIONAL"
+    echo "+define+UNIT_DELAY="
+    grep -o '"[^"]*rtl/[a-z_0-9]*\.sv"' "$1/design.json" | tr -d '"' | sed "s,.*rtl/,$1/rtl/,"
+    echo "$1/tests/bank_collision_tb.sv"
+}
+
 log_of() {
     echo "$1/$(echo "$2" | tr ':+=' '___').log"
 }
@@ -183,6 +206,9 @@ run_one() {
             ;;
         change:*)
             $BASE_CHANGE_SIM_COMMAND -f "$1/change.f" $plusargs > "$log" 2>&1 || status=$?
+            ;;
+        bank:*)
+            $BANK_COLLISION_SIM_COMMAND -f "$1/bank.f" $plusargs > "$log" 2>&1 || status=$?
             ;;
         *)
             $MUTANT_SIM_COMMAND -f "$1/corner.f" $plusargs > "$log" 2>&1 || status=$?
@@ -230,6 +256,7 @@ make_copy() {
 write_file_lists() {
     corner_file_list "$1" > "$1/corner.f"
     change_file_list "$1" > "$1/change.f"
+    bank_file_list "$1" > "$1/bank.f"
 }
 
 # -----------------------------------------------------------------------------
