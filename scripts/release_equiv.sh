@@ -49,7 +49,9 @@ start=$(date +%s)
 # Modules proved sequentially
 # -----------------------------------------------------------------------------
 
-# A proof still open after RELEASE_EQUIV_TIMEOUT seconds fails.
+# Unknown bits, also those that the gate mapping makes of an index out of
+# range, become free inputs, so either release may take any value there. A
+# proof still open after RELEASE_EQUIV_TIMEOUT seconds fails.
 timeout=${RELEASE_EQUIV_TIMEOUT:-1800}
 
 for module in $sequential; do
@@ -71,6 +73,8 @@ abc pdr
 [script]
 read_rtlil miter.il
 prep -top miter
+techmap
+setundef -anyseq
 
 [files]
 miter.il
