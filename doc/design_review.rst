@@ -31,7 +31,10 @@ ECO 3 plan, and the plan was fixed for the four faults shown (T1 to T4).
 Release 2.0, the power recovery by clock gates and leaner trees, went to one
 reviewer who had only the requirements and the release 2.0 plan. Of the
 eight faults shown, seven were fixed in the plan and one was set aside with
-its reason (U1 to U8).
+its reason (U1 to U8). Release 3.0, the 120 MHz grade, went to one reviewer
+who had only the requirements, the release 3.0 plan and the grade's limits,
+and the plan was fixed for the seven faults shown (V1 to V7). The runs that
+cover them are those of release 3.0's run record (runs 27 to 31).
 
 2 Faults
 ========
@@ -457,3 +460,84 @@ argument.
        and the routed netlists, ``+test=prescale_carry`` (time_base_1's
        carry into byte 3 with ``PRESCALE`` at 1) on the RTL, and the lane
        mutants
+   * - V1
+     - Scheduling the SRAM clock early only moves slack from the refill
+       address stage (-1.18 ns at ``addr1`` on release 2.0's layout at
+       8.333 ns) to the read stages, and the skew limit caps it at 0.7 ns.
+       The plan's table also gave the crossbar's failing endpoints to the
+       SRAM read data, where they start at the crossbar's own select
+       register.
+     - high
+     - The address and read stages are budgeted together and recovered by
+       synthesis and repair at 8.333 ns and by placement. The SRAM clock is
+       left where the tree puts it, and the return path to P3 is timed again
+       with the crossbar's registers where they now are.
+     - flat timing at ss of the ``addr1`` pins, the SRAM to crossbar and
+       SRAM to ``descriptor_read_data`` paths and the P3 return inputs,
+       beside the SRAM clock arrivals (runs 27, 28 and 31)
+   * - V2
+     - Power scales with the clock, so release 2.0's 11.80 and 120.65 mW
+       become about 14.2 and 145 mW at 120 MHz before any change, and the
+       partition has about 0.8 mW for superset enables, load-enable
+       flip-flops, faster adders and larger cells.
+     - high
+     - Each change carries a power estimate, the enable fixes are chosen
+       with it, and power is taken with the workload's activity a cycle at
+       8.333 ns. The four cell gates keep their exact enables, and the top's
+       two superset gates add edges only in stall cycles and in writes held
+       behind a refill read.
+     - sign-off power at 8.333 ns at both levels, the power table by unit
+       and kind and IR drop (runs 28 and 31), and the engine run with a
+       turning crank
+   * - V3
+     - A host output has 8.333 - 4.5 - 0.3 = 3.533 ns inside the block, and
+       sign-off holds port registers within 300 ps of the mean clock
+       arrival, so the response word's -1.42 ns and the channel outputs
+       must come from logic and wire, and neither may take a register.
+     - medium
+     - Each host and channel output comes straight from a register, and
+       the flow places each host output register beside its pin.
+     - flat timing at ss of ``host_rsp_*``, ``host_cmd_ready`` and
+       ``channel_out``, each arrival split into clock, clock to output,
+       logic and wire (``make v3-paths``, runs 27 and 31), and sign-off's
+       port registers
+   * - V4
+     - The plan's fallback for an oversized outline is a smaller
+       ``COMPARE_CELLS``, which changes the function, and load-enable
+       flip-flops for the descriptors alone cost about 20,000 um2.
+     - medium
+     - ``COMPARE_CELLS`` stays 14, each change carries an area estimate,
+       and an outline that the cells outgrow is derived again by the
+       specification's rules.
+     - the floorplan check on the first build (61.2%, run 28) and on the
+       derived outline (runs 30 and 31)
+   * - V5
+     - The feedthroughs already run on met3, the only horizontal signal
+       layer above met1 in a partition, so a change of layer cannot recover
+       P3's -0.37 ns.
+     - low
+     - Repeaters, with the same pins in all copies, and each crossing's
+       budget written again in the bus plan. A crossing's met3 wire has an
+       RC delay of about 1 ps, so its time is in its drivers and a wider
+       wire was not used. Release 3.0's feedthroughs lost the hold buffers
+       that its first build had given them (Partition Budgets and Bus Plan,
+       section 2.7).
+     - flat timing of the P3 request and event endpoints and the bus plan
+       check (runs 28 to 31)
+   * - V6
+     - 8.6 ns is not a 32-bit chain of full adders at 0.8 to 1.05 ns each,
+       so the plan's description would mislead the estimate of a faster
+       adder.
+     - low
+     - The path is described as measured: about twenty stages, two of them
+       full-adder cells.
+     - the path table of release 3.0's run record, before and after (runs
+       27 and 31)
+   * - V7
+     - Other figures counted in cycles change with the grade (the time
+       bases' wrap, the furthest start time, the input filter), and the
+       plan named only the tick, the resolution and the stall timeout.
+     - low
+     - The interface specification gives every figure counted in cycles
+       for both grades.
+     - the Timing Unit Interface Specification, section 13
