@@ -1176,3 +1176,71 @@ of up to 6,990,000 um2, against release 2.0's 417,000 and 6,480,000 um2.
 The partition's limit is the largest whose four copies keep the die under
 7 mm2 at 60% and 54% utilization, 16% above release 2.0's 413,584 um2, so
 that the shorter cycle can take larger cells and more buffers.
+
+16.3 Paths at 8.333 ns
+----------------------
+
+Release 2.0's routed layout fails 4,296 endpoints when it is timed flat at
+8.333 ns, worst -1.577 ns (release 3.0's run record, section 1). Each group
+of paths is listed below with its cause, its fix in release 3.0 and its
+worst slack in ns before and after (flat, ss, func; after is run 31,
+release 3.0's build with every change).
+
+==================================  ==================================  ====================================  =======  =======
+Group                               Cause                               Fix                                   Before   After
+==================================  ==================================  ====================================  =======  =======
+Compare cells' target and event     Small cells sized for 10 ns, a      Synthesis and repair at 8.333 ns;     -1.577   +0.287
+data                                fanout tree on the aligned base     the time compare on the sign alone
+Compare cells' control registers    The same compares                   The same                              -1.503   +0.294
+Clock gate enables                  Gate clocks 0.9 to 1.1 ns ahead of  Faster compares into the cells'       -1.538   +0.175
+                                    their registers                     gates; superset enables at the host
+                                                                        output and bank host gates; gates at
+                                                                        the centre of their loads
+Event arbiter word and drop count   A priority chain of read data and   Sources ORed in parallel              -1.548   +0.236
+                                    granted fields
+Queue table and host decode         Sized for 10 ns                     Synthesis and repair at 8.333 ns      -1.468   +0.150
+Base pipeline window compares       Sized for 10 ns                     Synthesis and repair at 8.333 ns      -1.427   +0.311
+Host response and host outputs      Output registers 1.8 mm from their  Registers beside their pins           -1.413   +0.038
+                                    pins
+Partition channel registers         Sized for 10 ns                     Synthesis and repair at 8.333 ns      -1.260   +0.444
+SRAM refill address (addr1)         Sized for 10 ns                     Synthesis, repair and placement; the  -1.181   +0.227
+                                                                        SRAM clock left where the tree puts
+                                                                        it
+Crossbar slots from the select      Sized for 10 ns                     Synthesis and repair at 8.333 ns      -0.880   +0.444
+register
+SRAM read ports into the crossbar   Half a period from the falling      Synthesis and repair at 8.333 ns      +0.09    +0.101
+                                    edge
+Host inputs                         The pop fed an adder chain 1.8 mm   Counts formed ahead, the pop          -0.801   +0.176
+                                    from the pin                        selects; cells behind the pins
+                                                                        placed beside them
+Request arbiter                     Sized for 10 ns                     Synthesis and repair at 8.333 ns      -0.795   +0.543
+P3 feedthrough to the top           Hold buffers on every crossing      Minimum delays of the feedthroughs    -0.325   +0.508
+Host read data into                 Half a period from the falling      Synthesis and repair at 8.333 ns      -0.280   +0.423
+descriptor_read_data                edge
+==================================  ==================================  ====================================  =======  =======
+
+Release 3.0's first build, with release 2.0's RTL at 8.333 ns, already
+closed every group but the host inputs, reset recovery into the partitions
+and one feedthrough (run 28). Three changes of the flow followed: the
+feedthroughs' minimum delays (Partition Budgets and Bus Plan, section 2.7),
+a driver of their own for the partitions' ``rst_n`` pins, and the clock
+gates at the centre of their loads. The partition then outgrew release
+2.0's outline (61.2 to 61.9% against the floorplan check's 61%), so the
+outline was derived again by the rules of section 5 (16.4).
+
+16.4 Outline
+------------
+
+The outline is derived from the cell areas of both levels, as for release
+1.0, with the partition's growth from synthesis to the routed database
+taken from release 3.0's own build (17.5%, taps left out). Every pin keeps
+its edge and its order, and the SRAMs keep their columns.
+
+====================  ====================  ====================
+Figure                Release 2.0           Release 3.0
+====================  ====================  ====================
+Partition die         276.46 x 1496.00 um   285.20 x 1506.88 um
+Partition area        413,584 um2           429,762 um2
+Die                   4032.36 x 1599.36 um  4065.48 x 1610.24 um
+Die area, aspect      6.449 mm2, 2.52       6.546 mm2, 2.52
+====================  ====================  ====================
