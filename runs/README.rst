@@ -54,3 +54,13 @@ The runs that decided something have a record each.
   before-and-after table, and the antenna diodes that the measured netlists
   left out, which failed the top's Liberty check, with the clean runs of
   both ``make signoff`` and ``make signoff-releases``.
+- ``flat_annotation.rst``: flat timing's drivers without parasitics on
+  release 2.0, counted by kind, and the check that fails where one reaches a
+  timed endpoint, seen to fail on a SPEF without one timed net.
+- ``engine_power.rst``: the project's own power figure on a workload with
+  the crank turning at 6,000 rpm, beside sign-off's, for releases 2.0 and
+  3.0.
+- ``v3.rst`` (runs 27 onwards): release 3.0, the 120 MHz grade: release
+  2.0's paths at 8.333 ns by group, the first build, the feedthrough
+  budgets, the outline derived again, the RTL changes, the host pins and
+  the clean sign-off run.

@@ -84,3 +84,16 @@ run,commit,level,stage,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 26,8037402,timing_unit_eco2,final,13386,+0.091,0.000,+0.049,n/a,0,282425.9,ECO 2; SIGNOFF PASS
 26,8037402,timing_unit_eco3,final,13386,+0.090,0.000,+0.049,n/a,0,282425.9,ECO 3; SIGNOFF PASS; spare distance listed open
 26,8037402,flat,final,,+0.089,0.000,+0.051,,,,flat with release 1.3's top and release 1.2's partition with antenna diodes; exit 0 in 72 minutes
+27,8037402,flat,final,,-1.577,-2830.950,,,,,release 2.0's routed layout timed flat at 8.333 ns; 4296 endpoints below 0
+28,1048c4e,compare_partition_v3,final,19920,-0.033,-0.927,+0.091,n/a,0,241387.8,release 3.0 first build with release 2.0's RTL at 8.333 ns; utilization 61.2% over the band; 760 hold buffers
+28,1048c4e,timing_unit_v3,final,12267,-0.306,-1.641,+0.091,n/a,0,284867.0,release 3.0 first build
+28,1048c4e,flat,final,,-0.260,-5.944,+0.091,,,,76 endpoints below 0; partition power 13.675 mW
+29,before 78c62c2,compare_partition_v3,final,19834,-0.002,-0.002,+0.092,n/a,0,242208.5,feedthrough minimum delays; 141 hold buffers; utilization 61.4%
+29,before 78c62c2,timing_unit_v3,final,12267,-0.148,-0.839,+0.106,n/a,0,274952.5,partition reset driver; clock gates at the centre of their loads
+29,before 78c62c2,flat,final,,-0.226,-1.700,+0.092,,,,host_rsp_ready into the event queue counts only
+30,78c62c2,compare_partition_v3,final,19834,+0.002,0.000,+0.091,n/a,0,244499.5,outline derived again; utilization 60.1%
+30,78c62c2,timing_unit_v3,final,12267,+0.029,0.000,+0.096,n/a,0,270545.7,die 4053.98 x 1607.52 um
+30,78c62c2,flat,final,,+0.029,0.000,+0.091,,,,skew 0.537 ns at ss
+31,b5de83a,compare_partition_v3,final,20017,+0.077,0.000,+0.102,n/a,0,238717.7,release 3.0 RTL; utilization 58.2%
+31,b5de83a,timing_unit_v3,final,12497,+0.038,0.000,+0.092,n/a,0,278052.9,host output registers and late host inputs beside their pins
+31,b5de83a,flat,final,,+0.038,0.000,+0.092,,,,skew 0.661 ns at ss; insertion 6.272 ns
