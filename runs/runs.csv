@@ -85,7 +85,7 @@ run,commit,level,stage,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 26,8037402,timing_unit_eco3,final,13386,+0.090,0.000,+0.049,n/a,0,282425.9,ECO 3; SIGNOFF PASS; spare distance listed open
 26,8037402,flat,final,,+0.089,0.000,+0.051,,,,flat with release 1.3's top and release 1.2's partition with antenna diodes; exit 0 in 72 minutes
 27,8037402,flat,final,,-1.577,-2830.950,,,,,release 2.0's routed layout timed flat at 8.333 ns; 4296 endpoints below 0
-28,1048c4e,compare_partition_v3,final,19920,-0.033,-0.927,+0.091,n/a,0,241387.8,release 3.0 first build with release 2.0's RTL at 8.333 ns; utilization 61.2% over the band; 760 hold buffers
+28,1048c4e,compare_partition_v3,final,19920,-0.033,-0.927,+0.043,n/a,0,241387.8,release 3.0 first build with release 2.0's RTL at 8.333 ns; utilization 61.2% over the band; 760 hold buffers
 28,1048c4e,timing_unit_v3,final,12267,-0.306,-1.641,+0.091,n/a,0,284867.0,release 3.0 first build
 28,1048c4e,flat,final,,-0.260,-5.944,+0.091,,,,76 endpoints below 0; partition power 13.675 mW
 29,before 78c62c2,compare_partition_v3,final,19834,-0.002,-0.002,+0.092,n/a,0,242208.5,feedthrough minimum delays; 141 hold buffers; utilization 61.4%
