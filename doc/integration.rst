@@ -473,8 +473,36 @@ Static IR drop, top                0.58%        0.37%
 Partition input minimum delay      0.25 ns      0.20 ns
 =================================  ===========  ===========
 
-10 Open Items
-============
+10 Release 3.0
+==============
+
+Release 3.0 is the 120 MHz grade of release 2.0. Its function is release
+2.0's cycle for cycle at every port, and only the cycle is shorter: 8.333 ns
+in func, with shift at 40 ns as before (Timing Unit Interface Specification,
+section 13, gives every figure counted in cycles for both grades). Release
+2.0 stays the 100 MHz part. ``make handoff-v3`` writes both levels' views
+into build/handoff_v3/LEVEL/ under the file names of section 1, with
+``LEVEL_spares.csv``.
+
+The host streams keep their input and output delays of 4.5 ns and the
+channels their output delay of 3.5 ns, so a chip times the block's ports
+as before, against a shorter period. Each host output leaves a register
+placed beside its pin. The partition's budgets at 8.333 ns are in the
+Partition Budgets and Bus Plan, section 2.7, and concern only the block's
+own levels.
+
+The outline is new, because release 3.0's partition outgrew release 2.0's
+at 8.333 ns (Timing Unit Specification, section 16.4). The die is
+4065.48 x 1610.24 um (6.546 mm2, aspect 2.52) against release 2.0's
+4032.36 x 1599.36 um, and the partition's 285.20 x 1506.88 um against
+276.46 x 1496.00 um. Every pin keeps its edge, its layer and its order, but
+its place along the edge moves with the outline, the SRAMs keep their
+columns and rows, and the power grid is laid out again by the same rules.
+A chip's floorplan must take the new outline and pin places from release
+3.0's LEF.
+
+11 Open Items
+=============
 
 Nothing of releases 1.0, 1.1 and 1.2 is open. Run 14 passed the sign-off
 command at both levels of release 1.0 and every measurement of the
