@@ -99,8 +99,9 @@ make ci THREADS=8
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the flow at full size through fill with its slack, floorplan and
 early constraint checks, equivalence with the RTL and the project's own
-measurements. Each ECO and release 2.0 get the checks that the Release Notes
-list for them. The main targets are listed below.
+measurements. Each ECO and releases 2.0 and 3.0 get the checks that the
+Release Notes list for them, and release 2.0's layouts are built only by its
+own sign-off target. The main targets are listed below.
 
 | Target | What it builds or runs |
 |---|---|
@@ -110,10 +111,14 @@ list for them. The main targets are listed below.
 | `make measure`, `spare-report` | flat timing, clock insertion and skew, hold buffers, utilization, budgets and bus plan, gate-level latency, four-state reset check, the top's Liberty view against flat timing (`make liberty-check`), hold at every partition input, flat at each copy and for the partition alone (`make input-hold`); the distance from every register to its nearest complete spare group, with the used spares marked |
 | `make v2`, `v2-check-release`, `measure-v2`, `v2-mutants`, `v2-base-change`, `doc-picture-v2` | release 2.0's patched sources in build/v2/source and both levels in build/v2, the comparison with release 1.3's outline, pins, macros and grid, the project's measurements, equivalence, spare report and scan simulation on it, the mutants of its gate and lane enables, the base change runs on its RTL and routed netlists, and the README picture |
 | `make handoff-v2` | release 2.0's hand-off views and spare lists of both levels in build/handoff_v2 |
-| `make signoff` | release 2.0 from clean to GDS, with release 1.3's layouts beside it for the comparison, the sign-off command on its partition and then on its top beside its measurements, mutants and base change runs; the runs compare their figures with runs/signoff.csv |
+| `make v3`, `v3-check-release`, `measure-v3`, `v3-mutants`, `v3-rtl-equiv`, `v3-base-change`, `v3-paths`, `doc-picture-v3` | release 3.0's patched sources in build/v3/source and both levels in build/v3, the comparison with release 2.0's outline, pins, macros and grid, the project's measurements on it, the mutants of its gate and lane enables, the equivalence of its RTL with release 2.0's, the base change runs, the path table by group, and the README picture |
+| `make handoff-v3` | release 3.0's hand-off views and spare lists of both levels in build/handoff_v3 |
+| `make engine-power ENGINE_RELEASE=build/v3` | the project's own power figure of a release on a workload with the crank turning at 6,000 rpm |
+| `make signoff` | release 3.0 from clean to GDS, with release 2.0's layouts beside it for the comparison, the sign-off command on its partition and then on its top beside its measurements, mutants and base change runs; the runs compare their figures with runs/signoff.csv, and a release's first run records them (`V3_SIGNOFF_FLAGS=--record`) |
+| `make signoff-v2` | release 2.0 from clean to GDS, with release 1.3's layouts beside it, signed off as `make signoff` signs off release 3.0 |
 | `make signoff-releases` | every level of releases 1.0 to 1.3 from clean to GDS, the sign-off command on both partitions side by side and then on the four tops beside the measurements of releases 1.2 and 1.3, ECO 3's mutants and the earlier releases' checks |
-| `make signoff-record` | the sign-off command on release 2.0's configurations, one after the other, renewing their figures in runs/signoff.csv |
-| `make v3-source`, `v3`, `v3-TARGET` | release 3.0's patched sources in build/v3/source, both levels in build/v3, and any target of the copy's own make there |
+| `make signoff-record` | the sign-off command on release 3.0's configurations, one after the other, renewing their figures in runs/signoff.csv |
+| `make v3-TARGET` | any target of release 3.0's copy's own make, on build/v3 |
 | `make model` | the refill protocol models, outside CI |
 | `make bus-plan`, `feeds`, `doc-picture` | the generated figures of the budget document, the partition's supply feeds, the README picture |
 
