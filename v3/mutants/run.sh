@@ -1,7 +1,7 @@
 #!/bin/sh
 # -----------------------------------------------------------------------------
 # run.sh
-# Release 3.0 enable mutants against four testbenches
+# Release 3.0 enable mutants against five testbenches
 # -----------------------------------------------------------------------------
 #
 # v3/mutants/run.sh [MUTANT.patch ...]
@@ -9,8 +9,9 @@
 # in v3/mutants with the name of one in v2/mutants makes the same fault on
 # release 3.0's text and takes its place. Each is applied to its own copy of
 # build/v3/source. MUTANT_JOBS copies run at once (THREADS when unset, else
-# 4). MUTANT_SIM_COMMAND, MAIN_MUTANT_SIM_COMMAND, BASE_CHANGE_SIM_COMMAND and
-# BANK_COLLISION_SIM_COMMAND come from tools/tools.mk.
+# 4). MUTANT_SIM_COMMAND, MAIN_MUTANT_SIM_COMMAND, BASE_CHANGE_SIM_COMMAND,
+# BANK_COLLISION_SIM_COMMAND and DROP_CLEAR_SIM_COMMAND come from
+# tools/tools.mk.
 
 set -eu
 
@@ -27,6 +28,7 @@ jobs=${MUTANT_JOBS:-${THREADS:-4}}
 : "${MAIN_MUTANT_SIM_COMMAND:?is set by tools/tools.mk}"
 : "${BASE_CHANGE_SIM_COMMAND:?is set by tools/tools.mk}"
 : "${BANK_COLLISION_SIM_COMMAND:?is set by tools/tools.mk}"
+: "${DROP_CLEAR_SIM_COMMAND:?is set by tools/tools.mk}"
 
 # -----------------------------------------------------------------------------
 # Runs of each mutant
@@ -34,10 +36,10 @@ jobs=${MUTANT_JOBS:-${THREADS:-4}}
 
 # Runs that should catch the mutant, fastest first. A run is main:NAME for the
 # top-level testbench, corner:NAME for the corner testbench,
-# change:NAME[:PLUSARGS] for the base change testbench and bank:NAME for the
-# bank collision testbench. Carries into bytes 2 and 3 come after 65,536 and
-# 16,777,216 counts, so the lanes of those bytes take the carry run, in its
-# short form where byte 2 is enough.
+# change:NAME[:PLUSARGS] for the base change testbench, bank:NAME for the bank
+# collision testbench and drops:NAME for the drop clear testbench. Carries
+# into bytes 2 and 3 come after 65,536 and 16,777,216 counts, so the lanes of
+# those bytes take the carry run, in its short form where byte 2 is enough.
 short_carry=change:time_carry:+last_carry_byte=2
 
 runs_of() {
@@ -88,6 +90,8 @@ runs_of() {
         output_response_dropped)              echo corner:sync_lost ;;
         output_stall_dropped)                 echo main:random1 ;;
         output_valid_dropped)                 echo corner:sync_lost ;;
+        partition_clear_increment_dropped)    echo drops:drop_clear ;;
+        partition_drops_clear_dropped)        echo main:basic ;;
         partition_read_dropped)               echo main:starve main:reset ;;
         payload_*_dropped)                    echo corner:host_write ;;
         period_disable_dropped)               echo change:period_disable ;;
@@ -189,6 +193,16 @@ bank_file_list() {
     echo "$1/tests/bank_collision_tb.sv"
 }
 
+drops_file_list() {
+    echo "-v $cells/primitives.v"
+    echo "-v $cells/sky130_fd_sc_hd.v"
+    echo "-v $sram"
+    echo "+define+FUNCTIONAL"
+    echo "+define+UNIT_DELAY="
+    grep -o '"[^"]*rtl/[a-z_0-9]*\.sv"' "$1/design.json" | tr -d '"' | sed "s,.*rtl/,$1/rtl/,"
+    echo "$1/tests/drop_clear_tb.sv"
+}
+
 log_of() {
     echo "$1/$(echo "$2" | tr ':+=' '___').log"
 }
@@ -210,6 +224,9 @@ run_one() {
             ;;
         bank:*)
             $BANK_COLLISION_SIM_COMMAND -f "$1/bank.f" $plusargs > "$log" 2>&1 || status=$?
+            ;;
+        drops:*)
+            $DROP_CLEAR_SIM_COMMAND -f "$1/drops.f" $plusargs > "$log" 2>&1 || status=$?
             ;;
         *)
             $MUTANT_SIM_COMMAND -f "$1/corner.f" $plusargs > "$log" 2>&1 || status=$?
@@ -258,6 +275,7 @@ write_file_lists() {
     corner_file_list "$1" > "$1/corner.f"
     change_file_list "$1" > "$1/change.f"
     bank_file_list "$1" > "$1/bank.f"
+    drops_file_list "$1" > "$1/drops.f"
 }
 
 # -----------------------------------------------------------------------------
