@@ -262,20 +262,20 @@ like a registered one, so it has a minimum delay of its own, and its output
 owes the next copy what that copy's input assumes. The lowest figures over
 P1 to P3 are listed below, with P0's for comparison.
 
-====================  ================  ==========  =====================
-Input                 Corner            P1 to P3    P0
-====================  ================  ==========  =====================
-``base_in``           ``ff_n40C_1v95``  0.292 ns    0.226 ns
-``return_in`` slot 0  ``ff_n40C_1v95``  0.369 ns    0.223 ns
-``return_in`` slot 1  ``ff_n40C_1v95``  0.498 ns    0.255 ns
-``return_in`` slot 2  ``ff_n40C_1v95``  0.742 ns    0.498 ns
-``event_in`` slot 0   ``ff_n40C_1v95``  0.521 ns    0.393 ns
-``event_in`` slot 1   ``ff_n40C_1v95``  0.770 ns    0.523 ns
-``request_in`` slot 0 ``ff_n40C_1v95``  0.976 ns    0.541 ns
-``request_in`` slot 1 ``ff_n40C_1v95``  1.092 ns    0.997 ns
-``base_in``           ``ss_100C_1v60``  0.768 ns    0.694 ns
-``return_in`` slot 0  ``ss_100C_1v60``  1.154 ns    0.671 ns
-====================  ================  ==========  =====================
+========================  ==================  ==========  ==========
+Input                     Corner              P1 to P3    P0
+========================  ==================  ==========  ==========
+``base_in``               ``ff_n40C_1v95``    0.292 ns    0.226 ns
+``return_in`` slot 0      ``ff_n40C_1v95``    0.369 ns    0.223 ns
+``return_in`` slot 1      ``ff_n40C_1v95``    0.498 ns    0.255 ns
+``return_in`` slot 2      ``ff_n40C_1v95``    0.742 ns    0.498 ns
+``event_in`` slot 0       ``ff_n40C_1v95``    0.521 ns    0.393 ns
+``event_in`` slot 1       ``ff_n40C_1v95``    0.770 ns    0.523 ns
+``request_in`` slot 0     ``ff_n40C_1v95``    0.976 ns    0.541 ns
+``request_in`` slot 1     ``ff_n40C_1v95``    1.092 ns    0.997 ns
+``base_in``               ``ss_100C_1v60``    0.768 ns    0.694 ns
+``return_in`` slot 0      ``ss_100C_1v60``    1.154 ns    0.671 ns
+========================  ==================  ==========  ==========
 
 The fast corner gives the lower figures. The budgets take them rounded down,
 and step each feedthrough by one more or one less crossing so that a
@@ -294,6 +294,12 @@ OCV between the two ends of its reference clock, less 0.15 or 0.20 ns, which
 its own buffers give. P0's inputs come from the top's registers, and the
 top's hold repair gives each of them the delay that it lacks against the
 partition's timing view, as in release 2.0.
+
+Release 3.0's partition has an outline of its own (Timing Unit
+Specification, section 16.4), so its pins lie at other y-coordinates. Its
+bus plan rows, outline, channel pin rule and control pin table are written
+by the same script into release 3.0's copy of this document
+(``make v3-bus-plan``), against which its budget check runs.
 
 3 Bus Plan
 ==========
