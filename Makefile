@@ -1713,13 +1713,14 @@ v3-paths: v3-source
 # Release 3.0 checks
 # -----------------------------------------------------------------------------
 
-# Outline, pins, pin order, macros, supply wiring and abstracts of both levels
-# against release 2.0's
+# Both levels against release 2.0's. The outline was derived again, so its
+# size, the places and the supply wiring are reported, and the pins, their
+# order along each edge and the macros are checked.
 V3_RELEASE_CHECKS := $(V3)/release/compare_partition.txt $(V3)/release/timing_unit.txt
 
 $(V3)/release/%.txt: scripts/compare_release.py FORCE
 	@mkdir -p $(@D)
-	python3 scripts/compare_release.py --summary $@ \
+	python3 scripts/compare_release.py --new-outline --summary $@ \
 	  --def $(V3)/$*/final/final.def --reference-def $(V2)/$*/final/final.def \
 	  --lef $(V3)/$*/abstract/$*.lef --reference-lef $(V2)/$*/abstract/$*.lef
 

@@ -7,12 +7,20 @@
 
 compare_release.py --def NEW.def --reference-def OLD.def
                    [--lef NEW.lef --reference-lef OLD.lef] [--summary FILE]
+                   [--new-outline]
 
 From the DEFs: the die area, every pin (layer, shape, place, orientation),
 the pin order along each edge, every macro (master, place, orientation) and
 the supply wiring (every routed shape of the special nets). From the LEFs:
 the size and every pin's port shapes. Prints a PASS or FAIL line for each
 and exits 1 on any FAIL or on a section that cannot be read.
+
+With --new-outline, a release whose outline was derived again, the die,
+the places of pins and macros, the supply wiring and the abstract's size
+and shapes are reported as NOTE lines of what differs, and the checks are
+what must still hold: the same pins, each on its layer with its shape's
+size, the same order of the signal pins along every edge, and the same
+macros with their masters and orientations.
 """
 
 import argparse
@@ -153,9 +161,23 @@ def lef_macro(path):
 
 results = []
 
+SUPPLY_PINS = {"VPWR", "VGND"}
+
 
 def result(passed, name, figure):
     results.append(f"{'PASS' if passed else 'FAIL'}  {name:<14} {figure}")
+
+
+def note(name, figure):
+    results.append(f"NOTE  {name:<14} {figure}")
+
+
+def shape_size(layers):
+    """A pin's layers and shape sizes, without its place."""
+    sizes = []
+    for layer, x0, y0, x1, y1 in re.findall(r"(\S+) \( ([-\d]+) ([-\d]+) \) \( ([-\d]+) ([-\d]+) \)", layers):
+        sizes.append((layer, int(x1) - int(x0), int(y1) - int(y0)))
+    return sorted(sizes)
 
 
 def differences(new, old):
@@ -165,19 +187,35 @@ def differences(new, old):
     return changed
 
 
-def compare_defs(new_path, old_path):
+def compare_defs(new_path, old_path, new_outline):
     new_die, new = def_sections(new_path)
     old_die, old = def_sections(old_path)
-    result(new_die == old_die, "outline", f"die {new_die}" + ("" if new_die == old_die else f", release {old_die}"))
+    if new_outline:
+        note("outline", f"die {new_die}, release {old_die}")
+    else:
+        result(new_die == old_die, "outline", f"die {new_die}" + ("" if new_die == old_die else f", release {old_die}"))
 
     new_pins = def_pins(new["PINS"])
     old_pins = def_pins(old["PINS"])
     changed = differences(new_pins, old_pins)
-    result(not changed, "pins", f"{len(new_pins)} pins, {len(old_pins)} in the release, {len(changed)} differ"
-           + (f", first {', '.join(changed[:3])}" if changed else ""))
+    if new_outline:
+        # Supply pins are straps whose length and place follow the outline.
+        signal = lambda name: name not in SUPPLY_PINS
+        kinds = differences({name: shape_size(pin[0]) + [pin[1][2]] for name, pin in new_pins.items() if signal(name)},
+                            {name: shape_size(pin[0]) + [pin[1][2]] for name, pin in old_pins.items() if signal(name)})
+        kinds += sorted(set(new_pins) ^ set(old_pins))
+        result(not kinds, "pins", f"{len(new_pins)} pins, {len(old_pins)} in the release, {len(kinds)} differ in name, "
+               f"layer, shape size or orientation" + (f", first {', '.join(kinds[:3])}" if kinds else ""))
+        note("pin places", f"{len(changed)} of {len(new_pins)} pins at another place")
+    else:
+        result(not changed, "pins", f"{len(new_pins)} pins, {len(old_pins)} in the release, {len(changed)} differ"
+               + (f", first {', '.join(changed[:3])}" if changed else ""))
 
     new_order = pin_order(new_pins, new_die)
     old_order = pin_order(old_pins, old_die)
+    if new_outline:
+        new_order = {edge: [name for name in names if name not in SUPPLY_PINS] for edge, names in new_order.items()}
+        old_order = {edge: [name for name in names if name not in SUPPLY_PINS] for edge, names in old_order.items()}
     edges = [edge for edge in new_order if new_order[edge] != old_order[edge]]
     counts = ", ".join(f"{edge} {len(names)}" for edge, names in new_order.items())
     result(not edges, "pin order", counts + (f", differs on {', '.join(edges)}" if edges else ", same on every edge"))
@@ -187,8 +225,15 @@ def compare_defs(new_path, old_path):
     new_macros = def_macros(new["COMPONENTS"], masters)
     old_macros = def_macros(old["COMPONENTS"], masters)
     changed = differences(new_macros, old_macros)
-    result(not changed, "macros", f"{len(new_macros)} macros, {len(changed)} differ"
-           + (f", first {', '.join(changed[:3])}" if changed else ""))
+    if new_outline:
+        kinds = differences({name: (macro[0], macro[3]) for name, macro in new_macros.items()},
+                            {name: (macro[0], macro[3]) for name, macro in old_macros.items()})
+        result(not kinds, "macros", f"{len(new_macros)} macros, {len(kinds)} differ in master or orientation"
+               + (f", first {', '.join(kinds[:3])}" if kinds else ""))
+        note("macro places", f"{len(changed)} of {len(new_macros)} macros at another place")
+    else:
+        result(not changed, "macros", f"{len(new_macros)} macros, {len(changed)} differ"
+               + (f", first {', '.join(changed[:3])}" if changed else ""))
 
     new_wiring = supply_wiring(new["SPECIALNETS"])
     old_wiring = supply_wiring(old["SPECIALNETS"])
@@ -201,14 +246,24 @@ def compare_defs(new_path, old_path):
         missing = sum((reference - shapes).values())
         same = same and not extra and not missing
         figures.append(f"{net} {sum(shapes.values())} shapes, {extra} new, {missing} gone")
-    result(same, "power grid", "; ".join(figures))
+    if new_outline:
+        note("power grid", "; ".join(figures))
+    else:
+        result(same, "power grid", "; ".join(figures))
 
 
-def compare_lefs(new_path, old_path):
+def compare_lefs(new_path, old_path, new_outline):
     new_size, new_pins = lef_macro(new_path)
     old_size, old_pins = lef_macro(old_path)
-    result(new_size == old_size, "abstract size", new_size + ("" if new_size == old_size else f", release {old_size}"))
     changed = differences(new_pins, old_pins)
+    if new_outline:
+        note("abstract size", f"{new_size}, release {old_size}")
+        missing = sorted(set(new_pins) ^ set(old_pins))
+        result(not missing, "abstract pins", f"{len(new_pins)} pins, {len(missing)} not in both"
+               + (f", first {', '.join(missing[:3])}" if missing else ""))
+        note("abstract shapes", f"{len(changed)} of {len(new_pins)} pins with other shapes or places")
+        return
+    result(new_size == old_size, "abstract size", new_size + ("" if new_size == old_size else f", release {old_size}"))
     result(not changed, "abstract pins", f"{len(new_pins)} pins, {len(changed)} differ"
            + (f", first {', '.join(changed[:3])}" if changed else ""))
 
@@ -220,12 +275,13 @@ def main():
     parser.add_argument("--lef")
     parser.add_argument("--reference-lef")
     parser.add_argument("--summary")
+    parser.add_argument("--new-outline", action="store_true")
     arguments = parser.parse_args()
 
     try:
-        compare_defs(arguments.new_def, arguments.reference_def)
+        compare_defs(arguments.new_def, arguments.reference_def, arguments.new_outline)
         if arguments.lef or arguments.reference_lef:
-            compare_lefs(arguments.lef, arguments.reference_lef)
+            compare_lefs(arguments.lef, arguments.reference_lef, arguments.new_outline)
     except (OSError, ValueError, TypeError, IndexError) as error:
         result(False, "inputs", str(error))
 
