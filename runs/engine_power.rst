@@ -190,11 +190,34 @@ read against release 3.0's partition constraints gave::
 
     FAIL  clock                 10.000 ns in the run, 8.333 ns in the SDC, window 2000.000 us
 
+Run 32's routed netlists of release 3.0 (``make engine-power
+ENGINE_RELEASE=`` run 32's build/v3, commit 729356e's layouts) gave the
+figures below, beside the same method on sign-off's workload run at
+8.333 ns. The routed run passed its 286 checks in 692 s, and the wrong wheel
+failed as it must.
+
+==========================================  ==========  ==============
+Figure, mW                                  Workload    Engine, 6,000
+                                                        rpm
+==========================================  ==========  ==============
+Partition, copy 0                           13.346      10.691
+Partition copies 1 to 3                     12.605,     9.944, 9.154,
+                                            11.812,     8.398
+                                            11.045
+Top's own cells                             24.915      11.937
+SRAM views                                  7.886       0.077
+SRAM estimate (8 x 7.2 mW)                  57.600      57.600
+Top, each copy at its own figure            139.210     107.801
+Top, every copy at copy 0's figure          143.786     112.378
+==========================================  ==========  ==============
+
+With the crank turning, release 3.0's partition takes 10.69 mW against
+release 2.0's 9.45 mW, 1.13 times as much for 1.2 times the clock, and the
+top 112.38 mW against 94.68 mW (every copy at copy 0's figure).
+
 6 Not Run
 =========
 
-- Release 3.0's routed netlists were not built here, so it has no figure
-  yet. Its routed run holds 370,000 cycles and should take about 11 minutes.
 - A whole engine cycle (2.1 million cycles at 10 ns) would take about an
   hour on both netlists with the activity written, so the window is
   12 teeth. Its figure is the average over that window, not over an engine
