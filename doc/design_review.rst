@@ -34,7 +34,7 @@ eight faults shown, seven were fixed in the plan and one was set aside with
 its reason (U1 to U8). Release 3.0, the 120 MHz grade, went to one reviewer
 who had only the requirements, the release 3.0 plan and the grade's limits,
 and the plan was fixed for the seven faults shown (V1 to V7). The runs that
-cover them are those of release 3.0's run record (runs 27 to 31).
+cover them are those of release 3.0's run record (runs 27 to 32).
 
 2 Faults
 ========
@@ -474,7 +474,7 @@ argument.
        with the crossbar's registers where they now are.
      - flat timing at ss of the ``addr1`` pins, the SRAM to crossbar and
        SRAM to ``descriptor_read_data`` paths and the P3 return inputs,
-       beside the SRAM clock arrivals (runs 27, 28 and 31)
+       beside the SRAM clock arrivals (runs 27, 28 and 32)
    * - V2
      - Power scales with the clock, so release 2.0's 11.80 and 120.65 mW
        become about 14.2 and 145 mW at 120 MHz before any change, and the
@@ -487,7 +487,7 @@ argument.
        two superset gates add edges only in stall cycles and in writes held
        behind a refill read.
      - sign-off power at 8.333 ns at both levels, the power table by unit
-       and kind and IR drop (runs 28 and 31), and the engine run with a
+       and kind and IR drop (runs 28 and 32), and the engine run with a
        turning crank
    * - V3
      - A host output has 8.333 - 4.5 - 0.3 = 3.533 ns inside the block, and
@@ -499,7 +499,7 @@ argument.
        the flow places each host output register beside its pin.
      - flat timing at ss of ``host_rsp_*``, ``host_cmd_ready`` and
        ``channel_out``, each arrival split into clock, clock to output,
-       logic and wire (``make v3-paths``, runs 27 and 31), and sign-off's
+       logic and wire (``make v3-paths``, runs 27 and 32), and sign-off's
        port registers
    * - V4
      - The plan's fallback for an oversized outline is a smaller
@@ -510,7 +510,7 @@ argument.
        and an outline that the cells outgrow is derived again by the
        specification's rules.
      - the floorplan check on the first build (61.2%, run 28) and on the
-       derived outline (runs 30 and 31)
+       derived outline (runs 30 to 32)
    * - V5
      - The feedthroughs already run on met3, the only horizontal signal
        layer above met1 in a partition, so a change of layer cannot recover
@@ -523,7 +523,7 @@ argument.
        that its first build had given them (Partition Budgets and Bus Plan,
        section 2.7).
      - flat timing of the P3 request and event endpoints and the bus plan
-       check (runs 28 to 31)
+       check (runs 28 to 32)
    * - V6
      - 8.6 ns is not a 32-bit chain of full adders at 0.8 to 1.05 ns each,
        so the plan's description would mislead the estimate of a faster
