@@ -501,6 +501,28 @@ columns and rows, and the power grid is laid out again by the same rules.
 A chip's floorplan must take the new outline and pin places from release
 3.0's LEF.
 
+The figures that a chip sees change as listed below (release 2.0 from run
+25, release 3.0 from run 32; the top's power at 8.333 ns is the project's
+own computation of sign-off's workload on run 32's netlists).
+
+=================================  ===========  ===========
+Figure                             Release 2.0  Release 3.0
+=================================  ===========  ===========
+Clock, ``func``                    10 ns        8.333 ns
+Power, workload run, typical       120.65 mW    143.79 mW
+Power of one partition             11.80 mW     13.34 mW
+Setup, slow corner, ``func``       +0.090 ns    +0.038 ns
+Hold, fast corner                  +0.101 ns    +0.092 ns
+Insertion delay, slow corner       6.693 ns     6.272 ns
+Skew, slow corner                  0.610 ns     0.661 ns
+Static IR drop, top                0.37%        0.45%
+Die                                6.449 mm2    6.546 mm2
+=================================  ===========  ===========
+
+Release 3.0's top Liberty views agree with flat timing within the
+tolerances of section 1.1 at all three corners (run 32: setup -0.027,
+-0.017 and -0.008 ns, hold -0.017, -0.009 and -0.005 ns at ss, tt and ff).
+
 11 Open Items
 =============
 
@@ -523,3 +545,6 @@ of one (worst 147.1 um at the top, run 25). Release 2.0's top Liberty views
 agree with flat timing within the tolerances of section 1.1 at all three
 corners (run 25). The SRAM has a typical timing view only, so every figure
 on a path through an SRAM is an estimate, with a 10% derate on the macro.
+Release 3.0 is not signed off yet: its partition passed the sign-off
+command in run 32, and its top's run had passed every check that had
+finished, with the mutant check still running, when this was written.

@@ -704,15 +704,17 @@ Sign-off                             ``compare_partition_v2`` and
 6 Release 3.0: 120 MHz Grade
 ============================
 
-Release 3.0 is being built and has not been signed off. It is a 120 MHz
-grade of release 2.0's exact function, cycle for cycle at every port, with
-the ``func`` clock at 8.333 ns and the ``shift`` clock at 40 ns as before.
-Its sources are release 2.0's, with the patches in v3/ applied after those
-of v2/ to a copy in build/v3/source (``make v3-source``), whose own make
-builds both levels in build/v3 (``make v3``, or ``make v3-TARGET`` for one
-target). The sign-off configurations ``compare_partition_v3`` and
-``timing_unit_v3`` read the grade's limits and keep release 2.0's power
-goals.
+6.1 Change
+----------
+
+Release 3.0 is the 120 MHz grade of release 2.0: the same function cycle
+for cycle at every port, with the ``func`` clock at 8.333 ns and the
+``shift`` clock at 40 ns as before. Release 2.0 stays the 100 MHz part. Its
+sources are release 2.0's with the patches in v3/ applied after those of v2/
+to a copy in build/v3/source (``make v3-source``), whose own make builds
+both levels in build/v3 (``make v3``). The sign-off configurations
+``compare_partition_v3`` and ``timing_unit_v3`` read the grade's limits and
+keep release 2.0's power goals.
 
 The grade's limits that differ from release 2.0's, and the shift clock that
 stays, are listed below.
@@ -728,5 +730,102 @@ Power of each SRAM, estimate       6.0 mW          7.2 mW
 =================================  ==============  ==============
 
 The host and channel delays stay at 4.5 and 3.5 ns in ``func``, because the
-bus bridge and the pin mux set them in ns whatever the clock. No figure of
-release 3.0 has been measured yet.
+bus bridge and the pin mux set them in ns whatever the clock. What changed:
+
+- Synthesis and every repair work at 8.333 ns.
+- RTL: the compare cells' time compare on the sign alone and their
+  half-turn tests on the high bits, the partition registers' read data and
+  the event word ORed in parallel, the round-robin arbiters' two searches
+  side by side, the host interface's output gate and the bank host gates
+  on superset enables with exact loads, and the event queues' counts
+  formed ahead of the pop. No register is added, removed or moved (Timing
+  Unit Specification, section 16.3).
+- Budgets: minimum delays of every bus input and feedthrough derived again,
+  which took the feedthroughs' hold buffers away (Partition Budgets and Bus
+  Plan, section 2.7).
+- Layout: the outline derived again (die 4065.48 x 1610.24 um, partition
+  285.20 x 1506.88 um), the partitions' ``rst_n`` on a driver of its own,
+  clock gates at the centre of their loads, the host output registers and
+  the cells behind ``host_rsp_ready`` and ``host_cmd_valid`` beside their
+  pins, and the eco stage repairing capacitance and slew on the extracted
+  wires.
+
+6.2 Sign-Off
+------------
+
+Release 3.0 is not signed off yet. Run 32, ``make signoff
+V3_SIGNOFF_FLAGS=--record`` from a clean checkout of 729356e, built release
+3.0 and release 2.0's layouts and gave SIGNOFF PASS for
+``compare_partition_v3`` (28 checks), recording its figures in
+runs/signoff.csv. On ``timing_unit_v3`` every check that had finished passed
+(27 of them), with its mutant check still running when this was
+written, so the top's verdict, its recorded figures and ``signoff run
+--release`` on both configurations are open.
+
+Every measurement of the project's own passed on run 32's layouts: flat
+timing in both modes at both corners (+0.038 ns of setup at ss in
+``func``), insertion delay and skew, hold share, utilization, gate-level
+latency, the four-state reset check, the top's Liberty view at all three
+corners, hold at every partition input, spare distance, scan shift through
+all ten chains, equivalence of both final netlists with release 3.0's RTL,
+the mutants (116 in the run, 118 since: 104 caught and 14 equivalent) and
+the base change runs. Two passed only after corrections that run 32
+showed, run again on its layouts: the budget check reads release 3.0's own
+bus plan, and the comparison with release 2.0 reports what the new outline
+moves and checks the pins, their order and the macros. Release 3.0's RTL is
+proved equal to release 2.0's (``make v3-rtl-equiv``). A clean-clone run of
+the test command with an empty ``HOME`` at dbfa23b passed in 31.5 minutes.
+The record is Runs 27 Onwards: Release 3.0, the 120 MHz Grade.
+
+6.3 Figures
+-----------
+
+The figures of release 3.0 (run 32) are listed below against release
+2.0's (run 25).
+
+=================================  ================  ================
+Figure                             Release 2.0       Release 3.0
+=================================  ================  ================
+Clock, ``func``                    10 ns             8.333 ns
+Flat setup, ss, func / shift       +0.090 / +1.553   +0.038 / +1.091
+                                   ns                ns
+Flat hold, ff / ss                 +0.101 / +0.477   +0.092 / +0.483
+                                   ns                ns
+Partition setup / hold             +0.091 / +0.101   +0.236 / +0.102
+                                   ns                ns
+Top setup / hold                   +0.198 / +0.129   +0.038 / +0.092
+                                   ns                ns (flow)
+Insertion delay, ss / ff           6.693 / 2.460 ns  6.272 / 2.311 ns
+Skew, ss / ff                      0.610 / 0.210 ns  0.661 / 0.207 ns
+Hold buffers, partition / top      0.76% / 1.13%     0.11% / 0.36%
+Utilization, partition / top       60.9% / 54.4%     58.2% / 54.8%
+Die                                6.449 mm2         6.546 mm2
+Partition outline                  413,584 um2       429,762 um2
+Partition cells, synthesized       18,943            20,017
+Top cells, synthesized             12,123            12,497
+Partition cell area                233,424 um2       232,156 um2
+Partition wire length              1,475,556 um      1,328,246 um
+IR drop, partition / top           0.05% / 0.37%     0.07% / 0.45%
+Power, partition / top, workload   11.80 / 120.65    13.34 / 143.79
+                                   mW                mW (own)
+Power with the crank turning,      9.45 / 94.68 mW   10.69 / 112.38 mW
+partition / top (own figure)
+=================================  ================  ================
+
+6.4 Known Weaknesses
+--------------------
+
+- Flat setup has +0.038 ns at ss, and the flat skew 0.661 ns against the
+  0.7 ns limit, so a change of a cell at the top moves the margin.
+- The partition's global routing is marginal: release 2.0's RTL routed at
+  five of eight placement seeds, and one shared target adder failed at
+  every seed tried.
+- The only clock gates that share an enable, the two SRAM port gates of a
+  bank's low and high word, were not merged.
+- The top's superset gates add clock edges only in stall cycles and in
+  writes held behind a refill read, which neither workload run has.
+- Release 3.0's RTL is proved equal to release 2.0's with every clock gate
+  taken as the load enable of its registers and scan_en at 0; the gated
+  SRAM clocks are compared through their chip selects.
+- A 31-bit magnitude compare and the high-bit half-turn tests gained 0.1
+  to 0.2 ns at placement against a placement noise of about 0.1 ns.

@@ -97,3 +97,6 @@ run,commit,level,stage,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 31,b5de83a,compare_partition_v3,final,20017,+0.077,0.000,+0.102,n/a,0,238717.7,release 3.0 RTL; utilization 58.2%
 31,b5de83a,timing_unit_v3,final,12497,+0.038,0.000,+0.092,n/a,0,278052.9,host output registers and late host inputs beside their pins
 31,b5de83a,flat,final,,+0.038,0.000,+0.092,,,,skew 0.661 ns at ss; insertion 6.272 ns
+32,729356e,compare_partition_v3,final,20017,+0.236,0.000,+0.102,n/a,0,232156.4,make signoff from a clean checkout with --record; SIGNOFF PASS (28 checks); 13.34 mW
+32,729356e,timing_unit_v3,final,12497,+0.038,0.000,+0.092,n/a,0,278052.9,27 checks passed; mutant check still running when recorded; verdict open
+32,729356e,flat,final,,+0.038,0.000,+0.092,,,,every own measurement passed (budgets and release comparison after their corrections); skew 0.661 ns

@@ -41,6 +41,20 @@ compare_partition_v2,setup_slack_ns,0.090914
 compare_partition_v2,synth_cells,18943
 compare_partition_v2,timed_endpoints,16650
 compare_partition_v2,wire_length_um,1.47556e+06
+compare_partition_v3,bench_cycles,4296
+compare_partition_v3,bench_refill_rate,1
+compare_partition_v3,cell_area_um2,232156
+compare_partition_v3,core_area_um2,410143
+compare_partition_v3,die_area_um2,429762
+compare_partition_v3,excepted_endpoints,0
+compare_partition_v3,exceptions,1
+compare_partition_v3,hold_slack_ns,0.102053
+compare_partition_v3,period_ns,8.333
+compare_partition_v3,power_mw,13.3434
+compare_partition_v3,setup_slack_ns,0.23571
+compare_partition_v3,synth_cells,20017
+compare_partition_v3,timed_endpoints,16650
+compare_partition_v3,wire_length_um,1.32825e+06
 timing_unit,bench_cycles,4296
 timing_unit,bench_refill_rate,1
 timing_unit,cell_area_um2,212653

@@ -258,3 +258,208 @@ derived from the changed RTL: the partition's die is 285.20 x 1506.88 um
 event queue's count into the response word (+0.038 ns), from the SRAM read
 port into the crossbar slots (+0.101 ns) and from the header into
 ``host_cmd_ready`` (+0.101 ns).
+
+7 Sign-Off, Run 32
+==================
+
+Run 32 is ``make signoff V3_SIGNOFF_FLAGS=--record`` from a clean checkout
+of commit 729356e with build/ on an empty folder: both levels of release 3.0
+and of release 2.0 from clean to GDS, release 3.0's hand-off views, the
+sign-off command on release 3.0's partition and then on its top beside the
+project's measurements, the mutants and the base change runs. It is release
+3.0's first sign-off run, so it recorded the figures in runs/signoff.csv
+(``--record``), and later runs compare with them. The layouts are run 31's,
+stage for stage: the flow repeats exactly at the same thread counts.
+
+The sign-off command gave SIGNOFF PASS for ``compare_partition_v3`` (28
+checks) and for every check of ``timing_unit_v3`` that had finished (27,
+among them slack, electrical, clocks, power, IR drop, routing, DRC, LVS,
+equivalence, the bench and coverage); its mutant check, the last, was still
+running when this record was written, so the top's verdict and the records
+that it writes are open. The partition's figures are setup +0.236 ns and
+hold +0.102 ns across corners and modes, 13.343 mW on the workload run, IR
+drop 0.065%, 232,156 um2 of cells and 1,328,246 um of wire. The top's IR drop is 0.45% on VPWR and 0.43% on VGND
+(sign-off's IR logs); its power figure is written only at the run's end, and
+the project's own computation of sign-off's workload on run 32's netlists
+(``make engine-power``, the engine power record) gives 143.79 mW against
+the 165 mW goal.
+
+The project's measurements passed but two, which both compared release 3.0
+with release 2.0's plan rather than its own:
+
+- The budget check's bus plan held release 2.0's outline and pin places
+  (``FAIL outline 285.20 x 1506.88 um, plan 276.46 x 1496.00 um``, 928 bus
+  pins off). The bus plan script now writes release 3.0's figures into its
+  copy of the budget document (``v3/bus_plan.patch``), and the check passed
+  on run 32's layout: outline, 928 bus pins, 16 channel pins, 9 control
+  pins, stations and the budgets of both modes.
+- The release comparison failed on every place that the new outline moves.
+  With ``--new-outline`` it reports the outline, places, supply wiring and
+  abstract shapes and checks the rest, and on run 32's layouts it passed at
+  both levels: 955 and 160 pins with their layers and shape sizes, the
+  signal pins' order on every edge, and the 12 macros' masters and
+  orientations. Compared with the top's DEF, the partition fails it.
+
+The measurements that passed in the run are listed below.
+
+=============================  ==========================================
+Measurement                    Run 32
+=============================  ==========================================
+Flat setup, ss, func / shift   +0.038 / +1.091 ns, 0 endpoints below 0
+Flat setup, ff, func / shift   +2.375 / +3.033 ns
+Flat hold, ff / ss             +0.092 / +0.483 ns
+Drivers without parasitics     2,856, none on a timed path
+Insertion delay, ss / ff       6.272 / 2.311 ns
+Skew, ss / ff                  0.661 / 0.207 ns
+Hold buffers                   0.11% partition, 0.36% top
+Utilization                    58.2% partition, 54.8% top
+Floorplan checks               7 and 8 passed at the two levels
+Gate-level latency             6 cycles at all 56 compare registers,
+                               refill 7 cycles in every partition
+Four-state reset               0 of 400 samples with an unknown control
+                               output
+Liberty view against flat      ss -0.027 / -0.017 ns, tt -0.017 /
+                               -0.009 ns, ff -0.008 / -0.005 ns (setup /
+                               hold)
+Input hold                     every partition input, flat at each copy
+                               and alone
+Spare distance                 worst 141.2 um partition, 148.9 um top
+Scan shift                     2 and 10 chains, 9,430 cycles
+Equivalence                    both final netlists EQUIVALENT to release
+                               3.0's RTL
+Mutants                        116: 102 caught, 14 equivalent
+Base change runs               RTL and routed netlists
+=============================  ==========================================
+
+Release 3.0's RTL was proved equal to release 2.0's (``make v3-rtl-equiv``,
+Yosys, register by register with every clock gate taken as the load enable
+of its registers and scan_en at 0): 4,234 points in the partition and 5,192
+at the top, none open. The two mutants of the partition's drop count clear
+were added after run 32, and ``make v3-mutants`` on commit 0947819 gave
+118 mutants, 104 caught and 14 equivalent, none surviving, in 507 s with 2 jobs.
+
+The partition's feed points for the IR check, written again from run 32's
+routed top and partition (``scripts/partition_feeds.py``), are release
+2.0's, point for point, since the met5 straps cross the partition at the
+same offsets.
+
+8 Paths After
+=============
+
+Run 32's layouts, timed flat as in section 1 (``scripts/endpoint_report.tcl``
+with ``NEAR_SLACK`` at 0.6 ns), have no failing endpoint. The closest
+endpoint of each group is listed below, beside section 1's worst.
+
+=====================================================  ===========  ===========
+Group                                                  Run 27, ns   Run 32, ns
+=====================================================  ===========  ===========
+Host response word and ``host_rsp_data``               -1.413       +0.038
+SRAM read ports into the crossbar (in Other)           +0.09        +0.101
+Queue table fields, pending bits and selection         -1.468       +0.150
+Clock gate enables                                     -1.538       +0.175
+Host inputs                                            -0.801       +0.176
+SRAM refill pins from the refill pick                  -1.181       +0.227
+Event arbiter word and drop count                      -1.548       +0.236
+Compare cells' target and event data                   -1.577       +0.287
+Compare cells' phase, request, valid and chain         -1.503       +0.294
+Base pipeline window compares                          -1.427       +0.311
+Host port read data into ``descriptor_read_data``      -0.280       +0.423
+Partition channel output registers                     -1.260       +0.444
+Crossbar slots from the select register                -0.880       +0.444
+P3 feedthrough to the top                              -0.325       +0.508
+Reset recovery                                                      +0.530
+Request arbiter                                        -0.795       +0.543
+=====================================================  ===========  ===========
+
+The worst path, +0.038 ns, runs from an event queue's count through the
+event select into a response word register beside its west pin: 1.8 mm of
+wire back from the host interface. From the registers beside their pins
+the host outputs pass by 0.317 ns and more (``host_rsp_data[13]``), where
+release 2.0's layout at 8.333 ns failed 15 of them by up to 0.762 ns, and
+the channel outputs by 1.147 ns and more.
+
+9 Release 2.0 and Release 3.0
+=============================
+
+The figures of the two releases are listed below (release 2.0 from run 25,
+release 3.0 from run 32). Per-level slacks are sign-off's for the
+partition and the flow's final report for the top.
+
+======================================  ===================  ===================
+Figure                                  Release 2.0          Release 3.0
+======================================  ===================  ===================
+Clock, func                             10 ns                8.333 ns
+Flat setup, ss, func / shift            +0.090 / +1.553 ns   +0.038 / +1.091 ns
+Flat setup, ff, func / shift            not recorded         +2.375 / +3.033 ns
+Flat hold, ff / ss                      +0.101 / +0.477 ns   +0.092 / +0.483 ns
+Partition setup, ss / tt / ff, func     +0.091 / +0.941 /    +0.236 / +0.751 /
+                                        +1.140 ns            +0.907 ns
+Partition hold, ff / tt / ss            +0.101 / +0.148 /    +0.102 / +0.198 /
+                                        +0.208 ns            +0.223 ns
+Top setup / hold, flow                  +0.199 / +0.129 ns   +0.038 / +0.092 ns
+Insertion delay, ss / ff                6.693 / 2.460 ns     6.272 / 2.311 ns
+Skew, ss / ff                           0.610 / 0.210 ns     0.661 / 0.207 ns
+Partition clock skew, sign-off          0.562 ns             0.406 ns
+Partition clock cells                   738                  695
+Clock gates, partition / top            155 / 183            155 / 183
+Partition flops                         3,790                3,792
+Partition cell area                     239,938 um2          238,718 um2
+ of which registers and gates           105,256 um2          105,279 um2
+ logic from synthesis                   101,321 um2          103,209 um2
+ repair buffers                         17,043 um2           16,535 um2
+ clock tree                             6,559 um2            5,857 um2
+ hold buffers                           1,764 um2            249 um2
+Top cell area                           264,081 um2          278,053 um2
+Hold share, partition / top             0.76% / 1.13%        0.11% / 0.36%
+Utilization, partition / top            60.9% / 54.4%        58.2% / 54.8%
+Partition wire length                   1,475,556 um         1,328,246 um
+IR drop, partition / top                0.05% / 0.37%        0.07% / 0.45%
+Partition power, workload               11.80 mW             13.34 mW
+ registers / clock / logic              4.46 / 5.17 / 2.17   5.35 / 5.50 / 2.49
+Top power, workload                     120.65 mW            143.79 mW (own
+                                                             computation)
+Power with the crank turning,           9.45 / 94.68 mW      10.69 / 112.38 mW
+partition / top
+======================================  ===================  ===================
+
+The partition's power by unit (``scripts/power_table.py`` on sign-off's
+table) is listed below, in mW.
+
+=====================  ===========  ===========
+Unit                   Release 2.0  Release 3.0
+=====================  ===========  ===========
+Compare cells (14)     4.871        6.003
+Base pipeline          3.503        3.834
+Clock trunk            1.635        1.552
+Event arbiter          0.572        0.618
+Return decoder         0.484        0.564
+Port buffers           0.156        0.349
+Request arbiter        0.185        0.195
+Channel output         0.155        0.145
+Registers              0.033        0.045
+Fill, taps and diodes  0.205        0.040
+Total                  11.799       13.343
+=====================  ===========  ===========
+
+10 Not Run
+==========
+
+- Run 32's top sign-off had not ended when this record was written: its
+  mutant check was still running, so the top's verdict, its ``levels`` and ``record``
+  checks and its recorded figures are open, and ``signoff run --release``
+  on release 3.0's configurations was not run.
+- ``make signoff-v2`` and ``make signoff-releases`` were not run from a
+  clean checkout after release 3.0's changes. Release 2.0's sources,
+  layouts and checks are unchanged (run 32 built release 2.0's layouts
+  beside release 3.0's for the comparison), and run 26 is the last run of
+  releases 1.0 to 1.3.
+- The first synthesis and first placement of section 2 were read from the
+  stage reports and the flat report of the first build. The path table by
+  group was made at synthesis (ideal clocks) and after routing, not at
+  placement, where the run record's scripts had not yet been written.
+- The clock gates that share an enable (the low and high word's SRAM port
+  gates of each bank, eight pairs) were not merged.
+- The feedthroughs were recovered without wider met3 wires, whose RC delay
+  over a partition is about 1 ps.
+- Power with a turning crank was measured on a 12-tooth window, not a whole
+  engine cycle.

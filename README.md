@@ -10,38 +10,40 @@ and the host interface, and four copies of `compare_partition`, each with 14
 compare cells and 16 channels. Releases 1.0 to 2.0 run at 100 MHz, and
 release 3.0 is a 120 MHz grade of release 2.0's function.
 
-<img src="doc/images/timing_unit_v2.png" width="520" alt="Top level of release 2.0, routed">
+<img src="doc/images/timing_unit_v3.png" width="520" alt="Top level of release 3.0, routed">
 
-Release 2.0's routed top, with the SRAM block at the west end and the four
-partitions in a row to the east (`make doc-picture-v2`, run 23).
+Release 3.0's routed top, with the SRAM block at the west end and the four
+partitions in a row to the east (`make doc-picture-v3`, run 32).
 
 ## Targets
 
 Release 2.0's figures come from run 25, a `make signoff` from a clean checkout
-of commit 8037402, and release 3.0's will come from its own sign-off run.
+of commit 8037402, and release 3.0's from run 32, a `make signoff` from a
+clean checkout of commit 729356e, with the budget check and the release
+comparison run again on its layouts at the commits that corrected them.
 
 | Target | Specification | Release 2.0 (run 25) | Release 3.0 | Measured by |
 |---|---|---|---|---|
-| Clock | 100 MHz in `func` (120 MHz, 8.333 ns, for release 3.0), 25 MHz in `shift` | 100 MHz and 25 MHz | not yet measured | sign-off timing, flat timing |
-| Setup, flat across both levels | met at ss in `func` and `shift` | +0.090 ns in `func`, +1.553 ns in `shift` | not yet measured | `make flat-timing`, extracted |
-| Hold, flat across both levels | met at ss and ff | +0.101 ns at ff, +0.477 ns at ss | not yet measured | `make flat-timing`, extracted |
-| Setup and hold at each level | met at every corner and mode | partition setup +0.091 ns, hold +0.101 ns; top setup +0.198 ns, hold +0.129 ns | not yet measured | sign-off `slack` |
-| Clock insertion delay | at most 7.5 ns | 6.693 ns at ss, 2.460 ns at ff | not yet measured | `make clock-skew`, flat |
-| Clock skew, SRAM pins included | at most 0.7 ns | 0.610 ns at ss, 0.210 ns at ff | not yet measured | `make clock-skew`, flat |
-| Hold buffers | under 2% of cell area | 0.76% partition, 1.13% top | not yet measured | `make hold-share` |
-| Utilization | 60% partition, 54% top | 60.9% partition, 54.4% top | not yet measured | `make utilization` |
-| Outline | 2.5:1, under 7 mm2 | release 1.3's (4032.36 x 1599.36 um, 2.52:1, 6.45 mm2), compared in DEF and LEF | not yet measured | floorplan check |
-| Static IR drop | 1% partition, 2% top | 0.05% partition, 0.37% top | not yet measured | sign-off `ir` |
-| Base-bus latency | equal at every compare register, at most 7 cycles | 6 cycles at all 56 compare registers | not yet measured | `make gate-latency` |
-| Refill latency | at most 14 cycles | 7 cycles in every partition | not yet measured | `make gate-latency` |
-| Refill rate | one a cycle per partition | 1.000 | not yet measured | testbench workload run |
-| Budgets and bus plan | match the routed design | passed | not yet measured | `make check-budgets` |
-| Scan | ten chains | shift through all ten chains passed | not yet measured | `make scan-sim` |
-| Spare distance | every register within 150 um of a spare group | worst 147.1 um at the top | not yet measured | `make spare-report` |
-| Partition size | about 19,000 cells | 18,943 synthesized, with 155 clock gates, and 162 spare cells placed by the flow | not yet measured | synthesis |
-| Top size | about 19,000 cells | 12,123 synthesized, with 183 clock gates, and 1,728 spare cells | not yet measured | synthesis |
-| Power, workload run, typical corner | partition 15.0 mW, top 165 mW | 11.80 mW partition, 120.65 mW top | not yet measured | sign-off `power` |
-| Sign-off | SIGNOFF PASS at every level | `compare_partition_v2` and `timing_unit_v2` SIGNOFF PASS (runs 24 and 25) | not yet measured | `signoff run` |
+| Clock | 100 MHz in `func` (120 MHz, 8.333 ns, for release 3.0), 25 MHz in `shift` | 100 MHz and 25 MHz | 120 MHz and 25 MHz | sign-off timing, flat timing |
+| Setup, flat across both levels | met at ss in `func` and `shift` | +0.090 ns in `func`, +1.553 ns in `shift` | +0.038 ns in `func`, +1.091 ns in `shift` | `make flat-timing`, extracted |
+| Hold, flat across both levels | met at ss and ff | +0.101 ns at ff, +0.477 ns at ss | +0.092 ns at ff, +0.483 ns at ss | `make flat-timing`, extracted |
+| Setup and hold at each level | met at every corner and mode | partition setup +0.091 ns, hold +0.101 ns; top setup +0.198 ns, hold +0.129 ns | partition setup +0.236 ns, hold +0.102 ns; top setup +0.038 ns, hold +0.092 ns (flow) | sign-off `slack` |
+| Clock insertion delay | at most 7.5 ns | 6.693 ns at ss, 2.460 ns at ff | 6.272 ns at ss, 2.311 ns at ff | `make clock-skew`, flat |
+| Clock skew, SRAM pins included | at most 0.7 ns | 0.610 ns at ss, 0.210 ns at ff | 0.661 ns at ss, 0.207 ns at ff | `make clock-skew`, flat |
+| Hold buffers | under 2% of cell area | 0.76% partition, 1.13% top | 0.11% partition, 0.36% top | `make hold-share` |
+| Utilization | 60% partition, 54% top | 60.9% partition, 54.4% top | 58.2% partition, 54.8% top | `make utilization` |
+| Outline | 2.5:1, under 7 mm2 | release 1.3's (4032.36 x 1599.36 um, 2.52:1, 6.45 mm2), compared in DEF and LEF | derived again (4065.48 x 1610.24 um, 2.52:1, 6.55 mm2; partition 285.20 x 1506.88 um), pins on their edges in their order | floorplan check |
+| Static IR drop | 1% partition, 2% top | 0.05% partition, 0.37% top | 0.07% partition, 0.45% top | sign-off `ir` |
+| Base-bus latency | equal at every compare register, at most 7 cycles | 6 cycles at all 56 compare registers | 6 cycles at all 56 compare registers | `make gate-latency` |
+| Refill latency | at most 14 cycles | 7 cycles in every partition | 7 cycles in every partition | `make gate-latency` |
+| Refill rate | one a cycle per partition | 1.000 | 1.000 | testbench workload run |
+| Budgets and bus plan | match the routed design | passed | passed on run 32's layout | `make check-budgets` |
+| Scan | ten chains | shift through all ten chains passed | shift through all ten chains passed | `make scan-sim` |
+| Spare distance | every register within 150 um of a spare group | worst 147.1 um at the top | worst 148.9 um at the top, 141.2 um in the partition | `make spare-report` |
+| Partition size | about 19,000 cells | 18,943 synthesized, with 155 clock gates, and 162 spare cells placed by the flow | 20,017 synthesized, with 155 clock gates, and 180 spare cells placed by the flow | synthesis |
+| Top size | about 19,000 cells | 12,123 synthesized, with 183 clock gates, and 1,728 spare cells | 12,497 synthesized, with 183 clock gates, and 1,728 spare cells | synthesis |
+| Power, workload run, typical corner | partition 15.0 mW, top 165 mW | 11.80 mW partition, 120.65 mW top | 13.34 mW partition, 143.79 mW (the project's computation of sign-off's workload; sign-off's power check passed) top, at 8.333 ns | sign-off `power` |
+| Sign-off | SIGNOFF PASS at every level | `compare_partition_v2` and `timing_unit_v2` SIGNOFF PASS (runs 24 and 25) | `compare_partition_v3` SIGNOFF PASS (28 checks); `timing_unit_v3` passed 27 checks, with its mutant check still running when this was written | `signoff run` |
 
 ## Releases
 
@@ -55,7 +57,7 @@ sign-off runs, figures and weaknesses in full.
 | 1.2 | ECO 2: spare cells at both levels | 049f7b4 | run 19, repeated by run 26 (figures of run 18) |
 | 1.3 | ECO 3: `STATUS` bit 3 holds a loss of synchronization, made in metal on the spares | f535456 | run 21, repeated by run 26 (figures of run 20) |
 | 2.0 | power recovery: clock gates and trees built for power, same function, outline and pins | 8037402 | run 25 (figures of run 23) |
-| 3.0 | 120 MHz grade of release 2.0's function, in progress | not yet released | not yet run |
+| 3.0 | 120 MHz grade of release 2.0's function | not yet released | run 32 |
 
 ## Open items
 
@@ -63,11 +65,20 @@ One item of release 1.3 is listed in [signoff/pending](signoff/pending) as
 `spare_distance_timing_unit`. After ECO 3, 350 of the top's 3,382 registers
 lie beyond 150 um of a complete spare group (worst 230.4 um), because the fix
 took cells of five groups and a metal-only change cannot add spares.
-Release 3.0 is being built and has not been signed off.
+Release 3.0 is not signed off yet. Run 32, `make signoff` from a clean
+checkout of 729356e, gave SIGNOFF PASS on `compare_partition_v3`, and every
+check of `timing_unit_v3` that had finished passed (27 of them), but its
+mutant check was still running when this was written, so the top's verdict,
+the records it writes and `signoff run --release` are open. Every
+measurement of the project's own passed on run 32's layouts, two of them
+after corrections that run 32 showed (release 3.0's own bus plan, and the
+release comparison for a new outline).
 
 ## Known weaknesses
 
-- Release 2.0's power comes from a workload run in which the crank does not turn.
+- Sign-off's power comes from a workload run in which the crank does not turn; the project's own run with a turning crank (runs/engine_power.rst) gives 94.68 mW for release 2.0 and 112.38 mW for release 3.0.
+- Release 3.0 has +0.038 ns of flat setup and 0.661 ns of skew against 0.7 ns, and its partition routes globally at only some placement seeds.
+- Release 3.0 leaves the eight pairs of SRAM port gates with one enable unmerged.
 - Ten of release 2.0's 104 mutants are listed as equivalent, with reasons.
 - The base change runs of the mutant script use a stand-in of the clock gate cell.
 - Release 2.0's top has 877 clock cells against release 1.3's 566.
