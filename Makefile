@@ -846,8 +846,11 @@ V3_SIGNOFF_PARTITION_THREADS ?= 8
 V3_SIGNOFF_TOP_THREADS       ?= 10
 
 # A release's first run records its figures (V3_SIGNOFF_FLAGS=--record), and
-# every later one compares with them.
-V3_SIGNOFF_FLAGS ?=
+# every later one compares with them. The top's flags may differ from the
+# partition's, so that a top without a record yet records its figures while
+# the partition compares with its own (V3_SIGNOFF_TOP_FLAGS=--record).
+V3_SIGNOFF_FLAGS     ?=
+V3_SIGNOFF_TOP_FLAGS ?= $(V3_SIGNOFF_FLAGS)
 
 signoff:
 	$(MAKE) clean
@@ -857,7 +860,7 @@ signoff:
 	$(MAKE) signoff-run-compare_partition_v3 SIGNOFF_THREADS=$(V3_SIGNOFF_PARTITION_THREADS) \
 	  SIGNOFF_FLAGS=$(V3_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k -j 4 signoff-run-timing_unit_v3 measure-v3 v3-mutants v3-base-change \
-	  SIGNOFF_THREADS=$(V3_SIGNOFF_TOP_THREADS) SIGNOFF_FLAGS=$(V3_SIGNOFF_FLAGS) THREADS=2 V3_THREADS=2 \
+	  SIGNOFF_THREADS=$(V3_SIGNOFF_TOP_THREADS) SIGNOFF_FLAGS=$(V3_SIGNOFF_TOP_FLAGS) THREADS=2 V3_THREADS=2 \
 	  MEASURE_JOBS=2 || status=1; \
 	exit $$status
 
