@@ -1697,6 +1697,8 @@ define paths_recipe
 	scripts/path_groups.py $(1)/endpoints_$(PATHS_CORNER)_$(PATHS_MODE).tsv \
 	  --outputs $(1)/endpoints_$(PATHS_CORNER)_$(PATHS_MODE)_outputs.tsv > $(1)/groups.md
 	@cat $(1)/groups.md
+	$(if $(NEAR_SLACK),scripts/path_groups.py $(1)/endpoints_$(PATHS_CORNER)_$(PATHS_MODE)_near.tsv > $(1)/groups_near.md)
+	$(if $(NEAR_SLACK),@cat $(1)/groups_near.md)
 endef
 
 v3-paths-baseline: v3-source
@@ -1706,6 +1708,9 @@ v3-paths-baseline: v3-source
 paths_files = $(foreach level,$(LEVELS),$(call paths_netlist,$(abspath $(V3)),$(level),$(STAGE)) \
                 $(if $(filter place,$(STAGE)),$(call paths_spef,$(abspath $(V3)),$(level),$(STAGE))))
 
+# NEAR_SLACK=X also groups the endpoints that pass by less than X ns, and
+# V3_PATCHES=v3/clock.patch builds release 2.0's RTL and flow at the new
+# period alone, as the first build of release 3.0 did (runs 28 and 34).
 v3-paths: v3-source
 	$(V3_MAKE) $(if $(filter synth,$(STAGE)),synth,MEASURE_STAGE=$(STAGE) $(paths_files))
 	$(call paths_recipe,$(V3)/paths/$(STAGE),$(V3),$(STAGE))

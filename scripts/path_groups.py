@@ -86,7 +86,11 @@ def print_groups(rows, listed):
         members[group_of(row)].append(row)
     ordered = sorted(members, key=lambda name: min(float(r["slack"]) for r in members[name]))
 
-    print("| Group | Endpoints | Worst slack (ns) | Total negative slack (ns) |")
+    # A list of endpoints near failing (NEAR_SLACK) holds passing ones, whose
+    # slacks add up to no negative total.
+    passing = any(float(r["slack"]) >= 0 for r in rows)
+    summed = "Sum of slacks (ns)" if passing else "Total negative slack (ns)"
+    print(f"| Group | Endpoints | Worst slack (ns) | {summed} |")
     print("|---|---:|---:|---:|")
     for name in ordered:
         slacks = [float(r["slack"]) for r in members[name]]
@@ -120,7 +124,7 @@ def print_outputs(rows, ports):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Group failing setup endpoints by cause.")
+    parser = argparse.ArgumentParser(description="Group setup endpoints, failing or near failing, by cause.")
     parser.add_argument("endpoints", help="endpoint table of the endpoint report")
     parser.add_argument("--outputs", help="output port table of the endpoint report")
     parser.add_argument("--ports", default=r"^(host_|channel_out)", help="output ports to list")
