@@ -102,6 +102,50 @@ workload at 8.333 ns is 13.675 mW (``--only power``), 1.3 mW under the
 goal, less than release 2.0's 11.80 mW scaled by the clock (14.16 mW)
 because leakage does not scale.
 
+Paths at the First Placement, Run 34
+------------------------------------
+
+Run 34 made the path table at the first build's placement, which run 28 had
+read only from the stage reports: ``make v3-paths STAGE=place
+V3_PATCHES=v3/clock.patch NEAR_SLACK=1.5`` on a checkout of commit e73bb03,
+which builds release 2.0's RTL and flow at 8.333 ns to placement at both
+levels (the top's placement needs the partition's views, so the partition
+was routed too) and times them flat at ss in func with ideal clocks and
+the placer's wire estimate. No endpoint fails there: the worst passes by
++0.661 ns. The 2,325 endpoints within 1.5 ns of failing fall into the
+groups below.
+
+=====================================================  =========  ==========
+Group, within 1.5 ns of failing                        Endpoints  Worst, ns
+=====================================================  =========  ==========
+Compare cells' target and event data                   1,088      +0.661
+Event arbiter word and drop count                      116        +0.728
+Compare cells' phase, request, valid and chain         524        +0.756
+Other (SRAM refill port into the crossbar slots)       267        +0.822
+Host inputs (``host_rsp_ready`` into the queue counts) 30         +0.833
+Host port read data into ``descriptor_read_data``      61         +0.872
+Base pipeline window compares                          104        +0.875
+Queue table fields, pending bits and selection         32         +0.948
+Host response word and ``host_rsp_data``               10         +1.106
+SRAM refill pins from the refill pick                  25         +1.140
+Clock gate enables (GATE pins)                         64         +1.291
+Crossbar slots from the select register                2          +1.356
+P3 feedthrough to the top                              2          +1.480
+All                                                    2,325      +0.661
+=====================================================  =========  ==========
+
+The order of the groups is section 1's, but every group passes at
+placement by at least 0.66 ns. The tree and the routes took that margin
+and more: the clock gate enables, which pass by 1.29 ns here with ideal
+clocks, failed by 1.54 ns on release 2.0's routed layout, where each gate's
+clock pin arrives about 1.1 ns ahead of its registers, and the wire
+estimate gives about 1.5 times less capacitance than the global routes
+(section 3). The fixes of sections 3 and 5 were therefore chosen from the
+routed figures of runs 27 and 28 and the synthesis table, with this table
+showing which logic depths stand closest once the clock is ideal: the
+compare cells' sums (23 cells, 6.13 ns of logic), the event arbiter's drop
+count and the compare cells' phase, which section 5 shortened.
+
 3 Budgets, Reset and Clock Gates
 ================================
 
@@ -453,10 +497,9 @@ Total                  11.799       13.343
   layouts and checks are unchanged (run 32 built release 2.0's layouts
   beside release 3.0's for the comparison), and run 26 is the last run of
   releases 1.0 to 1.3.
-- The first synthesis and first placement of section 2 were read from the
-  stage reports and the flat report of the first build. The path table by
-  group was made at synthesis (ideal clocks) and after routing, not at
-  placement, where the run record's scripts had not yet been written.
+- The path table at the first build's placement (section 2, run 34) was made
+  after the fixes had been chosen, from a rebuild of that first build; the
+  fixes were chosen from the synthesis and routed tables.
 - The clock gates that share an enable (the low and high word's SRAM port
   gates of each bank, eight pairs) were not merged.
 - The feedthroughs were recovered without wider met3 wires, whose RC delay
