@@ -103,3 +103,5 @@ run,commit,level,stage,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 34,e73bb03,compare_partition_v3,place,19920,+0.636,0.000,-0.070,59,n/a,214769.7,release 2.0's RTL and flow at 8.333 ns (V3_PATCHES=v3/clock.patch); trial route congestion entries
 34,e73bb03,timing_unit_v3,place,12267,+0.822,0.000,+0.148,5,n/a,239031.8,release 2.0's RTL and flow at 8.333 ns; utilization 54.0%
 34,e73bb03,flat,place,,+0.661,0.000,,,,,ideal clocks and estimated wires; 0 endpoints below 0 and 2325 within 1.5 ns
+35,3859a3f,timing_unit_v3,final,12367,+0.019,0.000,+0.090,n/a,0,275665.6,development build with v3/proposed/sram_gates.patch: 175 gates and 778 clock buffers and inverters (183 and 930 in run 33)
+35,3859a3f,flat,final,,+0.019,0.000,+0.090,,,,skew 0.497 ns at ss; insertion 6.396 ns; Liberty check at ff failed by 0.015 ns of hold at one host input

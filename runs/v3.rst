@@ -422,6 +422,51 @@ the host outputs pass by 0.317 ns and more (``host_rsp_data[13]``), where
 release 2.0's layout at 8.333 ns failed 15 of them by up to 0.762 ns, and
 the channel outputs by 1.147 ns and more.
 
+8.1 SRAM Port Gates Merged, Run 35
+---------------------------------
+
+Each bank's two words share their port enables, so release 3.0's top still
+has two gates for each port of each bank: eight pairs of gates with one
+enable. Run 35 merged them in a development build:
+``v3/proposed/sram_gates.patch`` moves the host and refill gates from
+``descriptor_ram`` into ``descriptor_store``, one for each port of each
+bank, clocking both words, with the same enables. It is built by ``make v3
+measure-v3 V3_PATCHES="$(ls v3/*.patch) v3/proposed/sram_gates.patch"``
+(the partition is unchanged), and its top power was read by the sign-off
+command's power check alone (``--only power``).
+
+=========================================  ===========  ===========
+Figure (top, flat at ss unless stated)     Run 33       Run 35
+=========================================  ===========  ===========
+Clock gates at the top                     183          175
+Clock buffers and inverters at the top     930          778
+Skew, ss / ff (ns)                         0.661/0.207  0.497/0.159
+Insertion delay, ss / ff (ns)              6.272/2.311  6.396/2.348
+Flat setup, func / shift (ns)              +0.038       +0.019 /
+                                           / +1.091     +1.483
+Flat hold, ff / ss (ns)                    +0.092       +0.090 /
+                                           / +0.483     +0.483
+Top cell area (um2)                        278,052.9    275,665.6
+Top die (um)                               4065.48 x    4064.56 x
+                                           1610.24      1610.24
+Top cells' power, sign-off workload (mW)   32.571       31.988
+of it clock tree and gates (mW)            7.695        7.131
+Liberty view against flat, ff              passed       failed: hold
+                                                        +0.015 ns at
+                                                        one host input
+=========================================  ===========  ===========
+
+The merge takes 152 clock cells and 0.56 mW out of the top and brings the
+skew from 0.661 to 0.497 ns, but it loses 0.019 ns of flat setup, moves
+the outline by 0.92 um (the outline follows the synthesized area), and the
+Liberty check at ff fails at one host input, ``host_cmd_data[24]``, whose
+hold the view reads 0.015 ns better than flat timing (-1.831 against
+-1.846 ns), over the check's tolerance of 0.015 ns.
+It is not in release 3.0: it needs its own enable mutants (three of
+``v3/mutants`` patch the gates in ``descriptor_ram``), the equivalence of
+its RTL with release 2.0's, the Liberty check closed and a whole sign-off,
+which this session's runs could not hold beside run 33's.
+
 9 Release 2.0 and Release 3.0
 =============================
 
@@ -501,7 +546,9 @@ Total                  11.799       13.343
   after the fixes had been chosen, from a rebuild of that first build; the
   fixes were chosen from the synthesis and routed tables.
 - The clock gates that share an enable (the low and high word's SRAM port
-  gates of each bank, eight pairs) were not merged.
+  gates of each bank, eight pairs) are not merged in release 3.0. Run 35
+  merged them in a development build (section 8.1); its mutants,
+  equivalence and sign-off were not run.
 - The feedthroughs were recovered without wider met3 wires, whose RC delay
   over a partition is about 1 ps.
 - Power with a turning crank was measured on a 12-tooth window, not a whole
