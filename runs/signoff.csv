@@ -130,3 +130,18 @@ timing_unit_v2,setup_slack_ns,0.19836
 timing_unit_v2,synth_cells,12123
 timing_unit_v2,timed_endpoints,18574
 timing_unit_v2,wire_length_um,2.25669e+06
+timing_unit_v3,bench_cycles,4296
+timing_unit_v3,bench_refill_rate,1
+timing_unit_v3,cell_area_um2,228498
+timing_unit_v3,core_area_um2,6.42578e+06
+timing_unit_v3,die_area_um2,6.5464e+06
+timing_unit_v3,excepted_endpoints,20
+timing_unit_v3,exceptions,5
+timing_unit_v3,hold_slack_ns,0.092335
+timing_unit_v3,max_delays_ns,27.3332
+timing_unit_v3,period_ns,8.333
+timing_unit_v3,power_mw,143.545
+timing_unit_v3,setup_slack_ns,0.037785
+timing_unit_v3,synth_cells,12485
+timing_unit_v3,timed_endpoints,18574
+timing_unit_v3,wire_length_um,2.39157e+06
