@@ -502,14 +502,13 @@ A chip's floorplan must take the new outline and pin places from release
 3.0's LEF.
 
 The figures that a chip sees change as listed below (release 2.0 from run
-25, release 3.0 from run 32; the top's power at 8.333 ns is the project's
-own computation of sign-off's workload on run 32's netlists).
+25, release 3.0 from run 33, its sign-off at the release commit 4373bbe).
 
 =================================  ===========  ===========
 Figure                             Release 2.0  Release 3.0
 =================================  ===========  ===========
 Clock, ``func``                    10 ns        8.333 ns
-Power, workload run, typical       120.65 mW    143.79 mW
+Power, workload run, typical       120.65 mW    143.55 mW
 Power of one partition             11.80 mW     13.34 mW
 Setup, slow corner, ``func``       +0.090 ns    +0.038 ns
 Hold, fast corner                  +0.101 ns    +0.092 ns
@@ -520,7 +519,7 @@ Die                                6.449 mm2    6.546 mm2
 =================================  ===========  ===========
 
 Release 3.0's top Liberty views agree with flat timing within the
-tolerances of section 1.1 at all three corners (run 32: setup -0.027,
+tolerances of section 1.1 at all three corners (run 33: setup -0.027,
 -0.017 and -0.008 ns, hold -0.017, -0.009 and -0.005 ns at ss, tt and ff).
 
 11 Open Items
@@ -545,6 +544,6 @@ of one (worst 147.1 um at the top, run 25). Release 2.0's top Liberty views
 agree with flat timing within the tolerances of section 1.1 at all three
 corners (run 25). The SRAM has a typical timing view only, so every figure
 on a path through an SRAM is an estimate, with a 10% derate on the macro.
-Release 3.0 is not signed off yet: its partition passed the sign-off
-command in run 32, and its top's run had passed every check that had
-finished, with the mutant check still running, when this was written.
+Release 3.0 passed the sign-off command at both levels in run 33, from a
+clean checkout of its release commit, with every measurement of the
+project's own. RELEASE_RUNS_INTEGRATION

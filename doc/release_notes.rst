@@ -36,8 +36,8 @@ Release  Change                               Commit    Figures from    Signed o
 2.0      Power recovery: clock gates and      8037402   run 23          run 25
          trees built for power, same
          function, outline and pins
-3.0      120 MHz grade of release 2.0's       none yet  none yet        none yet
-         function
+3.0      120 MHz grade of release 2.0's       4373bbe   run 33          run 33; release
+         function                                                       runs: run 36
 =======  ===================================  ========  ==============  ===================
 
 The targets themselves and the method of each measurement are given in the
@@ -753,34 +753,34 @@ bus bridge and the pin mux set them in ns whatever the clock. What changed:
 6.2 Sign-Off
 ------------
 
-Release 3.0 is not signed off yet. Run 32, ``make signoff
-V3_SIGNOFF_FLAGS=--record`` from a clean checkout of 729356e, built release
-3.0 and release 2.0's layouts and gave SIGNOFF PASS for
-``compare_partition_v3`` (28 checks), recording its figures in
-runs/signoff.csv. On ``timing_unit_v3`` every check that had finished passed
-(27 of them), with its mutant check still running when this was
-written, so the top's verdict, its recorded figures and ``signoff run
---release`` on both configurations are open.
+Release 3.0's release commit is 4373bbe. Run 33, ``make signoff
+V3_SIGNOFF_TOP_FLAGS=--record`` from a clean checkout of it with build/ on
+an empty folder, built release 3.0 and release 2.0's layouts and gave
+SIGNOFF PASS for ``compare_partition_v3`` (29 checks, its figures within
+2% of run 32's record) and for ``timing_unit_v3`` (30 checks, recording its
+figures in runs/signoff.csv), with every measurement of the project's own
+passed, and exited 0 after 2 h 16 min. RELEASE_RUNS_SENTENCE
 
-Every measurement of the project's own passed on run 32's layouts: flat
-timing in both modes at both corners (+0.038 ns of setup at ss in
-``func``), insertion delay and skew, hold share, utilization, gate-level
-latency, the four-state reset check, the top's Liberty view at all three
-corners, hold at every partition input, spare distance, scan shift through
-all ten chains, equivalence of both final netlists with release 3.0's RTL,
-the mutants (116 in the run, 118 since: 104 caught and 14 equivalent) and
-the base change runs. Two passed only after corrections that run 32
-showed, run again on its layouts: the budget check reads release 3.0's own
-bus plan, and the comparison with release 2.0 reports what the new outline
-moves and checks the pins, their order and the macros. Release 3.0's RTL is
-proved equal to release 2.0's (``make v3-rtl-equiv``). A clean-clone run of
-the test command with an empty ``HOME`` at dbfa23b passed in 31.5 minutes.
-The record is Runs 27 Onwards: Release 3.0, the 120 MHz Grade.
+Every measurement of the project's own passed in run 33: flat timing in
+both modes at both corners (+0.038 ns of setup at ss in ``func``),
+insertion delay and skew, hold share, utilization, the budgets with release
+3.0's own bus plan, the comparison with release 2.0 for a new outline
+(pins, their order along each edge and the macros), gate-level latency,
+the four-state reset check, the top's Liberty view at all three corners,
+hold at every partition input, spare distance, scan shift through all ten
+chains, equivalence of both final netlists with release 3.0's RTL, the
+mutants (118: 104 caught and 14 equivalent) and the base change runs.
+Release 3.0's RTL is proved equal to release 2.0's (``make
+v3-rtl-equiv``). Run 32, the first such run at 729356e, had passed the
+partition and 27 checks of the top before the session ended; its layouts
+and figures are those of run 33. A clean-clone run of the test command
+with an empty ``HOME`` at 3859a3f passed in 32 minutes. The record is Runs
+27 Onwards: Release 3.0, the 120 MHz Grade.
 
 6.3 Figures
 -----------
 
-The figures of release 3.0 (run 32) are listed below against release
+The figures of release 3.0 (run 33) are listed below against release
 2.0's (run 25).
 
 =================================  ================  ================
@@ -794,7 +794,7 @@ Flat hold, ff / ss                 +0.101 / +0.477   +0.092 / +0.483
 Partition setup / hold             +0.091 / +0.101   +0.236 / +0.102
                                    ns                ns
 Top setup / hold                   +0.198 / +0.129   +0.038 / +0.092
-                                   ns                ns (flow)
+                                   ns                ns
 Insertion delay, ss / ff           6.693 / 2.460 ns  6.272 / 2.311 ns
 Skew, ss / ff                      0.610 / 0.210 ns  0.661 / 0.207 ns
 Hold buffers, partition / top      0.76% / 1.13%     0.11% / 0.36%
@@ -802,12 +802,14 @@ Utilization, partition / top       60.9% / 54.4%     58.2% / 54.8%
 Die                                6.449 mm2         6.546 mm2
 Partition outline                  413,584 um2       429,762 um2
 Partition cells, synthesized       18,943            20,017
-Top cells, synthesized             12,123            12,497
+Top cells, synthesized             12,123            12,497 (12,485
+                                                     besides the 12
+                                                     macros)
 Partition cell area                233,424 um2       232,156 um2
 Partition wire length              1,475,556 um      1,328,246 um
 IR drop, partition / top           0.05% / 0.37%     0.07% / 0.45%
-Power, partition / top, workload   11.80 / 120.65    13.34 / 143.79
-                                   mW                mW (own)
+Power, partition / top, workload   11.80 / 120.65    13.34 / 143.55
+                                   mW                mW
 Power with the crank turning,      9.45 / 94.68 mW   10.69 / 112.38 mW
 partition / top (own figure)
 =================================  ================  ================
@@ -821,7 +823,14 @@ partition / top (own figure)
   five of eight placement seeds, and one shared target adder failed at
   every seed tried.
 - The only clock gates that share an enable, the two SRAM port gates of a
-  bank's low and high word, were not merged.
+  bank's low and high word, are not merged. A development build that
+  merged them (run 35, ``v3/proposed/sram_gates.patch``) took 152 clock
+  cells and 0.56 mW out of the top and the skew from 0.661 to 0.497 ns,
+  lost 0.019 ns of flat setup and failed the Liberty check at ff by
+  0.015 ns of hold at one host input; it was not signed off.
+- The top's sign-off takes over two hours: the corner bench's stall run,
+  16.8 million cycles, takes 31 minutes on release 3.0's RTL and runs
+  again under each mutant that no shorter run catches.
 - The top's superset gates add clock edges only in stall cycles and in
   writes held behind a refill read, which neither workload run has.
 - Release 3.0's RTL is proved equal to release 2.0's with every clock gate

@@ -60,7 +60,9 @@ The runs that decided something have a record each.
 - ``engine_power.rst``: the project's own power figure on a workload with
   the crank turning at 6,000 rpm, beside sign-off's, for releases 2.0 and
   3.0.
-- ``v3.rst`` (runs 27 onwards): release 3.0, the 120 MHz grade: release
-  2.0's paths at 8.333 ns by group, the first build, the feedthrough
-  budgets, the outline derived again, the RTL changes, the host pins and
-  the clean sign-off run.
+- ``v3.rst`` (runs 27 to 36): release 3.0, the 120 MHz grade: release
+  2.0's paths at 8.333 ns by group, the first build and its placement's
+  path table (run 34), the feedthrough budgets, the outline derived again,
+  the RTL changes, the host pins, the clean sign-off runs (runs 32 and 33)
+  and the release runs (run 36), the merge of the SRAM port gates in a
+  development build (run 35), and release 2.0 against release 3.0.

@@ -100,6 +100,9 @@ run,commit,level,stage,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 32,729356e,compare_partition_v3,final,20017,+0.236,0.000,+0.102,n/a,0,232156.4,make signoff from a clean checkout with --record; SIGNOFF PASS (28 checks); 13.34 mW
 32,729356e,timing_unit_v3,final,12497,+0.038,0.000,+0.092,n/a,0,278052.9,27 checks passed; mutant check still running when recorded; verdict open
 32,729356e,flat,final,,+0.038,0.000,+0.092,,,,every own measurement passed (budgets and release comparison after their corrections); skew 0.661 ns
+33,4373bbe,compare_partition_v3,final,20017,+0.236,0.000,+0.102,n/a,0,232156.4,make signoff from a clean checkout of the release commit; SIGNOFF PASS (29 checks); record compared with run 32
+33,4373bbe,timing_unit_v3,final,12497,+0.038,0.000,+0.092,n/a,0,278052.9,SIGNOFF PASS (30 checks); figures recorded; 143.55 mW; 2 h 16 min in all
+33,4373bbe,flat,final,,+0.038,0.000,+0.092,,,,every own measurement passed; skew 0.661 ns; insertion 6.272 ns
 34,e73bb03,compare_partition_v3,place,19920,+0.636,0.000,-0.070,59,n/a,214769.7,release 2.0's RTL and flow at 8.333 ns (V3_PATCHES=v3/clock.patch); trial route congestion entries
 34,e73bb03,timing_unit_v3,place,12267,+0.822,0.000,+0.148,5,n/a,239031.8,release 2.0's RTL and flow at 8.333 ns; utilization 54.0%
 34,e73bb03,flat,place,,+0.661,0.000,,,,,ideal clocks and estimated wires; 0 endpoints below 0 and 2325 within 1.5 ns

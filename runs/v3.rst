@@ -303,8 +303,8 @@ event queue's count into the response word (+0.038 ns), from the SRAM read
 port into the crossbar slots (+0.101 ns) and from the header into
 ``host_cmd_ready`` (+0.101 ns).
 
-7 Sign-Off, Run 32
-==================
+7 Sign-Off, Runs 32, 33 and 36
+==============================
 
 Run 32 is ``make signoff V3_SIGNOFF_FLAGS=--record`` from a clean checkout
 of commit 729356e with build/ on an empty folder: both levels of release 3.0
@@ -386,6 +386,84 @@ The partition's feed points for the IR check, written again from run 32's
 routed top and partition (``scripts/partition_feeds.py``), are release
 2.0's, point for point, since the met5 straps cross the partition at the
 same offsets.
+
+7.1 Sign-Off, Run 33
+--------------------
+
+Run 33 is ``make signoff V3_SIGNOFF_TOP_FLAGS=--record`` from a clean
+checkout of commit 4373bbe with build/ on an empty folder, which is release
+3.0's release commit. The partition's run compared its figures with run
+32's record, and the top's, whose run 32 had not ended, recorded its
+figures in runs/signoff.csv. It exited 0 after 2 h 16 min.
+
+- ``compare_partition_v3``: SIGNOFF PASS, 29 checks passed (frozen,
+  macros, rebuilt, levels and faults not applicable), the record's 16
+  figures within 2% of run 32's: setup +0.236 ns, hold +0.102 ns, 13.343 mW,
+  232,160 um2 of cells, 1,328,200 um of wire.
+- ``timing_unit_v3``: SIGNOFF PASS, 30 checks passed (frozen, rebuilt,
+  faults and record not applicable; record wrote 15 figures): setup
+  +0.038 ns, hold +0.092 ns, 143.55 mW on the workload run with each
+  partition at its own run's figure and each SRAM at the grade's 7.2 mW,
+  12,485 synthesized cells besides the 12 macros, 228,500 um2 of cells,
+  2,391,600 um of wire, die 6.546 mm2. Coverage reached 99.3% of lines and
+  98.7% of branches by the main bench alone. The mutant check took
+  6,831 s: the corner bench's stall run, which waits out the 2^24 - 1
+  cycle timeout, takes 31 minutes on release 3.0's RTL, and it ran twice
+  unmutated and then once under each of the ten mutants that no shorter
+  run caught. Four of those are caught by it and six survive, three of the
+  30 drawn over all modules and three of the 20 in control logic (listed
+  in the sign-off log). 26 of the 30 are caught by the main bench alone
+  (86.7%), which is the release bar.
+- The project's measurements all passed in the run, with the figures of
+  run 32 (section 7) to the last digit: the flow repeats exactly at the
+  same thread counts. The budget check with release 3.0's bus plan and the
+  comparison with release 2.0 with ``--new-outline`` passed in the run this
+  time. ``make v3-mutants``: 118 mutants, 104 caught, 14 equivalent. The
+  base change runs passed on the RTL and on the routed netlists
+  (``time_carry`` 16,973,580 cycles).
+
+Release 3.0's RTL simulates the stall run at about 8,900 cycles a second
+in the sign-off command's bench, against about 50,000 for release 1.0's;
+release 2.0's main bench runs at about 10,000. The cause is most likely
+release 2.0's 803 clock gates (155 in each partition and 183 at the top),
+each of which gives the simulator a clock of its own; it was not
+profiled. The stall run's 16.8 million cycles therefore set the top's
+sign-off time.
+
+The sign-off command's last lines in run 33 read::
+
+    figures: bench_cycles=4296 bench_refill_rate=1 synth_cells=20017 ... power_mw=13.343 period_ns=8.333 setup_slack_ns=0.23571 hold_slack_ns=0.10205 ...
+    SIGNOFF PASS compare_partition_v3: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_cycles=4296 bench_refill_rate=1 synth_cells=12485 ... power_mw=143.55 period_ns=8.333 setup_slack_ns=0.037785 hold_slack_ns=0.092335 ...
+    SIGNOFF PASS timing_unit_v3: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Release 2.0's layouts, which run 33 built beside release 3.0's for the
+comparison, have final DEFs byte for byte equal to run 25's at both levels.
+
+7.2 Release Runs, Run 36
+------------------------
+
+Run 36 ran ``signoff run --release`` on run 33's build, the partition and
+then the top, each with its own ``--out`` (build/signoff/release_NAME), so
+that run 33's reports stay; the top's levels check reads the partition's
+report of run 33. The release bars leave the corner bench out, so the
+mutant check counts the main bench alone.
+
+- ``compare_partition_v3 --release``: SIGNOFF PASS, 29 checks passed, the
+  record's 16 figures within 2% of run 33's; mutants: 3 survivors, the
+  same as in run 33.
+- ``timing_unit_v3 --release``: SIGNOFF PASS, 31 checks passed, the
+  record's 17 figures within 2% of run 33's; mutants: 4 of the 30 drawn
+  over all modules and 4 of the 20 in control logic survive the main
+  bench (26 and 16 caught, against bars of 26 and 14), among them the
+  carry into the time base's top byte and the compare cells' sign compare,
+  which only the corner bench or a long count reaches. DRC took 1,374 s.
+
+The last lines read::
+
+    SIGNOFF PASS compare_partition_v3: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS timing_unit_v3: 31 passed; not applicable: frozen, rebuilt, faults
 
 8 Paths After
 =============
@@ -533,10 +611,8 @@ Total                  11.799       13.343
 10 Not Run
 ==========
 
-- Run 32's top sign-off had not ended when this record was written: its
-  mutant check was still running, so the top's verdict, its ``levels`` and ``record``
-  checks and its recorded figures are open, and ``signoff run --release``
-  on release 3.0's configurations was not run.
+- Run 32's top sign-off had not ended when the session stopped; run 33
+  signed off both levels again from a clean checkout (section 7.1).
 - ``make signoff-v2`` and ``make signoff-releases`` were not run from a
   clean checkout after release 3.0's changes. Release 2.0's sources,
   layouts and checks are unchanged (run 32 built release 2.0's layouts

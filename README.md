@@ -13,21 +13,21 @@ release 3.0 is a 120 MHz grade of release 2.0's function.
 <img src="doc/images/timing_unit_v3.png" width="520" alt="Top level of release 3.0, routed">
 
 Release 3.0's routed top, with the SRAM block at the west end and the four
-partitions in a row to the east (`make doc-picture-v3`, run 32).
+partitions in a row to the east (`make doc-picture-v3`, run 32, whose
+layouts run 33 repeated exactly).
 
 ## Targets
 
 Release 2.0's figures come from run 25, a `make signoff` from a clean checkout
-of commit 8037402, and release 3.0's from run 32, a `make signoff` from a
-clean checkout of commit 729356e, with the budget check and the release
-comparison run again on its layouts at the commits that corrected them.
+of commit 8037402, and release 3.0's from run 33, a `make signoff` from a
+clean checkout of commit 4373bbe, its release commit.
 
-| Target | Specification | Release 2.0 (run 25) | Release 3.0 | Measured by |
+| Target | Specification | Release 2.0 (run 25) | Release 3.0 (run 33) | Measured by |
 |---|---|---|---|---|
 | Clock | 100 MHz in `func` (120 MHz, 8.333 ns, for release 3.0), 25 MHz in `shift` | 100 MHz and 25 MHz | 120 MHz and 25 MHz | sign-off timing, flat timing |
 | Setup, flat across both levels | met at ss in `func` and `shift` | +0.090 ns in `func`, +1.553 ns in `shift` | +0.038 ns in `func`, +1.091 ns in `shift` | `make flat-timing`, extracted |
 | Hold, flat across both levels | met at ss and ff | +0.101 ns at ff, +0.477 ns at ss | +0.092 ns at ff, +0.483 ns at ss | `make flat-timing`, extracted |
-| Setup and hold at each level | met at every corner and mode | partition setup +0.091 ns, hold +0.101 ns; top setup +0.198 ns, hold +0.129 ns | partition setup +0.236 ns, hold +0.102 ns; top setup +0.038 ns, hold +0.092 ns (flow) | sign-off `slack` |
+| Setup and hold at each level | met at every corner and mode | partition setup +0.091 ns, hold +0.101 ns; top setup +0.198 ns, hold +0.129 ns | partition setup +0.236 ns, hold +0.102 ns; top setup +0.038 ns, hold +0.092 ns | sign-off `slack` |
 | Clock insertion delay | at most 7.5 ns | 6.693 ns at ss, 2.460 ns at ff | 6.272 ns at ss, 2.311 ns at ff | `make clock-skew`, flat |
 | Clock skew, SRAM pins included | at most 0.7 ns | 0.610 ns at ss, 0.210 ns at ff | 0.661 ns at ss, 0.207 ns at ff | `make clock-skew`, flat |
 | Hold buffers | under 2% of cell area | 0.76% partition, 1.13% top | 0.11% partition, 0.36% top | `make hold-share` |
@@ -37,12 +37,12 @@ comparison run again on its layouts at the commits that corrected them.
 | Base-bus latency | equal at every compare register, at most 7 cycles | 6 cycles at all 56 compare registers | 6 cycles at all 56 compare registers | `make gate-latency` |
 | Refill latency | at most 14 cycles | 7 cycles in every partition | 7 cycles in every partition | `make gate-latency` |
 | Refill rate | one a cycle per partition | 1.000 | 1.000 | testbench workload run |
-| Budgets and bus plan | match the routed design | passed | passed on run 32's layout | `make check-budgets` |
+| Budgets and bus plan | match the routed design | passed | passed | `make check-budgets` |
 | Scan | ten chains | shift through all ten chains passed | shift through all ten chains passed | `make scan-sim` |
 | Spare distance | every register within 150 um of a spare group | worst 147.1 um at the top | worst 148.9 um at the top, 141.2 um in the partition | `make spare-report` |
 | Partition size | about 19,000 cells | 18,943 synthesized, with 155 clock gates, and 162 spare cells placed by the flow | 20,017 synthesized, with 155 clock gates, and 180 spare cells placed by the flow | synthesis |
 | Top size | about 19,000 cells | 12,123 synthesized, with 183 clock gates, and 1,728 spare cells | 12,497 synthesized, with 183 clock gates, and 1,728 spare cells | synthesis |
-| Power, workload run, typical corner | partition 15.0 mW, top 165 mW | 11.80 mW partition, 120.65 mW top | 13.34 mW partition, 143.79 mW (the project's computation of sign-off's workload; sign-off's power check passed) top, at 8.333 ns | sign-off `power` |
+| Power, workload run, typical corner | partition 15.0 mW, top 165 mW | 11.80 mW partition, 120.65 mW top | 13.34 mW partition, 143.55 mW top, at 8.333 ns | sign-off `power` |
 | Sign-off | SIGNOFF PASS at every level | `compare_partition_v2` and `timing_unit_v2` SIGNOFF PASS (runs 24 and 25) | `compare_partition_v3` SIGNOFF PASS (28 checks); `timing_unit_v3` passed 27 checks, with its mutant check still running when this was written | `signoff run` |
 
 ## Releases
@@ -57,7 +57,7 @@ sign-off runs, figures and weaknesses in full.
 | 1.2 | ECO 2: spare cells at both levels | 049f7b4 | run 19, repeated by run 26 (figures of run 18) |
 | 1.3 | ECO 3: `STATUS` bit 3 holds a loss of synchronization, made in metal on the spares | f535456 | run 21, repeated by run 26 (figures of run 20) |
 | 2.0 | power recovery: clock gates and trees built for power, same function, outline and pins | 8037402 | run 25 (figures of run 23) |
-| 3.0 | 120 MHz grade of release 2.0's function | not yet released | run 32 |
+| 3.0 | 120 MHz grade of release 2.0's function | 4373bbe | run 33 (release runs: run 36) |
 
 ## Open items
 
@@ -78,7 +78,8 @@ release comparison for a new outline).
 
 - Sign-off's power comes from a workload run in which the crank does not turn; the project's own run with a turning crank (runs/engine_power.rst) gives 94.68 mW for release 2.0 and 112.38 mW for release 3.0.
 - Release 3.0 has +0.038 ns of flat setup and 0.661 ns of skew against 0.7 ns, and its partition routes globally at only some placement seeds.
-- Release 3.0 leaves the eight pairs of SRAM port gates with one enable unmerged.
+- Release 3.0 leaves the eight pairs of SRAM port gates with one enable unmerged; a development build that merged them (run 35) lowered skew to 0.497 ns and the top's power by 0.56 mW, but lost 0.019 ns of flat setup and failed the Liberty check at ff by 0.015 ns at one host input, and was not signed off.
+- The top's sign-off of release 3.0 takes over two hours: the corner bench's stall run (16.8 million cycles) takes 31 minutes on release 3.0's RTL, about six times release 1.0's, and runs again under each mutant that shorter runs leave.
 - Ten of release 2.0's 104 mutants are listed as equivalent, with reasons.
 - The base change runs of the mutant script use a stand-in of the clock gate cell.
 - Release 2.0's top has 877 clock cells against release 1.3's 566.
@@ -122,10 +123,10 @@ own sign-off target. The main targets are listed below.
 | `make measure`, `spare-report` | flat timing, clock insertion and skew, hold buffers, utilization, budgets and bus plan, gate-level latency, four-state reset check, the top's Liberty view against flat timing (`make liberty-check`), hold at every partition input, flat at each copy and for the partition alone (`make input-hold`); the distance from every register to its nearest complete spare group, with the used spares marked |
 | `make v2`, `v2-check-release`, `measure-v2`, `v2-mutants`, `v2-base-change`, `doc-picture-v2` | release 2.0's patched sources in build/v2/source and both levels in build/v2, the comparison with release 1.3's outline, pins, macros and grid, the project's measurements, equivalence, spare report and scan simulation on it, the mutants of its gate and lane enables, the base change runs on its RTL and routed netlists, and the README picture |
 | `make handoff-v2` | release 2.0's hand-off views and spare lists of both levels in build/handoff_v2 |
-| `make v3`, `v3-check-release`, `measure-v3`, `v3-mutants`, `v3-rtl-equiv`, `v3-base-change`, `v3-paths`, `doc-picture-v3` | release 3.0's patched sources in build/v3/source and both levels in build/v3, the comparison with release 2.0's outline, pins, macros and grid, the project's measurements on it, the mutants of its gate and lane enables, the equivalence of its RTL with release 2.0's, the base change runs, the path table by group, and the README picture |
+| `make v3`, `v3-check-release`, `measure-v3`, `v3-mutants`, `v3-rtl-equiv`, `v3-base-change`, `v3-paths`, `doc-picture-v3` | release 3.0's patched sources in build/v3/source and both levels in build/v3, the comparison with release 2.0's outline, pins, macros and grid, the project's measurements on it, the mutants of its gate and lane enables, the equivalence of its RTL with release 2.0's, the base change runs, the path table by group (`STAGE=synth`, `place` or `final`; `NEAR_SLACK=X` adds the endpoints that pass by less than X ns), and the README picture |
 | `make handoff-v3` | release 3.0's hand-off views and spare lists of both levels in build/handoff_v3 |
 | `make engine-power ENGINE_RELEASE=build/v3` | the project's own power figure of a release on a workload with the crank turning at 6,000 rpm |
-| `make signoff` | release 3.0 from clean to GDS, with release 2.0's layouts beside it for the comparison, the sign-off command on its partition and then on its top beside its measurements, mutants and base change runs; the runs compare their figures with runs/signoff.csv, and a release's first run records them (`V3_SIGNOFF_FLAGS=--record`) |
+| `make signoff` | release 3.0 from clean to GDS, with release 2.0's layouts beside it for the comparison, the sign-off command on its partition and then on its top beside its measurements, mutants and base change runs; the runs compare their figures with runs/signoff.csv, and a release's first run records them (`V3_SIGNOFF_FLAGS=--record`, or `V3_SIGNOFF_TOP_FLAGS=--record` for the top alone); about 2 h 20 min |
 | `make signoff-v2` | release 2.0 from clean to GDS, with release 1.3's layouts beside it, signed off as `make signoff` signs off release 3.0 |
 | `make signoff-releases` | every level of releases 1.0 to 1.3 from clean to GDS, the sign-off command on both partitions side by side and then on the four tops beside the measurements of releases 1.2 and 1.3, ECO 3's mutants and the earlier releases' checks |
 | `make signoff-record` | the sign-off command on release 3.0's configurations, one after the other, renewing their figures in runs/signoff.csv |
