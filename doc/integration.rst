@@ -546,4 +546,5 @@ corners (run 25). The SRAM has a typical timing view only, so every figure
 on a path through an SRAM is an estimate, with a 10% derate on the macro.
 Release 3.0 passed the sign-off command at both levels in run 33, from a
 clean checkout of its release commit, with every measurement of the
-project's own. RELEASE_RUNS_INTEGRATION
+project's own, and the sign-off command's release runs passed on both
+levels (run 36).

@@ -759,7 +759,9 @@ an empty folder, built release 3.0 and release 2.0's layouts and gave
 SIGNOFF PASS for ``compare_partition_v3`` (29 checks, its figures within
 2% of run 32's record) and for ``timing_unit_v3`` (30 checks, recording its
 figures in runs/signoff.csv), with every measurement of the project's own
-passed, and exited 0 after 2 h 16 min. RELEASE_RUNS_SENTENCE
+passed, and exited 0 after 2 h 16 min. Run 36, ``signoff run --release`` on
+run 33's build, gave SIGNOFF PASS for ``compare_partition_v3`` (29 checks)
+and ``timing_unit_v3`` (31 checks), both records within 2% of run 33's.
 
 Every measurement of the project's own passed in run 33: flat timing in
 both modes at both corners (+0.038 ns of setup at ss in ``func``),

@@ -43,7 +43,7 @@ clean checkout of commit 4373bbe, its release commit.
 | Partition size | about 19,000 cells | 18,943 synthesized, with 155 clock gates, and 162 spare cells placed by the flow | 20,017 synthesized, with 155 clock gates, and 180 spare cells placed by the flow | synthesis |
 | Top size | about 19,000 cells | 12,123 synthesized, with 183 clock gates, and 1,728 spare cells | 12,497 synthesized, with 183 clock gates, and 1,728 spare cells | synthesis |
 | Power, workload run, typical corner | partition 15.0 mW, top 165 mW | 11.80 mW partition, 120.65 mW top | 13.34 mW partition, 143.55 mW top, at 8.333 ns | sign-off `power` |
-| Sign-off | SIGNOFF PASS at every level | `compare_partition_v2` and `timing_unit_v2` SIGNOFF PASS (runs 24 and 25) | `compare_partition_v3` SIGNOFF PASS (28 checks); `timing_unit_v3` passed 27 checks, with its mutant check still running when this was written | `signoff run` |
+| Sign-off | SIGNOFF PASS at every level | `compare_partition_v2` and `timing_unit_v2` SIGNOFF PASS (runs 24 and 25) | `compare_partition_v3` (29 checks) and `timing_unit_v3` (30 checks) SIGNOFF PASS in run 33; with `--release`, 29 and 31 checks, SIGNOFF PASS in run 36 | `signoff run` |
 
 ## Releases
 
@@ -65,14 +65,20 @@ One item of release 1.3 is listed in [signoff/pending](signoff/pending) as
 `spare_distance_timing_unit`. After ECO 3, 350 of the top's 3,382 registers
 lie beyond 150 um of a complete spare group (worst 230.4 um), because the fix
 took cells of five groups and a metal-only change cannot add spares.
-Release 3.0 is not signed off yet. Run 32, `make signoff` from a clean
-checkout of 729356e, gave SIGNOFF PASS on `compare_partition_v3`, and every
-check of `timing_unit_v3` that had finished passed (27 of them), but its
-mutant check was still running when this was written, so the top's verdict,
-the records it writes and `signoff run --release` are open. Every
-measurement of the project's own passed on run 32's layouts, two of them
-after corrections that run 32 showed (release 3.0's own bus plan, and the
-release comparison for a new outline).
+
+Release 3.0 is signed off at its release commit 4373bbe (runs 33 and 36).
+What is open around it:
+
+- `make signoff-v2` was not run again after release 3.0's changes. Release
+  2.0's RTL, constraints, flow and patches are unchanged since run 25, its
+  last sign-off (only new testbenches and their commands were added), and
+  run 33 rebuilt its layouts with final DEFs byte for byte equal to run
+  25's.
+- The eight pairs of SRAM port gates with one enable are not merged in
+  release 3.0 (a development build of the merge is run 35).
+- Mutants that survived the sign-off command's draw in run 33 get runs of
+  their own in the project's mutant set (`make v3-mutants`); see the
+  release notes for which are caught and which are listed as equivalent.
 
 ## Known weaknesses
 
