@@ -29,6 +29,7 @@ jobs=${MUTANT_JOBS:-${THREADS:-4}}
 : "${BASE_CHANGE_SIM_COMMAND:?is set by tools/tools.mk}"
 : "${BANK_COLLISION_SIM_COMMAND:?is set by tools/tools.mk}"
 : "${DROP_CLEAR_SIM_COMMAND:?is set by tools/tools.mk}"
+: "${TIME_WRAP_SIM_COMMAND:?is set by tools/tools.mk}"
 
 # -----------------------------------------------------------------------------
 # Runs of each mutant
@@ -40,6 +41,7 @@ jobs=${MUTANT_JOBS:-${THREADS:-4}}
 # collision testbench and drops:NAME for the drop clear testbench. Carries
 # into bytes 2 and 3 come after 65,536 and 16,777,216 counts, so the lanes of
 # those bytes take the carry run, in its short form where byte 2 is enough.
+# wrap:NAME is a run of the time wrap testbench.
 short_carry=change:time_carry:+last_carry_byte=2
 
 runs_of() {
@@ -63,6 +65,7 @@ runs_of() {
         distribution_angle_*_window_dropped)  echo change:window_write ;;
         distribution_time_0_lane_[01]_low)    echo corner:return_bus ;;
         distribution_time_1_lane_[01]_low)    echo main:basic ;;
+        distribution_time_0_lane_3_refresh_only) echo change:time_carry ;;
         distribution_time_*_lane_[23]_low)    echo $short_carry ;;
         drops_clear_dropped)                  echo main:basic ;;
         drops_count_dropped)                  echo main:basic main:saturate ;;
@@ -120,7 +123,9 @@ runs_of() {
         target_*_dropped)                     echo corner:host_write main:workload ;;
         time_0_byte_1_low)                    echo corner:sync_lost ;;
         time_0_byte_2_*)                      echo $short_carry ;;
+        time_0_byte_3_carry_low)              echo change:time_carry ;;
         time_0_byte_3_*)                      echo change:time_carry ;;
+        time_reached_sign_low)                echo wrap:half_range ;;
         time_1_byte_[01]_low)                 echo main:basic ;;
         time_1_byte_[01]_restart_dropped)     echo main:basic ;;
         time_1_byte_1_carry_dropped)          echo $short_carry ;;
@@ -203,6 +208,16 @@ drops_file_list() {
     echo "$1/tests/drop_clear_tb.sv"
 }
 
+time_wrap_file_list() {
+    echo "-v $cells/primitives.v"
+    echo "-v $cells/sky130_fd_sc_hd.v"
+    echo "-v $sram"
+    echo "+define+FUNCTIONAL"
+    echo "+define+UNIT_DELAY="
+    grep -o '"[^"]*rtl/[a-z_0-9]*\.sv"' "$1/design.json" | tr -d '"' | sed "s,.*rtl/,$1/rtl/,"
+    echo "$1/tests/time_wrap_tb.sv"
+}
+
 log_of() {
     echo "$1/$(echo "$2" | tr ':+=' '___').log"
 }
@@ -227,6 +242,9 @@ run_one() {
             ;;
         drops:*)
             $DROP_CLEAR_SIM_COMMAND -f "$1/drops.f" $plusargs > "$log" 2>&1 || status=$?
+            ;;
+        wrap:*)
+            $TIME_WRAP_SIM_COMMAND -f "$1/wrap.f" $plusargs > "$log" 2>&1 || status=$?
             ;;
         *)
             $MUTANT_SIM_COMMAND -f "$1/corner.f" $plusargs > "$log" 2>&1 || status=$?
@@ -276,6 +294,7 @@ write_file_lists() {
     change_file_list "$1" > "$1/change.f"
     bank_file_list "$1" > "$1/bank.f"
     drops_file_list "$1" > "$1/drops.f"
+    time_wrap_file_list "$1" > "$1/wrap.f"
 }
 
 # -----------------------------------------------------------------------------
