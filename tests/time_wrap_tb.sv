@@ -34,8 +34,10 @@ module time_wrap_tb;
   localparam int PAST_LEAD    = 1000;
   localparam int CHAIN_BEYOND = 100;
 
-  // A start that counts as past rises at the cell's first compare, which
-  // follows the run bit's header by the refill and the compare pipeline.
+  // A start that counts as past rises at the cell's first compare, 10 edges
+  // after the run bit's header on time_base_0 and 11 on time_base_1, whose
+  // first compare is lost to the change of base. The bound leaves room for
+  // a refill that waits for its bank.
   localparam int AT_ONCE = 40;
 
   // Cycles after the last run bit in which every channel is watched
