@@ -74,6 +74,9 @@ export DROP_CLEAR_SIM_COMMAND := $(SIM) sim --top drop_clear_tb --seed 1 --times
 # The same for the time wrap testbench
 export TIME_WRAP_SIM_COMMAND := $(SIM) sim --top time_wrap_tb --seed 1 --timescale 1ns/1ps --threads $(THREADS)
 
+# The same for the event kind testbench
+export EVENT_KIND_SIM_COMMAND := $(SIM) sim --top event_kind_tb --seed 1 --timescale 1ns/1ps --threads $(THREADS)
+
 # Command that scripts/eco3_gatesim.sh runs on a file list and a run's
 # plusargs: the corner testbench on a gate netlist of the top, without
 # specify blocks, from X.
