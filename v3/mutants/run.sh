@@ -30,6 +30,7 @@ jobs=${MUTANT_JOBS:-${THREADS:-4}}
 : "${BANK_COLLISION_SIM_COMMAND:?is set by tools/tools.mk}"
 : "${DROP_CLEAR_SIM_COMMAND:?is set by tools/tools.mk}"
 : "${TIME_WRAP_SIM_COMMAND:?is set by tools/tools.mk}"
+: "${EVENT_KIND_SIM_COMMAND:?is set by tools/tools.mk}"
 
 # -----------------------------------------------------------------------------
 # Runs of each mutant
@@ -74,6 +75,7 @@ runs_of() {
         event_start_dropped)                  echo main:workload main:starve ;;
         event_end_dropped)                    echo main:workload main:starve ;;
         event_missed_dropped)                 echo corner:restart_wrap main:random1 ;;
+        event_kind_1_low)                     echo kind:missed_start ;;
         force_enable_write_dropped)           echo main:basic main:reset ;;
         force_level_write_dropped)            echo main:basic main:reset ;;
         gap_tooth_dropped)                    echo corner:sync_lost ;;
@@ -96,8 +98,10 @@ runs_of() {
         partition_clear_increment_dropped)    echo drops:drop_clear ;;
         partition_drops_clear_dropped)        echo main:basic ;;
         partition_read_dropped)               echo main:starve main:reset ;;
+        partition_reset_dropped)              echo kind:missed_start main:reset ;;
         payload_*_dropped)                    echo corner:host_write ;;
         period_disable_dropped)               echo change:period_disable ;;
+        period_hold_inverted)                 echo long:stall ;;
         period_tooth_dropped)                 echo corner:sync_lost ;;
         pick_grant_dropped)                   echo corner:return_bus ;;
         pick_idle_dropped)                    echo corner:return_bus main:workload ;;
@@ -110,6 +114,7 @@ runs_of() {
         response_header_dropped)              echo corner:sync_lost ;;
         response_high_dropped)                echo corner:host_write ;;
         response_partition_read_dropped)      echo main:starve main:reset ;;
+        restart_run_low)                      echo corner:run_set ;;
         slot_clear_dropped)                   echo corner:return_bus main:basic ;;
         slot_config_dropped)                  echo corner:return_bus ;;
         slot_refill_dropped)                  echo corner:return_bus ;;
@@ -218,6 +223,25 @@ time_wrap_file_list() {
     echo "$1/tests/time_wrap_tb.sv"
 }
 
+# The event kind testbench, whose runs are kind:NAME
+kind_file_list() {
+    echo "-v $cells/primitives.v"
+    echo "-v $cells/sky130_fd_sc_hd.v"
+    echo "-v $sram"
+    echo "+define+FUNCTIONAL"
+    echo "+define+UNIT_DELAY="
+    grep -o '"[^"]*rtl/[a-z_0-9]*\.sv"' "$1/design.json" | tr -d '"' | sed "s,.*rtl/,$1/rtl/,"
+    echo "$1/tests/event_kind_tb.sv"
+}
+
+# The corner testbench behind the behavioural clock gate cell, whose runs are
+# long:NAME. The stall run counts 2^24 cycles and takes half a minute on it,
+# where the kit's cell model takes it past 10 minutes.
+long_file_list() {
+    echo "$1/tests/clock_gate_cell.v"
+    corner_file_list "$1"
+}
+
 log_of() {
     echo "$1/$(echo "$2" | tr ':+=' '___').log"
 }
@@ -245,6 +269,12 @@ run_one() {
             ;;
         wrap:*)
             $TIME_WRAP_SIM_COMMAND -f "$1/wrap.f" $plusargs > "$log" 2>&1 || status=$?
+            ;;
+        kind:*)
+            $EVENT_KIND_SIM_COMMAND -f "$1/kind.f" $plusargs > "$log" 2>&1 || status=$?
+            ;;
+        long:*)
+            $MUTANT_SIM_COMMAND -f "$1/long.f" $plusargs > "$log" 2>&1 || status=$?
             ;;
         *)
             $MUTANT_SIM_COMMAND -f "$1/corner.f" $plusargs > "$log" 2>&1 || status=$?
@@ -295,6 +325,8 @@ write_file_lists() {
     bank_file_list "$1" > "$1/bank.f"
     drops_file_list "$1" > "$1/drops.f"
     time_wrap_file_list "$1" > "$1/wrap.f"
+    kind_file_list "$1" > "$1/kind.f"
+    long_file_list "$1" > "$1/long.f"
 }
 
 # -----------------------------------------------------------------------------
