@@ -465,6 +465,52 @@ The last lines read::
     SIGNOFF PASS compare_partition_v3: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
     SIGNOFF PASS timing_unit_v3: 31 passed; not applicable: frozen, rebuilt, faults
 
+7.3 Runs for the Sign-Off Survivors
+-----------------------------------
+
+Eight of the mutants that the sign-off command drew for the top survived
+the benches it counts: six in run 33 and two more in the release run,
+which leaves the corner bench out. Each now has a mutant of its own in
+``v3/mutants`` and a run that catches it, or a reason why no port can tell
+it from the design (``equivalent.txt``). A patch faults every instance of
+its module, unless the module knows its instance (``partition_index``), in
+which case it faults the instance that the sign-off command drew.
+
+===========================================  ================================  ==============================
+Sign-off survivor                            Mutant in ``v3/mutants``          Run, verdict
+===========================================  ================================  ==============================
+``compare_value[31] ^ target[31]`` stuck at  ``time_reached_sign_low``, every  ``wrap:half_range`` (new time
+0 in ``time_reached`` (two draws)            cell                              wrap testbench), caught
+Partition 1's time 0 lane 3 loads only on    ``distribution_time_0_lane_3_``   ``change:time_carry``, caught
+refresh                                      ``refresh_only``, partition 1     at the carry into byte 3
+``time_0_carry[3]`` stuck at 0               ``time_0_byte_3_carry_low``       ``change:time_carry``, caught
+``event_kind[1]`` stuck at 0                 ``event_kind_1_low``, every cell  ``kind:missed_start`` (new
+                                                                               event kind testbench), caught
+Partition 0's reset register never reset     ``partition_reset_dropped``,      equivalent, with its reason
+                                             partition 0
+Queue 77's ``run_bit`` stuck at 0 (release   ``restart_run_low``, queue 77     ``corner:run_set``, caught
+run only)
+``period_count[1]`` inverted while held      ``period_hold_inverted``          ``long:stall``, caught
+(release run only)
+===========================================  ================================  ==============================
+
+The time wrap testbench places start times half the time range away from
+the time bases, which the sign rule of the Timing Unit Interface
+Specification, section 6.2, decides: starts 2^31 ticks ahead must never
+rise, and starts 2^31 + 1000 and chained offsets 2^31 + 100 behind must
+rise on time, in all 56 cells on both time bases. The time bases count
+from reset and cannot be written, so no short run brings them near 2^31
+itself. The event kind testbench makes every cell of every partition report
+one missed start (kind 2, the only kind with bit 1 set), which the host
+reads and checks. ``long:stall`` is the corner testbench's stall run with
+the behavioural clock gate cell of the base change runs, which takes it
+from over ten minutes to half a minute. The reset register's reason rests
+on the reset sequence and a comparison of every signal of partition 0 from
+unknown and three random start states, not on a proof.
+
+``make v3-mutants`` at commit c2a99f8 gives 125 mutants, 110 caught and 15
+equivalent, none surviving, in 483 s with 4 jobs.
+
 8 Paths After
 =============
 

@@ -76,9 +76,6 @@ What is open around it:
   25's.
 - The eight pairs of SRAM port gates with one enable are not merged in
   release 3.0 (a development build of the merge is run 35).
-- Mutants that survived the sign-off command's draw in run 33 get runs of
-  their own in the project's mutant set (`make v3-mutants`); see the
-  release notes for which are caught and which are listed as equivalent.
 
 ## Known weaknesses
 
@@ -87,6 +84,7 @@ What is open around it:
 - Release 3.0 leaves the eight pairs of SRAM port gates with one enable unmerged; a development build that merged them (run 35) lowered skew to 0.497 ns and the top's power by 0.56 mW, but lost 0.019 ns of flat setup and failed the Liberty check at ff by 0.015 ns at one host input, and was not signed off.
 - The top's sign-off of release 3.0 takes over two hours: the corner bench's stall run (16.8 million cycles) takes 31 minutes on release 3.0's RTL, about six times release 1.0's, and runs again under each mutant that shorter runs leave.
 - Ten of release 2.0's 104 mutants are listed as equivalent, with reasons.
+- Eight mutants that the sign-off command drew for release 3.0's top survived its benches (six in run 33, two more in the release run); each now has a mutant in `make v3-mutants` (125: 110 caught, 15 equivalent), seven caught by a run, two of them in new testbenches, and one, partition 0's reset register left unreset, listed as equivalent on reasoning and simulation, not on a proof.
 - The base change runs of the mutant script use a stand-in of the clock gate cell.
 - Release 2.0's top has 877 clock cells against release 1.3's 566.
 - Release 2.0's RTL is proved equal to release 1.3's only for groups gated by their old load enable.
