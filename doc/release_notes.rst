@@ -772,6 +772,12 @@ the four-state reset check, the top's Liberty view at all three corners,
 hold at every partition input, spare distance, scan shift through all ten
 chains, equivalence of both final netlists with release 3.0's RTL, the
 mutants (118: 104 caught and 14 equivalent) and the base change runs.
+The eight mutants that the sign-off command drew and its benches left
+(six in run 33, two more in the release run) each got a mutant of the
+project's own and a run that catches it, two of them in new testbenches
+(time wrap and event kind), or a reason why no port can tell it (one, the
+partition 0 reset register), so ``make v3-mutants`` gives 125 mutants, 110
+caught and 15 equivalent.
 Release 3.0's RTL is proved equal to release 2.0's (``make
 v3-rtl-equiv``). Run 32, the first such run at 729356e, had passed the
 partition and 27 checks of the top before the session ended; its layouts
