@@ -34,7 +34,8 @@ eight faults shown, seven were fixed in the plan and one was set aside with
 its reason (U1 to U8). Release 3.0, the 120 MHz grade, went to one reviewer
 who had only the requirements, the release 3.0 plan and the grade's limits,
 and the plan was fixed for the seven faults shown (V1 to V7). The runs that
-cover them are those of release 3.0's run record (runs 27 to 32).
+cover them are those of release 3.0's run record (runs 27 to 36; run 33
+repeated run 32's layouts and signed them off).
 
 2 Faults
 ========
