@@ -810,15 +810,20 @@ signoff-earlier:
 	$(MAKE) eco1-mutants THREADS=1 || status=1; \
 	exit $$status
 
-# Releases 1.0 to 1.3 take about 75 minutes on their own, so they have a
-# target of their own, and make signoff covers release 2.0.
+# Releases 1.0 to 1.3 have a target of their own, and make signoff covers
+# release 3.0. The four tops sign off two at a time beside the measurements:
+# with all four at once, the sign-off processes and their routing check took
+# the 47 GB machine's memory, and the check's router was killed (run 37).
+SIGNOFF_TOP_JOBS ?= 2
+
 signoff-releases:
 	$(MAKE) clean
 	$(MAKE) $(LAST_STAGE) abstract handoff feeds eco1 eco2 eco3
 	status=0; \
 	$(MAKE) -k -j 2 signoff-partitions SIGNOFF_THREADS=$(SIGNOFF_PARTITION_THREADS) || status=1; \
-	$(MAKE) -k -j 8 signoff-tops measure-eco2 measure-eco3 eco3-mutants signoff-earlier \
-	  SIGNOFF_THREADS=$(SIGNOFF_TOP_THREADS) THREADS=1 MEASURE_JOBS=2 || status=1; \
+	$(MAKE) -k -j $(SIGNOFF_TOP_JOBS) signoff-tops SIGNOFF_THREADS=$(SIGNOFF_TOP_THREADS) THREADS=1 & tops=$$!; \
+	$(MAKE) -k -j 4 measure-eco2 measure-eco3 eco3-mutants signoff-earlier THREADS=1 MEASURE_JOBS=2 || status=1; \
+	wait $$tops || status=1; \
 	exit $$status
 
 # Release 2.0 from a clean build. Release 1.3's layouts are built beside it,
