@@ -108,3 +108,7 @@ run,commit,level,stage,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 34,e73bb03,flat,place,,+0.661,0.000,,,,,ideal clocks and estimated wires; 0 endpoints below 0 and 2325 within 1.5 ns
 35,3859a3f,timing_unit_v3,final,12367,+0.019,0.000,+0.090,n/a,0,275665.6,development build with v3/proposed/sram_gates.patch: 175 gates and 778 clock buffers and inverters (183 and 930 in run 33)
 35,3859a3f,flat,final,,+0.019,0.000,+0.090,,,,skew 0.497 ns at ss; insertion 6.396 ns; Liberty check at ff failed by 0.015 ns of hold at one host input
+36,4373bbe,compare_partition_v3,final,20017,+0.236,0.000,+0.102,n/a,0,232156.4,signoff run --release on run 33's build; SIGNOFF PASS (29 checks); record compared
+36,4373bbe,timing_unit_v3,final,12497,+0.038,0.000,+0.092,n/a,0,278052.9,signoff run --release on run 33's build; SIGNOFF PASS (31 checks); record compared
+37,49a7fd3,releases 1.0 to 1.3,final,,,,,,,,make signoff-releases from a clean checkout; all configurations SIGNOFF PASS but timing_unit_eco1 (routing check killed for memory)
+38,49a7fd3,timing_unit_eco1,final,14716,+0.092,0.000,,n/a,0,,signoff run again alone on run 37's build; SIGNOFF PASS (32 checks)

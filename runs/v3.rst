@@ -303,8 +303,8 @@ event queue's count into the response word (+0.038 ns), from the SRAM read
 port into the crossbar slots (+0.101 ns) and from the header into
 ``host_cmd_ready`` (+0.101 ns).
 
-7 Sign-Off, Runs 32, 33 and 36
-==============================
+7 Sign-Off, Runs 32, 33 and 36 to 38
+====================================
 
 Run 32 is ``make signoff V3_SIGNOFF_FLAGS=--record`` from a clean checkout
 of commit 729356e with build/ on an empty folder: both levels of release 3.0
@@ -511,6 +511,29 @@ unknown and three random start states, not on a proof.
 ``make v3-mutants`` at commit c2a99f8 gives 125 mutants, 110 caught and 15
 equivalent, none surviving, in 483 s with 4 jobs.
 
+7.4 Earlier Releases, Runs 37 and 38
+------------------------------------
+
+Run 37 is ``make signoff-releases`` from a clean checkout of commit
+49a7fd3 with build/ on an empty folder: releases 1.0 to 1.3 at both levels
+from clean to GDS and their sign-off, 1 h 47 min. Both partitions and three
+of the four tops gave SIGNOFF PASS (``compare_partition`` 29 checks,
+``compare_partition_eco2`` 30, ``timing_unit`` 31, ``timing_unit_eco2`` 32,
+``timing_unit_eco3`` 32), and every measurement of releases 1.2 and 1.3,
+ECO 3's mutants and the earlier releases' checks passed. ``timing_unit_eco1``
+failed its routing check alone, because the check's router was killed for
+memory (``openroad exited with -9``; the kernel's log shows the out-of-memory
+kill of a 9.7 GB router at that time): the four top sign-offs ran at once,
+each process holding about 6 GB beside its routing check's router. The
+target now signs off the tops two at a time (``SIGNOFF_TOP_JOBS``), which
+was not run in full this session.
+
+Run 38 ran ``signoff run signoff/timing_unit_eco1.toml`` again on run 37's
+build, alone apart from a run of the test command: SIGNOFF PASS, 32 checks
+passed (rebuilt and faults not applicable), the routing check among them,
+and the record's 17 figures within 2% of release 1.1's. With run 37, every
+configuration of releases 1.0 to 1.3 passed on that build.
+
 8 Paths After
 =============
 
@@ -659,11 +682,12 @@ Total                  11.799       13.343
 
 - Run 32's top sign-off had not ended when the session stopped; run 33
   signed off both levels again from a clean checkout (section 7.1).
-- ``make signoff-v2`` and ``make signoff-releases`` were not run from a
-  clean checkout after release 3.0's changes. Release 2.0's sources,
-  layouts and checks are unchanged (run 32 built release 2.0's layouts
-  beside release 3.0's for the comparison), and run 26 is the last run of
-  releases 1.0 to 1.3.
+- ``make signoff-v2`` was not run from a clean checkout after release
+  3.0's changes. Release 2.0's RTL, constraints, flow and patches are
+  unchanged since run 25, and run 33 rebuilt its layouts with final DEFs
+  byte for byte equal to run 25's.
+- ``make signoff-releases`` with the tops two at a time was not run in full;
+  run 37 ran it with the four at once (section 7.4).
 - The path table at the first build's placement (section 2, run 34) was made
   after the fixes had been chosen, from a rebuild of that first build; the
   fixes were chosen from the synthesis and routed tables.

@@ -76,6 +76,13 @@ What is open around it:
   25's.
 - The eight pairs of SRAM port gates with one enable are not merged in
   release 3.0 (a development build of the merge is run 35).
+- `make signoff-releases` (run 37, from a clean checkout of 49a7fd3) gave
+  SIGNOFF PASS on both partitions and on the tops of releases 1.0, 1.2
+  and 1.3, with every measurement, but release 1.1's routing check was
+  killed for memory while the four tops signed off at once. Run 38 signed
+  off release 1.1's top again alone on that build: SIGNOFF PASS (32 checks).
+  The target now signs off two tops at a time, which has not been run in
+  full.
 
 ## Known weaknesses
 
@@ -132,7 +139,7 @@ own sign-off target. The main targets are listed below.
 | `make engine-power ENGINE_RELEASE=build/v3` | the project's own power figure of a release on a workload with the crank turning at 6,000 rpm |
 | `make signoff` | release 3.0 from clean to GDS, with release 2.0's layouts beside it for the comparison, the sign-off command on its partition and then on its top beside its measurements, mutants and base change runs; the runs compare their figures with runs/signoff.csv, and a release's first run records them (`V3_SIGNOFF_FLAGS=--record`, or `V3_SIGNOFF_TOP_FLAGS=--record` for the top alone); about 2 h 20 min |
 | `make signoff-v2` | release 2.0 from clean to GDS, with release 1.3's layouts beside it, signed off as `make signoff` signs off release 3.0 |
-| `make signoff-releases` | every level of releases 1.0 to 1.3 from clean to GDS, the sign-off command on both partitions side by side and then on the four tops beside the measurements of releases 1.2 and 1.3, ECO 3's mutants and the earlier releases' checks |
+| `make signoff-releases` | every level of releases 1.0 to 1.3 from clean to GDS, the sign-off command on both partitions side by side and then on the four tops, two at a time, beside the measurements of releases 1.2 and 1.3, ECO 3's mutants and the earlier releases' checks |
 | `make signoff-record` | the sign-off command on release 3.0's configurations, one after the other, renewing their figures in runs/signoff.csv |
 | `make v3-TARGET` | any target of release 3.0's copy's own make, on build/v3 |
 | `make model` | the refill protocol models, outside CI |
