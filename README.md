@@ -52,10 +52,10 @@ sign-off runs, figures and weaknesses in full.
 
 | Release | Change | Commit | Sign-off run |
 |---|---|---|---|
-| 1.0 | first release | 7304f22 | run 14, repeated by runs 15 and 26 |
-| 1.1 | ECO 1: a restarted queue begins at its first entry | 21dce02 | run 17, repeated by run 26 (figures of run 16) |
-| 1.2 | ECO 2: spare cells at both levels | 049f7b4 | run 19, repeated by run 26 (figures of run 18) |
-| 1.3 | ECO 3: `STATUS` bit 3 holds a loss of synchronization, made in metal on the spares | f535456 | run 21, repeated by run 26 (figures of run 20) |
+| 1.0 | first release | 7304f22 | run 14, repeated by runs 15, 26 and 37 |
+| 1.1 | ECO 1: a restarted queue begins at its first entry | 21dce02 | run 17, repeated by runs 26, 37 and 38 (figures of run 16) |
+| 1.2 | ECO 2: spare cells at both levels | 049f7b4 | run 19, repeated by runs 26 and 37 (figures of run 18) |
+| 1.3 | ECO 3: `STATUS` bit 3 holds a loss of synchronization, made in metal on the spares | f535456 | run 21, repeated by runs 26 and 37 (figures of run 20) |
 | 2.0 | power recovery: clock gates and trees built for power, same function, outline and pins | 8037402 | run 25 (figures of run 23) |
 | 3.0 | 120 MHz grade of release 2.0's function | 4373bbe | run 33 (release runs: run 36) |
 
