@@ -87,7 +87,7 @@ argument.
        sizing range.
      - high
      - The return, request and event feedthroughs are buffered wire with no
-       register. The latency of P3 is 7 cycles and its loop 8, so 8 cells
+       register. The latency of P3 is 7 cycles and its loop 7, so 7 cells
        sustain one refill a cycle (Timing Unit Specification, sections 3.2
        and 3.3).
      - ``+test=workload`` at the chosen ``COMPARE_CELLS`` (figure

@@ -691,8 +691,8 @@ Cycle  Stage
 7      Prefetch register of the cell
 =====  ==============================================================
 
-A cell therefore takes a new descriptor at most once every 8 cycles, and a
-partition with 8 or more busy cells sustains one refill a cycle when the
+A cell therefore takes a new descriptor at most once every 7 cycles, and a
+partition with 7 or more busy cells sustains one refill a cycle when the
 partitions' queues lie in different banks.
 
 12 Partition Ports
@@ -783,7 +783,7 @@ Lowest crank speed        gap of 3 tooth periods within           17.88 rpm     
                           2^24 - 1
 Base-bus latency          6                                       60.00 ns               50.00 ns
 Refill latency            7 without contention                    70.00 ns               58.33 ns
-Refill loop of a cell     8                                       80.00 ns               66.67 ns
+Refill loop of a cell     7                                       70.00 ns               58.33 ns
 Refill rate               1 a cycle for each partition, its       100 million a second   120 million a second
                           queues in a bank of their own
 Events                    at most 1 a cycle from each partition   100 million a second   120 million a second

@@ -193,10 +193,10 @@ Specification, section 10.
 3.3 Refill loop and rate
 ------------------------
 
-A cell raises its next request in the cycle after its prefetch register
-loads, so its refill loop is the latency plus one, 8 cycles. The top issues
+A cell that activates a descriptor as it lands raises its next request at
+that edge, so its refill loop equals the latency, 7 cycles. The top issues
 at most one refill a cycle for each partition. A partition therefore sustains
-one refill a cycle when 8 or more of its cells are busy and the partitions'
+one refill a cycle when 7 or more of its cells are busy and the partitions'
 queues lie in different banks, which holds over the accepted range of
 ``COMPARE_CELLS``.
 

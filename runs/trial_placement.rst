@@ -23,9 +23,9 @@ a partition    partition (um2)
 16             21,526    200,796
 =============  ========  ==========
 
-Run 2 took 14, the nearest to 19,000. A partition still has more than the 8
+Run 2 took 14, the nearest to 19,000. A partition still has more than the 7
 busy cells that one refill a cycle needs, because the refill loop of the
-farthest partition is 8 cycles. The top came to 14,294 cells against its
+farthest partition is 7 cycles. The top came to 14,294 cells against its
 estimate of 19,000. Nothing was added to close that gap, because every cell
 must serve the function. Both levels then placed at 57.6% (partition) and
 54.0% (top) with positive slack at the slow corner, within the 5% of the
