@@ -461,6 +461,12 @@ Commands are executed one at a time, in order. A command completes when its
 effect has taken place, as the table below gives, and its response is then
 queued. The next command is not started before that.
 
+A command starts 2 edges after its header, or 1 edge after its last payload
+word, but not before the edge after the previous command's last response
+word is first offered on the response stream. A ``CONTROL_READ`` samples its
+register, and a ``CONTROL_WRITE``, ``QUEUE_WRITE`` or ``QUEUE_RUN`` writes
+its register, entry or run bit, one edge after the start.
+
 ======================  ====================================================
 Command                 Complete when
 ======================  ====================================================
@@ -533,15 +539,15 @@ that rule 1 has regained by the next read leaves no trace there. Bit 3,
 ``sync_lost``, holds such a loss until the host reads ``STATUS``. It is set
 at the edge at which bit 0 falls, whatever the cause (rule 4 or 5 of section
 4.3, or a write that clears ``GENERATOR_CONTROL.enable``), so bits 0 and 3
-never disagree about a loss. A ``CONTROL_READ`` of ``STATUS`` finishes at
-edge r, 3 edges after the edge h that takes its header when the response
-buffer is empty. When the buffer still holds an earlier response, whose last
-word the host takes at edge t, r is the later of h + 3 and t + 2. The read's
-data word holds the values of the cycle before edge r, and edge r clears
-``sync_lost``. A fall of bit 0 at edge r wins over the clear. Reset clears
-``sync_lost``. Writes to ``STATUS`` are ignored and leave it as it is, and
-reads of the other control registers neither clear it nor change their own
-bit 3. Releases 1.0 to 1.2 read bit 3 of ``STATUS`` as 0.
+never disagree about a loss. Every ``CONTROL_READ`` finishes at edge r, 3
+edges after the edge h that takes its header, or 2 edges after the edge
+after which the previous response's last word is first offered, if that is
+later. The read's data word holds the values of the cycle before edge r. A
+``STATUS`` read clears ``sync_lost`` at edge r, and a fall of bit 0 at edge
+r wins over the clear. Reset clears ``sync_lost``. Writes to ``STATUS`` are
+ignored and leave it as it is, and reads of the other control registers
+neither clear it nor change their own bit 3. Releases 1.0 to 1.2 read bit 3
+of ``STATUS`` as 0.
 
 Note that every ``CONTROL_READ`` of ``STATUS`` clears ``sync_lost``, one that
 a debugger makes too, and the firmware then never sees that loss.
@@ -663,13 +669,14 @@ reset                                              synchronized register and bit
 
 The restart rows follow from the host interface's spacing of commands, with
 ``host_rsp_ready`` held at 1. The run bit write of a ``QUEUE_RUN`` takes
-effect 3 edges after its header is taken. When a run clear takes effect at
-edge c, its flush word enters the crossbar register at edge c + 1 + w, where
-w (0 to 4) is the number of cycles that it waits in the holding register.
-The next header can then be taken at edge c + 3 + w, so a restart after a
-run clear takes effect at edge c + 6 + w at the earliest. The last request
-of the stopped cell is sampled by the queue table at edge c + 4 + w at the
-latest.
+effect 3 edges after its header is taken, or 2 edges after the previous
+response's last word is first offered, if that is later. When a run clear
+takes effect at edge c, its flush word enters the crossbar register at edge
+c + 1 + w, where w (0 to 4) is the number of cycles that it waits in the
+holding register. The next header can then be taken at edge c + 3 + w, so a
+restart after a run clear takes effect at edge c + 6 + w at the earliest.
+The last request of the stopped cell is sampled by the queue table at edge
+c + 4 + w at the latest.
 
 11 Refill Path and Latency
 ==========================
@@ -792,13 +799,18 @@ Bank contention           a loser served within 3                 30.00 ns      
 Configuration word        waits at most 4                         40.00 ns               33.33 ns
 Partition write           reaches ``channel_out`` at most 6       60.00 ns               50.00 ns
                           after its ACK is first offered
-``QUEUE_RUN`` run bit     written 3 edges after the header        30.00 ns               25.00 ns
+``QUEUE_RUN`` run bit     written 3 edges after the header, or 2  30.00 ns, or 20.00 ns  25.00 ns, or 16.67 ns
+                          after the previous response's last
+                          word is first offered, whichever is
+                          later
 Command after run clear   takes effect 5 or more after the        50.00 ns               41.67 ns
                           flush word is sent
 Restart after run clear   c + 6 + w at the earliest, 6 to 10      60.00 to 100.0 ns      50.00 to 83.33 ns
                           after the clear
-``STATUS`` read           finishes 3 edges after the header       30.00 ns               25.00 ns
-                          when no response waits
+``STATUS`` read           finishes 3 edges after the header, or   30.00 ns, or 20.00 ns  25.00 ns, or 16.67 ns
+                          2 after the previous response's last
+                          word is first offered, whichever is
+                          later
 Reset pulse               2 rising edges, held at any phase by a  20.00 ns               16.67 ns
                           pulse of 2 cycles
 First command word        edge 5, 4 cycles after edge 1           40.00 ns               33.33 ns

@@ -511,10 +511,10 @@ synchronized flag falls by a tooth or a stall, and 2 edges after the
 finishing edge of a write that clears ``GENERATOR_CONTROL.enable``. A read
 returns 1 when a fall lies from the finishing edge of the last ``STATUS``
 read up to the edge before its own. A command finishes 3 edges after its
-header, or 2 after its last payload word, and no sooner than 2 edges after
-the last word of the response before it entered the output register. The
-testbench gives the model the edge at which each response word entered that
-register, so the finishing edges stay exact while the host holds
+header, or 2 after its last payload word, but no sooner than 2 edges after
+the edge after which the previous response's last word is first offered. The
+testbench gives the model the edge at which each response word entered the
+output register, so the finishing edges stay exact while the host holds
 ``host_rsp_ready`` low. The twelve runs pass on the ECO 3 RTL, in the
 simulator and in Verilator. On release 1.2's RTL the ``angle`` run fails at
 the read after its loss of synchronization.
