@@ -542,12 +542,14 @@ at the edge at which bit 0 falls, whatever the cause (rule 4 or 5 of section
 never disagree about a loss. Every ``CONTROL_READ`` finishes at edge r, 3
 edges after the edge h that takes its header, or 2 edges after the edge
 after which the previous response's last word is first offered, if that is
-later. The read's data word holds the values of the cycle before edge r. A
-``STATUS`` read clears ``sync_lost`` at edge r, and a fall of bit 0 at edge
-r wins over the clear. Reset clears ``sync_lost``. Writes to ``STATUS`` are
-ignored and leave it as it is, and reads of the other control registers
-neither clear it nor change their own bit 3. Releases 1.0 to 1.2 read bit 3
-of ``STATUS`` as 0.
+later. The read's data word holds the values of the cycle before edge r.
+Bits 2 and 13:8 of ``STATUS`` and ``TOOTH_PERIOD`` come from the generator's
+tooth counter and period register, which change one edge before the
+generator register takes a tooth edge. A ``STATUS`` read clears
+``sync_lost`` at edge r, and a fall of bit 0 at edge r wins over the clear.
+Reset clears ``sync_lost``. Writes to ``STATUS`` are ignored and leave it as
+it is, and reads of the other control registers neither clear it nor change
+their own bit 3. Releases 1.0 to 1.2 read bit 3 of ``STATUS`` as 0.
 
 Note that every ``CONTROL_READ`` of ``STATUS`` clears ``sync_lost``, one that
 a debugger makes too, and the firmware then never sees that loss.
