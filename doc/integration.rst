@@ -200,6 +200,9 @@ tree balances against it.
 ``rst_n`` is asserted asynchronously and is released through a two-stage
 synchronizer inside the block. It must be held low for at least 2 rising
 edges of ``clk`` (Timing Unit Interface Specification, section 3).
+Channels that drive active-low loads must be held inactive outside the
+block, for example in the pin multiplexer, while ``rst_n`` is low and until
+the firmware has written ``CHANNEL_POLARITY``.
 
 ``scan_en`` selects scan shift. While it is 1, the internal resets are held
 inactive and every clock gate is open. The ten chains run from

@@ -112,8 +112,11 @@ Port                 Behaviour
 ===================  ======================================================
 
 A reset in the middle of traffic discards every command, response, refill
-and pulse in progress. Commands must be sent again after reset. A pulse that
-was on at the reset ends at once because ``channel_out`` is cleared.
+and pulse in progress. Commands must be sent again after reset. Every
+channel is 0 while ``rst_n`` is low, whatever its polarity, because the
+reset also clears ``CHANNEL_POLARITY``. A pulse on a channel of polarity 0
+therefore ends at once, and a channel of polarity 1 is at its active level
+until the host writes ``CHANNEL_POLARITY`` again.
 
 While ``scan_en`` is 1 the internal resets are held inactive, so shifting
 never clears a chain. ``scan_en`` must be 0 in functional operation. Scan
