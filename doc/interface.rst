@@ -190,6 +190,8 @@ when the new period is more than 1.5 times the previous one. The previous
 period of the tooth after a gap is the gap period divided by 3, rounded down.
 The first tooth edge after the generator is enabled or stalls only starts
 the count, so no gap is detected until two periods have been measured.
+``TOOTH_PERIOD`` has no defined value from an enable until the second tooth
+edge after it.
 
 The tooth that ends a gap is tooth 0 of a revolution. Real teeth are
 numbered 0 to 57, and positions 58 and 59 are the missing teeth. A cam edge
@@ -211,9 +213,10 @@ Synchronization follows these rules.
    synchronization is lost. The stalled flag clears at the next tooth edge,
    which reads the saturated count, 0xFFFFFF, into ``TOOTH_PERIOD``.
 
-Clearing ``GENERATOR_CONTROL.enable`` also clears synchronized, stalled and
-the measured periods. From release 1.3 every loss of synchronization is also
-held in ``STATUS.sync_lost`` until the host reads it (section 8.1).
+Clearing ``GENERATOR_CONTROL.enable`` also clears synchronized, stalled,
+the measured periods and the cam flag. From release 1.3 every loss of
+synchronization is also held in ``STATUS.sync_lost`` until the host reads it
+(section 8.1).
 
 4.4 Angle interpolation
 -----------------------
@@ -306,6 +309,8 @@ release 1.1.
 A cell is in one of four phases: idle (no active descriptor), waiting for
 the start, in the pulse, or halted. A descriptor that arrives while the cell
 is idle becomes active at once, and the cell then requests the next one.
+One that arrives at the edge at which the pulse ends becomes active at that
+edge, as a prefetched one does.
 
 A descriptor is chained when the descriptor active before it in the same
 cell had its chain bit set. The first descriptor after the run bit is set is
@@ -370,7 +375,9 @@ duration of 0 acts as 1. An angle duration must be below 3,840. A pulse with
 end kind 1 on an angle base also ends at once when synchronization is lost
 or the stalled flag is set.
 
-A flush ends a pulse in progress at once and records no end event.
+A flush ends a pulse in progress at once and records no end event. A cell
+records no event in the cycle of its flush, and an event already in its
+slot is still sent.
 
 6.4 Sequences and one-shot descriptors
 --------------------------------------
@@ -484,8 +491,10 @@ Command                 Complete when
 ``CONTROL_WRITE``       the register is written
 ======================  ====================================================
 
-A partition register write affects ``channel_out`` no later than 6 cycles
-after its ACK is first offered on the response stream.
+The generator acts on a ``CONTROL_WRITE`` at an edge from the one that takes
+its data word to the second edge after its ACK is first offered. Every
+partition register takes a ``PARTITION_WRITE`` no later than 5 cycles after
+its ACK is first offered, and ``channel_out`` shows it one cycle later.
 
 7.3 Responses
 -------------
@@ -519,7 +528,8 @@ are never dropped. ``host_cmd_ready`` may stay low while a response waits.
 --------------------------------
 
 The control registers are 32 bits wide, reached by ``CONTROL_WRITE`` and
-``CONTROL_READ``. Addresses not listed read 0 and ignore writes.
+``CONTROL_READ``. Addresses not listed read 0 and ignore writes. Bits
+outside the fields read 0.
 
 =======  ======================  ====  =======  =========================================
 Address  Register                Mode  Reset    Fields
@@ -562,7 +572,7 @@ a debugger makes too, and the firmware then never sees that loss.
 
 Each partition has the 16-bit registers below, reached by
 ``PARTITION_WRITE`` and ``PARTITION_READ``. Addresses not listed read 0 and
-ignore writes.
+ignore writes. Bits outside the fields read 0.
 
 ===========  =====================  ====  ======  ==================================
 Address      Register               Mode  Reset   Fields
@@ -583,13 +593,20 @@ Address      Register               Mode  Reset   Fields
                                                   outstanding, 5 armed, 11:8 channel
 ===========  =====================  ====  ======  ==================================
 
+In ``CELL_STATUS``, bits 2 and 11:8 are 0 outside the waiting and pulse
+phases. Bit 4 is set when the cell requests a refill and cleared when a
+descriptor arrives or a flush empties the cell, and the first refill after
+the run bit is set, which the top issues, does not set it. Bit 5 has meaning
+only while an unchained angle descriptor waits.
+
 9 Events
 ========
 
 A cell records a pulse start, a pulse end or a missed start, where
 ``EVENT_ENABLE`` allows that kind, in a one-entry event slot. A new event
 in a cell whose slot is still full is lost and counted in the partition's
-``EVENT_DROPS``. Each cycle the partition sends at most one event to the top,
+``EVENT_DROPS``. A slot that sends its event in a cycle takes a new event in
+that cycle. Each cycle the partition sends at most one event to the top,
 taking read data first and then the cells' slots in round-robin order.
 
 At the top, each partition's pulse events enter a queue of 4 entries. An
@@ -619,11 +636,13 @@ the same word in the same cycle                    returns the old descriptor
 A refill is issued while the host writes the       The refill uses the entry before the write; the
 same queue table entry                             write sets the index to 0 and wins over the
                                                    refill's index advance
-A refill of a queue is in flight when its run      A refill between its issue and the crossbar
-bit is cleared                                     register is discarded. One already on the
-                                                   return bus reaches the cell ahead of the flush
-                                                   word, which then empties the cell and ends any
-                                                   pulse that it started
+A refill of a queue is in flight when its run      With c the edge at which the run clear takes
+bit is cleared                                     effect, a refill that samples the SRAM at
+                                                   edge c or later is discarded, and one that
+                                                   sampled it at c - 1 or earlier reaches the
+                                                   cell ahead of the flush word, which then
+                                                   empties the cell and ends any pulse that it
+                                                   started
 A configuration word and refills are due on one    The word waits at most 4 cycles; the top skips
 return bus                                         one refill issue for that partition early
                                                    enough for the skipped slot to reach the
