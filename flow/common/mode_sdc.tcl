@@ -9,6 +9,10 @@
 # SIGNOFF_MODE.
 source [file join [file dirname [info script]] .. $::env(LEVEL) setup.tcl]
 
+# The level's settings leave scan_en free for the layout flow's repair. The
+# written file holds the mode as sign-off reads it, with no such setting.
+set ::scan_enable_free 0
+
 open_stage final
 foreach corner [dict keys $corners] {
     read_spef -corner $corner $build_dir/final/final_$corner.spef
