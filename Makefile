@@ -407,8 +407,9 @@ ci-v2: v2
 	  --out $(SIGNOFF_OUT)/early_v2_top
 	$(V2_MAKE) equiv
 
-# Release 3.0: the same as release 2.0's, on build/v3. Release 2.0's layout
-# has left CI for its own sign-off target, signoff-v2, to make room.
+# Release 3.0: the same as release 2.0's, on build/v3, and the floorplan and
+# scan chain check of its routed layout. Release 2.0's layout has left CI for
+# its own sign-off target, signoff-v2, to make room.
 CI_V3_CHECKS ?= lock,design,bench
 
 ci-function-v3: v3-source
@@ -423,6 +424,7 @@ ci-v3: v3
 	  --out $(SIGNOFF_OUT)/early_v3_partition
 	signoff run signoff/timing_unit_v3.toml --early $(V3)/timing_unit/place/place.def -j $(THREADS) \
 	  --out $(SIGNOFF_OUT)/early_v3_top
+	$(V3_MAKE) check-floorplan
 	$(V3_MAKE) equiv
 
 # The flow runs at full size through its last stage at every level, beside
