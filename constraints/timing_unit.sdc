@@ -38,8 +38,8 @@ if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
 # be held to the core period, which they never meet at a partition's scan
 # enable budget. scan_en changes only in shift mode, whose clock is four core
 # periods long, so these paths get four cycles. Sign-off holds scan_en by
-# case analysis and times the same paths in shift mode at 40 ns, so it never
-# reads this exception.
+# case analysis in both modes, so it never reads this exception, and these
+# paths are timed in the flow alone.
 if {[info exists ::scan_enable_free] && $::scan_enable_free} {
     set_multicycle_path 4 -setup -from [get_ports scan_en]
     set_multicycle_path 3 -hold  -from [get_ports scan_en]

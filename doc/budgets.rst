@@ -125,9 +125,10 @@ budgets are those of the other releases.
 ``rst_n`` is asserted asynchronously and released by the top's reset
 synchronizer on the core clock, and the partition registers it once more.
 Its release is therefore an ordinary clocked input, with an input delay of
-40% of the period and recovery and removal checks at the reset register. ``scan_en`` is 0
-in func and 1 in shift by case analysis, so each mode times only its own
-paths. ``partition_index`` is tied at the top and never changes, and it keeps
+40% of the period and recovery and removal checks at the reset register. ``scan_en`` is
+held at 0 by case analysis in func. In shift, releases 2.0 and 3.0 time it
+as an ordinary input at its budget, so that the changes between shift and
+capture are timed, and releases 1.0 to 1.3 hold it at 1. ``partition_index`` is tied at the top and never changes, and it keeps
 an ordinary budget.
 
 All inputs but the clock are driven by ``sky130_fd_sc_hd__buf_4`` and the

@@ -47,7 +47,10 @@ partition's views are needed only where the partition is reused on its own.
 
 The written SDC files hold the port delays as plain values, from the mean
 clock arrival at the level's registers on the final layout, so they need
-no helper script.
+no helper script. ``LEVEL_func.sdc`` holds ``scan_en`` at 0 by case
+analysis. ``LEVEL_shift.sdc`` of releases 2.0 and 3.0 times it as an input
+at its budget, and that of releases 1.0 to 1.3 holds it at 1. Neither file
+carries the layout flow's multicycle paths from ``scan_en``.
 
 1.1 Liberty View Against Flat Timing
 ------------------------------------
@@ -80,8 +83,10 @@ The constraints' 5% cell delay derate is applied to the block's instance as
 to any cell. The view's clock-to-output arcs carry no derate, whereas its
 setup and hold arcs already include the block's, and the derate acts only on
 the former. Without it the outputs read up to 0.50 ns optimistic at the slow
-corner. ``clk`` is not compared, nor is ``scan_en``, which is held by case
-analysis in both modes. ``rst_n``, ``crank_in`` and ``cam_in`` are bounded by
+corner. ``clk`` is not compared, nor in ``func`` is ``scan_en``, which is
+held at 0 by case analysis there. In ``shift``, releases 2.0 and 3.0 time
+``scan_en`` as an input at its budget and compare it too, and releases 1.0
+to 1.3 hold it at 1. ``rst_n``, ``crank_in`` and ``cam_in`` are bounded by
 a maximum delay that ignores the clock latency, which the view folds into
 their setup arcs, so the view cannot show that bound. The other 44 inputs and
 108 outputs are compared for setup and hold.

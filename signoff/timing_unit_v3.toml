@@ -86,6 +86,14 @@ from   = ["rst_n"]
 modes  = ["func"]
 reason = "asynchronous assert, released by the two-stage reset synchronizer"
 
+# Shift times scan_en as an input, so the internal resets that it holds
+# inactive are no longer constant there, and the same synchronizer shows.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "asynchronous assert, released by the two-stage reset synchronizer; in shift scan_en holds the internal resets inactive behind it"
+
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
