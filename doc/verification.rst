@@ -658,7 +658,7 @@ them, the set a cycle late and the set losing to the clear, fail
 ``sync_lost_edges`` alone.
 
 7.5 Release 2.0: base changes and gate enables
----------------------------------------------
+----------------------------------------------
 
 Release 2.0 gates registers by their loads and by changes of their values
 (Timing Unit Specification, section 15), which the locked testbenches

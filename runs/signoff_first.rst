@@ -3,9 +3,9 @@
 .. First whole sign-off runs of both levels
 .. ============================================================================
 
-========================================
+==========================================
 Run 7: First Whole Sign-Off of Both Levels
-========================================
+==========================================
 
 1 Partition
 ===========

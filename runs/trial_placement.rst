@@ -14,14 +14,14 @@ Run 1 synthesized and placed both levels with ``COMPARE_CELLS`` at 16. The
 partition came to 21,526 cells, about 13% over the planned 19,000. Trial
 synthesis of the partition alone at other sizes gave the counts below.
 
-=============  ========  ==========
-Cells          Cells a   Area
-a partition    partition (um2)
-=============  ========  ==========
-13             17,806    167,892
-14             19,033    178,419
-16             21,526    200,796
-=============  ========  ==========
+=============  =========  ==========
+Cells          Cells a    Area
+a partition    partition  (um2)
+=============  =========  ==========
+13             17,806     167,892
+14             19,033     178,419
+16             21,526     200,796
+=============  =========  ==========
 
 Run 2 took 14, the nearest to 19,000. A partition still has more than the 7
 busy cells that one refill a cycle needs, because the refill loop of the

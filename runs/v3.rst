@@ -115,24 +115,24 @@ the placer's wire estimate. No endpoint fails there: the worst passes by
 +0.661 ns. The 2,325 endpoints within 1.5 ns of failing fall into the
 groups below.
 
-=====================================================  =========  ==========
-Group, within 1.5 ns of failing                        Endpoints  Worst, ns
-=====================================================  =========  ==========
-Compare cells' target and event data                   1,088      +0.661
-Event arbiter word and drop count                      116        +0.728
-Compare cells' phase, request, valid and chain         524        +0.756
-Other (SRAM refill port into the crossbar slots)       267        +0.822
-Host inputs (``host_rsp_ready`` into the queue counts) 30         +0.833
-Host port read data into ``descriptor_read_data``      61         +0.872
-Base pipeline window compares                          104        +0.875
-Queue table fields, pending bits and selection         32         +0.948
-Host response word and ``host_rsp_data``               10         +1.106
-SRAM refill pins from the refill pick                  25         +1.140
-Clock gate enables (GATE pins)                         64         +1.291
-Crossbar slots from the select register                2          +1.356
-P3 feedthrough to the top                              2          +1.480
-All                                                    2,325      +0.661
-=====================================================  =========  ==========
+=======================================================  =========  ==========
+Group, within 1.5 ns of failing                          Endpoints  Worst, ns
+=======================================================  =========  ==========
+Compare cells' target and event data                     1,088      +0.661
+Event arbiter word and drop count                        116        +0.728
+Compare cells' phase, request, valid and chain           524        +0.756
+Other (SRAM refill port into the crossbar slots)         267        +0.822
+Host inputs (``host_rsp_ready`` into the queue counts)   30         +0.833
+Host port read data into ``descriptor_read_data``        61         +0.872
+Base pipeline window compares                            104        +0.875
+Queue table fields, pending bits and selection           32         +0.948
+Host response word and ``host_rsp_data``                 10         +1.106
+SRAM refill pins from the refill pick                    25         +1.140
+Clock gate enables (GATE pins)                           64         +1.291
+Crossbar slots from the select register                  2          +1.356
+P3 feedthrough to the top                                2          +1.480
+All                                                      2,325      +0.661
+=======================================================  =========  ==========
 
 The order of the groups is section 1's, but every group passes at
 placement by at least 0.66 ns. The tree and the routes took that margin
@@ -570,7 +570,7 @@ release 2.0's layout at 8.333 ns failed 15 of them by up to 0.762 ns, and
 the channel outputs by 1.147 ns and more.
 
 8.1 SRAM Port Gates Merged, Run 35
----------------------------------
+----------------------------------
 
 Each bank's two words share their port enables, so release 3.0's top still
 has two gates for each port of each bank: eight pairs of gates with one
