@@ -846,3 +846,50 @@ partition / top (own figure)
   SRAM clocks are compared through their chip selects.
 - A 31-bit magnitude compare and the high-bit half-turn tests gained 0.1
   to 0.2 ns at placement against a placement noise of about 0.1 ns.
+
+7 Releases 2.0 and 3.0: Shift Timing and Hand-Off SDC
+=====================================================
+
+7.1 Change
+----------
+
+Three checks or views of releases 2.0 and 3.0 were weaker than the Timing
+Unit Specification (section 2) and the Integration Notes (section 1)
+state, and were restored. Nothing in the RTL or the layout flow changed,
+and the final DEFs of both levels of both releases rebuilt byte for byte as
+before.
+
+- Sign-off's ``shift`` mode now times ``scan_en`` as an ordinary input at
+  its budget at both levels (``v2/scan_shift.patch``, which release 3.0
+  takes after release 2.0's patches), in place of holding it at 1. The
+  scan enables of the scan flip-flops, the test enables of the clock gates
+  and the internal resets that ``scan_en`` holds inactive are therefore
+  timed at the shift clock, at ss and ff on extracted parasitics, and with
+  them the changes between shift and capture. ``func`` keeps the case
+  analysis 0. The flat timing, partition input hold and Liberty check of
+  the project read the same constraints, and the Liberty check compares
+  ``scan_en`` in ``shift``. The top's configurations list the reset
+  synchronizer's crossing for ``shift`` too.
+- The hand-off files ``LEVEL_func.sdc`` and ``LEVEL_shift.sdc`` hold each
+  mode as sign-off reads it, with no trace of the layout flow's multicycle
+  paths from ``scan_en`` (``flow/common/mode_sdc.tcl``, for every
+  release's hand-off).
+- CI holds release 3.0's routed layout to the floorplan and scan chain
+  targets (``ci-v3``).
+
+Releases 1.0 to 1.3 keep their constraints, in which sign-off holds
+``scan_en`` by case analysis in both modes.
+
+7.2 Sign-Off
+------------
+
+Run 40, ``make signoff V3_SIGNOFF_FLAGS=--record`` from a clean checkout of
+61d631b with build/ on an empty folder, gave SIGNOFF PASS for
+``compare_partition_v3`` (28 checks) and ``timing_unit_v3`` (30 checks),
+with every measurement of the project's own passed, and exited 0 after
+2 h 4 min. The records were renewed, because the timed endpoints rose by
+more than the record check's 2% (partition 16,650 to 20,918, top 18,574 to
+24,402). Every other recorded figure is unchanged. A clean-clone run of the
+test command with an empty ``HOME`` at 61d631b passed in 32 min 45 s (run
+41). The record is Runs: Scan Enable in Shift, Hand-Off SDC and CI
+Floorplan Check.

@@ -112,3 +112,10 @@ run,commit,level,stage,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 36,4373bbe,timing_unit_v3,final,12497,+0.038,0.000,+0.092,n/a,0,278052.9,signoff run --release on run 33's build; SIGNOFF PASS (31 checks); record compared
 37,49a7fd3,releases 1.0 to 1.3,final,,,,,,,,make signoff-releases from a clean checkout; all configurations SIGNOFF PASS but timing_unit_eco1 (routing check killed for memory)
 38,49a7fd3,timing_unit_eco1,final,14716,+0.092,0.000,,n/a,0,,signoff run again alone on run 37's build; SIGNOFF PASS (32 checks)
+39,690f5d0,timing_unit_v3,final,12497,+0.038,0.000,+0.092,n/a,0,,development build; sign-off timing and crossings with scan_en timed in shift; 24402 timed endpoints; crossings failed unlisted/shift until the shift entry was added
+39,690f5d0,compare_partition_v3,final,20017,+0.236,0.000,+0.102,n/a,0,,development build; sign-off timing with scan_en timed in shift; 20918 timed endpoints
+39,690f5d0,flat,final,,+0.038,0.000,+0.092,,,,shift: scan_en worst setup +13.528 ns at ss; with a 36 ns scan_en delay as a bad input 23052 endpoints failed
+40,61d631b,compare_partition_v3,final,20017,+0.236,0.000,+0.102,n/a,0,232156.4,make signoff from a clean checkout; SIGNOFF PASS (28 checks); figures recorded
+40,61d631b,timing_unit_v3,final,12497,+0.038,0.000,+0.092,n/a,0,278052.9,SIGNOFF PASS (30 checks); figures recorded; 143.55 mW; 2 h 4 min in all
+40,61d631b,flat,final,,+0.038,0.000,+0.092,,,,every own measurement passed; shift setup +1.091 ns and hold +0.483 ns at ss with scan_en timed
+41,61d631b,ci,final,,,,,,,,clean-clone run of .ci/run with an empty HOME; passed in 32 min 45 s; release 3.0's floorplan check in CI

@@ -53,7 +53,7 @@ compare_partition_v3,period_ns,8.333
 compare_partition_v3,power_mw,13.3434
 compare_partition_v3,setup_slack_ns,0.23571
 compare_partition_v3,synth_cells,20017
-compare_partition_v3,timed_endpoints,16650
+compare_partition_v3,timed_endpoints,20918
 compare_partition_v3,wire_length_um,1.32825e+06
 timing_unit,bench_cycles,4296
 timing_unit,bench_refill_rate,1
@@ -143,5 +143,5 @@ timing_unit_v3,period_ns,8.333
 timing_unit_v3,power_mw,143.545
 timing_unit_v3,setup_slack_ns,0.037785
 timing_unit_v3,synth_cells,12485
-timing_unit_v3,timed_endpoints,18574
+timing_unit_v3,timed_endpoints,24402
 timing_unit_v3,wire_length_um,2.39157e+06

@@ -19,10 +19,13 @@ layouts run 33 repeated exactly).
 ## Targets
 
 Release 2.0's figures come from run 25, a `make signoff` from a clean checkout
-of commit 8037402, and release 3.0's from run 33, a `make signoff` from a
-clean checkout of commit 4373bbe, its release commit.
+of commit 8037402, and release 3.0's from run 40, a `make signoff` from a
+clean checkout of commit 61d631b. That commit keeps release 3.0's design and
+layouts (its final DEFs are byte for byte those of release commit 4373bbe's
+build) and times `scan_en` in `shift` at its budget, and run 40's figures
+equal run 33's but for the count of timed endpoints.
 
-| Target | Specification | Release 2.0 (run 25) | Release 3.0 (run 33) | Measured by |
+| Target | Specification | Release 2.0 (run 25) | Release 3.0 (run 40) | Measured by |
 |---|---|---|---|---|
 | Clock | 100 MHz in `func` (120 MHz, 8.333 ns, for release 3.0), 25 MHz in `shift` | 100 MHz and 25 MHz | 120 MHz and 25 MHz | sign-off timing, flat timing |
 | Setup, flat across both levels | met at ss in `func` and `shift` | +0.090 ns in `func`, +1.553 ns in `shift` | +0.038 ns in `func`, +1.091 ns in `shift` | `make flat-timing`, extracted |
@@ -43,7 +46,7 @@ clean checkout of commit 4373bbe, its release commit.
 | Partition size | about 19,000 cells | 18,943 synthesized, with 155 clock gates, and 162 spare cells placed by the flow | 20,017 synthesized, with 155 clock gates, and 180 spare cells placed by the flow | synthesis |
 | Top size | about 19,000 cells | 12,123 synthesized, with 183 clock gates, and 1,728 spare cells | 12,497 synthesized, with 183 clock gates, and 1,728 spare cells | synthesis |
 | Power, workload run, typical corner | partition 15.0 mW, top 165 mW | 11.80 mW partition, 120.65 mW top | 13.34 mW partition, 143.55 mW top, at 8.333 ns | sign-off `power` |
-| Sign-off | SIGNOFF PASS at every level | `compare_partition_v2` and `timing_unit_v2` SIGNOFF PASS (runs 24 and 25) | `compare_partition_v3` (29 checks) and `timing_unit_v3` (30 checks) SIGNOFF PASS in run 33; with `--release`, 29 and 31 checks, SIGNOFF PASS in run 36 | `signoff run` |
+| Sign-off | SIGNOFF PASS at every level | `compare_partition_v2` and `timing_unit_v2` SIGNOFF PASS (runs 24 and 25) | `compare_partition_v3` (28 checks) and `timing_unit_v3` (30 checks) SIGNOFF PASS in run 40, figures recorded; before the change of `shift`, run 33 and, with `--release`, run 36 | `signoff run` |
 
 ## Releases
 
@@ -57,7 +60,7 @@ sign-off runs, figures and weaknesses in full.
 | 1.2 | ECO 2: spare cells at both levels | 049f7b4 | run 19, repeated by runs 26 and 37 (figures of run 18) |
 | 1.3 | ECO 3: `STATUS` bit 3 holds a loss of synchronization, made in metal on the spares | f535456 | run 21, repeated by runs 26 and 37 (figures of run 20) |
 | 2.0 | power recovery: clock gates and trees built for power, same function, outline and pins | 8037402 | run 25 (figures of run 23) |
-| 3.0 | 120 MHz grade of release 2.0's function | 4373bbe | run 33 (release runs: run 36) |
+| 3.0 | 120 MHz grade of release 2.0's function | 4373bbe; `shift` timing of `scan_en` and hand-off SDC at 61d631b | run 33 (release runs: run 36); at 61d631b, run 40 |
 
 ## Open items
 
@@ -66,14 +69,15 @@ One item of release 1.3 is listed in [signoff/pending](signoff/pending) as
 lie beyond 150 um of a complete spare group (worst 230.4 um), because the fix
 took cells of five groups and a metal-only change cannot add spares.
 
-Release 3.0 is signed off at its release commit 4373bbe (runs 33 and 36).
-What is open around it:
+Release 3.0 is signed off at its release commit 4373bbe (runs 33 and 36),
+and again at 61d631b (run 40), where sign-off's `shift` mode times
+`scan_en` as an input and the hand-off SDC files hold each mode as
+sign-off reads it (runs/scan_shift.rst). What is open around it:
 
-- `make signoff-v2` was not run again after release 3.0's changes. Release
-  2.0's RTL, constraints, flow and patches are unchanged since run 25, its
-  last sign-off (only new testbenches and their commands were added), and
-  run 33 rebuilt its layouts with final DEFs byte for byte equal to run
-  25's.
+- Release 2.0 with the same change of `shift`: `make signoff-v2` from a
+  clean checkout (run 42) had not ended at this commit.
+- `signoff run --release` has not run on release 3.0's configurations of
+  61d631b.
 - The eight pairs of SRAM port gates with one enable are not merged in
   release 3.0 (a development build of the merge is run 35).
 - `make signoff-releases` (run 37, from a clean checkout of 49a7fd3) gave
@@ -86,6 +90,7 @@ What is open around it:
 
 ## Known weaknesses
 
+- Releases 1.0 to 1.3 sign off `shift` with `scan_en` held at 1 by case analysis, so no sign-off of theirs times a change of `scan_en`; their layout flow alone times those paths.
 - Sign-off's power comes from a workload run in which the crank does not turn; the project's own run with a turning crank (runs/engine_power.rst) gives 94.68 mW for release 2.0 and 112.38 mW for release 3.0.
 - Release 3.0 has +0.038 ns of flat setup and 0.661 ns of skew against 0.7 ns, and its partition routes globally at only some placement seeds.
 - Release 3.0 leaves the eight pairs of SRAM port gates with one enable unmerged; a development build that merged them (run 35) lowered skew to 0.497 ns and the top's power by 0.56 mW, but lost 0.019 ns of flat setup and failed the Liberty check at ff by 0.015 ns at one host input, and was not signed off.
