@@ -12,8 +12,9 @@ level ``timing_unit`` and four copies of the partition ``compare_partition``.
 Release 1.1 differs from release 1.0 by ECO 1 alone, release 1.2 from
 release 1.1 by ECO 2 alone, and release 1.3 from release 1.2 by ECO 3 alone.
 Release 2.0 is a new implementation of both levels from release 1.3's
-function, a drop-in for it. Release 3.0, a 120 MHz grade of release 2.0's
-function, is being built.
+function, a drop-in for it. Release 3.0 is a 120 MHz grade of release 2.0's
+function. Section 7 gives a later change of both releases' ``shift``
+timing and hand-off SDC.
 
 The releases are listed below with the commit of each, the run whose figures
 it carries and the runs that signed it off. Run numbers are those of the run
@@ -37,7 +38,8 @@ Release  Change                               Commit    Figures from    Signed o
          trees built for power, same
          function, outline and pins
 3.0      120 MHz grade of release 2.0's       4373bbe   run 33          run 33; release
-         function                                                       runs: run 36
+         function                                                       runs: run 36;
+                                                                        at 61d631b, run 40
 =======  ===================================  ========  ==============  ===================
 
 The targets themselves and the method of each measurement are given in the
