@@ -555,4 +555,6 @@ on a path through an SRAM is an estimate, with a 10% derate on the macro.
 Release 3.0 passed the sign-off command at both levels in run 33, from a
 clean checkout of its release commit, with every measurement of the
 project's own, and the sign-off command's release runs passed on both
-levels (run 36).
+levels (run 36). Run 40 passed it again at both levels, from a clean
+checkout of 61d631b, with ``scan_en`` timed in ``shift`` and every
+measurement of the project's own, on the same layouts.
