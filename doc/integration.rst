@@ -557,4 +557,5 @@ clean checkout of its release commit, with every measurement of the
 project's own, and the sign-off command's release runs passed on both
 levels (run 36). Run 40 passed it again at both levels, from a clean
 checkout of 61d631b, with ``scan_en`` timed in ``shift`` and every
-measurement of the project's own, on the same layouts.
+measurement of the project's own, on the same layouts. Run 42 did the same for
+release 2.0, from a clean checkout of c5349d9.

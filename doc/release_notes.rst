@@ -34,8 +34,8 @@ Release  Change                               Commit    Figures from    Signed o
 1.3      ECO 3: ``STATUS`` bit 3 holds a      f535456   run 20          run 21, again
          loss of synchronization, made in                               run 26
          metal on the spares
-2.0      Power recovery: clock gates and      8037402   run 23          run 25
-         trees built for power, same
+2.0      Power recovery: clock gates and      8037402   run 23          run 25; at
+         trees built for power, same                                    c5349d9, run 42
          function, outline and pins
 3.0      120 MHz grade of release 2.0's       4373bbe   run 33          run 33; release
          function                                                       runs: run 36;
@@ -893,5 +893,12 @@ with every measurement of the project's own passed, and exited 0 after
 more than the record check's 2% (partition 16,650 to 20,918, top 18,574 to
 24,402). Every other recorded figure is unchanged. A clean-clone run of the
 test command with an empty ``HOME`` at 61d631b passed in 32 min 45 s (run
-41). The record is Runs: Scan Enable in Shift, Hand-Off SDC and CI
-Floorplan Check.
+41).
+
+Run 42, ``make signoff-v2 SIGNOFF_FLAGS=--record`` from a clean checkout of
+c5349d9 (61d631b and a fix of document markup), gave SIGNOFF PASS for
+``compare_partition_v2`` (28 checks) and ``timing_unit_v2`` (30 checks),
+with every measurement of the project's own passed with run 25's figures,
+and exited 0 after 2 h 0 min. Its records were renewed for the timed
+endpoints alone, as release 3.0's. The record is Runs: Scan Enable in
+Shift, Hand-Off SDC and CI Floorplan Check.

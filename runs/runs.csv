@@ -119,3 +119,6 @@ run,commit,level,stage,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 40,61d631b,timing_unit_v3,final,12497,+0.038,0.000,+0.092,n/a,0,278052.9,SIGNOFF PASS (30 checks); figures recorded; 143.55 mW; 2 h 4 min in all
 40,61d631b,flat,final,,+0.038,0.000,+0.092,,,,every own measurement passed; shift setup +1.091 ns and hold +0.483 ns at ss with scan_en timed
 41,61d631b,ci,final,,,,,,,,clean-clone run of .ci/run with an empty HOME; passed in 32 min 45 s; release 3.0's floorplan check in CI
+42,c5349d9,compare_partition_v2,final,18943,+0.091,0.000,+0.101,n/a,0,233420.0,make signoff-v2 from a clean checkout; SIGNOFF PASS (28 checks); figures recorded
+42,c5349d9,timing_unit_v2,final,12123,+0.198,0.000,+0.129,n/a,0,215000.0,SIGNOFF PASS (30 checks); figures recorded; 120.65 mW; 2 h 0 min in all
+42,c5349d9,flat,final,,+0.090,0.000,+0.101,,,,every own measurement passed; shift setup +1.553 ns and hold +0.477 ns at ss with scan_en timed

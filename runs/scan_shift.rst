@@ -145,3 +145,38 @@ File                               Case analysis      Multicycle       Period
 Run 41 ran ``.ci/run`` on a clean clone of 61d631b with an empty ``HOME``.
 It passed in 32 min 45 s, with release 3.0's floorplan check passing 7
 checks in the partition and 8 at the top.
+
+5 Release 2.0 Sign-Off, Run 42
+==============================
+
+Run 42 was ``make signoff-v2 SIGNOFF_FLAGS=--record`` from a clean checkout
+of c5349d9 (61d631b and a fix of document markup) with build/ on an empty
+folder. It rebuilt release 2.0 and release 1.3's layouts, release 2.0's
+final DEFs byte for byte equal to run 39's development build, wrote the
+hand-off views, signed off release 2.0's partition and then its top beside
+the project's measurements, mutants and base change runs, and exited 0
+after 2 h 0 min. The last lines read::
+
+    SIGNOFF PASS compare_partition_v2: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS timing_unit_v2: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Every measurement passed with run 25's figures, and in ``shift`` with
+``scan_en`` timed: flat setup +1.553 ns at ss (worst from ``scan_en``
++12.259 ns, into the angle generator's gate enable through the internal
+reset), hold +0.477 ns at ss and +0.101 ns at ff, input hold at every
+partition's ``scan_en`` at least +1.052 ns at ff, and the Liberty check with
+``scan_en`` compared at three corners (153 ports). The mutants gave 104,
+94 caught and 10 equivalent, and the base change runs passed on the RTL and
+the routed netlists. The records were renewed for the timed endpoints
+alone (partition 16,650 to 20,918, top 18,574 to 24,402). Both hand-off SDC
+files of each level read as release 3.0's do, with period 10 ns in
+``func``.
+
+6 Not Run
+=========
+
+- ``signoff run --release`` on release 2.0's configurations after the
+  change.
+- ``make signoff-releases``: releases 1.0 to 1.3 keep their constraints and
+  layouts, and only a comment of the root constraints and the hand-off
+  script changed for them.

@@ -39,7 +39,7 @@ compare_partition_v2,period_ns,10
 compare_partition_v2,power_mw,11.7986
 compare_partition_v2,setup_slack_ns,0.090914
 compare_partition_v2,synth_cells,18943
-compare_partition_v2,timed_endpoints,16650
+compare_partition_v2,timed_endpoints,20918
 compare_partition_v2,wire_length_um,1.47556e+06
 compare_partition_v3,bench_cycles,4296
 compare_partition_v3,bench_refill_rate,1
@@ -128,7 +128,7 @@ timing_unit_v2,period_ns,10
 timing_unit_v2,power_mw,120.648
 timing_unit_v2,setup_slack_ns,0.19836
 timing_unit_v2,synth_cells,12123
-timing_unit_v2,timed_endpoints,18574
+timing_unit_v2,timed_endpoints,24402
 timing_unit_v2,wire_length_um,2.25669e+06
 timing_unit_v3,bench_cycles,4296
 timing_unit_v3,bench_refill_rate,1

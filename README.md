@@ -18,14 +18,15 @@ layouts run 33 repeated exactly).
 
 ## Targets
 
-Release 2.0's figures come from run 25, a `make signoff` from a clean checkout
-of commit 8037402, and release 3.0's from run 40, a `make signoff` from a
-clean checkout of commit 61d631b. That commit keeps release 3.0's design and
-layouts (its final DEFs are byte for byte those of release commit 4373bbe's
-build) and times `scan_en` in `shift` at its budget, and run 40's figures
-equal run 33's but for the count of timed endpoints.
+Release 2.0's figures come from run 42, a `make signoff-v2` from a clean
+checkout of commit c5349d9, and release 3.0's from run 40, a `make signoff`
+from a clean checkout of commit 61d631b. Both commits keep the releases'
+designs and layouts (the final DEFs rebuilt byte for byte as before) and
+time `scan_en` in `shift` at its budget (runs/scan_shift.rst), and the
+figures equal those of runs 25 and 33, the releases' first sign-off runs,
+but for the count of timed endpoints.
 
-| Target | Specification | Release 2.0 (run 25) | Release 3.0 (run 40) | Measured by |
+| Target | Specification | Release 2.0 (run 42) | Release 3.0 (run 40) | Measured by |
 |---|---|---|---|---|
 | Clock | 100 MHz in `func` (120 MHz, 8.333 ns, for release 3.0), 25 MHz in `shift` | 100 MHz and 25 MHz | 120 MHz and 25 MHz | sign-off timing, flat timing |
 | Setup, flat across both levels | met at ss in `func` and `shift` | +0.090 ns in `func`, +1.553 ns in `shift` | +0.038 ns in `func`, +1.091 ns in `shift` | `make flat-timing`, extracted |
@@ -46,7 +47,7 @@ equal run 33's but for the count of timed endpoints.
 | Partition size | about 19,000 cells | 18,943 synthesized, with 155 clock gates, and 162 spare cells placed by the flow | 20,017 synthesized, with 155 clock gates, and 180 spare cells placed by the flow | synthesis |
 | Top size | about 19,000 cells | 12,123 synthesized, with 183 clock gates, and 1,728 spare cells | 12,497 synthesized, with 183 clock gates, and 1,728 spare cells | synthesis |
 | Power, workload run, typical corner | partition 15.0 mW, top 165 mW | 11.80 mW partition, 120.65 mW top | 13.34 mW partition, 143.55 mW top, at 8.333 ns | sign-off `power` |
-| Sign-off | SIGNOFF PASS at every level | `compare_partition_v2` and `timing_unit_v2` SIGNOFF PASS (runs 24 and 25) | `compare_partition_v3` (28 checks) and `timing_unit_v3` (30 checks) SIGNOFF PASS in run 40, figures recorded; before the change of `shift`, run 33 and, with `--release`, run 36 | `signoff run` |
+| Sign-off | SIGNOFF PASS at every level | `compare_partition_v2` (28 checks) and `timing_unit_v2` (30 checks) SIGNOFF PASS in run 42, figures recorded; before the change of `shift`, runs 24 and 25 | `compare_partition_v3` (28 checks) and `timing_unit_v3` (30 checks) SIGNOFF PASS in run 40, figures recorded; before the change of `shift`, run 33 and, with `--release`, run 36 | `signoff run` |
 
 ## Releases
 
@@ -59,7 +60,7 @@ sign-off runs, figures and weaknesses in full.
 | 1.1 | ECO 1: a restarted queue begins at its first entry | 21dce02 | run 17, repeated by runs 26, 37 and 38 (figures of run 16) |
 | 1.2 | ECO 2: spare cells at both levels | 049f7b4 | run 19, repeated by runs 26 and 37 (figures of run 18) |
 | 1.3 | ECO 3: `STATUS` bit 3 holds a loss of synchronization, made in metal on the spares | f535456 | run 21, repeated by runs 26 and 37 (figures of run 20) |
-| 2.0 | power recovery: clock gates and trees built for power, same function, outline and pins | 8037402 | run 25 (figures of run 23) |
+| 2.0 | power recovery: clock gates and trees built for power, same function, outline and pins | 8037402; `shift` timing of `scan_en` and hand-off SDC at c5349d9 | run 25 (figures of run 23); at c5349d9, run 42 |
 | 3.0 | 120 MHz grade of release 2.0's function | 4373bbe; `shift` timing of `scan_en` and hand-off SDC at 61d631b | run 33 (release runs: run 36); at 61d631b, run 40 |
 
 ## Open items
@@ -74,10 +75,12 @@ and again at 61d631b (run 40), where sign-off's `shift` mode times
 `scan_en` as an input and the hand-off SDC files hold each mode as
 sign-off reads it (runs/scan_shift.rst). What is open around it:
 
-- Release 2.0 with the same change of `shift`: `make signoff-v2` from a
-  clean checkout (run 42) had not ended at this commit.
-- `signoff run --release` has not run on release 3.0's configurations of
-  61d631b.
+- Release 2.0 is signed off with the same change at c5349d9 (run 42, `make
+  signoff-v2` from a clean checkout, which also covers release 3.0's
+  earlier changes), but `signoff run --release` has not run on its
+  configurations since the change.
+- `signoff run --release` on release 3.0's configurations of 61d631b: run
+  43, not ended at this commit.
 - The eight pairs of SRAM port gates with one enable are not merged in
   release 3.0 (a development build of the merge is run 35).
 - `make signoff-releases` (run 37, from a clean checkout of 49a7fd3) gave
