@@ -39,7 +39,8 @@ Release  Change                               Commit    Figures from    Signed o
          function, outline and pins
 3.0      120 MHz grade of release 2.0's       4373bbe   run 33          run 33; release
          function                                                       runs: run 36;
-                                                                        at 61d631b, run 40
+                                                                        at 61d631b, runs
+                                                                        40 and 43
 =======  ===================================  ========  ==============  ===================
 
 The targets themselves and the method of each measurement are given in the
@@ -891,7 +892,10 @@ Run 40, ``make signoff V3_SIGNOFF_FLAGS=--record`` from a clean checkout of
 with every measurement of the project's own passed, and exited 0 after
 2 h 4 min. The records were renewed, because the timed endpoints rose by
 more than the record check's 2% (partition 16,650 to 20,918, top 18,574 to
-24,402). Every other recorded figure is unchanged. A clean-clone run of the
+24,402). Every other recorded figure is unchanged. Run 43, ``signoff run
+--release`` on run 40's build, gave SIGNOFF PASS for ``compare_partition_v3``
+(29 checks) and ``timing_unit_v3`` (31 checks), both records within 2% of
+run 40's. A clean-clone run of the
 test command with an empty ``HOME`` at 61d631b passed in 32 min 45 s (run
 41).
 

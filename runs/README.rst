@@ -66,7 +66,7 @@ The runs that decided something have a record each.
   the RTL changes, the host pins, the clean sign-off runs (runs 32 and 33)
   and the release runs (run 36), the merge of the SRAM port gates in a
   development build (run 35), and release 2.0 against release 3.0.
-- ``scan_shift.rst`` (runs 39 to 42): sign-off's shift mode timing
+- ``scan_shift.rst`` (runs 39 to 43): sign-off's shift mode timing
   ``scan_en`` as an input in releases 2.0 and 3.0, the hand-off SDC files
   written as sign-off reads each mode, release 3.0's floorplan check in CI,
   the checks seen to fail on bad inputs, and the clean sign-off runs.

@@ -122,3 +122,5 @@ run,commit,level,stage,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 42,c5349d9,compare_partition_v2,final,18943,+0.091,0.000,+0.101,n/a,0,233420.0,make signoff-v2 from a clean checkout; SIGNOFF PASS (28 checks); figures recorded
 42,c5349d9,timing_unit_v2,final,12123,+0.198,0.000,+0.129,n/a,0,215000.0,SIGNOFF PASS (30 checks); figures recorded; 120.65 mW; 2 h 0 min in all
 42,c5349d9,flat,final,,+0.090,0.000,+0.101,,,,every own measurement passed; shift setup +1.553 ns and hold +0.477 ns at ss with scan_en timed
+43,61d631b,compare_partition_v3,final,20017,+0.236,0.000,+0.102,n/a,0,232156.4,signoff run --release on run 40's build; SIGNOFF PASS (29 checks); record compared
+43,61d631b,timing_unit_v3,final,12497,+0.038,0.000,+0.092,n/a,0,278052.9,signoff run --release on run 40's build; SIGNOFF PASS (31 checks); record compared

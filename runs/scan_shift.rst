@@ -111,8 +111,8 @@ Each changed check was seen to fail on a bad input:
 The sign-off records of both releases had to be renewed, since the timed
 endpoints rose by more than the record check's 2%.
 
-4 Release 3.0 Sign-Off, Runs 40 and 41
-======================================
+4 Release 3.0 Sign-Off, Runs 40, 41 and 43
+==========================================
 
 Run 40 was ``make signoff V3_SIGNOFF_FLAGS=--record`` from a clean checkout
 of 61d631b with build/ on an empty folder. It rebuilt both releases' layouts
@@ -145,6 +145,13 @@ File                               Case analysis      Multicycle       Period
 Run 41 ran ``.ci/run`` on a clean clone of 61d631b with an empty ``HOME``.
 It passed in 32 min 45 s, with release 3.0's floorplan check passing 7
 checks in the partition and 8 at the top.
+
+Run 43 ran ``signoff run --release`` on run 40's build, the partition and
+then the top, each with its own ``--out``, so that run 40's reports stay.
+Both records were compared with run 40's (16 and 17 figures within 2%)::
+
+    SIGNOFF PASS compare_partition_v3: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS timing_unit_v3: 31 passed; not applicable: frozen, rebuilt, faults
 
 5 Release 2.0 Sign-Off, Run 42
 ==============================

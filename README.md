@@ -47,7 +47,7 @@ but for the count of timed endpoints.
 | Partition size | about 19,000 cells | 18,943 synthesized, with 155 clock gates, and 162 spare cells placed by the flow | 20,017 synthesized, with 155 clock gates, and 180 spare cells placed by the flow | synthesis |
 | Top size | about 19,000 cells | 12,123 synthesized, with 183 clock gates, and 1,728 spare cells | 12,497 synthesized, with 183 clock gates, and 1,728 spare cells | synthesis |
 | Power, workload run, typical corner | partition 15.0 mW, top 165 mW | 11.80 mW partition, 120.65 mW top | 13.34 mW partition, 143.55 mW top, at 8.333 ns | sign-off `power` |
-| Sign-off | SIGNOFF PASS at every level | `compare_partition_v2` (28 checks) and `timing_unit_v2` (30 checks) SIGNOFF PASS in run 42, figures recorded; before the change of `shift`, runs 24 and 25 | `compare_partition_v3` (28 checks) and `timing_unit_v3` (30 checks) SIGNOFF PASS in run 40, figures recorded; before the change of `shift`, run 33 and, with `--release`, run 36 | `signoff run` |
+| Sign-off | SIGNOFF PASS at every level | `compare_partition_v2` (28 checks) and `timing_unit_v2` (30 checks) SIGNOFF PASS in run 42, figures recorded; before the change of `shift`, runs 24 and 25 | `compare_partition_v3` (28 checks) and `timing_unit_v3` (30 checks) SIGNOFF PASS in run 40, figures recorded; with `--release`, 29 and 31 checks, SIGNOFF PASS in run 43 | `signoff run` |
 
 ## Releases
 
@@ -61,7 +61,7 @@ sign-off runs, figures and weaknesses in full.
 | 1.2 | ECO 2: spare cells at both levels | 049f7b4 | run 19, repeated by runs 26 and 37 (figures of run 18) |
 | 1.3 | ECO 3: `STATUS` bit 3 holds a loss of synchronization, made in metal on the spares | f535456 | run 21, repeated by runs 26 and 37 (figures of run 20) |
 | 2.0 | power recovery: clock gates and trees built for power, same function, outline and pins | 8037402; `shift` timing of `scan_en` and hand-off SDC at c5349d9 | run 25 (figures of run 23); at c5349d9, run 42 |
-| 3.0 | 120 MHz grade of release 2.0's function | 4373bbe; `shift` timing of `scan_en` and hand-off SDC at 61d631b | run 33 (release runs: run 36); at 61d631b, run 40 |
+| 3.0 | 120 MHz grade of release 2.0's function | 4373bbe; `shift` timing of `scan_en` and hand-off SDC at 61d631b | run 33 (release runs: run 36); at 61d631b, run 40 (release runs: run 43) |
 
 ## Open items
 
@@ -71,7 +71,7 @@ lie beyond 150 um of a complete spare group (worst 230.4 um), because the fix
 took cells of five groups and a metal-only change cannot add spares.
 
 Release 3.0 is signed off at its release commit 4373bbe (runs 33 and 36),
-and again at 61d631b (run 40), where sign-off's `shift` mode times
+and again at 61d631b (run 40, and run 43 with `--release`), where sign-off's `shift` mode times
 `scan_en` as an input and the hand-off SDC files hold each mode as
 sign-off reads it (runs/scan_shift.rst). What is open around it:
 
@@ -79,8 +79,6 @@ sign-off reads it (runs/scan_shift.rst). What is open around it:
   signoff-v2` from a clean checkout, which also covers release 3.0's
   earlier changes), but `signoff run --release` has not run on its
   configurations since the change.
-- `signoff run --release` on release 3.0's configurations of 61d631b: run
-  43, not ended at this commit.
 - The eight pairs of SRAM port gates with one enable are not merged in
   release 3.0 (a development build of the merge is run 35).
 - `make signoff-releases` (run 37, from a clean checkout of 49a7fd3) gave
@@ -89,7 +87,8 @@ sign-off reads it (runs/scan_shift.rst). What is open around it:
   killed for memory while the four tops signed off at once. Run 38 signed
   off release 1.1's top again alone on that build: SIGNOFF PASS (32 checks).
   The target now signs off two tops at a time, which has not been run in
-  full.
+  full. Since run 37, releases 1.0 to 1.3 changed only by a comment of the
+  root constraints and the hand-off SDC script.
 
 ## Known weaknesses
 
